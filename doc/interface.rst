@@ -1,0 +1,320 @@
+Interface
+=========
+
+The DTU encoder array has one DTU input link, one tone output link and one symbol strobe for each of its lanes, an
+AHB-Lite slave for configuration, two clocks, two resets and the scan ports. ``LANES`` is 4. Lane ``i`` uses bit ``i``
+of each one-bit vector and field ``i`` of each wider one, for example ``dtu_data[8*i+7:8*i]``.
+
+Ports
+-----
+
+====================  =====  =========  ==========================================================
+port                  dir    clock      use
+====================  =====  =========  ==========================================================
+``core_clk``          in     ..         core clock, 115 MHz
+``core_rst_n``        in     async      core reset, active low
+``ahb_hclk``          in     ..         AHB-Lite fabric clock, 50 MHz, asynchronous to ``core_clk``
+``ahb_hresetn``       in     ahb_hclk   AHB reset, active low, released synchronously to ``ahb_hclk``
+``dtu_valid[L]``      in     core_clk   DTU byte valid
+``dtu_data[8L]``      in     core_clk   DTU byte
+``dtu_first[L]``      in     core_clk   first byte of a DTU
+``dtu_ready[L]``      out    core_clk   lane accepts a byte
+``sym_start[L]``      in     core_clk   symbol strobe, one cycle
+``tone_valid[L]``     out    core_clk   tone valid
+``tone_first[L]``     out    core_clk   first tone of a symbol
+``tone_index[11L]``   out    core_clk   tone index from the bit table
+``tone_load[4L]``     out    core_clk   bits carried by the tone, 0 to 12
+``tone_bits[12L]``    out    core_clk   the tone's bits, first bit in bit 0
+``tone_ready[L]``     in     core_clk   constellation encoder takes the tone
+``ahb_*``             ..     ahb_hclk   AHB-Lite slave, see below
+``scan_en``           in     ..         scan shift enable, 0 in functional mode
+``test_mode``         in     ..         test mode, 0 in functional mode
+``scan_in[9]``        in     ..         scan chain inputs
+``scan_out[9]``       out    ..         scan chain outputs
+====================  =====  =========  ==========================================================
+
+Every output is driven by a register. Every input is registered at the block edge, with two exceptions: ``tone_ready``
+drives the hold enable of the tone output register, and the AHB address-phase inputs are decoded straight into
+``ahb_hreadyout`` and the address registers.
+
+DTU link
+--------
+
+A byte is transferred in every ``core_clk`` cycle in which ``dtu_valid`` and ``dtu_ready`` are both high. ``dtu_data``
+and ``dtu_first`` are read only in such cycles. ``dtu_ready`` may fall in any cycle, and the sender may raise or drop
+``dtu_valid`` in any cycle. A transferred byte is never lost. The lane accepts bytes only while it runs (see `Lane
+control`_) and while its data-frame buffer has room. While the parity bytes of a codeword are produced the lane takes
+no new byte, so it accepts at most K bytes in every N cycles on average.
+
+A DTU is Q codewords of data, Q times K bytes, with K = N - R (see `Reed-Solomon encoding`_). The lane counts the
+bytes of each DTU. The first byte of each DTU must carry ``dtu_first`` = 1 and every other byte ``dtu_first`` = 0.
+Any byte that breaks this rule sets ``DTU_ERR`` in the lane's status. The byte is still encoded, and the count goes
+on, so framing follows the count and not ``dtu_first``.
+
+Scrambler
+~~~~~~~~~
+
+Each accepted byte passes the self-synchronizing scrambler x^23 + x^18 + 1, least significant bit first. For each
+input bit ``d`` the output bit is ``y = d ^ s[17] ^ s[22]``, where ``s[0]`` is the previous output bit and ``s[k]`` the
+output bit ``k + 1`` bits earlier. The state holds 23 bits. It is cleared by the core reset and while the lane is
+stopped. Bit 0 of the scrambled byte is the first bit scrambled.
+
+Reed-Solomon encoding
+~~~~~~~~~~~~~~~~~~~~~
+
+The scrambled bytes are encoded in codewords of N bytes (32 to 255), each of K = N - R data bytes followed by R parity
+bytes (2 to 16). The code is over GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and the primitive element
+alpha = 2. The generator polynomial is g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^(R-1)). The first data byte is
+the coefficient of x^(N-1). The parity bytes are the remainder of d(x) x^R divided by g(x), sent highest power first.
+Codewords follow each other with no gap in the byte stream, across DTU boundaries.
+
+Data-frame buffer
+~~~~~~~~~~~~~~~~~
+
+The encoded byte stream is written in order into the data-frame buffer (DFB), 2,048 bytes in 512 words of 4 bytes.
+Byte ``b`` of the stream goes to word ``(b / 4) mod 512``, byte lane ``b mod 4`` (bits ``8*(b mod 4)+7`` down).
+Each byte is written as soon as it is encoded, with a byte mask, so a partly filled word can be read. The DFB is full
+when the writer would need a word that the tone mapper still holds. The writer then stalls, and the lane takes no DTU
+byte until a word is freed.
+
+Symbols and tones
+-----------------
+
+``sym_start`` is a one-cycle pulse. Its rising edge is sampled by ``core_clk`` at the block edge. Each strobe that a
+running lane samples starts a symbol. A symbol is a walk through the active bit table from entry 0 to entry T - 1,
+where T is the active tone count, and carries a data frame of the next F bytes of the encoded stream, where F is the
+active frame size. T and F swap together with the tables (see `Table swap`_).
+
+Bit table entries
+~~~~~~~~~~~~~~~~~
+
+Each entry is 16 bits.
+
+========  ==============  ===================================
+bits      field           use
+========  ==============  ===================================
+3:0       load            bits carried by the tone, 0 to 12
+14:4      tone index      sent as ``tone_index``
+15        spare           ignored
+========  ==============  ===================================
+
+A load of 13 to 15 is sent and used as 12, and sets ``LOAD_ERR``.
+
+Packing
+~~~~~~~
+
+The data bits of a frame are its bytes in stream order, each least significant bit first, 8F bits in all. The tones
+take them in entry order. Tone ``t`` takes ``taken(t) = min(load(t), remaining(t))`` data bits, where ``remaining``
+starts at 8F and falls by ``taken`` at each tone. ``tone_bits`` carries the taken bits in bits 0 up, in stream order,
+then fill bits up to bit ``load - 1``, then zeros. Fill bits are 0. Tones after the frame's bits have run out carry
+only fill bits. ``tone_load`` is the load as used (at most 12).
+
+A frame always starts on a byte boundary: the next symbol's frame starts at the byte after the last byte of this
+frame, whatever the loads of the leftover tones.
+
+If the T tones offer fewer than 8F bits, the symbol ends after tone T - 1, the frame's unsent bytes are discarded, so
+that the next frame still starts F bytes after this one, and ``FRAME_ERR`` is set.
+
+Tone link
+~~~~~~~~~
+
+A tone is transferred in every cycle in which ``tone_valid`` and ``tone_ready`` are both high. While ``tone_valid`` is
+high and ``tone_ready`` low, all tone outputs hold. ``tone_ready`` may change in any cycle. ``tone_first`` is high on
+the first tone of each symbol and low on the others. Tones of a symbol are sent in entry order, with none lost,
+repeated or reordered.
+
+Timing
+~~~~~~
+
+With the window filled and ``tone_ready`` high, the first tone of a symbol is on the link 2 cycles after the edge that
+samples the strobe, and the symbol's tones follow one a cycle. The limits are given as figures of the workload run.
+
+==========================  ======  ================================================================================
+figure                      limit   definition
+==========================  ======  ================================================================================
+``first_tone_cycles``       6       largest number of ``core_clk`` edges from the edge that samples ``sym_start`` high
+                                    to the first edge at which that symbol's first tone is on the link
+``symbol_cycles``           2,060   largest number of edges from the edge that samples ``sym_start`` high to the first
+                                    edge at which that symbol's last tone is on the link, for 2,048-tone symbols with
+                                    2,048-byte frames
+``underruns``               0       cycles, summed over lanes, after a symbol's first tone is on the link and before its
+                                    last tone is, in which ``tone_valid`` is low
+==========================  ======  ================================================================================
+
+A tone "is on the link" at an edge when the outputs that the edge loads show it with ``tone_valid`` high.
+
+Underrun
+~~~~~~~~
+
+A tone is sent only when all its data bits are in the DFB. If the encoded stream has not yet reached them, the mapper
+waits with ``tone_valid`` low and sets ``UNDERRUN``. The tone and the rest of the symbol then follow as the bytes arrive,
+and no bit is skipped.
+
+Early strobe
+~~~~~~~~~~~~
+
+A strobe that arrives while the previous symbol still has unsent tones ends that symbol. A tone already on the link
+stays there until it is taken. The other unsent tones are dropped, the frame's unsent bytes are discarded, so that the
+next frame starts F bytes after the one cut short, and ``OVERRUN`` is set. The new symbol then starts as usual, with any
+swap due at that strobe. Its first tone may come later than usual while the window is refilled.
+
+A strobe that arrives while the lane is stopped only counts (see `Table swap`_).
+
+Bit tables
+----------
+
+Each lane has two bit tables of 2,048 entries, table 0 and table 1. One is active and is read by the mapper, the other
+is the shadow table, which firmware writes through the table window. After a core reset table 0 is active, the active
+tone count and frame size are 0, and both tables are invalid: their contents must be written again in full, because
+the lane keeps a register copy of entries 0 to 3 of each table, which the reset clears. A strobe with an active tone
+count of 0 starts no symbol and sends nothing.
+
+Table swap
+~~~~~~~~~~
+
+Each lane counts the strobes it samples, running or not, in the 16-bit ``SYMBOL`` register, which wraps from 65,535 to 0.
+A strobe increments the count, and the new count is the number of the symbol that the strobe starts. After a core reset
+the count is 0, so the first strobe starts symbol 1.
+
+Writing ``SWAP`` with ``ARM`` = 1 arms a swap for symbol ``TARGET``. When the lane performs the write it computes
+``d = (TARGET - SYMBOL) mod 65536``. The command is on time when d is 1 to 32,767, and the swap then happens at the
+strobe that makes ``SYMBOL`` equal to ``TARGET``. Otherwise the target symbol has already started (d = 0) or lies in the
+past, the command is late, and the swap happens at the next strobe. At the swap strobe the tables, the tone count and
+the frame size swap together, so the first tone of that symbol comes from the new active table, ``ARM`` clears and
+``SWAP_DONE`` is set.
+
+A second ``SWAP`` write replaces a pending command, and is judged afresh. Writing ``ARM`` = 0 cancels a pending
+command.
+
+A swap is refused if, at its strobe, the shadow tone count or frame size is outside 1 to 2,048, or entries 0 to 3 of the
+shadow table have not all been written since the last core reset. The tables then stay as they are, ``ARM`` clears and
+``SWAP_ERR`` is set.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The lane holds every register and table access from the bridge in the cycle that registers a strobe and in the next
+cycle, so an access and a swap never act in the same cycle. A table write lands in the table that is shadow in the
+cycle it is performed.
+
+- A table write whose AHB transfer completes before the edge that samples the strobe lands in the table that the strobe
+  makes active. One whose address phase starts after that edge lands in the new shadow table. One that overlaps the
+  edge lands whole in one of the two, and which one is not specified.
+- A table read returns an entry of the shadow table. One that overlaps a swap strobe returns the entry from either
+  table.
+- A ``SWAP`` write performed in the cycle after a strobe is judged against the count that the strobe set.
+- A register that the core changes in the cycle in which a read is performed reads its value from before that edge.
+- A status bit that is set in the same cycle in which a write clears it stays set.
+
+Lane control
+------------
+
+A lane runs while ``CTRL.ENABLE`` is 1 and the ``CODE`` that it took when ``ENABLE`` rose is valid: R of 2 to 16, N of
+32 to 255 and Q of 1 to 16. ``CODE`` written while the lane runs takes effect only when ``ENABLE`` next rises. If
+``CODE`` is invalid when ``ENABLE`` rises, ``CFG_ERR`` is set and the lane stays stopped until ``ENABLE`` is written 0
+and then 1 with a valid ``CODE``.
+
+While a lane is stopped its data path is held in its reset state: ``dtu_ready`` and ``tone_valid`` are low, the DFB is
+empty, the scrambler and encoder are cleared and a partly sent symbol is dropped. Registers, tables, the table select
+and the symbol count keep their values, and swaps still happen at their strobes.
+
+AHB-Lite slave
+--------------
+
+The slave decodes a 64 KiB space on ``ahb_haddr[15:0]`` and supports single transfers and bursts of 32-bit accesses.
+A transfer is sampled when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a
+zero-wait OKAY response. Every NONSEQ or SEQ transfer holds ``ahb_hreadyout`` low in its first data-phase cycle, and
+then for as long as its access takes to cross to the core domain and back, at most 12 ``ahb_hclk`` cycles. Write data
+is taken from ``ahb_hwdata`` in the data phase.
+
+A transfer with ``ahb_hsize`` other than 2 (word), or with ``ahb_haddr[1:0]`` other than 0, gets an ERROR response and
+has no effect. While the core domain is in reset every transfer gets an ERROR response. An ERROR response is the usual
+two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Addresses that the map does not name read 0,
+ignore writes and respond OKAY.
+
+Address map
+~~~~~~~~~~~
+
+=====================  ==========================================================
+address                contents
+=====================  ==========================================================
+0x0000                 ``ID``, read only: 0x4454_0100 plus ``LANES``
+0x1000 + 0x100 * i     register page of lane i
+0x8000 + 0x1000 * i    shadow table window of lane i, 4 KiB
+=====================  ==========================================================
+
+Pages and windows of lanes at or above ``LANES`` read 0 and ignore writes.
+
+Table window
+~~~~~~~~~~~~
+
+Word ``w`` of the window (byte offset 4w, w from 0 to 1,023) holds entry 2w in bits 15:0 and entry 2w + 1 in bits
+31:16 of the shadow table. Writes and reads reach the shadow table only.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+All registers reset to 0 with the core reset.
+
+========  ==========  ======  ==================================================================
+offset    register    access  fields
+========  ==========  ======  ==================================================================
+0x00      ``CTRL``    RW      0 ``ENABLE``
+0x04      ``CODE``    RW      4:0 parity count R, 15:8 codeword length N, 20:16 DTU size Q in codewords
+0x08      ``SHADOW``  RW      11:0 tone count, 27:16 frame size in bytes, of the shadow table
+0x0C      ``ACTIVE``  RO      11:0 tone count, 27:16 frame size, of the active table
+0x10      ``SWAP``    RW      15:0 ``TARGET``, 16 ``ARM``; reads back the pending command
+0x14      ``STATUS``  W1C     sticky bits below; 16 ``SELECT`` (read only, 1 when table 1 is active)
+0x18      ``SYMBOL``  RO      15:0 symbol count
+========  ==========  ======  ==================================================================
+
+``SHADOW`` and ``ACTIVE`` swap with the tables. Writing ``SHADOW`` changes only the shadow values.
+
+Status bits, each set by its event and cleared by writing 1:
+
+===  ==============  ==========================================================
+bit  name            set when
+===  ==============  ==========================================================
+0    ``CFG_ERR``     ``ENABLE`` rose with an invalid ``CODE``
+1    ``DTU_ERR``     a DTU byte broke the ``dtu_first`` rule
+2    ``UNDERRUN``    the mapper waited for bytes inside a symbol
+3    ``OVERRUN``     a strobe ended a symbol that still had unsent tones
+4    ``FRAME_ERR``   a symbol's tones offered fewer bits than its frame
+5    ``LOAD_ERR``    a tone of load 13 to 15 was sent
+6    ``SWAP_ERR``    a swap was refused
+7    ``SWAP_DONE``   a swap happened
+8    reserved        reads 0
+===  ==============  ==========================================================
+
+Resets
+------
+
+Each reset alone clears its own domain. No port accepts a transfer while the logic behind it is in reset.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer, so the core domain leaves
+reset on the second ``core_clk`` edge after ``core_rst_n`` rises. It clears the lanes, their registers, the word-0
+copies and the core half of the bridge. The table SRAMs are not cleared but are invalid afterwards. While it is in
+reset, ``dtu_ready`` and ``tone_valid`` are low and every AHB transfer gets an ERROR response. A transfer in flight when
+the core reset is asserted ends with ERROR unless it has already completed. A write in flight either takes effect
+whole or not at all, before the reset clears the registers. The AHB half learns of the release through a
+synchronizer. A transfer whose address phase starts 5 or more ``ahb_hclk`` cycles after ``core_rst_n`` rises gets its
+normal response. One that starts earlier gets ERROR or its normal response.
+
+``ahb_hresetn`` resets the AHB half of the bridge directly. A transfer in its first cycle after release is accepted.
+The lanes run on undisturbed, and the core half of the bridge returns to idle. A write in flight when
+``ahb_hresetn`` falls either takes effect whole or not at all, and never with part of its address or data, because the
+address, write-data and read-data registers that cross between the clocks have no reset and change only while the
+handshake is idle.
+
+Each reset must be held low for at least 4 ``ahb_hclk`` cycles and at least 9 ``core_clk`` cycles (80 ns at the
+nominal clocks). This covers the two-stage synchronizers of request and acknowledge on both sides, and the return of
+the four-phase handshake to idle: the other half sees the reset within 3 cycles of its clock, and drops its side of the
+handshake in the next.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. In test mode the core reset synchronizer is bypassed and
+``core_rst_n`` acts directly. In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clock ports are driven at 25 MHz.
+Chains 0 to 7 hold the ``core_clk`` registers, chain 8 the ``ahb_hclk`` registers. Each chain shifts from ``scan_in[n]``
+to ``scan_out[n]`` on the rising edge of its clock.
