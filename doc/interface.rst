@@ -184,7 +184,7 @@ the frame size swap together, so the first tone of that symbol comes from the ne
 ``SWAP_DONE`` is set.
 
 A second ``SWAP`` write replaces a pending command, and is judged afresh. Writing ``ARM`` = 0 cancels a pending
-command.
+command. ``SWAP`` reads back the last ``TARGET`` written, with ``ARM`` high only while a command is pending.
 
 A swap is refused if, at its strobe, the shadow tone count or frame size is outside 1 to 2,048, or entries 0 to 3 of the
 shadow table have not all been written since the last core reset. The tables then stay as they are, ``ARM`` clears and
@@ -263,7 +263,7 @@ offset    register    access  fields
 0x04      ``CODE``    RW      4:0 parity count R, 15:8 codeword length N, 20:16 DTU size Q in codewords
 0x08      ``SHADOW``  RW      11:0 tone count, 27:16 frame size in bytes, of the shadow table
 0x0C      ``ACTIVE``  RO      11:0 tone count, 27:16 frame size, of the active table
-0x10      ``SWAP``    RW      15:0 ``TARGET``, 16 ``ARM``; reads back the pending command
+0x10      ``SWAP``    RW      15:0 ``TARGET``, 16 ``ARM``; reads back the last command written
 0x14      ``STATUS``  W1C     sticky bits below; 16 ``SELECT`` (read only, 1 when table 1 is active)
 0x18      ``SYMBOL``  RO      15:0 symbol count
 ========  ==========  ======  ==================================================================

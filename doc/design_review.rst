@@ -1,0 +1,154 @@
+Design review
+=============
+
+The design review works concrete cases through the architecture before design work starts, and keeps every fault that
+it can show with a failing case. Each fault was fixed in *DTU encoder array: architecture* or in *Interface*, or is
+listed as open with its reason.
+
+The table gives the failing case, its severity, the fix or the reason for none, and the run that covers it. Testbench
+runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
+architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With a registered ``tone_ready`` that is low in cycle c only, the output register loads tone n + 1 at edge
+       c + 1 although tone n was not taken, so that tone is lost. Holding each tone until the registered ready confirms
+       it halves the rate to about 4,100 cycles a symbol.
+     - serious
+     - ``tone_ready`` drives the hold enable of the tone output register directly. One multiplexer level fits the
+       4.1 ns left of the tone link budget.
+     - ``+test=backpressure``, with ``tone_ready`` low for 1, 2 and 3 cycles inside symbols and every tone compared
+       with the reference model.
+   * - R2
+     - The bit pointer advanced by the load, so leftover bits used up the next frame. With F = 1 and 2,048 tones of
+       load 12 the next symbol started at byte 3,072, and with F = 2,000 and 48 leftover tones of load 8 every symbol
+       skipped 48 bytes.
+     - serious
+     - The pointer advances by the bits taken, the smaller of the load and the remaining bits, and refill stops at the
+       frame's last word. The saturating count of remaining bits is a second one-cycle loop.
+     - ``+test=leftover`` with F = 1, F = 2,000 under loads of 8, and 8F equal to the table's bits less 1 to 11. The
+       reference model checks the same cases. Setup timing of both loops in the sign-off run.
+   * - R3
+     - Counting strobe, table address, SRAM capture, ``DOUT`` register, table select, pointer and extraction puts the
+       first tone at edge 6. That leaves no margin against the limit of 6, and a register stage for the 1 mm route
+       from table A makes it 7.
+     - serious
+     - Each lane keeps a register copy of entries 0 to 3 of both tables, written together with the table. The first
+       tone is in the output register at edge 2, and a 2,048-tone symbol ends at edge 2,049.
+     - ``+test=first_tone`` (``first_tone_cycles`` at most 6, with and without a swap) and ``+test=workload``
+       (``symbol_cycles`` at most 2,060).
+   * - R4
+     - Scrambler tail fill took 12 spare gates a lane, 48 in four lanes, against 30 for one change. The limit had been
+       read per lane, which turned the requirement around.
+     - serious
+     - In the base every tail-term bit is a kept select cell with its fill input on a kept tie-low cell, so the respin
+       only moves the 12 fill nets a lane onto scrambler state in metal. The limit is counted per change over all
+       lanes. The swap-late flag takes 24 gates.
+     - The respin's ECO run, which counts the spare gates of each change over all lanes. The base sign-off run, which
+       must keep 1 ns of setup slack from the scrambler state to the tone output register.
+   * - R5
+     - A registered ``ahb_hreadyout`` fed only by registered inputs cannot depend on the current transfer. If it is
+       high by default a read completes with stale data, and if it is low an IDLE transfer gets a wait state, which
+       AHB-Lite does not allow.
+     - serious
+     - The address-phase inputs are decoded straight into ``ahb_hreadyout`` and the address registers, within 9.4 ns
+       of the 10 ns budget.
+     - ``+test=ahb`` with IDLE and BUSY transfers under ``ahb_hsel``, and back-to-back reads and writes.
+   * - R6
+     - With a two-stage synchronizer on ``ahb_hresetn``, a write in the first cycle after release meets address
+       registers that are still in reset while ``ahb_hreadyout`` is high, and is lost with an OKAY response.
+     - serious
+     - The fabric releases ``ahb_hresetn`` synchronously, and it resets the AHB half of the bridge directly. Only the
+       core half sees a synchronized copy.
+     - ``+test=resets`` with a write and a read in the first cycle after each reset, and each reset alone in
+       mid-traffic and mid-access.
+   * - R7
+     - With three lanes the core is about 1,498 um wide, but two tables side by side with their halos need 1,609 um.
+     - serious
+     - The floorplan script derives the arrangement from ``LANES``. With three lanes every lane takes the stacked
+       arrangement of lane 0.
+     - A flow run through global placement with ``LANES`` = 3, held to outline, macros and keep-out by the
+       floorplan check.
+   * - R8
+     - In the swap cycle the select changes at edge 1, so a bridge write issued with the old select and the mapper's
+       read of the new active table reach the same macro at edge 2.
+     - moderate
+     - The lane holds every bridge access in the strobe cycle and the cycle after it. A table write lands in the table
+       that is shadow in the cycle in which it is performed.
+     - ``+test=swap_collision`` with a table write in every cycle from 3 before to 3 after a swap strobe.
+   * - R9
+     - Lane 0's shared channel of 60 um had to carry 2 x 348 pins and 128 ``DOUT`` registers, less than the 40 um a
+       side that had failed global route. With 60 um a table the stack is 812 um tall against a strip of 760 um.
+     - moderate
+     - The shared channel is 120 um. Lane 0's strip is 812 um and the other strips 603 um with 172 um logic bands,
+       2,741 um of the 2,750 um core.
+     - Global route of the full floorplan with no overflow, with its congestion map.
+   * - R10
+     - The cell estimate left out about 1,800 tied macro pins and a tie cell for every flop without a reset.
+     - moderate
+     - Tied pins share tie cells within a fanout of 8, about 60 cells a lane. Every flop has a reset, and the ties are
+       part of the estimate.
+     - The first synthesis run, with its cell count by kind (logic, flops, ties, buffers).
+   * - R11
+     - The AHB domain has about 100 flops against about 300 on a core chain, so nine chains cannot be balanced to
+       within 10%.
+     - moderate
+     - The 10% rule applies to the eight ``core_clk`` chains. The ``ahb_clk`` chain is about a third as long.
+     - The scan shift simulation through every chain, which reports the chain lengths.
+   * - R12
+     - Spares of 3% of cell area cannot give one flop and five gates in each 100 um square. The 255 squares need about
+       28,000 um2, near 5% of cell area.
+     - minor
+     - Spares are sized by the density rule, above the 3% floor, and their area is part of the outline.
+     - The spare count for every 100 um square of the placed design, with the share of cell area.
+   * - R13
+     - Metal5 over the macros was taken to be free apart from the pin edges, but the Metal4 supply pins of each macro
+       run its full height.
+     - minor
+     - Metal5 straps cross every macro at a regular pitch, and west-east signals pass between them.
+     - The power grid and static IR drop checks of the sign-off run.
+   * - R14
+     - An AHB reset during an access could clear the crossing address or data registers while the core half reads
+       them, so a lane could act on a partly cleared address or data word.
+     - serious
+     - The crossing address, write-data and read-data registers have no reset and change only while the handshake is
+       idle. The minimum reset lengths of 4 ``ahb_hclk`` and 9 ``core_clk`` cycles cover an access in flight.
+     - ``+test=resets`` with each reset at its minimum length, alone and together, in each cycle of a crossing.
+   * - R15
+     - A strobe that arrives before the previous symbol has sent its last tone, and a DFB that runs empty inside a
+       symbol, had no defined outcome, so neither could be checked.
+     - moderate
+     - *Interface* now defines both. An early strobe ends the symbol, drops its unsent tones, discards the rest of its
+       frame and sets ``OVERRUN``. On an underrun the mapper waits with ``tone_valid`` low, sets ``UNDERRUN`` and
+       skips no bit.
+     - ``+test=corners`` and the reference model's checks. ``+test=workload`` reports ``underruns`` = 0.
+   * - R16
+     - Leftover bits filled from the live scrambler state repeat one value while the DFB is full, because the
+       scrambler stops with the DTU link. The value then depends on the link's timing, and no model can predict it.
+     - serious
+     - Open. The fill rule must be settled with the operator before the base is frozen. The base keeps 12 fill selects
+       a lane on tie cells for whichever rule is chosen.
+     - ``+test=leftover`` checks the zero fill of the base. Nothing covers the respin's fill until the rule is settled.
+   * - R17
+     - After a core reset the word-0 copies are zero while the SRAMs keep their data, so a swap to an unwritten table
+       would send its first four tones from zeros and the rest from old entries.
+     - serious
+     - A core reset marks both tables invalid. A swap is refused with ``SWAP_ERR`` until entries 0 to 3 of the shadow
+       table have been written.
+     - ``+test=resets`` with a swap after a core reset, with and without the first two window words written. The
+       reference model checks the refusal.
+   * - R18
+     - The encoder wrote whole DFB words, so when the DTU link paused the last one to three bytes of a partial word
+       stayed in the encoder, and the mapper could not send them.
+     - serious
+     - Each byte is written with a byte mask as soon as it is encoded, and the write pointer counts bytes. The next
+       frame reads its first word again, since that word may have been partial when it was first read.
+     - ``+test=backpressure`` with ``dtu_valid`` pauses at every byte position of a word.
