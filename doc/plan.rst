@@ -1,0 +1,204 @@
+DTU encoder array
+=================
+
+The DTU encoder array is the downstream data path of a four-port G.fast distribution-point chip in IHP SG13G2. It
+holds four identical lanes, one per line port, at 115 MHz. Each lane takes framed DTUs from the retransmission queue,
+scrambles and Reed-Solomon encodes them, buffers the codewords in its data-frame buffer (DFB), and maps the byte stream
+onto tones for the constellation encoder. Firmware configures the lanes and fills their bit tables over AHB-Lite.
+The block is one flat level, ``dtu_enc``. What is seen at the ports and registers is specified in *Interface*. This
+document gives the structure, clocking, memories, floorplan and test of the implementation.
+
+Lanes
+-----
+
+The lane count is the parameter ``LANES``, 4, with a range of 3 to 4. A lane is a producer and a consumer around its
+DFB.
+
+The producer accepts one DTU byte a cycle on the DTU link, scrambles it and feeds the Reed-Solomon encoder. The
+encoder's LFSR always has 16 byte stages with its feedback tap at the last one. For a parity count R below 16 the
+generator occupies the top R stages and the lower stages hold zero, so no multiplexer sits in the feedback loop. The
+16 coefficients are registers loaded from a constant table while the lane is stopped. Each stage is one GF(256)
+multiplier by a register coefficient and one XOR. While the parity bytes are shifted out the input is held off. Each
+encoded byte is written into the DFB at once, with a byte mask, and the write pointer counts bytes. A partly filled
+word is therefore readable, and a pause of the DTU link never leaves encoded bytes behind.
+
+The consumer is the tone mapper. At each symbol strobe it walks the active bit table and takes each tone's load off
+the byte stream. Two loops must close in one cycle: the 14-bit saturating count of the frame's remaining bits, and
+the bit pointer plus the bits taken, whose carry selects the window's advance. Both depend only on the loads and the
+frame size, so they are computed one stage ahead of the data. The 64-bit window is refilled from a four-word prefetch
+queue, which covers the DFB's read latency at 12 bits a cycle. Extraction is a barrel shift of the window, the tail
+term and the tone output register, which is also the port register. Refill stops at the frame's last word and resumes
+for the next frame once the symbol's last tone has left, re-reading the word that holds the next frame's first byte.
+
+First tone
+~~~~~~~~~~
+
+``sym_start`` is registered at the north edge (edge 0) and again in the lane (edge 1), where the swap is decided and
+the select, tone count and frame size for the new symbol take their values. Entries 0 to 3 of both tables are kept
+in register copies, written together with the tables, so the first tone does not wait for the table SRAM. It is in
+the output register at edge 2, while word 1 is read. A 2,048-tone symbol's last tone loads at edge 2,049.
+
+=====================  ===========  =====================================================
+figure                 limit        planned
+=====================  ===========  =====================================================
+first tone             6 cycles     2 cycles
+2,048-tone symbol      2,060        2,049 cycles, of a 2,396-cycle symbol period
+=====================  ===========  =====================================================
+
+Tone link
+~~~~~~~~~
+
+``tone_ready`` drives the hold enable of the tone output register directly, because a sender that saw only a
+registered ready would lose a tone when ready drops for one cycle. A skid entry behind the output register lets the
+mapper see a registered stall. The 4.3 ns input budget leaves 4.1 ns for that enable.
+
+Memories
+--------
+
+============================================  ================================  =======================  ========
+instance in each lane                         macro                             use                      per lane
+============================================  ================================  =======================  ========
+``u_dfb.u_sram``                              RM_IHPSG13_2P_512x32_c2_bm_bist   DFB, A writes, B reads   1
+``u_table_0.u_sram``, ``u_table_1.u_sram``    RM_IHPSG13_1P_512x64_c2_bm_bist   bit tables 0 and 1       2
+============================================  ================================  =======================  ========
+
+The DFB is 685.5 x 219.8 um and each table 784.5 x 191.3 um, 1.803 mm2 for the 12 macros. Every macro stands behind a
+wrapper (``dfb_ram``, ``table_ram``) that ties the BIST inputs to 0 and ``A_DLY`` and ``B_DLY`` to 1.
+
+At the slow corner the macros' clock-to-output is 6.4 to 6.7 ns. With 5% OCV, 260 ps of uncertainty and the flop's
+setup time, about 1.2 ns is left for wire and capture. Every ``DOUT`` bit is therefore registered with no logic in
+front, and those registers are placed in the macro's pin channel. The active table's select picks between the two
+registered words one stage later.
+
+The swap is a select bit per lane. Firmware writes only the shadow table and the mapper reads only the active one. In
+the swap cycle the old shadow becomes active while a bridge access may target it, so the lane holds bridge accesses
+in the strobe cycle and the next one.
+
+Clocks and resets
+-----------------
+
+==============  ===========  ==========  =============  ===========  =========================================
+clock           port         period      setup margin   hold margin  drives
+==============  ===========  ==========  =============  ===========  =========================================
+``core_clk``    core_clk     8.695 ns    260 ps         50 ps        lanes, SRAMs, core half of the bridge
+``ahb_clk``     ahb_hclk     20.0 ns     600 ps         50 ps        AHB-Lite slave, AHB half of the bridge
+==============  ===========  ==========  =============  ===========  =========================================
+
+The two clocks are asynchronous. The only crossing is the register bridge, with the reset state of each half seen by
+the other through a synchronizer. The bridge holds the AHB side's ``ahb_hreadyout`` low while each access crosses to
+the core domain and back through a four-phase request and acknowledge handshake. Request and acknowledge pass through
+two-stage synchronizers (``sync_cell``), and address and data are held stable until acknowledged. The registers that
+hold address, write data and read data have no reset, so a reset of either side cannot change them in mid-access.
+Every crossing path is bounded to one core period, 8.695 ns, by ``set_max_delay``.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer (``reset_sync``), which test
+mode bypasses. ``ahb_hresetn`` is released synchronously by the fabric, as AHB-Lite requires, so it resets the AHB half
+directly and is timed as a synchronous input. The minimum reset lengths are in *Interface*, section Resets.
+
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``) with ``scan_en`` on the test enable gate the coefficient and
+configuration registers, the table read registers and each stopped lane.
+
+Modes
+~~~~~
+
+==========  ==========  ===========  ==========================================================
+mode        scan_en     test_mode    clocks
+==========  ==========  ===========  ==========================================================
+``func``    0           0            ``core_clk`` 8.695 ns, ``ahb_clk`` 20 ns
+``shift``   1           1            both clock ports at 25 MHz (40 ns)
+==========  ==========  ===========  ==========================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so they follow the clock tree.
+
+===============  ======  ======  ===============  ============  ======
+interface        side    mode    budget           driver        load
+===============  ======  ======  ===============  ============  ======
+DTU link         west    func    3.9 ns           sg13g2_buf_2  10 fF
+tone link        east    func    4.3 ns           sg13g2_buf_2  20 fF
+symbol strobes   north   func    3.9 ns           sg13g2_buf_2  10 fF
+AHB-Lite         north   func    10 ns            sg13g2_buf_2  10 fF
+every port       ..      shift   12 ns            sg13g2_buf_2  10 fF
+clock ports      north   both    ..               sg13g2_buf_8  ..
+===============  ======  ======  ===============  ============  ======
+
+Every port is registered at the block edge with no logic between the pin and its flop, except ``tone_ready`` (see
+Tone link) and the AHB address-phase inputs, which are decoded straight into ``ahb_hreadyout`` and the address
+registers because a slave must answer an IDLE transfer with zero wait states. That decode has 9.4 ns.
+
+Floorplan
+---------
+
+The outline is 1.6 times as tall as wide. Its area is set from the synthesized, scan-replaced netlist: standard-cell
+area and spares plus 1.803 mm2 of macros, over 52% of the core area less the keep-out. The keep-out is the south-east
+corner, a fifth of the core's width by a quarter of its height, with a placement blockage and a routing blockage on
+every layer, for the line-driver trim fuse bank. It takes 5% of the core, so the core is
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{spares} + 1.803\ \mathrm{mm^2}}{0.52 \times 0.95}, \qquad
+   W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
+
+For a planned 0.55 mm2 of cells and spares this gives 4.76 mm2, about 1.73 x 2.76 mm.
+
+The lanes are horizontal strips, lane 0 at the south, so each lane's data flows west to east from its DTU pins to its
+tone pins. A north strip of about 120 um holds the AHB slave, the two halves of the bridge and the strobe registers.
+Lanes 1 to 3 each take a strip of about 603 um. The DFB sits at the strip's west end with its pins facing up (MX), the
+two tables sit side by side at the top with their pins facing down (R0), and the logic band of about 172 um between
+them holds the encoder at its west end and the mapper at its east end. Lane 0's strip is about 812 um tall and only
+four fifths of the width, west of the keep-out. Its macros are stacked at the west end, table 0 (MX) and table 1 (R0)
+facing one shared channel of 120 um and the DFB (MX) above them, and its logic lies east of the stack. With three lanes
+the core is about 1,500 um wide, too narrow for two tables side by side with halos (1,609 um), so every lane takes
+lane 0's stacked arrangement. The floorplan script derives the arrangement from ``LANES`` and the macro sizes.
+
+Each macro has a halo of at least 10 um on its three plain sides and a pin channel of at least 60 um on its pin side.
+The channels between the tables and at the east edge carry the vertical buses from the north strip, because the
+macros block Metal1 to Metal4. West-east signal wires cross the macros on Metal5 between the grid's straps.
+
+Pins are placed by script, by interface and lane, on Metal3 and Metal4: DTU links on the west edge and tone links on
+the east edge, each at its lane's strip, with lane 0's tone pins just above the keep-out; AHB-Lite, strobes, clocks,
+resets and test ports on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with
+the block's supply pins on TopMetal1. The macros' Metal4 supply pins run their full height, so every macro gets Metal5
+straps across them at a regular pitch. Static IR drop is evaluated with feeds where the chip's TopMetal2 straps cross
+the block's TopMetal1 straps and must stay within 3% of the supply on each rail.
+
+Test
+----
+
+Every flop except the synchronizers' first stages is scanned. Chains 0 to 7 are on ``core_clk``, balanced to within
+10%, and chain 8 is on ``ahb_clk``. It holds the AHB half and its spares and is about a third as long. Every chain stays
+inside one clock domain, so no lockup latch is needed. The scan flops are swapped in after the floorplan and the chains
+are stitched by location after the first global placement. The scan ports are declared in the RTL, with the outputs
+tied low until stitching.
+
+Spares
+------
+
+Spares are sized by the density rule, at least one flop and five gates in every 100 um square of placeable area. For
+about 255 squares that is near 5% of the cell area, above the 3% floor, and the outline carries it. A denser cluster
+sits beside each lane's tone output register and its status register. Spare flops are on the clock of the logic
+around them and are scan-stitched in the base.
+
+Respin
+------
+
+The respin keeps every cell in place and the layers through Cont unchanged, and carries two changes, each within 30
+spare gates over all lanes.
+
+Tail fill takes a tone's leftover bits from the lane's scrambler state instead of zero. The base builds each tail-term
+bit as a kept select cell whose fill input comes from a kept tie-low cell in the lane, so the respin moves those 12
+fill nets a lane onto scrambler state bits in metal and needs buffers at most. The fill route runs about 1 mm from the
+scrambler to the tone output register, so the base keeps at least 1 ns of setup slack at the slow corner on those
+paths. The fill rule itself is not settled: the live scrambler state repeats one value while the DFB is full and
+depends on the DTU link's timing, so no model can predict it from the data.
+
+The swap-late flag is a sticky status bit per lane, set when a swap command arrives after its swap symbol began. It
+takes a spare flop and about five gates a lane, 24 in all. The status word's reserved bit keeps its read-path leg, a
+kept AND gate on a kept tie-low cell, so reading the flag takes no further gate.
