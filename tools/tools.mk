@@ -1,0 +1,51 @@
+# kit views at the slow corner, standard cells first
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_CELLS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(MACRO_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# sources, in the order of design.json
+LANES ?= 3
+SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dtu_enc.v
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/dtu_enc.kinds.txt
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(SYNTH_SOURCES)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages $@
+	LANES=$(LANES) gatesyn --run-record $(SYNTH_DIR)/dtu_enc.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) \
+		> $(SYNTH_DIR)/dtu_enc.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/dtu_enc.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/dtu_enc.log
+
+$(SYNTH_DIR)/dtu_enc.kinds.txt: $(SYNTH_NETLIST) tools/cell_kinds.awk
+	gatesyn counts --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--macro-lib $(lib)) --top dtu_enc \
+		-o $(SYNTH_DIR)/dtu_enc.counts.txt $< 2> $(SYNTH_DIR)/dtu_enc.counts.log
+	awk -f tools/cell_kinds.awk $(SYNTH_DIR)/dtu_enc.counts.txt > $@
+	cat $@
+
+# equivalence of a netlist with the RTL
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder
+# with its inputs in in/. The scan outputs are taken off both designs, as scan is compared in functional mode.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= build/eq
+
+equiv: $(EQ_NETLIST) tools/eqcheck.yaml tools/drop_ports.py
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top dtu_enc --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_SOURCES) \
+		2> $(EQ_DIR)/ref.log || { cat $(EQ_DIR)/ref.log; exit 1; }
+	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings || true
+	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v dtu_enc scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	libraries="$$(printf "'%s', " $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS))"; \
+		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	folder="$$(realpath $(EQ_DIR))"; cd "$$folder" || exit 1; \
+		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -E 'Verdict|ERROR' eqcheck.out; echo "equivalence check exit $$status"; exit $$status
