@@ -29,8 +29,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n ahb_hresetn}
 
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
-read_rtl -top dtu_enc -parameter LANES=$lanes {*}$sources
+# the RTL's LANES unless a trial names another
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    set parameters [list -parameter LANES=$::env(LANES)]
+}
+read_rtl -top dtu_enc {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Synthesis times its cells 5% later than the constraints' late derate, to leave room for what placement and

@@ -5,7 +5,7 @@ STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 MACRO_SLOW_LIBS := $(foreach macro,$(MACRO_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # sources, in the order of design.json
-LANES ?= 3
+LANES ?=
 SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # synthesis
@@ -38,7 +38,7 @@ EQ_DIR ?= build/eq
 equiv: $(EQ_NETLIST) tools/eqcheck.yaml tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top dtu_enc --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+	gatesyn ref --top dtu_enc --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) $(if $(LANES),-G LANES=$(LANES)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_SOURCES) \
 		2> $(EQ_DIR)/ref.log || { cat $(EQ_DIR)/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings || true

@@ -1,0 +1,51 @@
+# Place and route run laypnr on OpenROAD-flow-scripts, from the synthesized netlist.
+LAYOUT_HOME ?= build/flow
+LAYOUT_NETLIST ?= build/synth/dtu_enc.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_CORES ?= 4
+LAYOUT_FLOW_ARGS ?=
+LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/base
+LAYOUT_PNR = /usr/local/bin/laypnr
+
+# The netlist is copied in by hand and make is told (-o) not to rebuild it, so the flow
+# never runs its own synthesis. A new netlist removes the stages built from the old one.
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(LAYOUT_HOME)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_FLOW_ARGS) \
+	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+
+.PHONY: layout-netlist layout-floorplan layout-place layout-def layout-check layout-picture
+
+# A new netlist, constraint or layout script takes the flow back to its first stage.
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) flow/config.mk
+
+layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_INPUTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.*
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_NETLIST) $@
+
+layout-floorplan: layout-netlist
+	$(LAYOUT_MAKE) floorplan
+
+layout-place: layout-netlist
+	$(LAYOUT_MAKE) place
+
+# The open tools read the placed design as DEF, since they can't read laypnr's database.
+$(LAYOUT_HOME)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_PNR) -exit flow/write_def.tcl
+
+layout-def: $(LAYOUT_HOME)/placed.def
+
+layout-picture: $(LAYOUT_HOME)/placed.def
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$(LAYOUT_HOME)/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit scripts/layout_picture.tcl
+
+# The floorplan check reads the placed DEF and the flow's settings as make resolves them.
+LAYOUT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+layout-check: $(LAYOUT_HOME)/placed.def
+	$(LAYOUT_MAKE) --no-print-directory $(addprefix print-,$(LAYOUT_SETTINGS)) > $(LAYOUT_HOME)/settings.txt
+	CHECK_DEF=$< CHECK_SETTINGS=$(LAYOUT_HOME)/settings.txt openroad -exit scripts/check_floorplan.tcl
