@@ -1,0 +1,55 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export DESIGN_NAME = dtu_enc
+export PLATFORM = ihp-sg13g2
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# memories, with views at both corners
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Synthesis shares each tie cell among up to eight loads, and the respin moves the nets
+# of the kept ones, so the flow leaves them as they are.
+export SKIP_REPAIR_TIE_FANOUT = 1
+# Repair before placement times wires by a wire load and pads hold at the memories with
+# delay cells that stay on setup paths. Synthesis buffers are removed instead, and the
+# repair after placement builds them anew.
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# The floorplan fixes the macros and cuts their halos out of the rows. A halo given to
+# the macro placer as well makes it cover every channel under 120 um, pin channels too,
+# with soft blockages.
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.5
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: signals on Metal2 to Metal5 above the cells' Metal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,162 @@
+source [file dirname [info script]]/lanes.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set lanes [lane_macros]
+set kinds [strip_kinds [dict size $lanes] $core_width]
+
+# Height beyond the least goes to the logic bands, or to the stacked strips where no
+# lane has a band.
+set spare [expr { $core_height - [least_core_height $kinds] }]
+set banded [llength [lsearch -all $kinds side_by_side]]
+set sharing [expr { $banded > 0 ? $banded : [llength $kinds] }]
+set row_height [microns [[core_site] getHeight]]
+set extra [expr { floor($spare / $sharing / $row_height) * $row_height }]
+
+# Table B keeps the east channel at its least, since the register buses come down
+# through the channel between the tables, where the bridge is placed.
+set site_width [microns [[core_site] getWidth]]
+lassign [master_size $::table_master] table_width
+set table_1_x [expr { floor(($core_width - $::east_channel - $table_width) / $site_width) * $site_width }]
+
+# macros by lane, pins facing their channels
+set strip_bottom 0.0
+foreach { lane macros } $lanes {
+  set kind [lindex $kinds $lane]
+  set grow [expr { ($kind == "side_by_side" || $banded == 0) ? $extra : 0.0 }]
+  set plan [strip_plan $kind $lane $grow]
+  if { $kind == "stacked" } {
+    set places [list table_0 0.0 MX table_1 0.0 R0 dfb 0.0 MX]
+  } else {
+    set places [list dfb 0.0 MX table_0 0.0 R0 table_1 $table_1_x R0]
+  }
+  foreach { role x orientation } $places {
+    set inst [dict get $macros $role]
+    set y [expr { $core_bottom + $strip_bottom + [dict get $plan $role] }]
+    place_macro -macro_name [$inst getName] -location [list [expr { $core_left + $x }] $y] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "floorplan: lane %d %s, strip %.2f to %.2f um" $lane $kind $strip_bottom \
+    [expr { $strip_bottom + [dict get $plan height] }]]
+  set strip_bottom [expr { $strip_bottom + [dict get $plan height] }]
+}
+
+# The channels beside side-by-side tables carry the register buses. Soft blockages keep
+# the placer out of them, since it fills them with logic otherwise.
+foreach { lane macros } $lanes {
+  if { [lindex $kinds $lane] != "side_by_side" } {
+    continue
+  }
+  set west [[dict get $macros table_0] getBBox]
+  set east [[dict get $macros table_1] getBBox]
+  create_blockage -soft -region [list [microns [$west xMax]] [microns [$west yMin]] \
+    [microns [$east xMin]] [microns [$east yMax]]]
+  create_blockage -soft -region [list [microns [$east xMax]] [microns [$east yMin]] \
+    [expr { $core_left + $core_width }] [microns [$east yMax]]]
+}
+
+# keep-out in the south-east corner, out to the die's edges
+set die [$block getDieArea]
+set keepout_left [expr { $core_left + $core_width
+  - ceil($core_width / 5 / $site_width) * $site_width }]
+set keepout_top [expr { $core_bottom + ceil($core_height / 4 / $row_height) * $row_height }]
+set keepout [list $keepout_left [microns [$die yMin]] [microns [$die xMax]] $keepout_top]
+create_blockage -region $keepout
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if { [$layer getType] == "ROUTING" } {
+    create_obstruction -region $keepout -layer [$layer getName]
+  }
+}
+puts [format "floorplan: keep-out %.2f %.2f %.2f %.2f" {*}$keepout]
+
+# rows stop at the halos and at the keep-out
+cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [microns [$box xMax]] <= $keepout_left || [microns [$box yMin]] >= $keepout_top } {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orientation [$row getOrient]
+  set sites [expr { ([dbu $keepout_left] - [lindex $origin 0]) / [$site getWidth] }]
+  odb::dbRow_destroy $row
+  if { $sites > 0 } {
+    odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# Each DOUT register sits in its macro's pin channel, in the rows nearest the pins and
+# at the x of its pin, since the memories leave about 1.2 ns for wire and capture. The
+# registers stay fixed through global placement.
+foreach { lane macros } $lanes {
+  dict for { role macro } $macros {
+    set registers [dout_registers $macro]
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set box [$macro getBBox]
+    set facing_up [expr { [$macro getOrient] == "MX" }]
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax] } {
+        continue
+      }
+      set distance [expr { $facing_up ? [$row_box yMin] - [$box yMax] : [$box yMin] - [$row_box yMax] }]
+      if { $distance >= 0 && $distance < [dbu $::pin_channel] } {
+        lappend rows [list $distance $row]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set width 0
+    foreach register $registers {
+      incr width [[[lindex $register 1] getMaster] getWidth]
+    }
+    set row_count [expr { int(ceil(double($width) / (0.8 * [$box getDX]))) }]
+    if { $row_count > [llength $rows] } {
+      utl::error FLW 905 "[$macro getName] has no room for its $width DOUT registers"
+    }
+    for { set k 0 } { $k < $row_count } { incr k } {
+      set row [lindex $rows $k 1]
+      set origin [lindex [$row getOrigin] 0]
+      set site_width [[$row getSite] getWidth]
+      set cursor $origin
+      for { set i $k } { $i < [llength $registers] } { incr i $row_count } {
+        lassign [lindex $registers $i] pin_x inst
+        set master_width [[$inst getMaster] getWidth]
+        set x [expr { max($cursor, $pin_x - $master_width / 2) }]
+        set x [expr { $origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width }]
+        if { $x + $master_width > [[$row getBBox] xMax] } {
+          utl::error FLW 906 "DOUT register [$inst getName] runs off its row"
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [lindex [$row getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        set cursor [expr { $x + $master_width }]
+      }
+    }
+    puts [format "floorplan: %d DOUT registers of %s in %d rows" [llength $registers] \
+      [$macro getName] $row_count]
+  }
+}
+
+# The middle of a shared channel stays free of logic for the west-east wires of both
+# tables, between the rows of their DOUT registers. Other logic drawn in there crowded
+# the channel until global routing overflowed it.
+foreach { lane macros } $lanes {
+  if { [lindex $kinds $lane] != "stacked" } {
+    continue
+  }
+  set lower [[dict get $macros table_0] getBBox]
+  set upper [[dict get $macros table_1] getBBox]
+  set margin [expr { [rows_of $::macro_halo] + 2 * $row_height }]
+  create_blockage -soft -region [list [microns [$lower xMin]] [expr { [microns [$lower yMax]] + $margin }] \
+    [microns [$lower xMax]] [expr { [microns [$upper yMin]] - $margin }]]
+}

@@ -1,0 +1,136 @@
+# lane strips, shared by the outline, the floorplan and the pins
+
+set ::dfb_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ::table_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# margins around the macros, in microns
+set ::macro_halo 10.0
+set ::pin_channel 60.0
+set ::shared_channel 120.0
+set ::logic_band 172.0
+set ::east_channel 40.0
+set ::north_strip 120.0
+
+proc microns { dbu } {
+  return [expr { double($dbu) / [[ord::get_db_block] getDefUnits] }]
+}
+
+proc dbu { microns } {
+  return [expr { round($microns * [[ord::get_db_block] getDefUnits]) }]
+}
+
+# each lane's DFB and tables, found by master, with lane and table from the name
+proc lane_macros { } {
+  set lanes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if { ![regexp {lane\D*(\d+)} $name -> lane] } {
+      continue
+    }
+    if { $master == $::dfb_master } {
+      dict set lanes $lane dfb $inst
+    } elseif { $master == $::table_master } {
+      if { ![regexp {.*table\D*(\d+)} $name -> table] } {
+        utl::error FLW 901 "table macro $name carries no table index"
+      }
+      dict set lanes $lane table_$table $inst
+    }
+  }
+  if { [dict size $lanes] == 0 } {
+    utl::error FLW 902 "no lane macros of $::dfb_master or $::table_master found"
+  }
+  foreach lane [dict keys $lanes] {
+    foreach role {dfb table_0 table_1} {
+      if { ![dict exists $lanes $lane $role] } {
+        utl::error FLW 903 "lane $lane has no $role macro"
+      }
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $lanes]
+}
+
+proc master_size { name } {
+  set master [[ord::get_db] findMaster $name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc core_site { } {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if { $site != "NULL" } {
+      return $site
+    }
+  }
+  utl::error FLW 904 "no site $::env(PLACE_SITE)"
+}
+
+# Heights are taken in whole rows, so that every macro starts on a row boundary and
+# every halo and channel keeps at least its size.
+proc rows_of { height } {
+  set row_height [microns [[core_site] getHeight]]
+  return [expr { ceil($height / $row_height - 1e-6) * $row_height }]
+}
+
+# Two tables side by side need a channel of two halos between them and the east channel.
+proc side_by_side_fits { core_width } {
+  lassign [master_size $::table_master] table_width
+  return [expr { $core_width >= 2 * $table_width + 2 * $::macro_halo + $::east_channel }]
+}
+
+# Lane 0 lies beside the keep-out and is always stacked. The others are stacked only
+# where the core is too narrow for the tables side by side.
+proc strip_kinds { lane_count core_width } {
+  set kinds {stacked}
+  for { set lane 1 } { $lane < $lane_count } { incr lane } {
+    lappend kinds [expr { [side_by_side_fits $core_width] ? "side_by_side" : "stacked" }]
+  }
+  return $kinds
+}
+
+# Offsets of each macro from the bottom of its strip, and the strip's height. Lane 0
+# sits flush with the core's south edge, and the others keep a halo below.
+proc strip_plan { kind lane { extra 0.0 } } {
+  set dfb_height [rows_of [lindex [master_size $::dfb_master] 1]]
+  set table_height [rows_of [lindex [master_size $::table_master] 1]]
+  set halo [rows_of $::macro_halo]
+  set lead [expr { $lane == 0 ? 0.0 : $halo }]
+  if { $kind == "stacked" } {
+    set table_1 [expr { $lead + $table_height + [rows_of $::shared_channel] }]
+    set dfb [expr { $table_1 + $table_height + $halo }]
+    set height [expr { $dfb + $dfb_height + [rows_of $::pin_channel] + $extra }]
+    return [dict create table_0 $lead table_1 $table_1 dfb $dfb height $height]
+  }
+  set tables [expr { $lead + $dfb_height + [rows_of $::logic_band] + $extra }]
+  set height [expr { $tables + $table_height }]
+  return [dict create dfb $lead table_0 $tables table_1 $tables height $height]
+}
+
+proc least_core_height { kinds } {
+  set height [rows_of $::north_strip]
+  set lane 0
+  foreach kind $kinds {
+    set height [expr { $height + [dict get [strip_plan $kind $lane] height] }]
+    incr lane
+  }
+  return $height
+}
+
+# registers loaded straight from a macro's outputs, each with the x of its pin
+proc dout_registers { macro } {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getIoType] != "OUTPUT" || $net == "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { [[$load getMTerm] getName] == "D" && [[$inst getMaster] findMTerm CLK] != "NULL" } {
+        set pin [$iterm getBBox]
+        lappend registers [list [expr { ([$pin xMin] + [$pin xMax]) / 2 }] $inst]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $registers]
+}

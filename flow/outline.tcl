@@ -1,0 +1,79 @@
+source [file dirname [info script]]/lanes.tcl
+
+# Flops are counted at the area of their scan twin, which replaces them after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master getType] == "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+    continue
+  }
+  set twin [[ord::get_db] findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+  if { $twin != "NULL" && [$twin findMTerm SCD] != "NULL" } {
+    set area [expr { [microns [$twin getWidth]] * [microns [$twin getHeight]] }]
+    incr flop_count
+  }
+  set cell_area [expr { $cell_area + $area }]
+}
+
+# spares by the density rule, one flop and five gates in every 100 um square
+set spare_area 0.0
+foreach name {sg13g2_sdfrbpq_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1} {
+  lassign [master_size $name] width height
+  set spare_area [expr { $spare_area + $width * $height }]
+}
+set spare_share [expr { $spare_area / 1.0e4 }]
+
+# Spares go in every 100 um square of the core less the keep-out and the macros, so the
+# core area that holds 52 percent of cells, spares and macros is solved for in one step.
+set utilization 0.52
+set keepout_share [expr { 1.0 / 5 * 1.0 / 4 }]
+set core_area [expr { ($cell_area + $macro_area * (1 - $spare_share))
+  / ((1 - $keepout_share) * ($utilization - $spare_share)) }]
+
+# The outline is 1.6 times as tall as wide. Its margins keep the core on the die's grid
+# of sites and rows.
+set aspect 1.6
+set site_width [microns [[core_site] getWidth]]
+set row_height [microns [[core_site] getHeight]]
+set margin_x [expr { 21 * $site_width }]
+set margin_y [expr { 3 * $row_height }]
+set linear [expr { 2 * $margin_y + 2 * $aspect * $margin_x }]
+set die_width [expr { ($linear + sqrt($linear * $linear
+  - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect) }]
+
+# The strips set a floor on the height. With three lanes every strip is stacked, and the
+# floor lies above the height that the area gives.
+set lane_count [dict size [lane_macros]]
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set core_width [expr { $die_width - 2 * $margin_x }]
+  set kinds [strip_kinds $lane_count $core_width]
+  set least_height [least_core_height $kinds]
+  if { $aspect * $die_width - 2 * $margin_y < $least_height } {
+    set die_width [expr { ($least_height + 2 * $margin_y) / $aspect }]
+  }
+}
+
+# core on whole sites and rows
+set core_width [expr { ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width }]
+set core_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height }]
+set die_right [expr { $core_width + 2 * $margin_x }]
+set die_top [expr { $core_height + 2 * $margin_y }]
+
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_right $die_top]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
+
+set keepout_area [expr { $core_width * $core_height * $keepout_share }]
+set squares [expr { ($core_width * $core_height - $keepout_area - $macro_area) / 1.0e4 }]
+set spares [expr { $squares * $spare_area }]
+puts [format "outline: %d lanes, strips %s" $lane_count $kinds]
+puts [format "outline: cells %.0f um2 with %d flops at scan area, spares %.0f um2 in %.0f squares, macros %.0f um2" \
+  $cell_area $flop_count $spares $squares $macro_area]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, strips need %.2f um" \
+  $die_right $die_top $core_width $core_height $least_height]
+puts [format "outline: utilization over the core less the keep-out %.1f%%" \
+  [expr { 100 * ($cell_area + $spares + $macro_area) / ($core_width * $core_height - $keepout_area) }]]

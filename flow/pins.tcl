@@ -1,0 +1,122 @@
+source [file dirname [info script]]/lanes.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set lanes [lane_macros]
+set lane_count [dict size $lanes]
+
+# the bits of a bus that lane i takes, its field i
+proc lane_bits { bus lane lane_count } {
+  set width 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if { [regexp [format {^%s\[[0-9]+\]$} $bus] [$port getName]] } {
+      incr width
+    }
+  }
+  if { $width == 0 || $width % $lane_count != 0 } {
+    utl::error FLW 910 "bus $bus has $width bits for $lane_count lanes"
+  }
+  set field [expr { $width / $lane_count }]
+  set bits {}
+  for { set bit 0 } { $bit < $field } { incr bit } {
+    lappend bits "$bus\[[expr { $lane * $field + $bit }]\]"
+  }
+  return $bits
+}
+
+# place_pin moves each pin onto the die's edge and a track, and reports every such move.
+suppress_message PPL 70
+
+# Pins go on every fourth track, centred on a point of their edge.
+proc place_group { names edge centre } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  if { $edge == "north" } {
+    set layer Metal4
+    set pitch [expr { 4 * 0.48 }]
+  } else {
+    set layer Metal3
+    set pitch [expr { 4 * 0.42 }]
+  }
+  set first [expr { round(($centre - $pitch * ([llength $names] - 1) / 2.0) / $pitch) * $pitch }]
+  foreach name $names {
+    if { [$block findBTerm $name] == "NULL" } {
+      utl::error FLW 911 "no port $name"
+    }
+    switch $edge {
+      west { set location [list [microns [$die xMin]] $first] }
+      east { set location [list [microns [$die xMax]] $first] }
+      north { set location [list $first [microns [$die yMax]]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set first [expr { $first + $pitch }]
+  }
+}
+
+proc macro_top { inst } {
+  return [microns [[$inst getBBox] yMax]]
+}
+
+proc macro_bottom { inst } {
+  return [microns [[$inst getBBox] yMin]]
+}
+
+# keep-out: the placement blockage on the die's east edge
+set keepout_top 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin] } {
+    set keepout_top [microns [$box yMax]]
+  }
+}
+if { $keepout_top == 0.0 } {
+  utl::error FLW 912 "no keep-out blockage in the south-east corner"
+}
+
+# DTU link west and tone link east, at each lane's logic
+foreach { lane macros } $lanes {
+  set dfb [dict get $macros dfb]
+  set table [dict get $macros table_0]
+  set dtu [concat [lane_bits dtu_valid $lane $lane_count] [lane_bits dtu_first $lane $lane_count] \
+    [lane_bits dtu_data $lane $lane_count] [lane_bits dtu_ready $lane $lane_count]]
+  set tone [concat [lane_bits tone_ready $lane $lane_count] [lane_bits tone_valid $lane $lane_count] \
+    [lane_bits tone_first $lane $lane_count] [lane_bits tone_load $lane $lane_count] \
+    [lane_bits tone_index $lane $lane_count] [lane_bits tone_bits $lane $lane_count]]
+  if { [macro_bottom $table] > [macro_top $dfb] } {
+    set band_middle [expr { ([macro_top $dfb] + [macro_bottom $table]) / 2 }]
+    place_group $dtu west $band_middle
+    place_group $tone east $band_middle
+  } else {
+    # stacked: DTU pins at the DFB's pin channel, tone pins clear of the keep-out
+    place_group $dtu west [expr { [macro_top $dfb] + $::pin_channel / 2 }]
+    set strip_middle [expr { ([macro_bottom $table] + [macro_top $dfb] + $::pin_channel) / 2 }]
+    set tone_low [expr { $keepout_top + 2 * $::macro_halo + 4 * 0.42 * ([llength $tone] - 1) / 2 }]
+    place_group $tone east [expr { max($strip_middle, $tone_low) }]
+  }
+}
+
+# north edge, west to east: test, clocks and resets, AHB-Lite, symbol strobes
+set width [microns [$die dx]]
+set test [concat scan_en test_mode [lane_bits scan_in 0 1] [lane_bits scan_out 0 1]]
+place_group $test north [expr { 0.15 * $width }]
+place_group {core_rst_n core_clk} north [expr { 0.4 * $width }]
+set ahb [list ahb_hresetn ahb_hclk ahb_hsel ahb_hready ahb_hwrite ahb_hreadyout ahb_hresp]
+foreach bus {ahb_htrans ahb_hsize ahb_haddr ahb_hwdata ahb_hrdata} {
+  lappend ahb {*}[lane_bits $bus 0 1]
+}
+place_group $ahb north [expr { 0.55 * $width }]
+set strobes {}
+for { set lane 0 } { $lane < $lane_count } { incr lane } {
+  lappend strobes {*}[lane_bits sym_start $lane $lane_count]
+}
+place_group $strobes north [expr { 0.85 * $width }]
+
+set unplaced {}
+foreach port [$block getBTerms] {
+  if { [$port getFirstPinPlacementStatus] in {NONE UNPLACED} } {
+    lappend unplaced [$port getName]
+  }
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 913 "ports without a pin: $unplaced"
+}

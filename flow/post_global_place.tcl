@@ -1,0 +1,18 @@
+source [file dirname [info script]]/lanes.tcl
+
+# DOUT registers free again for repair and legalization
+foreach { lane macros } [lane_macros] {
+  dict for { role macro } $macros {
+    foreach register [dout_registers $macro] {
+      [lindex $register 1] setPlacementStatus PLACED
+    }
+  }
+}
+
+set spares [file dirname [info script]]/spares.tcl
+if { [file exists $spares] } {
+  source $spares
+
+  # supplies of the spare cells
+  global_connect
+}
