@@ -7,7 +7,7 @@ listed as open with its reason.
 
 The table gives the failing case, its severity, the fix or the reason for none, and the run that covers it. Testbench
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
-architecture.
+architecture, and R19 from the change to three lanes after the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,12 @@ architecture.
      - Each byte is written with a byte mask as soon as it is encoded, and the write pointer counts bytes. The next
        frame reads its first word again, since that word may have been partial when it was first read.
      - ``+test=backpressure`` with ``dtu_valid`` pauses at every byte position of a word.
+   * - R19
+     - The first synthesis at four lanes gave 35,313 cells, so the design moved to three lanes, all stacked. Three
+       stacks of about 812 um and a 120 um north strip need 2,556 um, but the 52% outline at 1.6:1 is only about
+       2,460 um tall. A three-lane trial placed at 49% utilization, under the target.
+     - serious
+     - With stacked lanes the logic area east of the stacks reaches the north edge, so the AHB slave, the bridge and
+       the strobe registers sit at the top of it, under the AHB pins, and there is no separate north strip.
+     - The floorplan check on the placed design (utilization, outline, keep-out, pin sides, macro orientation), and
+       global route of the three-lane floorplan.
