@@ -14,7 +14,7 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/conf
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_FLOW_ARGS) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-def layout-check layout-picture
+.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-def layout-check layout-picture
 
 # A new netlist, constraint or layout script takes the flow back to its first stage.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) flow/config.mk
@@ -32,6 +32,12 @@ layout-floorplan: layout-netlist
 
 layout-place: layout-netlist
 	$(LAYOUT_MAKE) place
+
+layout-cts: layout-netlist
+	$(LAYOUT_MAKE) cts
+
+layout-grt: layout-netlist
+	$(LAYOUT_MAKE) grt
 
 # The open tools read the placed design as DEF, since they can't read laypnr's database.
 $(LAYOUT_HOME)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
