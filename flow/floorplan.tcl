@@ -74,18 +74,53 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 puts [format "floorplan: keep-out %.2f %.2f %.2f %.2f" {*}$keepout]
 
-# rows stop at the halos and at the keep-out
+# Without a north strip, the AHB slave, the bridge and the strobe registers are fenced
+# into the top of the top lane's logic, under their pins, at 40% of the fence's area.
+# Left to the placer, they sat among the lane registers in the middle of the core.
+set top_edge [stack_east_edge [dict get $lanes [lindex [dict keys $lanes] end]]]
+if { [north_strip_height $kinds] == 0.0 && $top_edge != "" } {
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(u_ahb_slave|u_bridge_ahb|u_bridge_core)\.|^strobe\\?\[} [$inst getName]] } {
+      lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr { $member_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 907 "no AHB slave, bridge or strobe register found"
+  }
+  set fence_right [expr { $core_left + $core_width }]
+  set fence_top [expr { $core_bottom + $core_height }]
+  set fence_bottom [expr { $fence_top - [rows_of [expr { $member_area / 0.4 / ($fence_right - $top_edge) }]] }]
+  set region [odb::dbRegion_create $block north_logic]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $top_edge] [dbu $fence_bottom] [dbu $fence_right] [dbu $fence_top]
+  set group [odb::dbGroup_create $region north_logic]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of %.0f um2 fenced in %.2f %.2f %.2f %.2f" [llength $members] \
+    $member_area $top_edge $fence_bottom $fence_right $fence_top]
+}
+
+# Rows stop at the halos, and a halo short of the keep-out. A cell pin in a routing cell
+# that the keep-out's obstructions cover has no track out, and such pins overflowed global
+# routing along the keep-out's west edge.
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
+set row_end [expr { $keepout_left - ceil($::macro_halo / $site_width) * $site_width }]
+set row_floor [expr { $keepout_top + [rows_of $::macro_halo] }]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [microns [$box xMax]] <= $keepout_left || [microns [$box yMin]] >= $keepout_top } {
+  if { [microns [$box xMax]] <= $row_end || [microns [$box yMin]] >= $row_floor } {
     continue
   }
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]
   set orientation [$row getOrient]
-  set sites [expr { ([dbu $keepout_left] - [lindex $origin 0]) / [$site getWidth] }]
+  set sites [expr { ([dbu $row_end] - [lindex $origin 0]) / [$site getWidth] }]
   odb::dbRow_destroy $row
   if { $sites > 0 } {
     odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]

@@ -106,14 +106,35 @@ proc strip_plan { kind lane { extra 0.0 } } {
   return [dict create dfb $lead table_0 $tables table_1 $tables height $height]
 }
 
+# The AHB slave, the bridge and the strobe registers need a strip of their own at the north
+# edge only where the top lane's tables span the core. Beside a stack they take the top
+# of the top lane's logic area.
+proc north_strip_height { kinds } {
+  return [expr { [lindex $kinds end] == "stacked" ? 0.0 : [rows_of $::north_strip] }]
+}
+
 proc least_core_height { kinds } {
-  set height [rows_of $::north_strip]
+  set height [north_strip_height $kinds]
   set lane 0
   foreach kind $kinds {
     set height [expr { $height + [dict get [strip_plan $kind $lane] height] }]
     incr lane
   }
   return $height
+}
+
+# west edge of the logic beside a lane's stack, or nothing where its tables lie side by side
+proc stack_east_edge { macros } {
+  set table_0 [[dict get $macros table_0] getBBox]
+  set table_1 [[dict get $macros table_1] getBBox]
+  if { [$table_1 yMin] < [$table_0 yMax] } {
+    return ""
+  }
+  set edge 0.0
+  dict for { role inst } $macros {
+    set edge [expr { max($edge, [microns [[$inst getBBox] xMax]] + $::macro_halo) }]
+  }
+  return $edge
 }
 
 # registers loaded straight from a macro's outputs, each with the x of its pin

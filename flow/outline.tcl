@@ -45,8 +45,7 @@ set linear [expr { 2 * $margin_y + 2 * $aspect * $margin_x }]
 set die_width [expr { ($linear + sqrt($linear * $linear
   - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect) }]
 
-# The strips set a floor on the height. With three lanes every strip is stacked, and the
-# floor lies above the height that the area gives.
+# The strips set a floor on the height, for an area too small to hold them.
 set lane_count [dict size [lane_macros]]
 for { set pass 0 } { $pass < 2 } { incr pass } {
   set core_width [expr { $die_width - 2 * $margin_x }]

@@ -100,16 +100,25 @@ set width [microns [$die dx]]
 set test [concat scan_en test_mode [lane_bits scan_in 0 1] [lane_bits scan_out 0 1]]
 place_group $test north [expr { 0.15 * $width }]
 place_group {core_rst_n core_clk} north [expr { 0.4 * $width }]
+
+# Where the top lane is stacked, its logic reaches the north edge east of the stack, and
+# the AHB slave, the bridge and the strobe registers lie at the top of it. Their pins go
+# over that logic.
+set logic_left [stack_east_edge [dict get $lanes [lindex [dict keys $lanes] end]]]
+if { $logic_left == "" } {
+  set logic_left [microns [$die xMin]]
+}
+set logic_width [expr { [microns [$die xMax]] - $logic_left }]
 set ahb [list ahb_hresetn ahb_hclk ahb_hsel ahb_hready ahb_hwrite ahb_hreadyout ahb_hresp]
 foreach bus {ahb_htrans ahb_hsize ahb_haddr ahb_hwdata ahb_hrdata} {
   lappend ahb {*}[lane_bits $bus 0 1]
 }
-place_group $ahb north [expr { 0.55 * $width }]
+place_group $ahb north [expr { $logic_left + 0.55 * $logic_width }]
 set strobes {}
 for { set lane 0 } { $lane < $lane_count } { incr lane } {
   lappend strobes {*}[lane_bits sym_start $lane $lane_count]
 }
-place_group $strobes north [expr { 0.85 * $width }]
+place_group $strobes north [expr { $logic_left + 0.85 * $logic_width }]
 
 set unplaced {}
 foreach port [$block getBTerms] {

@@ -11,3 +11,17 @@ report_checks -corner slow -path_delay max -group_path_count 1 -fields {slew cap
 report_checks -corner slow -path_delay max -slack_max 0 -format end -group_path_count 10000 \
   -endpoint_path_count 1 >> $report
 puts [exec head -2 $report]
+
+# the plan's tight paths: packing loop, RS feedback, memory reads and the ports
+foreach { title from to } [list \
+  "packing loop, bit pointer" [get_cells *.u_mapper.pointer*] [get_cells *.u_mapper.*] \
+  "packing loop, remaining bits" [get_cells *.u_mapper.remaining*] [get_cells *.u_mapper.remaining*] \
+  "RS feedback" [get_cells *.u_rs.stage*] [get_cells *.u_rs.stage*] \
+  "memory reads" [get_cells *.u_sram] [all_registers] \
+  "input ports" [all_inputs -no_clocks] [all_registers] \
+  "output ports" [all_registers] [all_outputs]] {
+  set handle [open $report a]
+  puts $handle "\n$title"
+  close $handle
+  report_checks -corner slow -path_delay max -from $from -to $to -fields {slew cap fanout} >> $report
+}

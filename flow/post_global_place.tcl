@@ -8,11 +8,3 @@ foreach { lane macros } [lane_macros] {
     }
   }
 }
-
-set spares [file dirname [info script]]/spares.tcl
-if { [file exists $spares] } {
-  source $spares
-
-  # supplies of the spare cells
-  global_connect
-}

@@ -14,8 +14,8 @@ set tie_fanout 8
 set clock_ports {core_clk ahb_hclk}
 set tone_clusters_per_lane 3
 set status_clusters_per_lane 2
-set tone_register_pattern *tone_out*
-set status_register_patterns {*lane_regs* *status*}
+set tone_register_pattern *.u_tone_out.tone_*
+set status_register_patterns {*.u_regs.status*}
 
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
