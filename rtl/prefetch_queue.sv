@@ -1,0 +1,127 @@
+module prefetch_queue (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        run,
+    input  logic        restart,
+    input  logic        hold,
+    input  logic [9:0]  start_word,
+    input  logic        bound_valid,
+    input  logic [9:0]  last_offset,
+    input  logic [11:0] frame_end,
+    input  logic [11:0] write_pointer,
+    output logic        read_enable,
+    output logic [8:0]  read_addr,
+    input  logic [31:0] read_data,
+    input  logic        pop,
+    output logic        head_valid,
+    output logic [31:0] head,
+    output logic        data_wait
+);
+
+    logic [9:0]       read_word;
+    logic [9:0]       read_count;
+    logic             issued;
+    logic [31:0]      fetched;
+    logic             fetched_valid;
+    logic [3:0][31:0] entry;
+    logic [1:0]       write_slot;
+    logic [1:0]       read_slot;
+    logic [2:0]       count;
+    logic [2:0]       outstanding;
+    logic             last_word;
+    logic             beyond;
+    logic [11:0]      word_distance;
+    logic [11:0]      end_distance;
+    logic             available;
+    logic             room;
+    logic             push;
+    logic             take;
+
+    // words of the frame, known once the strobe has given its size
+    assign last_word = bound_valid & (read_count == last_offset);
+    assign beyond = bound_valid & (read_count > last_offset);
+
+    // a word is read once every byte of it that the frame needs is in the buffer, byte b when (wp - b - 1) mod 4096 < 2048
+    assign word_distance = write_pointer + ~{read_word, 2'b11};
+    assign end_distance = write_pointer + ~frame_end;
+    assign available = !(last_word ? end_distance[11] : word_distance[11]) & !hold;
+
+    assign outstanding = count + {2'd0, issued} + {2'd0, fetched_valid};
+    assign room = outstanding < 3'd4;
+
+    // a read issued in the restart cycle is dropped by its valid bit, so the restart stays off the memory pins
+    assign read_enable = run & !beyond & room & available;
+    assign read_addr = read_word[8:0];
+
+    assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= 10'd0;
+            read_count <= 10'd0;
+        end else if (!run) begin
+            read_word <= 10'd0;
+            read_count <= 10'd0;
+        end else if (restart) begin
+            read_word <= start_word;
+            read_count <= 10'd0;
+        end else if (read_enable) begin
+            read_word <= read_word + 10'd1;
+            read_count <= read_count + 10'd1;
+        end
+    end
+
+    // read data registered with nothing in front
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetched <= 32'd0;
+        end else begin
+            fetched <= read_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issued <= 1'b0;
+            fetched_valid <= 1'b0;
+        end else begin
+            issued <= read_enable & !restart;
+            fetched_valid <= issued & run & !restart;
+        end
+    end
+
+    // four-word queue
+    assign push = fetched_valid;
+    assign take = pop & head_valid & !restart;
+    assign head_valid = count != 3'd0;
+    assign head = entry[read_slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= 2'd0;
+            read_slot <= 2'd0;
+            count <= 3'd0;
+        end else if (!run | restart) begin
+            write_slot <= 2'd0;
+            read_slot <= 2'd0;
+            count <= 3'd0;
+        end else begin
+            if (push) begin
+                write_slot <= write_slot + 2'd1;
+            end
+            if (take) begin
+                read_slot <= read_slot + 2'd1;
+            end
+            count <= count + {2'd0, push} - {2'd0, take};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry <= '0;
+        end else if (push) begin
+            entry[write_slot] <= fetched;
+        end
+    end
+
+endmodule
