@@ -1,0 +1,202 @@
+foreach variable {CLOCK_REPORT_LEFS CLOCK_REPORT_DEF CLOCK_REPORT_LIBS CLOCK_REPORT_CORNER CLOCK_REPORT_SDC} {
+    if {![info exists ::env($variable)]} {
+        puts "clock_report: FAIL, $variable is not set"
+        exit 1
+    }
+}
+set corner $::env(CLOCK_REPORT_CORNER)
+set failures 0
+
+proc fail {message} {
+    incr ::failures
+    puts "clock_report: $::corner FAIL $message"
+}
+
+foreach lef $::env(CLOCK_REPORT_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(CLOCK_REPORT_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(CLOCK_REPORT_DEF)
+
+# constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics
+# Without extracted parasitics the wires are estimated from placement, with the
+# layer values that the flow itself uses.
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+    set parasitics "extracted from [file tail $::env(CLOCK_REPORT_SPEF)]"
+} else {
+    source $::env(CLOCK_REPORT_RC)
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "clock_report: $corner corner, [file tail $::env(CLOCK_REPORT_DEF)], parasitics $parasitics"
+
+# limits
+# A group passes when every arrival lies within the fraction of the period or within
+# the fixed bound of the group's mean, whichever is larger. Port registers alone get
+# the tighter pair, and with the memories and their output registers the wider one.
+set port_limit {0.02 0.300}
+set macro_limit {0.03 0.500}
+
+# register of each clock pin, by clock
+set register_clock {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        dict set register_clock [get_full_name [get_cells -of_objects $pin]] [get_name $clock]
+    }
+}
+
+proc clock_pin {instance} {
+    foreach name {CLK CLK_N GATE_N} {
+        set pins [get_pins -quiet "[get_full_name $instance]/$name"]
+        if {[llength $pins] == 1} {
+            return $pins
+        }
+    }
+    return ""
+}
+
+# registers on port paths
+# Inputs that case analysis holds and the clock ports start no port path. A register
+# counts when a data pin (D or SCD) is reached from an input, or its Q reaches an output.
+set constant_ports {scan_en test_mode}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_registers {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $clock_ports $name] >= 0 || [lsearch -exact $constant_ports $name] >= 0} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin is_port] || [lsearch -exact {D SCD} [get_property $pin lib_pin_name]] < 0} {
+            continue
+        }
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+# memories and the registers behind their outputs
+set macro_pins {}
+set macro_registers {}
+set macros {}
+foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+        lappend macros [get_cells [$instance getName]]
+    }
+}
+foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            lappend macro_pins [get_full_name $pin]
+        }
+    }
+    foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+        foreach pin [get_fanout -from $output -endpoints_only -flat] {
+            if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
+                dict set macro_registers [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+}
+
+proc late_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        return ""
+    }
+    return $arrival
+}
+
+# arrivals of a group of pins, against the group's limit
+proc judge {label period limit pins} {
+    if {[llength $pins] == 0} {
+        fail "$label has no pin"
+        return
+    }
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [late_arrival [get_pins $pin]]
+        if {$arrival eq ""} {
+            fail "$label: $pin has no clock arrival"
+            continue
+        }
+        lappend arrivals [list $arrival $pin]
+    }
+    if {[llength $arrivals] == 0} {
+        return
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set values [lmap item $arrivals {lindex $item 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    set spread [expr {max($latest - $mean, $mean - $earliest)}]
+    lassign $limit fraction bound
+    set allowed [expr {max($fraction * $period, $bound)}]
+    puts [format "clock_report: %s %-34s %5d pins  insertion %.3f to %.3f mean %.3f ns  skew %.3f  from mean %.3f  limit %.3f ns" \
+        $::corner $label [llength $values] $earliest $latest $mean [expr {$latest - $earliest}] $spread $allowed]
+    puts "clock_report: $::corner   earliest $earliest_pin"
+    puts "clock_report: $::corner   latest   $latest_pin"
+    if {$spread > $allowed} {
+        fail [format "%s arrivals stand %.3f ns from their mean, over %.3f ns" $label $spread $allowed]
+    }
+}
+
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set period [get_property $clock period]
+    set ports {}
+    dict for {name unused} $port_registers {
+        if {[dict exists $register_clock $name] && [dict get $register_clock $name] eq $clock_name} {
+            lappend ports [get_full_name [clock_pin [get_cells $name]]]
+        }
+    }
+    judge "$clock_name port registers" $period $port_limit $ports
+
+    # memories are judged on the clock that reaches them
+    set memory {}
+    foreach pin $macro_pins {
+        if {[late_arrival [get_pins $pin]] ne "" && [lsearch -exact [get_name [get_property [get_pins $pin] clocks]] $clock_name] >= 0} {
+            lappend memory $pin
+        }
+    }
+    if {[llength $memory] == 0} {
+        continue
+    }
+    set outputs {}
+    dict for {name unused} $macro_registers {
+        if {[dict exists $register_clock $name] && [dict get $register_clock $name] eq $clock_name} {
+            lappend outputs [get_full_name [clock_pin [get_cells $name]]]
+        }
+    }
+    judge "$clock_name memory clock pins" $period $macro_limit $memory
+    judge "$clock_name memory output registers" $period $macro_limit $outputs
+    judge "$clock_name ports, memories, outputs" $period $macro_limit [concat $ports $memory $outputs]
+}
+
+if {$failures > 0} {
+    puts "clock_report: $corner FAIL, $failures findings"
+    exit 1
+}
+puts "clock_report: $corner PASS"
+exit 0
