@@ -8,13 +8,15 @@ LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/base
 LAYOUT_PNR = /usr/local/bin/laypnr
 
 # The netlist is copied in by hand and make is told (-o) not to rebuild it, so the flow
-# never runs its own synthesis. A new netlist removes the stages built from the old one.
+# never runs its own synthesis. A new netlist removes the stages built from the old one,
+# and the congestion reports, which the router writes only where it finds overflow.
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(LAYOUT_HOME)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_FLOW_ARGS) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-def layout-check layout-picture
+.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
+	layout-def layout-check layout-picture layout-final-picture layout-fill-path
 
 # A new netlist, constraint or layout script takes the flow back to its first stage.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) flow/config.mk
@@ -24,6 +26,7 @@ layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_INPUTS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/1_synth.*
+	rm -f $(LAYOUT_HOME)/reports/ihp-sg13g2/dtu_enc/base/congestion*.rpt
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	cp $(LAYOUT_NETLIST) $@
 
@@ -38,6 +41,13 @@ layout-cts: layout-netlist
 
 layout-grt: layout-netlist
 	$(LAYOUT_MAKE) grt
+
+layout-route: layout-netlist
+	$(LAYOUT_MAKE) route
+
+# final database, DEF, netlist and the GDS streamed from that DEF
+layout-final: layout-netlist
+	$(LAYOUT_MAKE) finish
 
 # The open tools read the placed design as DEF, since they can't read laypnr's database.
 $(LAYOUT_HOME)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
@@ -55,3 +65,12 @@ LAYOUT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 layout-check: $(LAYOUT_HOME)/placed.def
 	$(LAYOUT_MAKE) --no-print-directory $(addprefix print-,$(LAYOUT_SETTINGS)) > $(LAYOUT_HOME)/settings.txt
 	CHECK_DEF=$< CHECK_SETTINGS=$(LAYOUT_HOME)/settings.txt openroad -exit scripts/check_floorplan.tcl
+
+layout-final-picture: layout-final
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_HOME)/final.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit scripts/layout_picture.tcl
+
+# The respin's tail-fill nets are moved in memory only, and their paths timed at the slow corner.
+layout-fill-path: layout-final
+	FILL_DEF=$(LAYOUT_RESULTS)/6_final.def FILL_SDC=$(LAYOUT_SDC) FILL_REPORT=$(LAYOUT_HOME)/fill_path_slack.rpt \
+		openroad -exit scripts/fill_path_slack.tcl
