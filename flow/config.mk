@@ -45,11 +45,28 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.5
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+# The tree builder spends skew on the data paths unless a limit bounds it. Its arguments
+# replace the cluster size, which the fanout limit of 8 binds on clock nets too. No buffer
+# distance is given, since one of 200 um deepened the tree from 10 to 36 levels and its
+# insertion delay from 1.7 to 3.0 ns.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+
+# Port budgets follow the tree, so timing is repaired only after the constraints are
+# read again with it built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Hold into the memories' inputs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: signals on Metal2 to Metal5 above the cells' Metal1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# antenna repair once, with a margin, after the global routes and their repairs
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# finishing: fill cells alone, since the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

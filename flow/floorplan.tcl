@@ -60,6 +60,19 @@ foreach { lane macros } $lanes {
     [expr { $core_left + $core_width }] [microns [$east yMax]]]
 }
 
+# The register buses run between the bridge at the north edge and every lane along the
+# east side of the stacks, where the macros leave vertical wires only the rows beyond
+# their halos. A strip kept free of logic there holds them: without it global routing
+# overflowed at the mouths of the shared channels.
+foreach { lane macros } $lanes {
+  if { [lindex $kinds $lane] != "stacked" } {
+    continue
+  }
+  set edge [stack_east_edge $macros]
+  create_blockage -soft -region [list $edge [microns [[[dict get $macros table_0] getBBox] yMin]] \
+    [expr { $edge + $::bus_channel }] [microns [[[dict get $macros dfb] getBBox] yMax]]]
+}
+
 # keep-out in the south-east corner, out to the die's edges
 set die [$block getDieArea]
 set keepout_left [expr { $core_left + $core_width

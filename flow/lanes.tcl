@@ -9,6 +9,7 @@ set ::pin_channel 60.0
 set ::shared_channel 120.0
 set ::logic_band 172.0
 set ::east_channel 40.0
+set ::bus_channel 45.0
 set ::north_strip 120.0
 
 proc microns { dbu } {

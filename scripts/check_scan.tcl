@@ -334,7 +334,8 @@ set cell_area 0.0
 set spare_flops_by_clock {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    # fill cells of a finished layout are no standard-cell area
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
