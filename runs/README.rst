@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record here. Setup is at the slow corner and hold at the fast one, in ns.
+
+===  =========================================  =============  ========  ======  ======  ========  =====  ==============
+run  record                                     stage reached  WNS       TNS     hold    overflow  DRC    cell area um2
+===  =========================================  =============  ========  ======  ======  ========  =====  ==============
+1    First synthesis at four lanes              synthesis      +0.03 e   ..      ..      ..        ..     557,373
+2    Floorplan trials at four and three lanes   placement      +0.617    0       ..      ..        ..     ..
+3    First routed layout and sign-off run       sign-off       +1.135    0       +0.033  0         0      587,040
+===  =========================================  =============  ========  ======  ======  ========  =====  ==============
+
+``e`` marks the synthesis tool's own estimate of the layout. Run 2's figure is the four-lane placement, and the
+three-lane placement read -0.66 ns. Synthesis area is standard cells only, and layout area leaves out fill.
