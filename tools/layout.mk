@@ -46,8 +46,11 @@ layout-route: layout-netlist
 	$(LAYOUT_MAKE) route
 
 # final database, DEF, netlist and the GDS streamed from that DEF
+# The flow deletes routing obstructions from its final DEF, but the keep-out's must stay in the
+# hand-off, so the DEF is written again from the final database; the GDS has no obstructions.
 layout-final: layout-netlist
 	$(LAYOUT_MAKE) finish
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
 
 # The open tools read the placed design as DEF, since they can't read laypnr's database.
 $(LAYOUT_HOME)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
@@ -62,7 +65,9 @@ layout-picture: $(LAYOUT_HOME)/placed.def
 # The floorplan check reads the placed DEF and the flow's settings as make resolves them.
 LAYOUT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-layout-check: $(LAYOUT_HOME)/placed.def
+LAYOUT_CHECK_DEF ?= $(LAYOUT_HOME)/placed.def
+
+layout-check: $(LAYOUT_CHECK_DEF)
 	$(LAYOUT_MAKE) --no-print-directory $(addprefix print-,$(LAYOUT_SETTINGS)) > $(LAYOUT_HOME)/settings.txt
 	CHECK_DEF=$< CHECK_SETTINGS=$(LAYOUT_HOME)/settings.txt openroad -exit scripts/check_floorplan.tcl
 
