@@ -1,0 +1,162 @@
+# run by openroad with CHECK_NETLIST, CHECK_LEF and CHECK_LIBERTY (the timing views) set
+
+set failures 0
+
+proc verdict { name ok detail } {
+  puts [format "%s %s: %s" [expr { $ok ? "PASS" : "FAIL" }] $name $detail]
+  if { !$ok } {
+    incr ::failures
+  }
+}
+
+foreach name {CHECK_NETLIST CHECK_LEF CHECK_LIBERTY} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    puts "FAIL check: $name is not set"
+    exit 1
+  }
+  foreach path $::env($name) {
+    if { ![file exists $path] } {
+      puts "FAIL check: $path does not exist"
+      exit 1
+    }
+  }
+}
+
+# ports of the final netlist
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_verilog $::env(CHECK_NETLIST)
+link_design dtu_enc
+
+set ports [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+}
+verdict netlist [expr { [dict size $ports] > 0 }] "[dict size $ports] ports in $::env(CHECK_NETLIST)"
+
+# abstract: every port as a pin with shapes, supply pins on TopMetal1
+read_lef $::env(CHECK_LEF)
+set master [[ord::get_db] findMaster dtu_enc]
+if { $master eq "NULL" } {
+  verdict lef 0 "no macro dtu_enc in $::env(CHECK_LEF)"
+  exit 1
+}
+
+proc pin_layers { mterm } {
+  set layers [dict create]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" } {
+        dict incr layers [$layer getName]
+      }
+    }
+  }
+  return $layers
+}
+
+set missing {}
+set wrong_direction {}
+set bare {}
+set signal_layers [dict create]
+dict for {name direction} $ports {
+  set mterm [$master findMTerm $name]
+  if { $mterm eq "NULL" } {
+    lappend missing $name
+    continue
+  }
+  if { [string tolower [$mterm getIoType]] ne $direction } {
+    lappend wrong_direction $name
+  }
+  set layers [pin_layers $mterm]
+  if { ![dict size $layers] } {
+    lappend bare $name
+  }
+  dict for {layer count} $layers {
+    dict incr signal_layers $layer
+  }
+}
+set extra {}
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] ni {POWER GROUND} && ![dict exists $ports [$mterm getName]] } {
+    lappend extra [$mterm getName]
+  }
+}
+verdict "lef pins" [expr { ![llength $missing] && ![llength $extra] }] \
+  "[dict size $ports] ports, missing [llength $missing] {[lrange $missing 0 4]}, extra [llength $extra] {[lrange $extra 0 4]}"
+verdict "lef directions" [expr { ![llength $wrong_direction] }] "[llength $wrong_direction] differ {[lrange $wrong_direction 0 4]}"
+verdict "lef pin layers" [expr { ![llength $bare] }] "[llength $bare] pins without shapes {[lrange $bare 0 4]}, shapes by layer {$signal_layers}"
+
+foreach {name use} {VDD POWER VSS GROUND} {
+  set mterm [$master findMTerm $name]
+  if { $mterm eq "NULL" } {
+    verdict "lef $name" 0 "no pin"
+    continue
+  }
+  set layers [pin_layers $mterm]
+  verdict "lef $name" [expr { [$mterm getSigType] eq $use && [dict keys $layers] eq "TopMetal1" }] \
+    "use [$mterm getSigType], shapes by layer {$layers}"
+}
+puts [format "lef size: %.2f x %.2f um" [expr { [$master getWidth] / 1000.0 }] [expr { [$master getHeight] / 1000.0 }]]
+
+# timing views: the same ports, and a clock-to-output arc on every output
+foreach path $::env(CHECK_LIBERTY) {
+  set name [file rootname [file tail $path]]
+  if { [catch { read_liberty $path } message] } {
+    verdict "liberty $name" 0 "read_liberty: $message"
+    continue
+  }
+  set library [sta::find_liberty $name]
+  if { $library eq "NULL" } {
+    verdict "liberty $name" 0 "no library named $name"
+    continue
+  }
+  set cell [$library find_liberty_cell dtu_enc]
+  if { $cell eq "NULL" } {
+    verdict "liberty $name" 0 "no cell dtu_enc"
+    continue
+  }
+
+  set found [dict create]
+  foreach port [get_lib_pins $name/dtu_enc/*] {
+    if { ![$port is_bus] } {
+      dict set found [$port name] [get_property $port direction]
+    }
+  }
+  set missing {}
+  set wrong_direction {}
+  dict for {port direction} $ports {
+    if { ![dict exists $found $port] } {
+      lappend missing $port
+    } elseif { [dict get $found $port] ne $direction } {
+      lappend wrong_direction $port
+    }
+  }
+  set extra [lmap port [dict keys $found] { if { [dict exists $ports $port] } continue; set port }]
+  verdict "liberty $name ports" [expr { ![llength $missing] && ![llength $extra] && ![llength $wrong_direction] }] \
+    "[dict size $found] ports, missing [llength $missing] {[lrange $missing 0 4]}, extra [llength $extra], direction [llength $wrong_direction]"
+
+  set launched [dict create]
+  foreach arcs [$cell timing_arc_sets] {
+    set from [$arcs from]
+    set to [$arcs to]
+    if { $from ne "NULL" && $to ne "NULL" && [$arcs role] eq "Reg Clk to Q" } {
+      dict set launched [$to name] [$from name]
+    }
+  }
+  set outputs [dict keys [dict filter $ports value output]]
+  set unlaunched [lmap port $outputs { if { [dict exists $launched $port] } continue; set port }]
+  set tone [lsearch -all -inline [dict keys $launched] tone_*]
+  verdict "liberty $name clock to output" [expr { [llength $tone] && ![llength $unlaunched] }] \
+    "[llength $outputs] outputs, [llength $tone] tone outputs with one (tone_valid\[0\] from [expr { [dict exists $launched tone_valid\[0\]] ? [dict get $launched tone_valid\[0\]] : "none" }]), without one: [llength $unlaunched] {[lrange $unlaunched 0 4]}"
+}
+
+if { $failures } {
+  puts "views check: $failures failed"
+  exit 1
+}
+puts "views check: all passed"

@@ -1,0 +1,38 @@
+#!/bin/bash
+# Every step runs, so one failure does not hide the next; the summary line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+step model make model
+step signoff-sources make check-sources
+step synthesis make synth
+step placement make layout-place
+step placed-def make layout-def
+step floorplan-check make layout-check
+step scan-check make scan-check
+step equivalence make equiv-placed
+step signoff-early make early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
