@@ -1,0 +1,64 @@
+Integration
+===========
+
+The block is delivered as one hard macro, ``dtu_enc``, with three lanes. Its behaviour at the ports is specified in
+*Interface*, and its structure in *DTU encoder array*.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout into ``build/views``.
+
+======================================  ==============================================================================
+view                                    contents
+======================================  ==============================================================================
+``dtu_enc.gds``                         layout, with the kit's SRAMs as references
+``dtu_enc.lef``                         abstract: size, signal pins on Metal3 and Metal4, supply pins on TopMetal1
+``dtu_enc_slow_1p08V_125C.lib``         timing model at the slow corner
+``dtu_enc_typ_1p20V_25C.lib``           timing model at the typical corner
+``dtu_enc_fast_1p32V_m40C.lib``         timing model at the fast corner
+``dtu_enc.v``                           final netlist, without supply ports
+``dtu_enc.spef``                        parasitics of the final layout
+``dtu_enc.sdc``, ``dtu_enc_shift.sdc``  the block's constraints in functional and scan-shift mode
+======================================  ==============================================================================
+
+Each timing model is written in a session of its own, from constraints without the ports' driving cells, so the slow
+clock-to-output does not leak into the fast view and the chip's own drivers are not counted twice. The models leave
+out the bridge's crossing bounds, which name inner pins, so they are pessimistic on those paths. Flat timing of the
+chip with the block's netlist and SPEF is the reference.
+
+Outline and pins
+----------------
+
+The die is 1,556.16 x 2,491.02 um. Pins sit on Metal3 and Metal4: the DTU links on the west edge, each lane at its
+own strip, the tone links on the east edge above the keep-out, and AHB-Lite, the symbol strobes, clocks, resets and
+test ports on the north edge. The south-east corner, 317.28 um wide and 631.26 um tall, holds no cell and no wire on
+any layer, for the line-driver trim fuse bank.
+
+Signals use Metal1 to Metal5 inside the block. The abstract leaves gaps on Metal1 to Metal5 between the block's
+shapes, so the chip's router must be told not to route over the block below TopMetal1, for example by a routing
+blockage over its outline. The abstract leaves TopMetal2 free, for the chip's supply straps.
+
+Power
+-----
+
+VDD and VSS are on vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um. The IR-drop figures assume feeds
+where the chip's horizontal TopMetal2 straps cross them: VDD and VSS straps alternating every 75.6 um, each net every
+151.2 um, with the first VDD strap 37.8 um above the die's south edge. The specification's 3% drop is shared with the
+chip's grid, since the drops of the two levels add. A chip grid at another pitch needs the drop measured again.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (115 MHz) and ``ahb_hclk`` (50 MHz) are asynchronous to each other. Both are driven at 25 MHz in scan
+shift. Port budgets count from the mean clock arrival at the block's registers, so the chip's clock must reach both
+clock pins with the insertion delay of the block taken into account. ``core_rst_n`` may be asserted at any time and is
+synchronized inside. ``ahb_hresetn`` must be released synchronously to ``ahb_hclk``, as AHB-Lite requires. Both resets
+must be held for the minimum lengths that *Interface* gives.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. Chains 0 to 7 shift on ``core_clk`` and chain 8 on
+``ahb_hclk``, each from ``scan_in[n]`` to ``scan_out[n]`` on the rising edge, with no inversion. Chain lengths are
+reported by the scan-shift simulation of the final netlist.
