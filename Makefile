@@ -1,0 +1,63 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/layout.mk
+include tools/dft.mk
+include tools/views.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/dtu_enc.toml
+FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACRO_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: help check-sources equiv-placed scan-check scan-check-final floorplan-check-final early ci signoff signoff-run
+
+help:
+	@echo "make model          reference model checks"
+	@echo "make bench          every testbench run on the RTL"
+	@echo "make synth          synthesis into build/synth"
+	@echo "make layout-place   floorplan, grid, scan, spares and global placement"
+	@echo "make layout-final   clock tree, routing, fill and GDS"
+	@echo "make views          hand-off views in build/views"
+	@echo "make ci             what CI runs on every landing"
+	@echo "make signoff        everything from a clean build to GDS and views, then sign-off and the own checks"
+
+# sign-off of the sources: lock, design description, testbench and mutants
+check-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+
+# the last netlist of the placement flow against the RTL
+equiv-placed:
+	$(MAKE) dft-netlist DFT_STAGE=place
+	$(MAKE) equiv EQ_NETLIST=$(DFT_HOME)/place.v EQ_DIR=build/eq/placed
+
+scan-check: $(LAYOUT_HOME)/placed.def
+	SCAN_CHECK_DEF=$< SCAN_CHECK_LEFS="$(KIT_LEFS)" openroad -exit scripts/check_scan.tcl
+
+scan-check-final:
+	SCAN_CHECK_DEF=$(FINAL_DEF) SCAN_CHECK_LEFS="$(KIT_LEFS)" openroad -exit scripts/check_scan.tcl
+
+floorplan-check-final:
+	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_DEF)
+
+# constraints and placement rules on the placed layout
+early: $(LAYOUT_HOME)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+ci:
+	scripts/ci.sh
+
+# A release build starts empty, so every stage is redone from the committed files.
+signoff:
+	rm -rf build/synth build/flow build/eq build/dft build/views build/signoff/full
+	mkdir -p build/signoff
+	$(MAKE) synth
+	$(MAKE) layout-final layout-final-picture LAYOUT_CORES=8
+	$(MAKE) views
+	scripts/signoff.sh
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
