@@ -2,7 +2,7 @@ Interface
 =========
 
 The DTU encoder array has one DTU input link, one tone output link and one symbol strobe for each of its lanes, an
-AHB-Lite slave for configuration, two clocks, two resets and the scan ports. ``LANES`` is 4. Lane ``i`` uses bit ``i``
+AHB-Lite slave for configuration, two clocks, two resets and the scan ports. ``LANES`` is 3. Lane ``i`` uses bit ``i``
 of each one-bit vector and field ``i`` of each wider one, for example ``dtu_data[8*i+7:8*i]``.
 
 Ports

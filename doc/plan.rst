@@ -1,8 +1,8 @@
 DTU encoder array
 =================
 
-The DTU encoder array is the downstream data path of a four-port G.fast distribution-point chip in IHP SG13G2. It
-holds four identical lanes, one per line port, at 115 MHz. Each lane takes framed DTUs from the retransmission queue,
+The DTU encoder array is the downstream data path of a G.fast distribution-point chip in IHP SG13G2. It holds three
+identical lanes, one per line port, at 115 MHz. Each lane takes framed DTUs from the retransmission queue,
 scrambles and Reed-Solomon encodes them, buffers the codewords in its data-frame buffer (DFB), and maps the byte stream
 onto tones for the constellation encoder. Firmware configures the lanes and fills their bit tables over AHB-Lite.
 The block is one flat level, ``dtu_enc``. What is seen at the ports and registers is specified in *Interface*. This
@@ -11,7 +11,8 @@ document gives the structure, clocking, memories, floorplan and test of the impl
 Lanes
 -----
 
-The lane count is the parameter ``LANES``, 4, with a range of 3 to 4. A lane is a producer and a consumer around its
+The lane count is the parameter ``LANES``, 3, with a range of 3 to 4. The first synthesis at four lanes gave 35,313
+cells against the 30,000 planned, so the block has the three lanes that the requirements accept in that case. A lane is a producer and a consumer around its
 DFB.
 
 The producer accepts one DTU byte a cycle on the DTU link, scrambles it and feeds the Reed-Solomon encoder. The
@@ -141,21 +142,21 @@ every layer, for the line-driver trim fuse bank. It takes 5% of the core, so the
    A_{core} = \frac{A_{cells} + A_{spares} + 1.803\ \mathrm{mm^2}}{0.52 \times 0.95}, \qquad
    W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
 
-For a planned 0.55 mm2 of cells and spares this gives 4.76 mm2, about 1.73 x 2.76 mm.
+For the synthesized three-lane netlist, with flops counted at their scan area and spares by the density rule, this
+gives a core of 1,536.00 x 2,468.34 um and a die of 1,556.16 x 2,491.02 um.
 
 The lanes are horizontal strips, lane 0 at the south, so each lane's data flows west to east from its DTU pins to its
-tone pins. A north strip of about 120 um holds the AHB slave, the two halves of the bridge and the strobe registers.
-Lanes 1 to 3 each take a strip of about 603 um. The DFB sits at the strip's west end with its pins facing up (MX), the
-two tables sit side by side at the top with their pins facing down (R0), and the logic band of about 172 um between
-them holds the encoder at its west end and the mapper at its east end. Lane 0's strip is about 812 um tall and only
-four fifths of the width, west of the keep-out. Its macros are stacked at the west end, table 0 (MX) and table 1 (R0)
-facing one shared channel of 120 um and the DFB (MX) above them, and its logic lies east of the stack. With three lanes
-the core is about 1,500 um wide, too narrow for two tables side by side with halos (1,609 um), so every lane takes
-lane 0's stacked arrangement. The floorplan script derives the arrangement from ``LANES`` and the macro sizes.
+tone pins. A core about 1,540 um wide is too narrow for two tables side by side with their halos (1,609 um), so every
+lane is a stack at the west end: table 0 (MX) and table 1 (R0) facing one shared channel of 120 um, and the DFB (MX)
+above them with its pins facing up. Each strip is about 812 um tall and its logic lies east of the stack. Three strips
+fill the core's height, so there is no separate north strip. The AHB slave, the two halves of the bridge and the strobe
+registers are fenced at the top of lane 2's logic area, under the AHB pins. Lane 0's logic lies north and west of the
+keep-out. A strip 45 um wide east of each stack is kept free of logic for the register buses, which run from the bridge
+down the die beside the stacks. The floorplan script derives the arrangement from ``LANES`` and the macro sizes, and
+with four lanes it places lanes 1 to 3 with the tables side by side under a north strip.
 
 Each macro has a halo of at least 10 um on its three plain sides and a pin channel of at least 60 um on its pin side.
-The channels between the tables and at the east edge carry the vertical buses from the north strip, because the
-macros block Metal1 to Metal4. West-east signal wires cross the macros on Metal5 between the grid's straps.
+The channels east of the stacks carry the vertical buses, because the macros block Metal1 to Metal4. West-east signal wires cross the macros on Metal5 between the grid's straps.
 
 Pins are placed by script, by interface and lane, on Metal3 and Metal4: DTU links on the west edge and tone links on
 the east edge, each at its lane's strip, with lane 0's tone pins just above the keep-out; AHB-Lite, strobes, clocks,
@@ -181,8 +182,9 @@ tied low until stitching.
 Spares
 ------
 
-Spares are sized by the density rule, at least one flop and five gates in every 100 um square of placeable area. For
-about 255 squares that is near 5% of the cell area, above the 3% floor, and the outline carries it. A denser cluster
+Spares are sized by the density rule, at least one flop and five gates in every 100 um square of placeable area.  The
+three-lane layout has 269 such squares and 284 spare clusters, about 6% of the cell area, above the 3% floor, and the
+outline carries it. A denser cluster
 sits beside each lane's tone output register and its status register. Spare flops are on the clock of the logic
 around them and are scan-stitched in the base.
 
