@@ -62,6 +62,7 @@ module tone_mapper (
     logic        writer_phase;
     logic        writer_moved;
     logic        behind_range;
+    logic        window_left;
 
     logic [3:0][10:0] first_index;
     logic [3:0][3:0]  first_load;
@@ -263,7 +264,10 @@ module tone_mapper (
     // Bytes that a discard skipped before the writer produced them. The writer moves at most one byte a cycle, and
     // each move is counted a cycle late, so the lead is held against the writer of two cycles before.
     assign behind = refill_start - write_pointer;
-    assign behind_range = (behind != 12'd0) & (behind <= 12'd2048);
+
+    // A distance of 2,048 is also a full buffer, with the writer 2,048 bytes past the new start. The writer can be
+    // that far behind only when nothing of a 2,048-byte frame arrived, so the window never left the frame's first word.
+    assign behind_range = (behind != 12'd0) & (!behind[11] | ((behind[10:0] == 11'd0) & !window_left));
 
     always_comb begin
         lead_next = lead;
@@ -284,6 +288,7 @@ module tone_mapper (
             refill_due <= 1'b0;
             writer_phase <= 1'b0;
             writer_moved <= 1'b0;
+            window_left <= 1'b0;
             lead <= 16'd0;
             ahead <= 1'b0;
         end else if (!run) begin
@@ -291,6 +296,7 @@ module tone_mapper (
             refill_due <= 1'b0;
             writer_phase <= 1'b0;
             writer_moved <= 1'b0;
+            window_left <= 1'b0;
             lead <= 16'd0;
             ahead <= 1'b0;
         end else begin
@@ -298,6 +304,7 @@ module tone_mapper (
             refill_due <= symbol_end;
             writer_phase <= write_pointer[0];
             writer_moved <= write_pointer[0] != writer_phase;
+            window_left <= window_word != frame_start[11:2];
             if (refill) begin
                 refill_start <= next_start;
                 refill_step <= frame_bytes;
