@@ -43,6 +43,10 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.5
+# Extracted slews into the memories' address pins came out above the placement estimate
+# (0.615 ns against a 0.595 ns limit at slow), so repair keeps a margin; the one pin still
+# over after routing is mended by the ECO stage.
+export SLEW_MARGIN = 20
 
 # clock tree
 # The tree builder spends skew on the data paths unless a limit bounds it. Its arguments
