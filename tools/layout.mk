@@ -20,6 +20,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/conf
 
 # A new netlist, constraint or layout script takes the flow back to its first stage.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) flow/config.mk
+# The ECO stage works on the final layout and leaves the flow's own stages as they are.
+LAYOUT_INPUTS := $(filter-out flow/eco.tcl,$(LAYOUT_INPUTS))
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 
@@ -79,3 +81,17 @@ layout-final-picture: layout-final
 layout-fill-path: layout-final
 	FILL_DEF=$(LAYOUT_RESULTS)/6_final.def FILL_SDC=$(LAYOUT_SDC) FILL_REPORT=$(LAYOUT_HOME)/fill_path_slack.rpt \
 		openroad -exit scripts/fill_path_slack.tcl
+
+# ECO on the final layout: a buffer at each memory input whose slew is over its limit,
+# placed and routed incrementally, then the flow's report and GDS steps for that variant.
+LAYOUT_ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
+LAYOUT_ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+
+.PHONY: layout-eco
+
+layout-eco: layout-final
+	ECO_SOURCE_DIR=$(abspath $(LAYOUT_RESULTS)) $(LAYOUT_ECO_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	$(LAYOUT_ECO_MAKE) do-6_report do-gds
+	cp $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
+	LAYOUT_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
