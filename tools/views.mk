@@ -1,6 +1,6 @@
 # Hand-off views of the final layout, written by laypnr, which alone reads the final database.
 LAYOUT_HOME ?= build/flow
-VIEWS_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/base
+VIEWS_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_PNR = /usr/local/bin/laypnr

@@ -1,0 +1,133 @@
+# final layout at both corners
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+set source_dir $::env(ECO_SOURCE_DIR)
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $source_dir/6_final.spef
+read_spef -corner fast $source_dir/6_final.spef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# memory inputs over their slew limits
+proc memory_pins_over { block factor } {
+  set memory_pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        dict set memory_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName] $iterm
+      }
+    }
+  }
+  set found {}
+  foreach corner {slow fast} {
+    with_output_to_variable checks {
+      report_check_types -max_slew -max_count 1000000 -digits 4 -corner $corner
+    }
+    foreach line [split $checks \n] {
+      if { [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack]
+        && [dict exists $memory_pins $pin] && $slew > $limit * $factor } {
+        puts [format "eco: %s at %s, slew %.4f ns, limit %.4f ns" $pin $corner $slew $limit]
+        dict set found $pin [dict get $memory_pins $pin]
+      }
+    }
+  }
+  return $found
+}
+
+# The router's extraction reads these slews some 5 % lower than the sign-off extraction,
+# so a pin counts from its limit less the repair's slew margin, as in the flow's repair.
+set slow_pins [memory_pins_over $block [expr { 1.0 - $::env(SLEW_MARGIN) / 100.0 }]]
+if { [dict size $slow_pins] == 0 } {
+  puts "eco: no memory input over its slew limit less the margin"
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# a buffer at each such pin, on the rows nearest to it
+set slew_buffer sg13g2_buf_2
+set touched_nets {}
+set new_cells {}
+dict for { pin iterm } $slow_pins {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }]
+  set y [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
+  lappend touched_nets [$net getName]
+  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pin] \
+    -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend new_cells $buffer_inst
+  lappend touched_nets [[$iterm getNet] getName]
+  puts "eco: [get_full_name $buffer] ($slew_buffer) drives $pin from net [$net getName]"
+}
+
+# Only the new cells are legalized: all others are locked around the placement.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s placed at %.2f %.2f" [$inst getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+
+# reroute the touched nets
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# slews and slack on the new wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set report $::env(REPORTS_DIR)/6_0_eco.rpt
+set handle [open $report w]
+foreach corner {slow fast} {
+  puts $handle [format "%s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+close $handle
+foreach corner {slow fast} {
+  foreach name [lsort -unique $touched_nets] {
+    report_check_types -max_slew -net [get_nets $name] -corner $corner -max_count 4 -digits 4 >> $report
+  }
+}
+puts [exec cat $report]
+if { [dict size [memory_pins_over $block 1.0]] > 0 } {
+  error "eco: memory inputs are still over their slew limits"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
