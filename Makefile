@@ -9,7 +9,7 @@ include tools/views.mk
 include model/model.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
-FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(MACRO_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
@@ -55,7 +55,7 @@ signoff:
 	rm -rf build/synth build/flow build/eq build/dft build/views build/signoff/full
 	mkdir -p build/signoff
 	$(MAKE) synth
-	$(MAKE) layout-final layout-final-picture LAYOUT_CORES=8
+	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
 	$(MAKE) views
 	scripts/signoff.sh
 

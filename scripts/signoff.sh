@@ -13,9 +13,10 @@ fi
 for target in floorplan-check-final scan-check-final layout-fill-path; do
     make "$target" || failures+=("$target")
 done
-make scan-sim DFT_STAGE=final || failures+=("scan-sim")
-make four-state DFT_STAGE=final || failures+=("four-state")
-make clock-report DFT_CLOCK_STAGE=final || failures+=("clock-report")
+eco=build/flow/results/ihp-sg13g2/dtu_enc/eco
+make scan-sim DFT_STAGE=final DFT_RESULTS=$eco || failures+=("scan-sim")
+make four-state DFT_STAGE=final DFT_RESULTS=$eco || failures+=("four-state")
+make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$eco || failures+=("clock-report")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
