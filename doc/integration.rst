@@ -30,7 +30,7 @@ chip with the block's netlist and SPEF is the reference.
 Outline and pins
 ----------------
 
-The die is 1,556.16 x 2,491.02 um. Pins sit on Metal3 and Metal4: the DTU links on the west edge, each lane at its
+The die is 1,555.68 x 2,491.02 um. Pins sit on Metal3 and Metal4: the DTU links on the west edge, each lane at its
 own strip, the tone links on the east edge above the keep-out, and AHB-Lite, the symbol strobes, clocks, resets and
 test ports on the north edge. The south-east corner, 317.28 um wide and 631.26 um tall, holds no cell and no wire on
 any layer, for the line-driver trim fuse bank.

@@ -143,7 +143,7 @@ every layer, for the line-driver trim fuse bank. It takes 5% of the core, so the
    W = \sqrt{A_{core} / 1.6}, \qquad H = 1.6\,W
 
 For the synthesized three-lane netlist, with flops counted at their scan area and spares by the density rule, this
-gives a core of 1,536.00 x 2,468.34 um and a die of 1,556.16 x 2,491.02 um.
+gives a core of 1,535.52 x 2,468.34 um and a die of 1,555.68 x 2,491.02 um.
 
 The lanes are horizontal strips, lane 0 at the south, so each lane's data flows west to east from its DTU pins to its
 tone pins. A core about 1,540 um wide is too narrow for two tables side by side with their halos (1,609 um), so every
@@ -204,3 +204,9 @@ depends on the DTU link's timing, so no model can predict it from the data.
 The swap-late flag is a sticky status bit per lane, set when a swap command arrives after its swap symbol began. It
 takes a spare flop and about five gates a lane, 24 in all. The status word's reserved bit keeps its read-path leg, a
 kept AND gate on a kept tie-low cell, so reading the flag takes no further gate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d333184, after the testbench's first full runs on it. From then on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it in the runs.

@@ -12,7 +12,7 @@ The writer had lapped the mapper by two whole buffers. When the mapper reloads f
 the writer is behind the new frame's start, in 12 bits, and took 1 to 2,048 as "behind". A distance of exactly 2,048
 also means a full DFB, with the writer 2,048 bytes past the start. A full buffer was therefore read as a writer left
 behind, the release pointer followed the write pointer, and the writer never stalled. Frames of 2,048 bytes never
-reach a reload with the buffer full, so the workload passed. The fix (commit following 576c53c) takes a distance of
+reach a reload with the buffer full, so the workload passed. The fix (commit d333184) takes a distance of
 2,048 as "behind" only while the window has not left the frame's first word.
 
 The swap run then failed only on a status check that expected ``OVERRUN`` clear after bursts of strobes three cycles

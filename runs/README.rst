@@ -9,6 +9,8 @@ run  record                                     stage reached  WNS       TNS    
 1    First synthesis at four lanes              synthesis      +0.03 e   ..      ..      ..        ..     557,373
 2    Floorplan trials at four and three lanes   placement      +0.617    0       ..      ..        ..     ..
 3    First routed layout and sign-off run       sign-off       +1.135    0       +0.033  0         0      587,040
+4    Testbench on the RTL                       bench          ..        ..      ..      ..        ..     ..
+5    Sign-off of the base layout                sign-off       +1.098    0       +0.073  0         0      583,770
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. Run 2's figure is the four-lane placement, and the

@@ -8,41 +8,47 @@ synthesis at four lanes came to 35,313 cells against the 30,000 planned, and nin
 
 <img src="runs/layout.png" width="240" alt="routed layout: macro stacks at the west, logic to the east, keep-out at the south-east">
 
-**Not signed off.** The layout passes every layout, timing and deck check, but the testbench runs, and with them
-coverage, mutants, gate simulation, power, IR drop and the workload goals, are still open. See Status.
+**Signed off (base).** The whole sign-off run gave SIGNOFF PASS on the ECO layout, and the project's own checks
+passed on it (record 5 in `runs/`). The respin is not built. RTL freeze is declared at commit d333184: from then on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the sign-off run of record 3 in `runs/` (RTL of commit 3035b65, layout scripts of commit 4bb66cf,
-sign-off configuration of commit b3d53f5), unless the row names another run.
+Figures are from the sign-off run of record 5 in `runs/` (RTL of commit d333184, layout and sign-off configuration of
+commit c4b1eb2) and from the project's own checks on that layout.
 
-| target | specification | measured | run |
+| target | specification | measured | check |
 | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns, 260 ps uncertainty | +1.135 ns slack | sign-off, record 3 |
-| hold at fast, 50 ps uncertainty | >= 0 | +0.033 ns | sign-off, record 3 |
-| AHB clock | 20 ns, 600 ps uncertainty | met (in setup above) | sign-off, record 3 |
-| scan shift, both clocks | 40 ns | met (in setup above) | sign-off, record 3 |
-| port budgets | DTU 3.9, tone 4.3, AHB 10 ns | sdc and constrained pass | sign-off, record 3 |
-| outline | 1.6:1 at 52% utilization | 1,556.16 x 2,491.02 um die, 52.0% planned, 51.2% routed | floorplan check, record 3 |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns, 260 ps uncertainty | +1.098 ns slack | sign-off slack |
+| AHB clock and scan shift | 20 ns, 600 ps; 40 ns | met, within the slack above | sign-off slack |
+| hold at fast and slow, 50 ps uncertainty | >= 0 | +0.073 ns | sign-off slack |
+| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | sign-off sdc, slack |
+| skew at port registers | within 2% of the period or 300 ps | 66 ps | sign-off clocks |
+| outline | 1.6:1 at 52% utilization less the keep-out | 1,555.68 x 2,491.02 um die, 52.0% planned | floorplan check |
 | keep-out | south-east fifth by quarter, no cells or routing | blocked on every layer, empty | floorplan check |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | routing, floorplan check |
-| static IR drop | 3% per rail | not measured | open |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 6.1%, every square | scan check, record 3 |
-| scan | 8 core chains within 10%, 1 AHB chain | 550 to 551 flops, AHB 109 | scan-shift simulation |
-| DRC, LVS | no violation | 0, 0 | sign-off, record 3 |
-| symbol_cycles | at most 2,060 | not measured yet | open |
-| first_tone_cycles | at most 6 | not measured yet | open |
-| underruns | 0 | not measured yet | open |
-| cells | about 30,000 as placed | 27,212 synthesized | sign-off, record 3 |
+| signal layers | Metal1 to Metal5, grid to TopMetal1 | signals Metal2 to Metal5 | sign-off routing |
+| static IR drop | 3% per rail | 0.061% | sign-off ir |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 6.09%, every square | scan check |
+| scan | 8 core chains within 10%, 1 AHB chain | 551 to 552 flops, AHB 107 | scan-shift simulation |
+| DRC, LVS | no violation | 0, 0 | sign-off drc, lvs |
+| symbol_cycles | at most 2,060 | 2,049 | sign-off goals |
+| first_tone_cycles | at most 6 | 2 | sign-off goals |
+| underruns | 0 | 0 | sign-off goals |
+| respin fill path | 1 ns setup slack from scrambler to tone register | 6.11 ns | fill-path report |
+| coverage, mutants | 90%; 85% and 70% | 100% lines, 99.1% branches; 90% and 100% | sign-off |
+| cells | about 30,000 as placed | 27,271 synthesized, 35,738 placed | sign-off size, placement |
 
 ## Status
 
-Closed: constraints by mode, synthesis, floorplan, grid, scan, spares, clock tree, routing and GDS; the sign-off
-checks lock, design, size, structure, crossings, equiv, rtl, placement, macros, grid, antenna, routing, parasitics,
-corners, slack, clocks, electrical, sdc, constrained, exceptions, drc and lvs.
+Closed: every check of the sign-off command and the project's own checks on the base layout.
 
-Open: the items in `signoff/pending`, with their figures. The tail-fill rule of the respin is not settled (see the
-design review, R16), and the respin itself is not built.
+Open:
+- The respin (tail fill and the swap-late flag) is not built. The tail-fill rule is not settled (design review R16).
+- The block has three lanes, since four came to 35,313 cells at the first synthesis (record 1).
+- 35,738 cells are placed against the 30,000 estimated, of them about 1,700 spare cells and the scan-enable tree.
+- DRC ran without the density rules, and the kit's SRAMs are black boxes to DRC and LVS.
+- The floorplan change of design review R19 (no north strip with three stacked lanes) came after the architecture
+  review, and no separate review of it was run.
 
 ## Use
 
