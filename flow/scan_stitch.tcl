@@ -8,38 +8,7 @@ set band_height [expr {20 * $dbu}]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set enable_fanout 8
 
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(s?lgcp|slgcp)_} $master_name]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master_name]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # serpentine over bands across the long side
 # Points are {x y item}. The first half of the narrow side is walked away from

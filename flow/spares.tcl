@@ -17,38 +17,7 @@ set status_clusters_per_lane 2
 set tone_register_pattern *.u_tone_out.tone_*
 set status_register_patterns {*.u_regs.status*}
 
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(s?lgcp|slgcp)_} $master_name]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master_name]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 proc subtract_interval {intervals cut0 cut1} {
     set result {}
