@@ -48,3 +48,12 @@ report (worst 6.11 ns of the 1 ns wanted, on the base layout, which the ECO does
 
 Left unchecked: DRC density rules, the inside of the kit's SRAMs, glitch power, and the IR drop with any chip grid
 other than the assumed TopMetal2 pitch of 151.2 um.
+
+Release build
+-------------
+
+``make signoff`` then ran in a fresh clone of commit 0aa5e8b, with ``build`` empty: synthesis, the layout through the
+ECO stage, the hand-off views, the whole sign-off run and the own checks. The sign-off run ended ``SIGNOFF PASS
+dtu_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults``, which this time includes ``lock`` and
+``record`` (every recorded figure within 2% of ``runs/signoff.csv``), and every own check passed. The rebuilt final
+DEF was byte for byte the one signed off above.

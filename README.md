@@ -8,8 +8,8 @@ synthesis at four lanes came to 35,313 cells against the 30,000 planned, and nin
 
 <img src="runs/layout.png" width="240" alt="routed layout: macro stacks at the west, logic to the east, keep-out at the south-east">
 
-**Signed off (base).** The whole sign-off run gave SIGNOFF PASS on the ECO layout, and the project's own checks
-passed on it (record 5 in `runs/`). The respin is not built. RTL freeze is declared at commit d333184: from then on an
+**Signed off (base).** `make signoff` from a clean clone of commit 0aa5e8b gave SIGNOFF PASS (30 checks) and every
+own check passed (record 5 in `runs/`). The respin is not built. RTL freeze is declared at commit d333184: from then on an
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
