@@ -7,6 +7,8 @@
     "rtl/kept_mux.sv",
     "rtl/kept_and.sv",
     "rtl/kept_tie_low.sv",
+    "rtl/kept_tie_high.sv",
+    "rtl/kept_inv.sv",
     "rtl/dfb_ram.sv",
     "rtl/table_ram.sv",
     "rtl/dtu_rx.sv",
@@ -16,6 +18,7 @@
     "rtl/dfb_writer.sv",
     "rtl/prefetch_queue.sv",
     "rtl/table_port.sv",
+    "rtl/fill_scrambler.sv",
     "rtl/tail_term.sv",
     "rtl/tone_mapper.sv",
     "rtl/tone_out.sv",

@@ -96,6 +96,9 @@ module dtu_lane (
     logic [3:0]  fire_taken;
     logic [11:0] fire_window;
     logic [11:0] fire_bits;
+    logic        tone_entered;
+    logic [11:0] fill_bits;
+    logic [22:0] fill_state;
 
     lane_regs u_regs (
         .clk          (clk),
@@ -127,7 +130,8 @@ module dtu_lane (
         .ev_underrun  (ev_underrun),
         .ev_overrun   (ev_overrun),
         .ev_frame_err (ev_frame_err),
-        .ev_load_err  (ev_load_err)
+        .ev_load_err  (ev_load_err),
+        .fill_state   (fill_state)
     );
 
     // the data path clock stops while the lane is stopped, after one edge that clears it
@@ -308,10 +312,20 @@ module dtu_lane (
         .ev_load_err     (ev_load_err)
     );
 
+    fill_scrambler u_fill (
+        .clk   (lane_clk),
+        .rst_n (rst_n),
+        .run   (run),
+        .step  (tone_entered),
+        .bits  (fill_bits),
+        .state (fill_state)
+    );
+
     tail_term u_tail (
         .window_bits (fire_window),
         .taken       (fire_taken),
         .load        (fire_load),
+        .fill        (fill_bits),
         .bits        (fire_bits)
     );
 
@@ -326,6 +340,7 @@ module dtu_lane (
         .in_load    (fire_load),
         .in_bits    (fire_bits),
         .stall      (stall),
+        .entered    (tone_entered),
         .tone_valid (tone_valid),
         .tone_first (tone_first),
         .tone_index (tone_index),

@@ -28,7 +28,8 @@ module lane_regs (
     input  logic        ev_underrun,
     input  logic        ev_overrun,
     input  logic        ev_frame_err,
-    input  logic        ev_load_err
+    input  logic        ev_load_err,
+    input  logic [22:0] fill_state
 );
 
     localparam logic [9:0] WORD_CTRL   = 10'd0;
@@ -38,6 +39,7 @@ module lane_regs (
     localparam logic [9:0] WORD_SWAP   = 10'd4;
     localparam logic [9:0] WORD_STATUS = 10'd5;
     localparam logic [9:0] WORD_SYMBOL = 10'd6;
+    localparam logic [9:0] WORD_FILL   = 10'd7;
 
     logic        waiting;
     logic        open_request;
@@ -50,7 +52,9 @@ module lane_regs (
     logic        write_code;
     logic        write_shadow;
     logic        write_swap;
+    logic        status_address;
     logic        write_status;
+    logic        wdata_bit8_inverted;
     logic        read_status;
     logic        late_tie;
     logic        late_leg;
@@ -69,6 +73,9 @@ module lane_regs (
     logic        swap_late;
     logic [15:0] target_distance;
     logic        target_on_time;
+    logic        target_late;
+    logic        swap_write_armed;
+    logic        late_set;
     logic [15:0] symbol;
     logic [15:0] symbol_next;
     logic        swap_due;
@@ -126,7 +133,19 @@ module lane_regs (
     assign write_code = write_enable & (access_addr == WORD_CODE);
     assign write_shadow = write_enable & (access_addr == WORD_SHADOW);
     assign write_swap = write_enable & (access_addr == WORD_SWAP);
-    assign write_status = write_enable & (access_addr == WORD_STATUS);
+    assign status_address = access_addr == WORD_STATUS;
+
+    // the status write strobe and write-data bit 8 stay named cells, for a metal change to reach
+    kept_and u_status_write (
+        .a   (write_enable),
+        .b   (status_address),
+        .out (write_status)
+    );
+
+    kept_inv u_wdata_bit8 (
+        .in  (access_wdata[8]),
+        .out (wdata_bit8_inverted)
+    );
 
     // lane control
     assign code_valid = (code_parity >= 5'd2) & (code_parity <= 5'd16) & (code_length >= 8'd32)
@@ -165,7 +184,7 @@ module lane_regs (
             code_dtus <= '0;
         end else if (write_code) begin
             code_parity <= access_wdata[4:0];
-            code_length <= access_wdata[15:8];
+            code_length <= {access_wdata[15:9], !wdata_bit8_inverted};
             code_dtus <= access_wdata[20:16];
         end
     end
@@ -174,6 +193,15 @@ module lane_regs (
     assign symbol_next = symbol + 16'd1;
     assign target_distance = access_wdata[15:0] - symbol;
     assign target_on_time = (target_distance != 16'd0) & !target_distance[15];
+    assign target_late = !target_on_time;
+    assign swap_write_armed = write_swap & access_wdata[16];
+
+    // late decision of an armed command, a named cell for a metal change to reach
+    kept_and u_late_decision (
+        .a   (swap_write_armed),
+        .b   (target_late),
+        .out (late_set)
+    );
     assign swap_due = strobe & swap_arm & (swap_late | (swap_target == symbol_next));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -195,7 +223,7 @@ module lane_regs (
             end
             if (write_swap) begin
                 swap_target <= access_wdata[15:0];
-                swap_late <= !target_on_time;
+                swap_late <= late_set;
             end
         end
     end
@@ -256,7 +284,7 @@ module lane_regs (
     end
 
     // status bit 8 stays open for a later flop, reached by a metal change
-    assign read_status = access_addr == WORD_STATUS;
+    assign read_status = status_address;
 
     kept_tie_low u_late_tie (
         .low (late_tie)
@@ -298,6 +326,9 @@ module lane_regs (
             end
             WORD_SYMBOL: begin
                 read_value[15:0] = symbol;
+            end
+            WORD_FILL: begin
+                read_value[22:0] = fill_state;
             end
             default: begin
                 read_value = '0;

@@ -9,6 +9,7 @@ module tone_out (
     input  logic [3:0]  in_load,
     input  logic [11:0] in_bits,
     output logic        stall,
+    output logic        entered,
     output logic        tone_valid,
     output logic        tone_first,
     output logic [10:0] tone_index,
@@ -36,6 +37,9 @@ module tone_out (
     // tone_ready selects between the next tone and the held one, with no gate before it
     assign held_valid = tone_valid | offer_valid;
     assign held = tone_valid ? port : offer;
+
+    // a new tone enters the output register, once for each tone sent
+    assign entered = run & offer_valid & (tone_ready | !tone_valid);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
