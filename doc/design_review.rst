@@ -7,7 +7,8 @@ listed as open with its reason.
 
 The table gives the failing case, its severity, the fix or the reason for none, and the run that covers it. Testbench
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
-architecture, and R19 from the change to three lanes after the first synthesis.
+architecture, and R19 from the change to three lanes after the first synthesis. Rows F1 to F3 come from the review of
+the respin design-in, which closes R16.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +135,14 @@ architecture, and R19 from the change to three lanes after the first synthesis.
      - Leftover bits filled from the live scrambler state repeat one value while the DFB is full, because the
        scrambler stops with the DTU link. The value then depends on the link's timing, and no model can predict it.
      - serious
-     - Open. The fill rule must be settled with the operator before the base is frozen. The base keeps 12 fill selects
-       a lane on tie cells for whichever rule is chosen.
-     - ``+test=leftover`` checks the zero fill of the base. Nothing covers the respin's fill until the rule is settled.
+     - Closed by a fill rule of its own, in *Interface*, section Fill scrambler. Each lane has a fill scrambler that
+       steps once for each tone sent and returns to its start state when the lane stops, so the fill depends only on a
+       tone's place in the lane's tone stream. The base builds it behind a fill enable held at 0, so its tones keep
+       the zero fill, and reads its state back in ``FILL``. The fill itself arrives in revision B1, where a metal
+       change sets the enable (rows F1 to F3).
+     - ``+test=leftover`` checks the zero fill of the base. The reference model's checks of the fill sequence and of
+       each fill bit in both revisions. The base testbench reads ``FILL`` between symbols, and the B1 testbench checks
+       every fill bit.
    * - R17
      - After a core reset the word-0 copies are zero while the SRAMs keep their data, so a swap to an unwritten table
        would send its first four tones from zeros and the rest from old entries.
@@ -161,3 +167,57 @@ architecture, and R19 from the change to three lanes after the first synthesis.
        the strobe registers sit at the top of it, under the AHB pins, and there is no separate north strip.
      - The floorplan check on the placed design (utilization, outline, keep-out, pin sides, macro orientation), and
        global route of the three-lane floorplan.
+
+Respin design-in
+----------------
+
+The change that gives the tail fill a rule of its own was reviewed in the same way, against the requirements, the
+respin part of *DTU encoder array: architecture*, *Interface* and the RTL as built. It adds a fill scrambler to each
+lane, built in the base behind a fill enable that the respin sets in metal, and it keeps the nets that the swap-late
+flag taps as named cells with live loads. This replaces the tie-low fill inputs of R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A kept tie-high cell that has no load in the base, left for the respin to connect, is removed by the layout
+       flow's dead-logic step at floorplan, because the keep mark of synthesis does not reach the layout. The respin
+       then finds no cell, and adding one changes Activ, GatPoly and Cont, so the XOR against the base fails. The same
+       holds for a swap-late tap whose output nothing reads in the base.
+     - serious
+     - Every kept cell has a live load in the base. Each fill-enable net, two a lane, is driven by a kept inverter
+       from a kept tie-high cell and feeds six kept AND cells, one for each fill bit. The respin moves each
+       inverter's input to a tie-low net. The swap-late taps (``u_late_decision``, ``u_status_write``,
+       ``u_wdata_bit8``) and the reserved bit's read leg (``u_late_and`` on ``u_late_tie``) are kept cells with live
+       loads.
+     - The floorplan check, which must find every kept cell in the placed and the final DEF and fail once on a DEF
+       with one removed. The ECO report, which lists the cells that each change used.
+   * - F2
+     - With s(-23) to s(-1) all 1, s(0) to s(17) are 0, so every fill bit of tones 0 and 2 after a start is 0 in B1
+       as in the base, and tone 1 has ones only in bits 6 to 10. A B1 test that looks only at the first tones
+       after a start can pass with the enable left on its tie.
+     - minor
+     - *Interface* states the zero start and lists the first fill patterns. The B1 testbench checks the fill on tone 3
+       and later, and the base testbench checks the fill scrambler through ``FILL``, so a fault inside it is visible
+       in the base.
+     - The reference model's checks against s(0) to s(63) worked out by hand, as a sequence and as ``FILL`` after k
+       tones. The base testbench reads ``FILL`` between symbols, and the B1 testbench checks every fill bit over
+       several symbols.
+   * - F3
+     - After a core reset ``SYMBOL`` is 0, so a ``SWAP`` for ``TARGET`` 0 before the first strobe gives d = 0. It is
+       late and sets the flag, although no symbol has visibly begun.
+     - minor
+     - *Interface* states that symbol 0 begins when the core reset is released. The command is late, sets
+       ``SWAP_LATE`` in B1 and swaps at the first strobe.
+     - The reference model's swap-late checks. The B1 testbench with a ``TARGET`` 0 command before the first strobe,
+       on-time and late commands, a replaced command, and the flag cleared by writing 1.
+
+The same review fixed when the fill scrambler steps, once as a valid tone enters the tone output register and never
+for a tone that a strobe drops. Base timing sees the fill paths as constant, so a what-if report with the fill enable
+at 1 holds them to 1 ns of setup slack at the slow corner, and their hold is first judged at the sign-off of B1.

@@ -106,14 +106,53 @@ Packing
 The data bits of a frame are its bytes in stream order, each least significant bit first, 8F bits in all. The tones
 take them in entry order. Tone ``t`` takes ``taken(t) = min(load(t), remaining(t))`` data bits, where ``remaining``
 starts at 8F and falls by ``taken`` at each tone. ``tone_bits`` carries the taken bits in bits 0 up, in stream order,
-then fill bits up to bit ``load - 1``, then zeros. Fill bits are 0. Tones after the frame's bits have run out carry
-only fill bits. ``tone_load`` is the load as used (at most 12).
+then fill bits up to bit ``load - 1``, then zeros. Tones after the frame's bits have run out carry only fill bits.
+``tone_load`` is the load as used (at most 12).
+
+Fill bits are 0 in the base revision. Revision B1 takes them from the lane's fill scrambler (see `Fill scrambler`_).
 
 A frame always starts on a byte boundary: the next symbol's frame starts at the byte after the last byte of this
 frame, whatever the loads of the leftover tones.
 
 If the T tones offer fewer than 8F bits, the symbol ends after tone T - 1, the frame's unsent bytes are discarded, so
 that the next frame still starts F bytes after this one, and ``FRAME_ERR`` is set.
+
+Fill scrambler
+~~~~~~~~~~~~~~
+
+Each lane has a fill scrambler, which generates the bit sequence s(i) = s(i - 18) xor s(i - 23) for i >= 0, with s(-23)
+to s(-1) all 1. This is the data scrambler's polynomial run on a zero input from an all-ones state. The 23-bit state
+after k steps holds s(12k - 23) to s(12k - 1), with s(12k - 23 + j) in bit j, and each step moves it on by 12 bits.
+The start state (k = 0) is all ones, 0x7FFFFF. The fill scrambler returns to it at the core reset and whenever the lane
+stops, and holds it while the lane is stopped.
+
+The fill scrambler steps once each time a valid tone enters the tone output register, which happens once for every tone
+that the lane sends. A tone that an early strobe drops before it enters does not step it. Tone k, the k-th tone that
+the lane sends after it starts (k from 0, counted across symbols and swaps), therefore meets the state after k steps,
+whatever the timing of either link.
+
+In revision B1, bit n of tone k is s(12k + n) wherever that bit is a fill bit, that is for ``taken`` <= n < ``load``.
+In the base the fill scrambler steps in the same way, but its bits do not reach the tones.
+
+Because s(0) to s(17) are 0, every fill bit of tones 0 and 2 after a start is 0, and every fill bit of tone 1 is 0
+except bits 6 to 10, which are 1. The first values are given below, with s(12k + n) in bit n of the pattern.
+
+======  =============  ======================
+tone k  fill pattern   ``FILL`` after k tones
+======  =============  ======================
+0       0x000          0x7FFFFF
+1       0x7C0          0x0007FF
+2       0x000          0x3E0000
+3       0x3FF          0x0003E0
+4       0x7C0          0x1FF800
+5       0x1F0          0x3E01FF
+======  =============  ======================
+
+``FILL`` reads the state in both revisions. Its value is defined between symbols, after the last tone of a symbol has
+entered the tone output register and before the first tone of the next symbol does. It is then the state after as many
+steps as tones have entered since the lane started. A read performed while the tones of a symbol are entering returns
+the state for some k from the number of tones entered before the read to the number entered after it, and which one
+is not specified.
 
 Tone link
 ~~~~~~~~~
@@ -214,9 +253,15 @@ A lane runs while ``CTRL.ENABLE`` is 1 and the ``CODE`` that it took when ``ENAB
 ``CODE`` is invalid when ``ENABLE`` rises, ``CFG_ERR`` is set and the lane stays stopped until ``ENABLE`` is written 0
 and then 1 with a valid ``CODE``.
 
+When ``CTRL`` is written with ``ENABLE`` = 1 while ``ENABLE`` is 0 and ``CODE`` is valid, the lane starts at the
+``core_clk`` edge that performs the write, the edge from which ``ENABLE`` reads 1. ``dtu_ready`` rises at the next
+edge, exactly one edge later, because the DFB is empty after a start. A write of ``ENABLE`` = 0 stops a running lane at
+the edge that performs it, and ``dtu_ready`` falls at that edge.
+
 While a lane is stopped its data path is held in its reset state: ``dtu_ready`` and ``tone_valid`` are low, the DFB is
-empty, the scrambler and encoder are cleared and a partly sent symbol is dropped. Registers, tables, the table select
-and the symbol count keep their values, and swaps still happen at their strobes.
+empty, the scrambler and encoder are cleared, the fill scrambler holds its start state and a partly sent symbol is
+dropped. Registers, tables, the table select and the symbol count keep their values, and swaps still happen at their
+strobes.
 
 AHB-Lite slave
 --------------
@@ -254,7 +299,7 @@ Word ``w`` of the window (byte offset 4w, w from 0 to 1,023) holds entry 2w in b
 Lane registers
 ~~~~~~~~~~~~~~
 
-All registers reset to 0 with the core reset.
+All registers reset to 0 with the core reset, except ``FILL``, which reads 0x7FFFFF.
 
 ========  ==========  ======  ==================================================================
 offset    register    access  fields
@@ -266,9 +311,11 @@ offset    register    access  fields
 0x10      ``SWAP``    RW      15:0 ``TARGET``, 16 ``ARM``; reads back the last command written
 0x14      ``STATUS``  W1C     sticky bits below; 16 ``SELECT`` (read only, 1 when table 1 is active)
 0x18      ``SYMBOL``  RO      15:0 symbol count
+0x1C      ``FILL``    RO      22:0 fill scrambler state (see `Fill scrambler`_)
 ========  ==========  ======  ==================================================================
 
-``SHADOW`` and ``ACTIVE`` swap with the tables. Writing ``SHADOW`` changes only the shadow values.
+Bits outside the named fields read 0, and writes to read-only registers and bits are ignored. ``SHADOW`` and
+``ACTIVE`` swap with the tables. Writing ``SHADOW`` changes only the shadow values.
 
 Status bits, each set by its event and cleared by writing 1:
 
@@ -283,7 +330,7 @@ bit  name            set when
 5    ``LOAD_ERR``    a tone of load 13 to 15 was sent
 6    ``SWAP_ERR``    a swap was refused
 7    ``SWAP_DONE``   a swap happened
-8    reserved        reads 0
+8    reserved        reads 0 in the base, ``SWAP_LATE`` in revision B1
 ===  ==============  ==========================================================
 
 Resets
@@ -318,3 +365,26 @@ Scan
 ``core_rst_n`` acts directly. In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clock ports are driven at 25 MHz.
 Chains 0 to 7 hold the ``core_clk`` registers, chain 8 the ``ahb_hclk`` registers. Each chain shifts from ``scan_in[n]``
 to ``scan_out[n]`` on the rising edge of its clock.
+
+Revision B1
+-----------
+
+Revision B1 is made from the base layout by a change of metal alone. It differs from the base in the two points below,
+and all else in this document holds for both revisions.
+
+================  =================  ======================================
+item              base               revision B1
+================  =================  ======================================
+fill bits         0                  s(12k + n), see `Fill scrambler`_
+``STATUS`` bit 8  reserved, reads 0  ``SWAP_LATE``, sticky, write 1 clears
+================  =================  ======================================
+
+``SWAP_LATE`` is set when the lane performs a ``SWAP`` write with ``ARM`` = 1 that is late by the rule of `Table
+swap`_, with d = 0 or d from 32,768 to 65,535, whether the lane runs or not. A write with ``ARM`` = 0 never sets it, and
+a later command that is on time does not clear it. Symbol 0 counts as begun when the core reset is released, so a
+command for ``TARGET`` = 0 before the first strobe (``SYMBOL`` = 0, d = 0) is late and sets ``SWAP_LATE``, and its swap
+happens at the first strobe.
+
+``SWAP_LATE`` is cleared by writing 1 to bit 8 of ``STATUS`` and by the core reset, and keeps its value through an AHB
+reset. As for every status bit, a set and a clear in the same cycle leave it set. Both come from register writes,
+which the lane performs one at a time, so they never fall in the same cycle.

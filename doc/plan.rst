@@ -191,19 +191,40 @@ around them and are scan-stitched in the base.
 Respin
 ------
 
-The respin keeps every cell in place and the layers through Cont unchanged, and carries two changes, each within 30
-spare gates over all lanes.
+The respin keeps every cell in place and the layers through Cont unchanged. It is applied as two ECO stages on the
+base's routed database, the swap-late flag and then the tail fill, each within 30 spare gates over all lanes, proved
+equivalent to the RTL with its own patch and the earlier one applied, and signed off. The database after both stages
+is revision B1. Should the tail-fill amendment not be approved, the database after the first stage is B1. What each
+revision shows at the ports and registers is in *Interface*, sections Fill scrambler and Revision B1.
 
-Tail fill takes a tone's leftover bits from the lane's scrambler state instead of zero. The base builds each tail-term
-bit as a kept select cell whose fill input comes from a kept tie-low cell in the lane, so the respin moves those 12
-fill nets a lane onto scrambler state bits in metal and needs buffers at most. The fill route runs about 1 mm from the
-scrambler to the tone output register, so the base keeps at least 1 ns of setup slack at the slow corner on those
-paths. The fill rule itself is not settled: the live scrambler state repeats one value while the DFB is full and
-depends on the DTU link's timing, so no model can predict it from the data.
+A cell that has no load in the base is removed by the layout flow's dead-logic step and could not be found by the
+respin, so every kept cell has a live load in the base.
 
-The swap-late flag is a sticky status bit per lane, set when a swap command arrives after its swap symbol began. It
-takes a spare flop and about five gates a lane, 24 in all. The status word's reserved bit keeps its read-path leg, a
-kept AND gate on a kept tie-low cell, so reading the flag takes no further gate.
+Tail fill
+~~~~~~~~~
+
+The live input scrambler cannot give the fill, because its state repeats while the DFB is full and follows the DTU
+link's timing, so the fill has a rule of its own. Each lane has a fill scrambler (``u_fill``), 23 bits on the data
+scrambler's polynomial with a zero input, which steps by 12 bits each time a valid tone enters the tone output
+register and returns to its all-ones start state when the lane stops. The placer puts it beside the tail term. Its
+state reads back in ``FILL``, so the base's testbench checks it between symbols and a mutation inside it is visible in
+the base.
+
+In the tail term each fill output passes through a kept AND cell (``u_fill_gate_N``) to the data select
+(``u_fill_mux_N``). The other inputs of the AND cells are two fill-enable nets a lane, six loads each. Each net is
+driven by a kept inverter (``u_fill_enable_0``, ``u_fill_enable_1``) from a kept tie-high cell (``u_enable_tie_0``,
+``u_enable_tie_1``), so the enables are 0 in the base. The respin moves each inverter's input to a tie-low net, which
+needs no spare gate. Base timing sees the fill paths as constant, so a what-if report with the enables at 1 holds them
+to at least 1 ns of setup slack at the slow corner. Their hold is first judged at B1's sign-off.
+
+Swap-late flag
+~~~~~~~~~~~~~~
+
+The flag is bit 8 of the status word. The base keeps the nets that it taps as kept cells with live loads: the lane's
+late decision for an armed ``SWAP`` write (``u_late_decision``), the status write strobe (``u_status_write``) and
+write-data bit 8 (``u_wdata_bit8``). The reserved bit's read leg is a kept AND cell (``u_late_and``) on a kept tie-low
+cell (``u_late_tie``), and the respin moves that input to the flag. The change takes one spare flop and about three
+gates a lane, 3 flops and about 9 gates over three lanes, with the flop's reset on the lane's core reset net.
 
 RTL freeze
 ----------

@@ -14,6 +14,7 @@ ACTIVE = 0x0C
 SWAP = 0x10
 STATUS = 0x14
 SYMBOL = 0x18
+FILL = 0x1C
 
 CFG_ERR = 1 << 0
 DTU_ERR = 1 << 1
@@ -23,9 +24,14 @@ FRAME_ERR = 1 << 4
 LOAD_ERR = 1 << 5
 SWAP_ERR = 1 << 6
 SWAP_DONE = 1 << 7
+SWAP_LATE = 1 << 8
 STICKY_BITS = 0xFF
 SELECT = 1 << 16
 ARM = 1 << 16
+
+BASE = "base"
+B1 = "B1"
+REVISIONS = (BASE, B1)
 
 Tone = namedtuple("Tone", "index load bits first load_error")
 
@@ -100,6 +106,31 @@ class Scrambler:
         return result
 
 
+# fill scrambler
+
+def fill_sequence(count):
+    history = [1] * 23
+    for _ in range(count):
+        history.append(history[-18] ^ history[-23])
+    return history[23:]
+
+
+# bit j of the state is s(12k - 23 + j) after k steps
+class FillScrambler:
+    def __init__(self):
+        self.state = SCRAMBLER_MASK
+
+    def bits(self):
+        return sum(((self.state >> (n + 5) ^ self.state >> n) & 1) << n for n in range(12))
+
+    def step(self):
+        self.state = self.bits() << 11 | self.state >> 12
+
+
+def fill_mask(taken, load):
+    return (1 << load) - (1 << taken)
+
+
 # data-frame buffer
 
 def dfb_location(position):
@@ -145,12 +176,12 @@ class Symbol:
         taken = min(load, self.remaining)
         return self.start + (self.pointer + taken + 7) // 8 <= len(stream)
 
-    # the pointer advances by the bits taken, so leftover tones read nothing and stay zero
-    def next_tone(self, stream):
+    # the pointer advances by the bits taken, so leftover tones read nothing
+    def next_tone(self, stream, fill=0):
         index, table_load = entry_fields(self.entries[self.position])
         load = min(table_load, MAX_LOAD)
         taken = min(load, self.remaining)
-        bits = 0
+        bits = fill & fill_mask(taken, load)
         for k in range(taken):
             bit = self.pointer + k
             bits |= (stream[self.start + bit // 8] >> bit % 8 & 1) << k
@@ -170,7 +201,11 @@ def pack_symbol(entries, frame):
 # lane
 
 class Lane:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError("revision %s" % revision)
+        self.revision = revision
+        self.sticky_bits = STICKY_BITS | (SWAP_LATE if revision == B1 else 0)
         self.tables = [[0] * TABLE_ENTRIES for _ in range(2)]
         self.reset()
 
@@ -191,6 +226,7 @@ class Lane:
     def stop(self):
         self.running = False
         self.scrambler = Scrambler()
+        self.fill = FillScrambler()
         self.stream = []
         self.codeword_data = []
         self.dtu_count = 0
@@ -212,7 +248,7 @@ class Lane:
         elif offset == SWAP:
             self.write_swap(value & 0x1FFFF)
         elif offset == STATUS:
-            self.status &= ~value & STICKY_BITS
+            self.status &= ~value & self.sticky_bits
 
     def read(self, offset):
         values = {
@@ -223,6 +259,7 @@ class Lane:
             SWAP: self.swap,
             STATUS: self.status | self.select << 16,
             SYMBOL: self.symbol,
+            FILL: self.fill.state,
         }
         return values.get(offset, 0)
 
@@ -244,6 +281,8 @@ class Lane:
         self.swap = value
         distance = (value - self.symbol) % SYMBOL_WRAP
         self.swap_late = not 1 <= distance < SYMBOL_WRAP // 2
+        if value & ARM and self.swap_late and self.revision == B1:
+            self.status |= SWAP_LATE
 
     # table window
 
@@ -322,7 +361,9 @@ class Lane:
         if not self.current.ready(self.stream):
             self.status |= UNDERRUN
             return None
-        tone = self.current.next_tone(self.stream)
+        fill = self.fill.bits() if self.revision == B1 else 0
+        tone = self.current.next_tone(self.stream, fill)
+        self.fill.step()
         if tone.load_error:
             self.status |= LOAD_ERR
         return tone

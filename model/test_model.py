@@ -5,6 +5,8 @@ import unittest
 import dtu_model as model
 from dtu_model import Lane, Tone
 
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
 
 # independent field arithmetic, shift and add
 
@@ -57,14 +59,39 @@ def scramble_bits(bits, state):
     return [scrambler.bit(bit) for bit in bits]
 
 
+# fill sequence, from the hand-worked file and from the data scrambler on a zero input
+
+def hand_sequence(test):
+    lines = (CASES / "fill_sequence.txt").read_text().splitlines()
+    test.assertTrue(lines[0].startswith("//"), "fill_sequence.txt: no comment line")
+    for number, line in enumerate(lines[1:], 2):
+        test.assertRegex(line, r"^[01]+$", "fill_sequence.txt line %d" % number)
+    bits = [int(bit) for bit in "".join(lines[1:])]
+    test.assertEqual(len(bits), 64, "fill_sequence.txt: bit count")
+    return bits
+
+
+def zero_input_sequence(count):
+    scrambler = model.Scrambler(0x7FFFFF)
+    return [scrambler.bit(0) for _ in range(count)]
+
+
+def readback(sequence, steps):
+    return sum((sequence[12 * steps - 23 + j] if 12 * steps - 23 + j >= 0 else 1) << j for j in range(23))
+
+
+def pattern(sequence, tone):
+    return sum(sequence[12 * tone + n] << n for n in range(12))
+
+
 # lane set-up
 
 def entry(index, load):
     return index << 4 | load
 
 
-def running_lane(parity=2, length=32, dtu_size=1):
-    lane = Lane()
+def running_lane(parity=2, length=32, dtu_size=1, revision=model.BASE):
+    lane = Lane(revision)
     lane.write(model.CODE, parity | length << 8 | dtu_size << 16)
     lane.write(model.CTRL, 1)
     return lane
@@ -149,6 +176,152 @@ class ScramblerTest(unittest.TestCase):
         recovered = descramble(scrambled, 0)
         errors = [k for k in range(300) if recovered[k] != data[k]]
         self.assertEqual(errors, [100, 118, 123])
+
+
+class FillSequenceTest(unittest.TestCase):
+    def test_sequence_against_hand_file(self):
+        self.assertEqual(model.fill_sequence(64), hand_sequence(self))
+
+    def test_scrambler_steps_and_state_against_hand_file(self):
+        hand = hand_sequence(self)
+        scrambler = model.FillScrambler()
+        produced = []
+        for steps in range(6):
+            self.assertEqual(scrambler.state, readback(hand, steps), "state after %d steps" % steps)
+            produced += [scrambler.bits() >> n & 1 for n in range(12)]
+            scrambler.step()
+        self.assertEqual(produced[:64], hand)
+
+    def test_specification_values_against_hand_file(self):
+        # FILL before tone k is sent, and tone k's fill pattern, as the specification lists them
+        hand = hand_sequence(self)
+        self.assertEqual([readback(hand, k) for k in range(6)],
+                         [0x7FFFFF, 0x0007FF, 0x3E0000, 0x0003E0, 0x1FF800, 0x3E01FF])
+        self.assertEqual([pattern(hand, k) for k in range(5)], [0x000, 0x7C0, 0x000, 0x3FF, 0x7C0])
+
+    def test_long_run_against_data_scrambler(self):
+        steps = 4000
+        expected = zero_input_sequence(12 * steps + 12)
+        self.assertEqual(model.fill_sequence(len(expected)), expected)
+        scrambler = model.FillScrambler()
+        for k in range(steps):
+            self.assertEqual(scrambler.state, readback(expected, k), k)
+            self.assertEqual(scrambler.bits(), pattern(expected, k), k)
+            scrambler.step()
+
+
+class FillTest(unittest.TestCase):
+    # frames of 4 bytes under six tones of load 12: tones take 12, 12, 8, 0, 0 and 0 bits
+    TAKEN = [12, 12, 8, 0, 0, 0]
+
+    def run_lane(self, revision, symbols):
+        lane = running_lane(revision=revision)
+        lane.send_dtus(range(90))
+        swap_in(lane, [entry(k, 12) for k in range(6)], 4)
+        tones = []
+        readings = []
+        for _ in range(symbols):
+            lane.strobe()
+            tones += lane.send_symbol()
+            readings.append(lane.read(model.FILL))
+        return lane, tones, readings
+
+    def test_fill_bits_follow_tones_sent(self):
+        base, plain, base_readings = self.run_lane(model.BASE, 4)
+        b1, filled, b1_readings = self.run_lane(model.B1, 4)
+        sequence = zero_input_sequence(12 * len(filled))
+        self.assertEqual(len(filled), 24)
+        for k, (zero_tone, fill_tone) in enumerate(zip(plain, filled)):
+            mask = model.fill_mask(self.TAKEN[k % 6], 12)
+            self.assertEqual(zero_tone.bits & mask, 0, k)
+            self.assertEqual(fill_tone.bits & ~mask, zero_tone.bits, k)
+            self.assertEqual(fill_tone.bits & mask, pattern(sequence, k) & mask, k)
+            self.assertEqual(fill_tone._replace(bits=0), zero_tone._replace(bits=0))
+        expected = [readback(sequence, 6 * (symbol + 1)) for symbol in range(4)]
+        self.assertEqual(base_readings, expected)
+        self.assertEqual(b1_readings, expected)
+        self.assertEqual(base.status, b1.status)
+
+    def test_first_tones_by_hand(self):
+        lane = running_lane(revision=model.B1)
+        lane.send_dtus(range(30))
+        swap_in(lane, [entry(k, 12) for k in range(6)], 1)
+        self.assertEqual(lane.read(model.FILL), 0x7FFFFF)
+        lane.strobe()
+        tones = lane.send_symbol()
+        self.assertEqual([tone.bits for tone in tones], [lane.stream[0], 0x7C0, 0x000, 0x3FF, 0x7C0, 0x1F0])
+
+    def test_dropped_tones_do_not_step(self):
+        for revision, last_bits in ((model.B1, 0x3FF), (model.BASE, 0x000)):
+            lane = running_lane(revision=revision)
+            lane.send_dtus(range(30))
+            swap_in(lane, [entry(k, 12) for k in range(3)], 2)
+            lane.strobe()
+            lane.next_tone()
+            lane.strobe()
+            self.assertTrue(lane.status & model.OVERRUN)
+            tones = lane.send_symbol()
+            self.assertEqual([tone.bits for tone in tones],
+                             [lane.stream[2] | (lane.stream[3] & 0xF) << 8, lane.stream[3] >> 4, last_bits])
+            self.assertEqual(lane.read(model.FILL), 0x1FF800)
+
+    def test_stop_and_reset_return_to_start(self):
+        lane, tones, readings = self.run_lane(model.B1, 1)
+        self.assertNotEqual(readings[0], 0x7FFFFF)
+        lane.write(model.CTRL, 0)
+        self.assertEqual(lane.read(model.FILL), 0x7FFFFF)
+        lane.write(model.CTRL, 1)
+        self.assertEqual(lane.read(model.FILL), 0x7FFFFF)
+        lane.send_dtus(range(30))
+        lane.strobe()
+        self.assertEqual([tone.bits >> 8 for tone in lane.send_symbol()[2:5]], [0x0, 0x3, 0x7])
+        lane.reset()
+        self.assertEqual(lane.read(model.FILL), 0x7FFFFF)
+
+    def test_fill_register_ignores_writes(self):
+        lane = Lane(model.B1)
+        lane.write(model.FILL, 0)
+        self.assertEqual(lane.read(model.FILL), 0x7FFFFF)
+
+
+class SwapLateTest(unittest.TestCase):
+    def test_target_zero_before_first_strobe(self):
+        for revision, flag in ((model.B1, model.SWAP_LATE), (model.BASE, 0)):
+            lane = Lane(revision)
+            lane.write(model.SWAP, model.ARM | 0)
+            self.assertEqual(lane.read(model.STATUS) & model.SWAP_LATE, flag, revision)
+
+    def test_on_time_late_and_unarmed(self):
+        cases = [(0, model.ARM | 1, 0), (0, model.ARM | 32767, 0), (0, model.ARM | 32768, model.SWAP_LATE),
+                 (5, model.ARM | 5, model.SWAP_LATE), (5, model.ARM | 4, model.SWAP_LATE), (5, 5, 0),
+                 (65535, model.ARM | 0, 0), (65535, model.ARM | 32766, 0), (65535, model.ARM | 32767, model.SWAP_LATE)]
+        for symbol, command, flag in cases:
+            lane = running_lane(revision=model.B1)
+            advance(lane, symbol)
+            lane.write(model.SWAP, command)
+            self.assertEqual(lane.read(model.STATUS) & model.SWAP_LATE, flag, (symbol, hex(command)))
+
+    def test_cleared_by_writing_one(self):
+        lane = Lane(model.B1)
+        lane.write(model.SWAP, model.ARM | 0)
+        lane.strobe()
+        self.assertEqual(lane.read(model.STATUS) & 0x1FF, model.SWAP_LATE | model.SWAP_ERR)
+        lane.write(model.STATUS, 0xFF)
+        self.assertEqual(lane.read(model.STATUS) & 0x1FF, model.SWAP_LATE)
+        lane.write(model.STATUS, model.SWAP_LATE)
+        self.assertEqual(lane.read(model.STATUS) & 0x1FF, 0)
+
+    def test_stays_through_swap_and_clears_on_core_reset(self):
+        lane = running_lane(revision=model.B1)
+        load_table(lane, [entry(k, 8) for k in range(4)], 4, 4)
+        lane.write(model.SWAP, model.ARM | 0)
+        lane.write(model.SWAP, model.ARM | 2)
+        lane.strobe()
+        self.assertEqual(lane.select, 0)
+        lane.strobe()
+        self.assertEqual(lane.read(model.STATUS) & 0x1FF, model.SWAP_LATE | model.SWAP_DONE)
+        lane.reset()
+        self.assertEqual(lane.read(model.STATUS), 0)
 
 
 class BufferTest(unittest.TestCase):
@@ -415,8 +588,7 @@ class SwapTest(unittest.TestCase):
 
 class GoldenTest(unittest.TestCase):
     def read(self, name):
-        path = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / name
-        lines = path.read_text().splitlines()
+        lines = (CASES / name).read_text().splitlines()
         self.assertTrue(lines[0].startswith("// generated"))
         return [int(line, 16) for line in lines[1:]]
 
