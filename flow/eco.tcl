@@ -75,6 +75,40 @@ dict for { pin iterm } $slow_pins {
   puts "eco: [get_full_name $buffer] ($slew_buffer) drives $pin from net [$net getName]"
 }
 
+# Memory inputs short of hold. The memories' hold time is 0.37 ns at the fast corner, and
+# the sign-off extraction reads some of these short paths up to 15 ps faster than the
+# router's, so a pin within the margin gets a buffer beside it.
+set hold_margin 0.04
+set hold_buffer sg13g2_buf_1
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    if { [dict exists $slow_pins $pin] } {
+      continue
+    }
+    set slack [get_property [get_pins $pin] slack_min]
+    if { $slack >= $hold_margin } {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }]
+    set y [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
+    lappend touched_nets [$net getName]
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+      -location [list $x $y] -buffer_name eco_hold_buffer -net_name eco_hold_net]
+    lappend new_cells [$block findInst [get_full_name $buffer]]
+    lappend touched_nets [[$iterm getNet] getName]
+    puts [format "eco: %s (%s) delays %s, hold slack %.4f ns" [get_full_name $buffer] $hold_buffer $pin $slack]
+  }
+}
+
 # Only the new cells are legalized: all others are locked around the placement.
 set locked {}
 foreach inst [$block getInsts] {

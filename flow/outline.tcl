@@ -56,11 +56,22 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   }
 }
 
-# core on whole sites and rows
-set core_width [expr { ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width }]
-set core_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height }]
-set die_right [expr { $core_width + 2 * $margin_x }]
-set die_top [expr { $core_height + 2 * $margin_y }]
+set derived_width [expr { ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width + 2 * $margin_x }]
+set derived_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y }]
+
+# The outline was frozen at RTL freeze, so that the respin keeps every row, macro and pin.
+# The derivation above is only reported against it.
+set die_right 1555.68
+set die_top 2491.02
+set core_width [expr { $die_right - 2 * $margin_x }]
+set core_height [expr { $die_top - 2 * $margin_y }]
+if { abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+  || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
+  error "outline: the frozen core is off the grid of sites and rows"
+}
+if { $core_height < $least_height } {
+  error "outline: the frozen core is lower than the strips need"
+}
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_right $die_top]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
@@ -72,7 +83,8 @@ set spares [expr { $squares * $spare_area }]
 puts [format "outline: %d lanes, strips %s" $lane_count $kinds]
 puts [format "outline: cells %.0f um2 with %d flops at scan area, spares %.0f um2 in %.0f squares, macros %.0f um2" \
   $cell_area $flop_count $spares $squares $macro_area]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, strips need %.2f um" \
+puts [format "outline: die %.2f x %.2f um (frozen), core %.2f x %.2f um, strips need %.2f um" \
   $die_right $die_top $core_width $core_height $least_height]
+puts [format "outline: the cells at 52%% would need a die of %.2f x %.2f um" $derived_width $derived_height]
 puts [format "outline: utilization over the core less the keep-out %.1f%%" \
   [expr { 100 * ($cell_area + $spares + $macro_area) / ($core_width * $core_height - $keepout_area) }]]
