@@ -44,8 +44,21 @@ Power
 
 VDD and VSS are on vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um. The IR-drop figures assume feeds
 where the chip's horizontal TopMetal2 straps cross them: VDD and VSS straps alternating every 75.6 um, each net every
-151.2 um, with the first VDD strap 37.8 um above the die's south edge. The specification's 3% drop is shared with the
-chip's grid, since the drops of the two levels add. A chip grid at another pitch needs the drop measured again.
+151.2 um, with the first VDD strap 37.8 um above the die's south edge. A chip grid at another pitch needs the drop
+measured again.
+
+The specification allows 3% of the supply on each rail, measured from the chip's supply pads to the cells, and the drops
+of the block's grid and the chip's grid add. The block takes 0.5% of it, from its TopMetal1 pins to its cells, and
+leaves 2.5% to the chip's grid, from the pads to the points where the TopMetal2 straps feed the block. The block's
+measured drop is well inside its share (the figure is in the README, from the sign-off run it names).
+
+Fill and density
+----------------
+
+The block carries no metal or active fill, and its DRC runs without the density rules. Fill and density are judged on
+the filled chip, because the kit's density rules are taken over windows that straddle the block's edges and the chip's
+own wiring, so a figure for the block alone does not predict the chip's. The chip's fill step fills the block's free
+area as well. The block also keeps its free tracks open, so that a later change of metal alone can use them.
 
 Clocks and resets
 -----------------

@@ -419,5 +419,213 @@ set routed [regexp -all {(ROUTED|NEW) Metal[1-5] } $nets_text]
 verdict signal_wires [expr { $high_wires == 0 }] \
   "$high_wires signal wire segments above Metal5, $routed on Metal1 to Metal5"
 
+# kept cells: the wrappers' library cells, expected from the RTL as elaborated from the top
+# down, since a cell that the layout flow removed can't be told from the DEF alone
+proc rtl_text { path } {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  regsub -all {/\*.*?\*/} $text " " text
+  regsub -all {//[^\n]*} $text "" text
+  return $text
+}
+
+proc rtl_value { value parameters } {
+  if { [string is integer -strict $value] } {
+    return $value
+  }
+  if { [dict exists $parameters $value] } {
+    return [dict get $parameters $value]
+  }
+  fail_and_exit "RTL value $value is neither a number nor a known parameter"
+}
+
+# instances of a module as {type name scopes overrides}, where scopes lists the generate
+# loops around it as {label count}
+proc rtl_instances { text modules parameters } {
+  set loops {}
+  foreach { match bound_range begin_range label_range } [regexp -all -inline -indices \
+    {for\s*\(\s*genvar\s+\w+\s*=\s*0\s*;\s*\w+\s*<\s*(\w+)\s*;[^)]*\)\s*(begin)\s*:\s*(\w+)} $text] {
+    set bound [string range $text {*}$bound_range]
+    set label [string range $text {*}$label_range]
+    set position [lindex $begin_range 0]
+    set finish [string length $text]
+    set depth 0
+    foreach word [regexp -all -inline -indices {\m(?:begin|end)\M} [string range $text $position end]] {
+      set first [expr { $position + [lindex $word 0] }]
+      incr depth [expr { [string index $text $first] eq "b" ? 1 : -1 }]
+      if { $depth == 0 } {
+        set finish $first
+        break
+      }
+    }
+    lappend loops [list [lindex $match 0] $finish $label [rtl_value $bound $parameters]]
+  }
+
+  set instances {}
+  foreach { match type_range override_range name_range } [regexp -all -inline -indices \
+    {\m(\w+)\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(} $text] {
+    set type [string range $text {*}$type_range]
+    if { ![dict exists $modules $type] } {
+      continue
+    }
+    set overrides {}
+    if { [lindex $override_range 0] >= 0 } {
+      foreach { - key value } [regexp -all -inline {\.(\w+)\s*\(\s*(\w+)\s*\)} \
+        [string range $text {*}$override_range]] {
+        dict set overrides $key [rtl_value $value $parameters]
+      }
+    }
+    set scopes {}
+    foreach loop $loops {
+      lassign $loop start finish label count
+      if { [lindex $match 0] > $start && [lindex $match 0] < $finish } {
+        lappend scopes [list $label $count]
+      }
+    }
+    lappend instances [list $type [string range $text {*}$name_range] $scopes $overrides]
+  }
+  return $instances
+}
+
+proc rtl_parameters { text overrides } {
+  set parameters [dict create]
+  foreach { - name value } [regexp -all -inline {\mparameter\s+(?:int\s+)?(\w+)\s*=\s*(\d+)} $text] {
+    dict set parameters $name $value
+  }
+  return [dict merge $parameters $overrides]
+}
+
+# names below one scope list, generate loops unrolled
+proc rtl_expand { prefixes scopes } {
+  foreach scope $scopes {
+    lassign $scope label count
+    set next {}
+    foreach prefix $prefixes {
+      for { set k 0 } { $k < $count } { incr k } {
+        lappend next "$prefix$label\[$k\]."
+      }
+    }
+    set prefixes $next
+  }
+  return $prefixes
+}
+
+proc kept_walk { module prefix overrides modules cells_name } {
+  upvar $cells_name cells
+  set text [dict get $modules $module]
+  set parameters [rtl_parameters $text $overrides]
+  foreach instance [rtl_instances $text $modules $parameters] {
+    lassign $instance type name scopes child_overrides
+    foreach path [rtl_expand [list $prefix] $scopes] {
+      if { [string match kept_* $type] } {
+        set wrapper [dict get $modules $type]
+        if { ![regexp {\m(sg13g2_\w+)\s+(\w+)\s*\(} $wrapper -> master cell] } {
+          fail_and_exit "wrapper $type holds no library cell"
+        }
+        dict set cells "$path$name.$cell" [list $type $master]
+      } else {
+        kept_walk $type "$path$name." $child_overrides $modules cells
+      }
+    }
+  }
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set design_text [rtl_text $root/design.json]
+if { ![regexp {"top"\s*:\s*"(\w+)"} $design_text -> top] } {
+  fail_and_exit "no top in design.json"
+}
+set modules [dict create]
+foreach { - path } [regexp -all -inline {"(rtl/[^"]+\.sv)"} $design_text] {
+  if { [catch { set text [rtl_text $root/$path] } message] } {
+    fail_and_exit $message
+  }
+  foreach piece [split [string map {endmodule \x01} $text] \x01] {
+    if { [regexp {\mmodule\s+(\w+)(.*)$} $piece -> name body] } {
+      dict set modules $name $body
+    }
+  }
+}
+if { ![dict exists $modules $top] } {
+  fail_and_exit "top $top is in none of the RTL files"
+}
+set kept [dict create]
+kept_walk $top "" {} $modules kept
+if { [dict size $kept] == 0 } {
+  fail_and_exit "no kept cell found in the RTL below $top"
+}
+
+# DEF names carry escapes
+set placed_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_insts [string map {\\ ""} [$inst getName]] $inst
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND} } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc load_count { net } {
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] in {INPUT INOUT} } {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] in {OUTPUT INOUT} } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set missing {}
+set wrong_kind {}
+set unloaded {}
+set enable_loads {}
+set crowded {}
+dict for { name entry } $kept {
+  lassign $entry wrapper master
+  if { ![dict exists $placed_insts $name] } {
+    lappend missing $name
+    continue
+  }
+  set inst [dict get $placed_insts $name]
+  regsub {_\d+$} $master "" kind
+  if { ![regexp "^${kind}(_\\d+)?\$" [[$inst getMaster] getName]] } {
+    lappend wrong_kind "$name is [[$inst getMaster] getName], not $kind"
+  }
+  set loads [load_count [output_net $inst]]
+  if { $loads == 0 } {
+    lappend unloaded $name
+  }
+  if { [regexp {\.u_fill_enable_\d+\.} $name] } {
+    lappend enable_loads $loads
+    if { $loads > 8 } {
+      lappend crowded "$name drives $loads"
+    }
+  }
+}
+set present [expr { [dict size $kept] - [llength $missing] }]
+verdict kept_cells [expr { [llength $missing] == 0 }] \
+  "$present of [dict size $kept] kept cells from the RTL present, [llength $missing] missing [lrange $missing 0 5]"
+verdict kept_cell_kinds [expr { [llength $wrong_kind] == 0 }] \
+  "[llength $wrong_kind] of another function [lrange $wrong_kind 0 4]"
+verdict kept_loads [expr { [llength $unloaded] == 0 }] \
+  "$present present, [llength $unloaded] without a load on their output [lrange $unloaded 0 4]"
+verdict fill_enable_loads [expr { [llength $enable_loads] > 0 && [llength $crowded] == 0 }] \
+  "[llength $enable_loads] fill-enable nets, loads [lsort -integer $enable_loads], at most 8 each [lrange $crowded 0 4]"
+
 puts [format "floorplan check: %d failed" $failures]
 exit [expr { $failures > 0 }]

@@ -1,4 +1,4 @@
-# run by openroad with CHECK_NETLIST, CHECK_LEF and CHECK_LIBERTY (the timing views) set
+# run by openroad with CHECK_NETLIST, CHECK_LEF, CHECK_LIBERTY (the timing views) and CHECK_DEF (the final layout) set
 
 set failures 0
 
@@ -102,6 +102,156 @@ foreach {name use} {VDD POWER VSS GROUND} {
     "use [$mterm getSigType], shapes by layer {$layers}"
 }
 puts [format "lef size: %.2f x %.2f um" [expr { [$master getWidth] / 1000.0 }] [expr { [$master getHeight] / 1000.0 }]]
+
+# obstructions: Metal1 to Metal5 closed over the outline but for the keep-out and a
+# spacing's clearance around each pin, no obstruction in the keep-out or at a pin
+proc subtract { rects hole } {
+  lassign $hole hx0 hy0 hx1 hy1
+  set pieces {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if { $hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0 } {
+      lappend pieces $rect
+      continue
+    }
+    if { $hy0 > $y0 } {
+      lappend pieces [list $x0 $y0 $x1 $hy0]
+    }
+    if { $hy1 < $y1 } {
+      lappend pieces [list $x0 $hy1 $x1 $y1]
+    }
+    set low [expr { max($y0, $hy0) }]
+    set high [expr { min($y1, $hy1) }]
+    if { $hx0 > $x0 } {
+      lappend pieces [list $x0 $low $hx0 $high]
+    }
+    if { $hx1 < $x1 } {
+      lappend pieces [list $hx1 $low $x1 $high]
+    }
+  }
+  return $pieces
+}
+
+proc box_list { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc grown { rect amount } {
+  lassign $rect x0 y0 x1 y1
+  return [list [expr { $x0 - $amount }] [expr { $y0 - $amount }] [expr { $x1 + $amount }] [expr { $y1 + $amount }]]
+}
+
+proc overlapping { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr { $ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0 }]
+}
+
+proc microns { rect } {
+  return [lmap value $rect { format %.3f [expr { double($value) / [[ord::get_db] getDbuPerMicron] }] }]
+}
+
+# keep-out as the final DEF holds it: its routing blockage at the die's south-east corner
+if { ![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)] } {
+  puts "FAIL check: CHECK_DEF is not set or names no file"
+  exit 1
+}
+set handle [open $::env(CHECK_DEF)]
+set def_text [read $handle]
+close $handle
+set dbu [[ord::get_db] getDbuPerMicron]
+if { ![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $def_text -> def_units]
+  || ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $def_text -> die_x0 die_y0 die_x1 die_y1] } {
+  puts "FAIL check: no units or die area in $::env(CHECK_DEF)"
+  exit 1
+}
+set scale [expr { double($dbu) / $def_units }]
+set die [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] { expr { round($value * $scale) } }]
+set keepout {}
+foreach { - layer x0 y0 x1 y1 } [regexp -all -inline \
+  {\n\s*- LAYER (\w+)[^\n]*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $def_text] {
+  set rect [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $scale) } }]
+  if { [lindex $rect 2] == [lindex $die 2] && [lindex $rect 1] == [lindex $die 1] } {
+    set keepout $rect
+  }
+}
+if { $keepout eq "" } {
+  puts "FAIL check: no routing blockage at the die's south-east corner in $::env(CHECK_DEF)"
+  exit 1
+}
+verdict "lef outline" [expr { [$master getWidth] == [lindex $die 2] - [lindex $die 0]
+  && [$master getHeight] == [lindex $die 3] - [lindex $die 1] }] \
+  "abstract [microns [list 0 0 [$master getWidth] [$master getHeight]]], die [microns $die], keep-out [microns $keepout]"
+
+set obstructions [dict create]
+foreach box [$master getObstructions] {
+  if { [$box getTechLayer] ne "NULL" } {
+    dict lappend obstructions [[$box getTechLayer] getName] [box_list $box]
+  }
+}
+set pin_shapes [dict create]
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] ne "NULL" } {
+        dict lappend pin_shapes [[$box getTechLayer] getName] [list [$mterm getName] [box_list $box]]
+      }
+    }
+  }
+}
+
+set tech [[ord::get_db] getTech]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set spacing [[$tech findLayer $name] getSpacing]
+  set open [subtract [list [list 0 0 [$master getWidth] [$master getHeight]]] $keepout]
+  set cuts 0
+  if { [dict exists $pin_shapes $name] } {
+    foreach pin [dict get $pin_shapes $name] {
+      set open [subtract $open [grown [lindex $pin 1] $spacing]]
+      incr cuts
+    }
+  }
+  set rects [expr { [dict exists $obstructions $name] ? [dict get $obstructions $name] : {} }]
+  foreach rect $rects {
+    set open [subtract $open $rect]
+  }
+  set area 0.0
+  foreach rect $open {
+    lassign $rect x0 y0 x1 y1
+    set area [expr { $area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu }]
+  }
+  verdict "lef $name cover" [expr { [llength $open] == 0 }] [format \
+    "%d obstructions, %d pin clearances of %.2f um, %.3f um2 open outside them in %d pieces %s" \
+    [llength $rects] $cuts [expr { double($spacing) / $dbu }] $area [llength $open] \
+    [lmap rect [lrange $open 0 2] { microns $rect }]]
+}
+
+set in_keepout {}
+set at_pins {}
+dict for { name rects } $obstructions {
+  set layer [$tech findLayer $name]
+  foreach rect $rects {
+    if { [overlapping $rect $keepout] } {
+      lappend in_keepout "$name [microns $rect]"
+    }
+  }
+  if { [$layer getType] ne "ROUTING" || ![dict exists $pin_shapes $name] } {
+    continue
+  }
+  foreach pin [dict get $pin_shapes $name] {
+    set zone [grown [lindex $pin 1] [$layer getSpacing]]
+    foreach rect $rects {
+      if { [overlapping $rect $zone] } {
+        lappend at_pins "[lindex $pin 0] on $name"
+        break
+      }
+    }
+  }
+}
+verdict "lef keep-out open" [expr { [llength $in_keepout] == 0 }] \
+  "[llength $in_keepout] obstructions in it [lrange $in_keepout 0 3]"
+verdict "lef pins reachable" [expr { [llength $at_pins] == 0 }] \
+  "[llength $at_pins] pin shapes with an obstruction within their layer's spacing [lrange $at_pins 0 4]"
 
 # timing views: the same ports, and a clock-to-output arc on every output
 foreach path $::env(CHECK_LIBERTY) {

@@ -1,22 +1,36 @@
-# run by openroad with FILL_DEF, FILL_SDC and FILL_REPORT set
+# run by openroad with FILL_DEF, FILL_SDC and FILL_REPORT set; FILL_SPEF names the layout's
+# parasitics (wires are estimated from the placement without it), FILL_LEAST_SLACK the
+# setup slack wanted in ns (1.0 unless set)
+proc give_up { text } {
+  puts "fill path: FAIL, $text"
+  exit 1
+}
+
 foreach name {FILL_DEF FILL_SDC FILL_REPORT} {
-  if { ![info exists ::env($name)] } {
-    puts "fill path: FAIL, $name is not set"
-    exit 1
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    give_up "$name is not set"
   }
 }
-foreach name {FILL_DEF FILL_SDC} {
-  if { ![file readable $::env($name)] } {
-    puts "fill path: FAIL, no file $::env($name)"
-    exit 1
+set inputs [list $::env(FILL_DEF) $::env(FILL_SDC)]
+if { [info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne "" } {
+  lappend inputs $::env(FILL_SPEF)
+}
+foreach path $inputs {
+  if { ![file readable $path] } {
+    give_up "no file $path"
   }
 }
 
-# target
 set least_slack 1.0
+if { [info exists ::env(FILL_LEAST_SLACK)] && $::env(FILL_LEAST_SLACK) ne "" } {
+  set least_slack $::env(FILL_LEAST_SLACK)
+}
+if { ![string is double -strict $least_slack] } {
+  give_up "FILL_LEAST_SLACK is $least_slack, not a number"
+}
 set fill_bits 12
 
-# views at both corners
+# slow corner views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
@@ -25,16 +39,13 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $memories/lef/$macro.lef
 }
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-  read_liberty -corner slow $memories/lib/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $memories/lib/${macro}_fast_1p32V_m55C.lib
+  read_liberty $memories/lib/${macro}_slow_1p08V_125C.lib
 }
 read_def $::env(FILL_DEF)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+
 set report [open $::env(FILL_REPORT) w]
 proc say { text } {
   global report
@@ -42,158 +53,165 @@ proc say { text } {
   puts "fill path: $text"
 }
 
-proc worst_slack_of { args } {
-  set worst ""
-  foreach end [find_timing_paths {*}$args -path_delay max -corner slow] {
-    set slack [get_property $end slack]
-    if { $worst eq "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc pin_centre { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# lanes: clock pins of the scrambler state flops, the tail-term muxes and the data pins
-# of the tone output registers
-set lanes {}
-set outputs {}
+# cells by lane: fill scrambler flops, kept gates, selects and enable inverters, and the
+# tone output register's bits
+set lanes [dict create]
+set flops [dict create]
+set ends [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_scrambler\.state\\?\[(\d+)\\?\]} $name -> lane bit] } {
-    dict set lanes $lane state $bit [get_pins [$inst getName]/CLK]
-    dict set lanes $lane state_inst $bit $inst
-  } elseif { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_tail\.u_fill_mux_(\d+)\.u_cell$} $name -> lane bit] } {
+  set name [string map {\\ ""} [$inst getName]]
+  if { ![regexp {^g_lane\[(\d+)\]\.u_lane\.(.*)$} $name -> lane local] } {
+    continue
+  }
+  if { [string match u_fill.* $local] && [$inst findITerm CLK] ne "NULL" } {
+    dict lappend flops $lane [get_pins [$inst getName]/CLK]
+  } elseif { [regexp {^u_tail\.u_fill_gate_(\d+)\.u_cell$} $local -> bit] } {
+    dict set lanes $lane gate $bit $inst
+  } elseif { [regexp {^u_tail\.u_fill_mux_(\d+)\.u_cell$} $local -> bit] } {
     dict set lanes $lane mux $bit $inst
-  } elseif { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_tone_out\.} $name -> lane]
-    && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL" } {
-    dict lappend outputs $lane [get_pins [$inst getName]/D]
+  } elseif { [regexp {^u_tail\.u_fill_enable_(\d+)\.u_cell$} $local -> bit] } {
+    dict set lanes $lane enable $bit $inst
+  } elseif { [string match u_tone_out.tone_bits* $local] && [$inst findITerm D] ne "NULL" } {
+    dict lappend ends $lane [get_pins [$inst getName]/D]
   }
 }
 if { [dict size $lanes] == 0 } {
-  say "FAIL, no lane found"
-  exit 1
+  give_up "no lane in $::env(FILL_DEF)"
 }
-foreach lane [lsort -integer [dict keys $lanes]] {
-  foreach part {state mux} {
-    if { ![dict exists $lanes $lane $part] } {
-      say "FAIL, lane $lane has no $part cells"
-      exit 1
+dict for { lane parts } $lanes {
+  foreach part {gate mux enable} {
+    if { ![dict exists $parts $part] } {
+      give_up "lane $lane has no fill $part cells"
     }
   }
-  if { ![dict exists $outputs $lane] } {
-    say "FAIL, lane $lane has no tone output register"
-    exit 1
+  if { ![dict exists $flops $lane] || ![dict exists $ends $lane] } {
+    give_up "lane $lane has no fill scrambler flops or no tone output register"
   }
-  if { [dict size [dict get $lanes $lane mux]] != $fill_bits
-    || [dict size [dict get $lanes $lane state]] < $fill_bits } {
-    say "FAIL, lane $lane has [dict size [dict get $lanes $lane mux]] fill muxes and\
-      [dict size [dict get $lanes $lane state]] state flops"
-    exit 1
+  foreach part {gate mux} {
+    if { [dict size [dict get $parts $part]] != $fill_bits } {
+      give_up "lane $lane has [dict size [dict get $parts $part]] fill ${part}s, not $fill_bits"
+    }
   }
 }
 
-# The fill bit k is taken from state bit k. Each mux's fill input leaves its tie cell
-# for that flop's output net before anything is timed, since the timer keeps the tie
-# cell's constant on a pin that is moved later. The moved nets get buffers of the size
-# of the spare buffers, and no other net or cell may change, as in a metal-only change.
-set moved {}
-foreach lane [lsort -integer [dict keys $lanes]] {
-  dict for { bit mux } [dict get $lanes $lane mux] {
-    set flop [dict get $lanes $lane state_inst $bit]
-    set fill [$mux findITerm A0]
-    set net [[$flop findITerm Q] getNet]
-    lassign [pin_centre [$flop findITerm Q]] x0 y0
-    lassign [pin_centre $fill] x1 y1
-    dict set lanes $lane distance $bit [expr { double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu }]
-    $fill disconnect
-    $fill connect $net
-    lappend moved [$net getName]
-  }
+proc fill_paths { lane bit } {
+  global lanes flops ends
+  set gate [dict get $lanes $lane gate $bit]
+  set mux [dict get $lanes $lane mux $bit]
+  return [find_timing_paths -path_delay max -from [dict get $flops $lane] \
+    -through [get_pins [$gate getName]/A] -through [get_pins [$mux getName]/A0] \
+    -to [dict get $ends $lane] -group_path_count 1000 -endpoint_path_count 1000 \
+    -unique_paths_to_endpoint]
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(FILL_SDC)
 source $platform/setRC.tcl
+if { [info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne "" } {
+  read_spef $::env(FILL_SPEF)
+  set wires "extracted wires from $::env(FILL_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set wires "wires estimated from the placement"
+}
+say "setup at the slow corner of $::env(FILL_DEF), $wires"
 
-# Every wire, moved or not, is estimated from the placement, since the extracted
-# parasitics have no wires for the moved nets.
-estimate_parasitics -placement
-
-# The paths through the muxes' window inputs stay as they are, and show the margin of
-# the logic behind the muxes.
-say "setup slack at the slow corner, wires estimated from the placement of $::env(FILL_DEF)"
+# base: the enable inverters sit on tie-high nets, so the timer holds every fill path constant
+set failures 0
+set live 0
 foreach lane [lsort -integer [dict keys $lanes]] {
-  set data_pins [lmap { bit mux } [dict get $lanes $lane mux] { get_pins [$mux getName]/A1 }]
-  say [format "lane %d: %.3f ns through the muxes' window inputs into u_tone_out" $lane \
-    [worst_slack_of -through $data_pins -to [dict get $outputs $lane]]]
-}
-
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-foreach name [lsort -unique $moved] {
-  unset_dont_touch [get_nets $name]
-}
-foreach cell [get_lib_cells -quiet {*/sg13g2_buf_* */sg13g2_inv_*}] {
-  if { [get_name $cell] ne "sg13g2_buf_2" } {
-    set_dont_use $cell
+  for { set bit 0 } { $bit < $fill_bits } { incr bit } {
+    incr live [llength [fill_paths $lane $bit]]
   }
 }
-estimate_parasitics -placement
-set before [llength [$block getInsts]]
-repair_design
-estimate_parasitics -placement
-set buffers [expr { [llength [$block getInsts]] - $before }]
+if { $live == 0 } {
+  say "base: no fill path is timed, since the fill enables are constant 0 and the timer sees the paths as constant"
+} else {
+  say "base: FAIL, $live fill paths are timed, so a fill enable is not constant 0 in the base"
+  incr failures
+}
 
-# moved: slack from the state flops through each fill input into the tone output registers
-set failures 0
-set worst_paths {}
+# what-if: each enable inverter's input moves to the nearest tie-low net, as the respin does
+# in metal, so the enables are 1
+set ties {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_tielo" } {
+    lappend ties $inst
+  }
+}
+if { [llength $ties] == 0 } {
+  give_up "no tie-low cell to move the enables to"
+}
+dict for { lane parts } $lanes {
+  dict for { index inverter } [dict get $parts enable] {
+    set x [[$inverter getBBox] xMin]
+    set y [[$inverter getBBox] yMin]
+    set nearest ""
+    foreach tie $ties {
+      set distance [expr { abs([[$tie getBBox] xMin] - $x) + abs([[$tie getBBox] yMin] - $y) }]
+      if { $nearest eq "" || $distance < $best } {
+        set nearest $tie
+        set best $distance
+      }
+    }
+    set input [$inverter findITerm A]
+    set old [[$input getNet] getName]
+    set net [[$nearest findITerm L_LO] getNet]
+    $input disconnect
+    $input connect $net
+    say [format "lane %d: enable %d inverter input moved from %s to %s, %.1f um away" $lane $index \
+      $old [$net getName] [expr { double($best) / [$block getDbUnitsPerMicron] }]]
+  }
+}
+
+set worst_of_all ""
 foreach lane [lsort -integer [dict keys $lanes]] {
-  set ends [dict get $outputs $lane]
   set worst ""
-  set worst_bit ""
-  dict for { bit mux } [dict get $lanes $lane mux] {
-    set slack [worst_slack_of -from [dict get $lanes $lane state $bit] \
-      -through [get_pins [$mux getName]/A0] -to $ends]
-    if { $slack eq "" } {
-      say "FAIL, lane $lane: no timed path from state bit $bit through fill mux $bit"
+  for { set bit 0 } { $bit < $fill_bits } { incr bit } {
+    set paths [fill_paths $lane $bit]
+    if { [llength $paths] == 0 } {
+      say "lane $lane bit $bit: FAIL, no timed path through fill gate $bit and fill mux $bit"
       incr failures
       continue
     }
-    say [format "lane %d bit %2d: %7.1f um from state flop to fill mux, slack %.3f ns" $lane $bit \
-      [dict get $lanes $lane distance $bit] $slack]
-    if { $worst eq "" || $slack < $worst } {
-      set worst $slack
-      set worst_bit $bit
+    set least ""
+    set start ""
+    set end ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if { $least eq "" || $slack < $least } {
+        set least $slack
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set verdict [expr { $least >= $least_slack ? "PASS" : "FAIL" }]
+    if { $verdict eq "FAIL" } {
+      incr failures
+    }
+    say [format "lane %d bit %2d: %s, %3d paths, worst %.3f ns from %s to %s" $lane $bit $verdict \
+      [llength $paths] $least $start $end]
+    if { $worst eq "" || $least < [lindex $worst 0] } {
+      set worst [list $least $bit]
     }
   }
-  if { $worst eq "" } {
-    continue
+  if { $worst ne "" } {
+    dict set worst_of_all $lane $worst
   }
-  set verdict [expr { $worst >= $least_slack ? "PASS" : "FAIL" }]
-  if { $verdict eq "FAIL" } {
-    incr failures
-  }
-  say [format "lane %d: %s, worst %.3f ns at bit %d, at least %.1f ns wanted" $lane $verdict $worst \
-    $worst_bit $least_slack]
-
-  # The moved nets load the state flops, whose other paths slow down too.
-  set flops [lmap { bit pin } [dict get $lanes $lane state] { set pin }]
-  say [format "lane %d: %.3f ns from the state flops to every endpoint after the move" $lane \
-    [worst_slack_of -from $flops]]
-  dict set worst_paths $lane $worst_bit
 }
-say "$buffers buffers of sg13g2_buf_2 put on the moved nets"
+
+dict for { lane worst } $worst_of_all {
+  say [format "lane %d: worst %.3f ns at bit %d, at least %.2f ns wanted" $lane {*}$worst $least_slack]
+}
+say [format "fill paths: %s, %d failed" [expr { $failures ? "FAIL" : "PASS" }] $failures]
 close $report
 
 # the worst path of each lane, in full
-dict for { lane bit } $worst_paths {
-  report_checks -path_delay max -corner slow -from [dict get $lanes $lane state $bit] \
-    -through [get_pins [[dict get $lanes $lane mux $bit] getName]/A0] -to [dict get $outputs $lane] \
-    -fields {slew cap fanout} >> $::env(FILL_REPORT)
+dict for { lane worst } $worst_of_all {
+  set bit [lindex $worst 1]
+  report_checks -path_delay max -from [dict get $flops $lane] \
+    -through [get_pins [[dict get $lanes $lane gate $bit] getName]/A] \
+    -through [get_pins [[dict get $lanes $lane mux $bit] getName]/A0] \
+    -to [dict get $ends $lane] -fields {slew cap fanout} >> $::env(FILL_REPORT)
 }
 exit [expr { $failures > 0 }]
