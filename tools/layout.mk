@@ -77,11 +77,6 @@ layout-final-picture: layout-final
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(LAYOUT_HOME)/final.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit scripts/layout_picture.tcl
 
-# The respin's tail-fill nets are moved in memory only, and their paths timed at the slow corner.
-layout-fill-path: layout-final
-	FILL_DEF=$(LAYOUT_RESULTS)/6_final.def FILL_SDC=$(LAYOUT_SDC) FILL_REPORT=$(LAYOUT_HOME)/fill_path_slack.rpt \
-		openroad -exit scripts/fill_path_slack.tcl
-
 # ECO on the final layout: a buffer at each memory input whose slew is over its limit,
 # placed and routed incrementally, then the flow's report and GDS steps for that variant.
 LAYOUT_ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
@@ -95,3 +90,9 @@ layout-eco: layout-final
 	$(LAYOUT_ECO_MAKE) do-6_report do-gds
 	cp $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
 	LAYOUT_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
+
+# The respin's fill enables are moved in memory only, and the fill paths timed at the slow
+# corner of the final layout.
+layout-fill-path: $(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_ECO_RESULTS)/6_final.spef
+	FILL_DEF=$< FILL_SPEF=$(LAYOUT_ECO_RESULTS)/6_final.spef FILL_SDC=$(LAYOUT_SDC) \
+		FILL_REPORT=$(LAYOUT_HOME)/fill_path_slack.rpt openroad -exit scripts/fill_path_slack.tcl

@@ -15,8 +15,10 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/dtu_enc,.gds .lef .v .spef .sdc _shift.sd
 views: views-check
 	ls -l $(VIEWS_FILES)
 
-views-check: $(VIEWS_FILES)
+# The abstract is held to the final DEF's outline and keep-out.
+views-check: $(VIEWS_FILES) $(VIEWS_RESULTS)/6_final.def
 	CHECK_NETLIST=$(VIEWS_DIR)/dtu_enc.v CHECK_LEF=$(VIEWS_DIR)/dtu_enc.lef CHECK_LIBERTY="$(VIEWS_LIBERTY)" \
+		CHECK_DEF=$(VIEWS_RESULTS)/6_final.def \
 		openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl > $(VIEWS_DIR)/check.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL)|^lef size|^views check|rror' $(VIEWS_DIR)/check.log; exit $$status
 
