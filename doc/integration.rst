@@ -35,9 +35,13 @@ own strip, the tone links on the east edge above the keep-out, and AHB-Lite, the
 test ports on the north edge. The south-east corner, 317.28 um wide and 631.26 um tall, holds no cell and no wire on
 any layer, for the line-driver trim fuse bank.
 
-Signals use Metal1 to Metal5 inside the block. The abstract leaves gaps on Metal1 to Metal5 between the block's
-shapes, so the chip's router must be told not to route over the block below TopMetal1, for example by a routing
-blockage over its outline. The abstract leaves TopMetal2 free, for the chip's supply straps.
+Signals use Metal1 to Metal5 inside the block. The abstract obstructs Metal1 to Metal5 over the whole outline except
+the keep-out and the pins, so the chip's router needs no blockage of its own there. Each pin is cut out of the
+obstruction with its layer's minimum spacing around it, so a chip wire reaches it on the pin's own layer from the die
+edge; a via dropped onto a pin from the layer above is blocked. The keep-out is open on every layer, for the fuse bank
+and its wiring, and an outline on the OVERLAP layer gives the block's L-shaped footprint (a tool that ignores that
+layer sees a rectangle). TopMetal1 holds the supply pins and obstructions over the rest, and TopMetal2 is free, for the
+chip's supply straps.
 
 Power
 -----
