@@ -232,8 +232,8 @@ shadow table have not all been written since the last core reset. The tables the
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-The lane holds every register and table access from the bridge in the cycle that registers a strobe and in the next
-cycle, so an access and a swap never act in the same cycle. A table write lands in the table that is shadow in the
+The lane holds every register and table access from the bridge at the first and second ``core_clk`` edges after the
+edge that samples the strobe at the pin, so an access and a swap never act at the same edge. A table write lands in the table that is shadow in the
 cycle it is performed.
 
 - A table write whose AHB transfer completes before the edge that samples the strobe lands in the table that the strobe
@@ -269,7 +269,9 @@ AHB-Lite slave
 The slave decodes a 64 KiB space on ``ahb_haddr[15:0]`` and supports single transfers and bursts of 32-bit accesses.
 A transfer is sampled when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a
 zero-wait OKAY response. Every NONSEQ or SEQ transfer holds ``ahb_hreadyout`` low in its first data-phase cycle, and
-then for as long as its access takes to cross to the core domain and back, at most 12 ``ahb_hclk`` cycles. Write data
+then for as long as its access takes to cross to the core domain and back, at most 12 ``ahb_hclk`` cycles while the
+lane's strobes come at least 3 ``core_clk`` cycles apart. Strobes closer than that can hold a lane's access for as long
+as they go on. Write data
 is taken from ``ahb_hwdata`` in the data phase.
 
 A transfer with ``ahb_hsize`` other than 2 (word), or with ``ahb_haddr[1:0]`` other than 0, gets an ERROR response and
