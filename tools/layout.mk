@@ -20,8 +20,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/conf
 
 # A new netlist, constraint or layout script takes the flow back to its first stage.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard flow/*.tcl) flow/config.mk
-# The ECO stage works on the final layout and leaves the flow's own stages as they are.
-LAYOUT_INPUTS := $(filter-out flow/eco.tcl,$(LAYOUT_INPUTS))
+# The ECO stages work on the final layout and leave the flow's own stages as they are.
+LAYOUT_INPUTS := $(filter-out flow/eco%.tcl,$(LAYOUT_INPUTS))
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 
