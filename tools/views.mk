@@ -1,7 +1,10 @@
-# Hand-off views of the final layout, written by laypnr, which alone reads the final database.
+# Hand-off views of the final layouts, written by laypnr, which alone reads the final database.
+# The base's views are in build/views, revision B1's in build/views/b1, and those of B1's first
+# stage alone (the swap-late flag without the tail fill) in build/views/b1_swap.
 LAYOUT_HOME ?= build/flow
-VIEWS_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
+VIEWS_RESULTS ?= $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
 VIEWS_DIR ?= build/views
+VIEWS_ROOT ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_PNR = /usr/local/bin/laypnr
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -10,9 +13,14 @@ VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dtu_enc_$(corner)
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/dtu_enc,.gds .lef .v .spef .sdc _shift.sdc) $(VIEWS_LIBERTY)
 
-.PHONY: views views-check
+.PHONY: views views-revision views-check
 
-views: views-check
+views:
+	$(MAKE) views-revision
+	$(MAKE) views-revision VIEWS_RESULTS=$(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/b1_swap VIEWS_DIR=$(VIEWS_ROOT)/b1_swap
+	$(MAKE) views-revision VIEWS_RESULTS=$(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/b1_fill VIEWS_DIR=$(VIEWS_ROOT)/b1
+
+views-revision: views-check
 	ls -l $(VIEWS_FILES)
 
 # The abstract is held to the final DEF's outline and keep-out.
