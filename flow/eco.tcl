@@ -1,21 +1,4 @@
-# final layout at both corners
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
-}
-set source_dir $::env(ECO_SOURCE_DIR)
-read_db $source_dir/6_final.odb
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $source_dir/6_final.spef
-read_spef -corner fast $source_dir/6_final.spef
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # memory inputs over their slew limits
 proc memory_pins_over { block factor } {
@@ -46,6 +29,20 @@ proc memory_pins_over { block factor } {
   return $found
 }
 
+# a buffer at a memory pin, on the rows nearest to it
+proc buffer_pin { iterm pin cell kind } {
+  global block dbu touched_nets new_cells
+  set box [$iterm getBBox]
+  set x [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }]
+  set y [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
+  lappend touched_nets [[$iterm getNet] getName]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [list $x $y] -buffer_name eco_${kind}_buffer -net_name eco_${kind}_net]
+  lappend new_cells [$block findInst [get_full_name $buffer]]
+  lappend touched_nets [[$iterm getNet] getName]
+  return [get_full_name $buffer]
+}
+
 # The router's extraction reads these slews some 5 % lower than the sign-off extraction,
 # so a pin counts from its limit less the repair's slew margin, as in the flow's repair.
 set slow_pins [memory_pins_over $block [expr { 1.0 - $::env(SLEW_MARGIN) / 100.0 }]]
@@ -57,22 +54,14 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# a buffer at each such pin, on the rows nearest to it
+# a buffer at each such pin
 set slew_buffer sg13g2_buf_2
 set touched_nets {}
 set new_cells {}
 dict for { pin iterm } $slow_pins {
   set net [$iterm getNet]
-  set box [$iterm getBBox]
-  set x [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }]
-  set y [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
-  lappend touched_nets [$net getName]
-  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pin] \
-    -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net]
-  set buffer_inst [$block findInst [get_full_name $buffer]]
-  lappend new_cells $buffer_inst
-  lappend touched_nets [[$iterm getNet] getName]
-  puts "eco: [get_full_name $buffer] ($slew_buffer) drives $pin from net [$net getName]"
+  set buffer [buffer_pin $iterm $pin $slew_buffer slew]
+  puts "eco: $buffer ($slew_buffer) drives $pin from net [$net getName]"
 }
 
 # Memory inputs short of hold. The memories' hold time is 0.37 ns at the fast corner, and
@@ -96,16 +85,8 @@ foreach inst [$block getInsts] {
     if { $slack >= $hold_margin } {
       continue
     }
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }]
-    set y [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]
-    lappend touched_nets [$net getName]
-    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
-      -location [list $x $y] -buffer_name eco_hold_buffer -net_name eco_hold_net]
-    lappend new_cells [$block findInst [get_full_name $buffer]]
-    lappend touched_nets [[$iterm getNet] getName]
-    puts [format "eco: %s (%s) delays %s, hold slack %.4f ns" [get_full_name $buffer] $hold_buffer $pin $slack]
+    set buffer [buffer_pin $iterm $pin $hold_buffer hold]
+    puts [format "eco: %s (%s) delays %s, hold slack %.4f ns" $buffer $hold_buffer $pin $slack]
   }
 }
 
@@ -128,17 +109,10 @@ foreach inst $new_cells {
 }
 
 # reroute the touched nets
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
+set problems [reroute [lsort -unique $touched_nets] 6_0_eco]
+if { [llength $problems] > 0 } {
+  error "eco: [join $problems {; }]"
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

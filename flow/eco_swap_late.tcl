@@ -1,51 +1,6 @@
-# layout at both corners
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
-}
-set source_dir $::env(ECO_SOURCE_DIR)
-read_db $source_dir/6_final.odb
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $source_dir/6_final.spef
-read_spef -corner fast $source_dir/6_final.spef
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set report_lines {}
-set report_file $::env(REPORTS_DIR)/6_0_swap_late.rpt
-
-proc say { text } {
-  global report_lines
-  lappend report_lines $text
-  puts "swap late: $text"
-}
-
-proc write_report { verdict } {
-  global report_lines report_file
-  set handle [open $report_file w]
-  puts $handle [join $report_lines \n]
-  puts $handle $verdict
-  close $handle
-}
-
-proc stop { text } {
-  say "FAIL, $text"
-  write_report FAIL
-  error "swap late: $text"
-}
-
-proc timing_summary { label } {
-  foreach corner {slow fast} {
-    say [format "%-6s %s corner: setup %.3f ns (total %.3f ns), hold %.3f ns (total %.3f ns)" $label $corner \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  }
-}
+set ::report_label "swap late"
+set ::report_file $::env(REPORTS_DIR)/6_0_swap_late.rpt
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # The source of a pin's signal, through buffers and inverters, and the number of
 # inversions on the way (a port, or the output pin of the first other cell).
@@ -89,18 +44,9 @@ proc source_text { source } {
   return [expr { $inverted ? "$name inverted" : $name }]
 }
 
-proc pin_centre { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
 proc inst_centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc distance { a b } {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
 # a net tied low by a spare cluster's tie cell
@@ -143,43 +89,6 @@ proc path_slack { delay corner args } {
     return "none"
   }
   return [format "%.3f ns" [get_property [lindex $paths 0] slack]]
-}
-
-# each net's routing, as the DEF writes it
-proc routed_nets { path } {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
-  set nets {}
-  foreach block [lrange [split [string map [list "\n    - " \x01] $section] \x01] 1 end] {
-    dict set nets [lindex [split $block " "] 0] $block
-  }
-  return $nets
-}
-
-# odb refuses to rewire a cell or net held by dont_touch, so the hold is lifted for the
-# edit alone
-proc move_pin { iterm net } {
-  global touched_nets
-  set old [$iterm getNet]
-  set held [list [$iterm getInst] $net]
-  if { $old ne "NULL" } {
-    lappend held $old
-    lappend touched_nets [$old getName]
-  }
-  set states [lmap object $held { $object isDoNotTouch }]
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  if { $old ne "NULL" } {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  foreach object $held state $states {
-    $object setDoNotTouch $state
-  }
-  lappend touched_nets [$net getName]
 }
 
 timing_summary before
@@ -371,8 +280,7 @@ if { $gate_count > $gate_limit } {
 }
 
 set routing_def $::env(OBJECTS_DIR)/6_0_swap_late_routing.def
-write_def $routing_def
-set routing_before [routed_nets $routing_def]
+set routing_before [routing_snapshot $routing_def]
 
 global_route -start_incremental
 
@@ -409,41 +317,11 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 
 # reroute the touched nets
 set touched_nets [lsort -unique $touched_nets]
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/6_0_swap_late_drc.rpt
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $drc_report -droute_end_iter 64 -verbose 1
-set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/6_0_swap_late_antennas.log]
+set problems [reroute $touched_nets 6_0_swap_late]
 check_placement -verbose
+set rerouted [rerouted_nets $routing_def $routing_before]
 
-# The router may also move wires of nets next to the touched ones.
-write_def $routing_def
-set routing_after [routed_nets $routing_def]
-file delete $routing_def
-set rerouted {}
-set neighbours {}
-dict for { name block } $routing_after {
-  if { ![dict exists $routing_before $name] || [dict get $routing_before $name] ne $block } {
-    lappend rerouted $name
-    if { [lsearch -exact $touched_nets $name] < 0 } {
-      lappend neighbours $name
-    }
-  }
-}
-
-# Timing keeps the start parasitics until the new extraction is read back.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_0_swap_late.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_extraction $::env(RESULTS_DIR)/6_0_swap_late.spef
 timing_summary after
 
 # the flag's own paths
@@ -465,20 +343,8 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   }
 }
 say "spares used: $gate_count gates and $flop_count flops over [dict size $lanes] lanes, at most $gate_limit gates allowed"
-say "nets rerouted: [llength $rerouted], of them [llength $neighbours] not touched by the change"
-foreach name [lsort $rerouted] {
-  say "  $name[expr { [lsearch -exact $neighbours $name] >= 0 ? " (moved by the router)" : "" }]"
-}
+say_rerouted $rerouted $touched_nets
 
-set problems {}
-if { ![file exists $drc_report] } {
-  lappend problems "no routing report $drc_report"
-} elseif { [file size $drc_report] > 0 } {
-  lappend problems "routing violations in $drc_report"
-}
-if { $antenna_count > 0 } {
-  lappend problems "$antenna_count antenna violations"
-}
 if { [llength $problems] } {
   stop [join $problems ", "]
 }

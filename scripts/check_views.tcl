@@ -105,40 +105,10 @@ puts [format "lef size: %.2f x %.2f um" [expr { [$master getWidth] / 1000.0 }] [
 
 # obstructions: Metal1 to Metal5 closed over the outline but for the keep-out and a
 # spacing's clearance around each pin, no obstruction in the keep-out or at a pin
-proc subtract { rects hole } {
-  lassign $hole hx0 hy0 hx1 hy1
-  set pieces {}
-  foreach rect $rects {
-    lassign $rect x0 y0 x1 y1
-    if { $hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0 } {
-      lappend pieces $rect
-      continue
-    }
-    if { $hy0 > $y0 } {
-      lappend pieces [list $x0 $y0 $x1 $hy0]
-    }
-    if { $hy1 < $y1 } {
-      lappend pieces [list $x0 $hy1 $x1 $y1]
-    }
-    set low [expr { max($y0, $hy0) }]
-    set high [expr { min($y1, $hy1) }]
-    if { $hx0 > $x0 } {
-      lappend pieces [list $x0 $low $hx0 $high]
-    }
-    if { $hx1 < $x1 } {
-      lappend pieces [list $hx1 $low $x1 $high]
-    }
-  }
-  return $pieces
-}
+source [file join [file dirname [info script]] rectangles.tcl]
 
 proc box_list { box } {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc grown { rect amount } {
-  lassign $rect x0 y0 x1 y1
-  return [list [expr { $x0 - $amount }] [expr { $y0 - $amount }] [expr { $x1 + $amount }] [expr { $y1 + $amount }]]
 }
 
 proc overlapping { a b } {

@@ -21,32 +21,7 @@ if { $keepout eq "" } {
   error "abstract: no routing obstruction at the die's south-east corner"
 }
 
-proc subtract { rects hole } {
-  lassign $hole hx0 hy0 hx1 hy1
-  set pieces {}
-  foreach rect $rects {
-    lassign $rect x0 y0 x1 y1
-    if { $hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0 } {
-      lappend pieces $rect
-      continue
-    }
-    if { $hy0 > $y0 } {
-      lappend pieces [list $x0 $y0 $x1 $hy0]
-    }
-    if { $hy1 < $y1 } {
-      lappend pieces [list $x0 $hy1 $x1 $y1]
-    }
-    set low [expr { max($y0, $hy0) }]
-    set high [expr { min($y1, $hy1) }]
-    if { $hx0 > $x0 } {
-      lappend pieces [list $x0 $low $hx0 $high]
-    }
-    if { $hx1 < $x1 } {
-      lappend pieces [list $hx1 $low $x1 $high]
-    }
-  }
-  return $pieces
-}
+source [file join [file dirname [info script]] rectangles.tcl]
 
 # pins and the tool's own obstructions, from the abstract as written by shape
 set shapes_lef [file rootname $::env(VIEWS_LEF)]_shapes.lef
@@ -105,9 +80,7 @@ foreach layer [$tech getLayers] {
   if { [dict exists $pins $name] } {
     set clearance [$layer getSpacing]
     foreach pin [lsort -integer -index 1 [lsort -integer -index 0 [dict get $pins $name]]] {
-      lassign $pin x0 y0 x1 y1
-      set rects [subtract $rects [list [expr { $x0 - $clearance }] [expr { $y0 - $clearance }] \
-        [expr { $x1 + $clearance }] [expr { $y1 + $clearance }]]]
+      set rects [subtract $rects [grown $pin $clearance]]
     }
   }
   if { [llength $rects] } {
