@@ -52,7 +52,7 @@ $(VIEWS_DIR)/dtu_enc_shift.sdc: constraints/shift.sdc
 	cp $< $@
 
 # abstract
-$(VIEWS_DIR)/dtu_enc.lef: $(VIEWS_RESULTS)/6_final.odb scripts/write_abstract.tcl
+$(VIEWS_DIR)/dtu_enc.lef: $(VIEWS_RESULTS)/6_final.odb scripts/write_abstract.tcl scripts/rectangles.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_ODB=$< VIEWS_LEF=$@ $(VIEWS_PNR) -threads $(VIEWS_THREADS) -exit scripts/write_abstract.tcl \
 		> $(VIEWS_DIR)/dtu_enc_lef.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/dtu_enc_lef.log; exit 1; }
