@@ -11,6 +11,7 @@ run  record                                     stage reached  WNS       TNS    
 3    First routed layout and sign-off run       sign-off       +1.135    0       +0.033  0         0      587,040
 4    Testbench on the RTL                       bench          ..        ..      ..      ..        ..     ..
 5    Sign-off of the base layout                sign-off       +1.098    0       +0.073  0         0      583,770
+6    Fill scrambler and swap-late taps          sign-off       +1.162    0       +0.034  0         0      595,615
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. Run 2's figure is the four-lane placement, and the
