@@ -4,9 +4,11 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/layout.mk
+include tools/b1.mk
 include tools/dft.mk
 include tools/views.mk
 include model/model.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
@@ -23,7 +25,9 @@ help:
 	@echo "make layout-final   clock tree, routing, fill and GDS"
 	@echo "make views          hand-off views in build/views"
 	@echo "make ci             what CI runs on every landing"
-	@echo "make signoff        everything from a clean build to GDS and views, then sign-off and the own checks"
+	@echo "make layout-b1      revision B1: the swap-late and tail-fill stages on the final base layout"
+	@echo "make b1-bench       testbench on the patched copies of B1"
+	@echo "make signoff        everything from a clean build to GDS and views of both revisions, then sign-off and the own checks"
 
 # sign-off of the sources: lock, design description, testbench and mutants
 check-sources:
@@ -50,14 +54,22 @@ early: $(LAYOUT_HOME)/placed.def
 ci:
 	scripts/ci.sh
 
-# A release build starts empty, so every stage is redone from the committed files.
+# A release build starts empty, so every stage is redone from the committed files: the base,
+# then revision B1's two metal-only stages on it and the synthesis of each patched copy.
 signoff:
-	rm -rf build/synth build/flow build/eq build/dft build/views build/signoff/full
+	rm -rf build/synth build/flow build/eq build/dft build/views build/b1 build/signoff/full build/signoff/b1_swap \
+		build/signoff/b1
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
+	$(MAKE) layout-b1 LAYOUT_CORES=8
+	$(MAKE) b1-synth-swap b1-synth-fill
 	$(MAKE) views
 	scripts/signoff.sh
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# the README's picture, generated from the final layout's picture
+runs/layout.png: $(LAYOUT_HOME)/final.png
+	convert $< -resize 360x557 $@

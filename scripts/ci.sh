@@ -23,6 +23,9 @@ step() {
 
 step model make model
 step signoff-sources make check-sources
+step b1-bench-swap make b1-bench-swap
+step b1-bench-fill make b1-bench-fill
+step b1-design make b1-design
 step synthesis make synth
 step placement make layout-place
 step placed-def make layout-def

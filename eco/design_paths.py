@@ -1,0 +1,70 @@
+import argparse
+import json
+import pathlib
+import sys
+
+# The sign-off reads every path of a design description from the project's root, so the description of a
+# patched copy names the copy's files through its folder. The bench data stays as the bench opens it.
+PATH_LISTS = [("files",), ("inc",), ("verilog",), ("bench", "files"), ("bench", "inc"), ("flow", "sdc")]
+PATH_VALUES = [("spec",), ("model",), ("flow", "config")]
+
+
+def lookup(design, keys):
+    for key in keys[:-1]:
+        design = design.get(key) or {}
+    return design, keys[-1]
+
+
+def rebase(design, folder):
+    for keys in PATH_LISTS:
+        parent, key = lookup(design, keys)
+        if parent.get(key):
+            parent[key] = [f"{folder}/{path}" for path in parent[key]]
+    for keys in PATH_VALUES:
+        parent, key = lookup(design, keys)
+        if parent.get(key):
+            parent[key] = f"{folder}/{parent[key]}"
+    return design
+
+
+def strip(path, folder):
+    if not path.startswith(folder + "/"):
+        sys.exit(f"{path} is not inside {folder}")
+    return path[len(folder) + 1:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    rebase_command = commands.add_parser("rebase", help="name the files through the copy's folder")
+    rebase_command.add_argument("design")
+    rebase_command.add_argument("folder")
+    list_command = commands.add_parser("list", help="RTL files inside the copy, or the bench's run names")
+    list_command.add_argument("design")
+    list_command.add_argument("what", choices=["files", "runs"])
+    arguments = parser.parse_args()
+
+    path = pathlib.Path(arguments.design)
+    design = json.loads(path.read_text())
+
+    if arguments.command == "rebase":
+        folder = arguments.folder.rstrip("/")
+        path.write_text(json.dumps(rebase(design, folder), indent=2) + "\n")
+        return
+
+    folder = str(path.parent)
+    if arguments.what == "files":
+        print(" ".join(strip(name, folder) for name in design["files"]))
+        return
+
+    runs = []
+    for plusargs in design["bench"]["plusargs"]:
+        tests = [word[len("+test="):] for word in plusargs.split() if word.startswith("+test=")]
+        if len(tests) != 1 or "+seed=1" not in plusargs.split():
+            sys.exit(f"run '{plusargs}' is not one test with seed 1")
+        runs.append(tests[0])
+    print(" ".join(runs))
+
+
+if __name__ == "__main__":
+    main()
