@@ -4,10 +4,32 @@ Integration
 The block is delivered as one hard macro, ``dtu_enc``, with three lanes. Its behaviour at the ports is specified in
 *Interface*, and its structure in *DTU encoder array*.
 
+Revisions
+---------
+
+Two revisions are delivered from one set of masks below Metal1. Revision B1 is the base layout changed in metal alone:
+its cells, their places, the fill, the pins and the outline are the base's, and every layer through Cont is the same.
+It differs from the base at the registers in two points, which *Interface* gives in its section on revision B1: the tail
+fill comes from each lane's fill scrambler, and ``STATUS`` bit 8 is the sticky ``SWAP_LATE`` flag. B1 is made in two
+stages, the swap-late flag first and the tail fill second. Should the tail-fill rule not be approved, the layout after
+the first stage alone is delivered as B1 instead, with zero fill as in the base.
+
+==================  ============================  ==============================================
+revision            views                         layout
+==================  ============================  ==============================================
+base                ``build/views``               the final layout after the slew and hold ECO
+B1                  ``build/views/b1``            base, then the swap-late and tail-fill stages
+B1, first stage     ``build/views/b1_swap``       base, then the swap-late stage alone
+==================  ============================  ==============================================
+
+The abstract, the pins and the constraints are the same for every revision. The netlist, the parasitics and the
+timing models differ, because the stages connect spare cells and reroute the nets that they touch, so a chip must take
+all the views of the revision that it builds.
+
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout into ``build/views``.
+``make views`` writes the hand-off views from each revision's final layout into the folders above.
 
 ======================================  ==============================================================================
 view                                    contents

@@ -1,15 +1,21 @@
 #!/bin/bash
-# The sign-off command and the project's own checks all run; only SIGNOFF PASS with every own check passed is a pass.
+# Every sign-off run (with the release bars) and own check runs, so one failure does not hide the next. Only SIGNOFF PASS of
+# every configuration with every own check passed is a pass.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 failures=()
 
-make signoff-run 2>&1 | tee build/signoff/full.log
-if ! grep -q '^SIGNOFF PASS' build/signoff/full.log; then
-    failures+=("$(grep -E '^SIGNOFF ' build/signoff/full.log || echo 'sign-off gave no verdict')")
-fi
+signoff_config() {
+    local config=$1 out=$2
+    signoff run "$config" --release --out "$out" 2>&1 | tee "$out.log"
+    if ! grep -q '^SIGNOFF PASS' "$out.log"; then
+        failures+=("$config: $(grep -E '^SIGNOFF ' "$out.log" || echo 'no verdict')")
+    fi
+}
 
+# base
+signoff_config signoff/dtu_enc.toml build/signoff/full
 for target in floorplan-check-final scan-check-final layout-fill-path; do
     make "$target" || failures+=("$target")
 done
@@ -17,6 +23,11 @@ eco=build/flow/results/ihp-sg13g2/dtu_enc/eco
 make scan-sim DFT_STAGE=final DFT_RESULTS=$eco || failures+=("scan-sim")
 make four-state DFT_STAGE=final DFT_RESULTS=$eco || failures+=("four-state")
 make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$eco || failures+=("clock-report")
+
+# revision B1: stage 1 alone, then both stages, and the front-end layers of each against the base
+signoff_config signoff/dtu_enc_b1_swap.toml build/signoff/b1_swap
+signoff_config signoff/dtu_enc_b1.toml build/signoff/b1
+make b1-xor || failures+=("b1-xor")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
