@@ -226,8 +226,22 @@ write-data bit 8 (``u_wdata_bit8``). The reserved bit's read leg is a kept AND c
 cell (``u_late_tie``), and the respin moves that input to the flag. The change takes one spare flop and about three
 gates a lane, 3 flops and about 9 gates over three lanes, with the flop's reset on the lane's core reset net.
 
+Stages and checks
+~~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes of each stage are patches in ``eco/``, which make applies in order to copies of the
+committed tree, so that the frozen sources still rebuild the base. Each stage is a script on the previous final
+database (``flow/eco_swap_late.tcl``, then ``flow/eco_tail_fill.tcl``). It finds the taps and the nearest spares by
+query, connects them, reroutes only the nets that it touched and writes a database, DEF and GDS of its own, without
+adding, moving or removing a cell. Each stage's layout is signed off against its patched copy with the same locked
+limits and a frozen table that keeps the base's placement, layers below Metal1, pins and outline. The project's own
+XOR (``scripts/xor_layers.py``) compares every layer below Metal1 of each stage's GDS with the base's and fails on any
+difference.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit d333184, after the testbench's first full runs on it. From then on an RTL change needs a
-reason from a report, a review or a failing test, and is recorded with it in the runs.
+reason from a report, a review or a failing test, and is recorded with it in the runs. One such change followed: the
+fill scrambler, its readback register and the swap-late taps (commit 1ac4849), for case 3 of the second review of the
+plan and rows F1 to F3 of the design review. The outline is frozen with it at 1,555.68 x 2,491.02 um.
