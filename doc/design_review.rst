@@ -174,7 +174,8 @@ Respin design-in
 The change that gives the tail fill a rule of its own was reviewed in the same way, against the requirements, the
 respin part of *DTU encoder array: architecture*, *Interface* and the RTL as built. It adds a fill scrambler to each
 lane, built in the base behind a fill enable that the respin sets in metal, and it keeps the nets that the swap-late
-flag taps as named cells with live loads. This replaces the tie-low fill inputs of R4.
+flag taps as named cells with live loads. This replaces the tie-low fill inputs of R4. The three-lane floorplan without
+a north strip (R19) was read in the same round, and no fault was found in it.
 
 .. list-table::
    :header-rows: 1
