@@ -50,7 +50,7 @@ figure                             record 5            this run
 =================================  ==================  ==================
 cells synthesized                  27,271              27,785
 registers                          4,239               4,311
-cells in the final DEF, no fill    35,738              36,313
+placed cells, sign-off             35,738              36,304
 cell area                          583,770 um2         595,615 um2
 die                                1,555.68 x 2,491.02 1,555.68 x 2,491.02
 setup slack at slow                +1.098 ns           +1.162 ns
