@@ -15,3 +15,35 @@ dtu_enc,setup_slack_ns,1.16234
 dtu_enc,synth_cells,27785
 dtu_enc,timed_endpoints,24733
 dtu_enc,wire_length_um,2.36383e+06
+dtu_enc_b1,bench_first_tone_cycles,2
+dtu_enc_b1,bench_symbol_cycles,2049
+dtu_enc_b1,bench_underruns,0
+dtu_enc_b1,cell_area_um2,595615
+dtu_enc_b1,core_area_um2,3.79019e+06
+dtu_enc_b1,die_area_um2,3.87523e+06
+dtu_enc_b1,excepted_endpoints,490
+dtu_enc_b1,exceptions,9
+dtu_enc_b1,hold_slack_ns,0.033952
+dtu_enc_b1,max_delays_ns,8.695
+dtu_enc_b1,period_ns,8.695
+dtu_enc_b1,power_mw,31.0604
+dtu_enc_b1,setup_slack_ns,1.16321
+dtu_enc_b1,synth_cells,27876
+dtu_enc_b1,timed_endpoints,24739
+dtu_enc_b1,wire_length_um,2.36474e+06
+dtu_enc_b1_swap,bench_first_tone_cycles,2
+dtu_enc_b1_swap,bench_symbol_cycles,2049
+dtu_enc_b1_swap,bench_underruns,0
+dtu_enc_b1_swap,cell_area_um2,595615
+dtu_enc_b1_swap,core_area_um2,3.79019e+06
+dtu_enc_b1_swap,die_area_um2,3.87523e+06
+dtu_enc_b1_swap,excepted_endpoints,490
+dtu_enc_b1_swap,exceptions,9
+dtu_enc_b1_swap,hold_slack_ns,0.033952
+dtu_enc_b1_swap,max_delays_ns,8.695
+dtu_enc_b1_swap,period_ns,8.695
+dtu_enc_b1_swap,power_mw,31.011
+dtu_enc_b1_swap,setup_slack_ns,1.1632
+dtu_enc_b1_swap,synth_cells,27832
+dtu_enc_b1_swap,timed_endpoints,24739
+dtu_enc_b1_swap,wire_length_um,2.36455e+06
