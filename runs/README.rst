@@ -14,6 +14,7 @@ run  record                                     stage reached  WNS       TNS    
 6    Fill scrambler and swap-late taps          sign-off       +1.162    0       +0.034  0         0      595,615
 7    B1 stage 1: swap-late flag                 sign-off       +1.163    0       +0.034  0         0      595,615
 8    B1 stage 2: tail fill                      sign-off       +1.163    0       +0.034  0         0      595,615
+9    Release 1.0 build                          sign-off       +1.163    0       +0.034  0         0      595,615
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. Run 2's figure is the four-lane placement, and the
