@@ -57,8 +57,8 @@ ci:
 # A release build starts empty, so every stage is redone from the committed files: the base,
 # then revision B1's two metal-only stages on it and the synthesis of each patched copy.
 signoff:
-	rm -rf build/synth build/flow build/eq build/dft build/views build/b1 build/signoff/full build/signoff/b1_swap \
-		build/signoff/b1
+	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/views build/b1 \
+		build/signoff/full build/signoff/b1_swap build/signoff/b1
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8

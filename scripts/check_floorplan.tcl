@@ -590,9 +590,15 @@ proc load_count { net } {
   return $loads
 }
 
+# A metal-only respin stage leaves some kept cells without a load on purpose, named by CHECK_FREED.
+set freed_patterns {}
+if { [info exists ::env(CHECK_FREED)] } {
+  set freed_patterns $::env(CHECK_FREED)
+}
 set missing {}
 set wrong_kind {}
 set unloaded {}
+set freed {}
 set enable_loads {}
 set crowded {}
 dict for { name entry } $kept {
@@ -608,7 +614,11 @@ dict for { name entry } $kept {
   }
   set loads [load_count [output_net $inst]]
   if { $loads == 0 } {
-    lappend unloaded $name
+    if { [llength [lmap pattern $freed_patterns { if { [string match $pattern $name] } { set pattern } else continue }]] > 0 } {
+      lappend freed $name
+    } else {
+      lappend unloaded $name
+    }
   }
   if { [regexp {\.u_fill_enable_\d+\.} $name] } {
     lappend enable_loads $loads
@@ -623,7 +633,8 @@ verdict kept_cells [expr { [llength $missing] == 0 }] \
 verdict kept_cell_kinds [expr { [llength $wrong_kind] == 0 }] \
   "[llength $wrong_kind] of another function [lrange $wrong_kind 0 4]"
 verdict kept_loads [expr { [llength $unloaded] == 0 }] \
-  "$present present, [llength $unloaded] without a load on their output [lrange $unloaded 0 4]"
+  "$present present, [llength $unloaded] without a load on their output [lrange $unloaded 0 4],\
+  [llength $freed] freed by the respin"
 verdict fill_enable_loads [expr { [llength $enable_loads] > 0 && [llength $crowded] == 0 }] \
   "[llength $enable_loads] fill-enable nets, loads [lsort -integer $enable_loads], at most 8 each [lrange $crowded 0 4]"
 

@@ -29,6 +29,20 @@ signoff_config signoff/dtu_enc_b1_swap.toml build/signoff/b1_swap
 signoff_config signoff/dtu_enc_b1.toml build/signoff/b1
 make b1-xor || failures+=("b1-xor")
 
+# own checks on each stage; the stages leave the kept ties that they replaced without a load
+freed_swap='*.u_late_tie.u_cell'
+freed_fill="$freed_swap *.u_enable_tie_*.u_cell"
+for variant in b1_swap b1_fill; do
+    results=build/flow/results/ihp-sg13g2/dtu_enc/$variant
+    freed=$freed_swap
+    [ "$variant" = b1_fill ] && freed=$freed_fill
+    CHECK_FREED=$freed make layout-check LAYOUT_CHECK_DEF=$results/6_final.def || failures+=("floorplan-check $variant")
+    make scan-sim DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("scan-sim $variant")
+    make four-state DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("four-state $variant")
+    make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant \
+        || failures+=("clock-report $variant")
+done
+
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
 done
