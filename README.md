@@ -73,8 +73,9 @@ layouts differ by at most 1 ps here, so one table serves for all.
 
 Closed:
 - Every check of the sign-off command on the base, on B1 stage 1 and on B1, and the project's own checks: the
-  floorplan check (every kept cell present with a load), the scan check, the scan-shift and four-state reset
-  simulations, the clock report, the fill what-if, and the XOR of both stages against the base.
+  floorplan check (every kept cell present, each with a load but for the ties that a stage frees on purpose), the
+  scan-shift and four-state reset simulations and the clock report on all three layouts, the scan check and the fill
+  what-if on the base, and the XOR of both stages against the base.
 - The tail-fill rule (design review R16, second review case 3) has its own fill scrambler, specified in
   `doc/interface.rst` and designed into the base; B1 stage 2 turns it on.
 
@@ -90,8 +91,9 @@ Open:
 - Hold at the fast corner is +0.034 ns, against +0.073 ns before the fill scrambler.
 - Mutants: sign-off's own draw and the draw of seed 3 pass. The draw of seed 4 catches 24 of 30 against the bar of 26;
   `tb/mutants.rst` lists the six that it leaves, which by argument (not proof) the ports cannot show.
-- Not run on the B1 layouts: the scan-shift and four-state simulations and the clock report (run on the base only),
-  and the stand-alone equivalence tool (the sign-off equivalence checks ran on both).
+- Not run on the B1 layouts: the stand-alone equivalence tool (the sign-off equivalence checks ran on both) and the
+  scan check's spare count. The stage scripts time with the router's extraction, which read hold up to 20 ps
+  better than sign-off's.
 
 ## Use
 
