@@ -16,7 +16,7 @@ Two revisions share every layer below Metal1:
   3 spare flops over three lanes). Stage 2 enables the tail fill from the fill scrambler (no spare gate). Should the
   tail-fill rule not be approved, the layout after stage 1 alone is B1.
 
-**Release 1.0** is commit 7db2943. `make signoff` from a clean clone of it rebuilt the base, B1 stage 1 and B1 to GDS
+**Release 1.0** is commit 0ab2860. `make signoff` from a clean clone of it rebuilt the base, B1 stage 1 and B1 to GDS
 and gave SIGNOFF PASS on all three configurations with the release bars (`signoff run --release`, nothing open), every
 own check and an empty XOR of both stages against the base (record 9 in `runs/`). Later commits change only documents
 and run records.
