@@ -84,7 +84,8 @@ Open:
 - The block has three lanes, since four came to 35,313 cells at the first synthesis (record 1), and 36,304 cells are
   placed against the 30,000 estimated, of them 2,272 spare cells and the scan-enable tree.
 - DRC ran without the density rules, which are judged on the filled chip, and the kit's SRAMs are black boxes to DRC
-  and LVS.
+  and LVS. The release runs leave out the kit's extra rules above 10,000 cells (590 rules); the sign-off runs of
+  records 6 to 8 ran them (862 rules) with no violation.
 - The timing views leave out the bridge's crossing bounds (pessimistic there). The abstract's pins are reachable only
   in their own layer from the die edge.
 - The AHB scan chain is 107 flops, about 0.19 of a core chain, against about a third in the plan.
