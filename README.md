@@ -90,6 +90,8 @@ Open:
   in their own layer from the die edge.
 - The AHB scan chain is 107 flops, about 0.19 of a core chain, against about a third in the plan.
 - Hold at the fast corner is +0.034 ns, against +0.073 ns before the fill scrambler.
+- The testbench never reads `FILL` at the edge just after a symbol's last tone enters, so a fault in the fill
+  scrambler's pending-step select on the read path alone would go unseen.
 - Mutants: sign-off's own draw and the draw of seed 3 pass. The draw of seed 4 catches 24 of 30 against the bar of 26;
   `tb/mutants.rst` lists the six that it leaves, which by argument (not proof) the ports cannot show.
 - Not run on the B1 layouts: the stand-alone equivalence tool (the sign-off equivalence checks ran on both) and the
