@@ -1,16 +1,17 @@
 # Place and route run laypnr on OpenROAD-flow-scripts, from the synthesized netlist.
 LAYOUT_HOME ?= build/flow
-LAYOUT_NETLIST ?= build/synth/dtu_enc.v
+LAYOUT_DESIGN ?= dtu_enc
+LAYOUT_NETLIST ?= build/synth/$(LAYOUT_DESIGN).v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_CORES ?= 4
 LAYOUT_FLOW_ARGS ?=
-LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/base
+LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/base
 LAYOUT_PNR = /usr/local/bin/laypnr
 
 # The netlist is copied in by hand and make is told (-o) not to rebuild it, so the flow
 # never runs its own synthesis. A new netlist removes the stages built from the old one,
 # and the congestion reports, which the router writes only where it finds overflow.
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(LAYOUT_DESIGN) \
 	WORK_HOME=$(abspath $(LAYOUT_HOME)) OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) $(LAYOUT_FLOW_ARGS) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
@@ -28,7 +29,7 @@ layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_INPUTS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/1_synth.*
-	rm -f $(LAYOUT_HOME)/reports/ihp-sg13g2/dtu_enc/base/congestion*.rpt
+	rm -f $(LAYOUT_HOME)/reports/ihp-sg13g2/$(LAYOUT_DESIGN)/base/congestion*.rpt
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	cp $(LAYOUT_NETLIST) $@
 
@@ -79,7 +80,7 @@ layout-final-picture: layout-final
 
 # ECO on the final layout: a buffer at each memory input whose slew is over its limit,
 # placed and routed incrementally, then the flow's report and GDS steps for that variant.
-LAYOUT_ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/eco
+LAYOUT_ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/eco
 LAYOUT_ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 
 .PHONY: layout-eco

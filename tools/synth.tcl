@@ -2,6 +2,10 @@ set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set top dtu_enc
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count 8
 
@@ -34,7 +38,7 @@ set parameters {}
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     set parameters [list -parameter LANES=$::env(LANES)]
 }
-read_rtl -top dtu_enc {*}$parameters {*}$sources
+read_rtl -top $top {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Synthesis times its cells 5% later than the constraints' late derate, to leave room for what placement and
@@ -51,8 +55,8 @@ foreach tie [get_cells -hierarchical -filter {ref_name =~ sg13g2_tie*}] {
 
 synthesize -effort high -stages $out_dir/stages
 
-report_results > $out_dir/dtu_enc.results.txt
-report_estimate > $out_dir/dtu_enc.estimate.txt
-report_checks -path_count 20 > $out_dir/dtu_enc.paths.txt
-report_cell_usage -flat > $out_dir/dtu_enc.cells.txt
-write_netlist $out_dir/dtu_enc.v
+report_results > $out_dir/$top.results.txt
+report_estimate > $out_dir/$top.estimate.txt
+report_checks -path_count 20 > $out_dir/$top.paths.txt
+report_cell_usage -flat > $out_dir/$top.cells.txt
+write_netlist $out_dir/$top.v

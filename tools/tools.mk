@@ -10,23 +10,24 @@ SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # synthesis
 SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/dtu_enc.v
+SYNTH_TOP ?= dtu_enc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 .PHONY: synth equiv
 
-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/dtu_enc.kinds.txt
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).kinds.txt
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(SYNTH_SOURCES)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	LANES=$(LANES) gatesyn --run-record $(SYNTH_DIR)/dtu_enc.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) \
-		> $(SYNTH_DIR)/dtu_enc.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/dtu_enc.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/dtu_enc.log
+	LANES=$(LANES) SYNTH_TOP=$(SYNTH_TOP) gatesyn --run-record $(SYNTH_DIR)/$(SYNTH_TOP).run.json tools/synth.tcl \
+		$(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 || { tail -n 20 $(SYNTH_DIR)/$(SYNTH_TOP).log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/$(SYNTH_TOP).log
 
-$(SYNTH_DIR)/dtu_enc.kinds.txt: $(SYNTH_NETLIST) tools/cell_kinds.awk
-	gatesyn counts --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--macro-lib $(lib)) --top dtu_enc \
-		-o $(SYNTH_DIR)/dtu_enc.counts.txt $< 2> $(SYNTH_DIR)/dtu_enc.counts.log
-	awk -f tools/cell_kinds.awk $(SYNTH_DIR)/dtu_enc.counts.txt > $@
+$(SYNTH_DIR)/$(SYNTH_TOP).kinds.txt: $(SYNTH_NETLIST) tools/cell_kinds.awk
+	gatesyn counts --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--macro-lib $(lib)) --top $(SYNTH_TOP) \
+		-o $(SYNTH_DIR)/$(SYNTH_TOP).counts.txt $< 2> $(SYNTH_DIR)/$(SYNTH_TOP).counts.log
+	awk -f tools/cell_kinds.awk $(SYNTH_DIR)/$(SYNTH_TOP).counts.txt > $@
 	cat $@
 
 # equivalence of a netlist with the RTL
@@ -38,14 +39,14 @@ EQ_DIR ?= build/eq
 equiv: $(EQ_NETLIST) tools/eqcheck.yaml tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top dtu_enc --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) $(if $(LANES),-G LANES=$(LANES)) \
+	gatesyn ref --top $(SYNTH_TOP) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) $(if $(LANES),-G LANES=$(LANES)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_SOURCES) \
 		2> $(EQ_DIR)/ref.log || { cat $(EQ_DIR)/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings || true
-	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v dtu_enc scan_out
+	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(SYNTH_TOP) scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	libraries="$$(printf "'%s', " $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS))"; \
-		sed -e "s|@LIBERTY@|$${libraries%, }|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+		sed -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@TOP@|$(SYNTH_TOP)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	folder="$$(realpath $(EQ_DIR))"; cd "$$folder" || exit 1; \
 		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -E 'Verdict|ERROR' eqcheck.out; echo "equivalence check exit $$status"; exit $$status
