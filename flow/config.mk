@@ -3,7 +3,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
-export DESIGN_NAME = dtu_enc
+export DESIGN_NAME ?= dtu_enc
 export PLATFORM = ihp-sg13g2
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 
