@@ -59,10 +59,20 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
 set derived_width [expr { ceil(($die_width - 2 * $margin_x) / $site_width) * $site_width + 2 * $margin_x }]
 set derived_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_height) * $row_height + 2 * $margin_y }]
 
-# The outline was frozen at RTL freeze, so that the respin keeps every row, macro and pin.
-# The derivation above is only reported against it.
-set die_right 1555.68
-set die_top 2491.02
+# Each block's outline is frozen at its first floorplan, so that a metal stage keeps every
+# row, macro and pin. The derivation above is then only reported against it. A block with
+# no frozen outline takes the derived one.
+set frozen_outlines {
+  dtu_enc {1555.68 2491.02}
+}
+if { [dict exists $frozen_outlines $::env(DESIGN_NAME)] } {
+  lassign [dict get $frozen_outlines $::env(DESIGN_NAME)] die_right die_top
+  set outline_state frozen
+} else {
+  set die_right $derived_width
+  set die_top $derived_height
+  set outline_state derived
+}
 set core_width [expr { $die_right - 2 * $margin_x }]
 set core_height [expr { $die_top - 2 * $margin_y }]
 if { abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
@@ -83,8 +93,8 @@ set spares [expr { $squares * $spare_area }]
 puts [format "outline: %d lanes, strips %s" $lane_count $kinds]
 puts [format "outline: cells %.0f um2 with %d flops at scan area, spares %.0f um2 in %.0f squares, macros %.0f um2" \
   $cell_area $flop_count $spares $squares $macro_area]
-puts [format "outline: die %.2f x %.2f um (frozen), core %.2f x %.2f um, strips need %.2f um" \
-  $die_right $die_top $core_width $core_height $least_height]
+puts [format "outline: die %.2f x %.2f um (%s), core %.2f x %.2f um, strips need %.2f um" \
+  $die_right $die_top $outline_state $core_width $core_height $least_height]
 puts [format "outline: the cells at 52%% would need a die of %.2f x %.2f um" $derived_width $derived_height]
 puts [format "outline: utilization over the core less the keep-out %.1f%%" \
   [expr { 100 * ($cell_area + $spares + $macro_area) / ($core_width * $core_height - $keepout_area) }]]
