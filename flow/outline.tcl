@@ -64,6 +64,7 @@ set derived_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_he
 # no frozen outline takes the derived one.
 set frozen_outlines {
   dtu_enc {1555.68 2491.02}
+  dtu_enc4 {1797.12 2876.58}
 }
 if { [dict exists $frozen_outlines $::env(DESIGN_NAME)] } {
   lassign [dict get $frozen_outlines $::env(DESIGN_NAME)] die_right die_top

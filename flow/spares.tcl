@@ -337,11 +337,25 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 # one cluster in every placeable square
+# A square whose row pieces are all narrower than the spare flop, such as the strip left
+# between a square's edge and the keep-out's halo, can hold no cluster and counts as a sliver.
+set flop_width [[$db findMaster $spare_flop_master] getWidth]
 set square_count 0
 set sliver_count 0
+set narrow_count 0
 foreach key [lsort -dictionary [dict keys $placeable]] {
     if {[dict get $placeable $key] < $least_placeable_share * $square_size * $square_size} {
         incr sliver_count
+        continue
+    }
+    set widest 0
+    foreach piece [dict get $free $key] {
+        set widest [expr {max($widest, [lindex $piece 2] - [lindex $piece 1])}]
+    }
+    if {$widest < $flop_width} {
+        puts [format "spares: square %s left out, its widest row piece is %.2f um" $key [expr {double($widest) / $dbu}]]
+        incr sliver_count
+        incr narrow_count
         continue
     }
     lassign [split $key ,] column row

@@ -291,6 +291,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set placeable {}
+set widest {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y0 [$box yMin]
@@ -323,6 +324,9 @@ foreach row [$block getRows] {
             set left [expr {max($a, [$core xMin] + $column * $square_size)}]
             set right [expr {min($b, [$core xMin] + ($column + 1) * $square_size)}]
             dict incr placeable "$column,$square_row" [expr {($right - $left) * ($y1 - $y0)}]
+            if {![dict exists $widest "$column,$square_row"] || [dict get $widest "$column,$square_row"] < $right - $left} {
+                dict set widest "$column,$square_row" [expr {$right - $left}]
+            }
         }
     }
 }
@@ -354,11 +358,20 @@ foreach inst [$block getInsts] {
         dict incr spares "$key gates"
     }
 }
+set spare_flop_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]
 set counted 0
+set narrow 0
 set short 0
 set histogram {}
 foreach key [lsort -dictionary [dict keys $placeable]] {
     if {[dict get $placeable $key] < $least_placeable_share * $square_size * $square_size} {
+        continue
+    }
+    # a square whose row pieces are all narrower than a spare flop holds no cluster
+    if {[dict get $widest $key] < $spare_flop_width} {
+        incr narrow
+        puts [format "check_scan: square %s left out, its widest row piece is %.2f um" $key \
+            [expr {double([dict get $widest $key]) / $dbu}]]
         continue
     }
     incr counted
@@ -378,7 +391,7 @@ if {$short > 10} {
 if {$counted == 0} {
     fail "no placeable square"
 }
-puts "check_scan: $counted squares with at least [expr {round(100 * $least_placeable_share)}]% placeable area"
+puts "check_scan: $counted squares with at least [expr {round(100 * $least_placeable_share)}]% placeable area, $narrow too narrow for a spare flop"
 foreach {bucket squares} [lsort -stride 2 -dictionary $histogram] {
     puts "check_scan:   $squares squares hold $bucket"
 }

@@ -12,7 +12,7 @@ set options {}
 foreach { control visible } {
   Layers/* false Layers/Metal5 true Layers/TopMetal1 true
   Nets/* false Nets/Power true Nets/Ground true
-  Misc/Instances/* true Misc/Instances/Pins false Misc/Scale\ bar true
+  Misc/Instances/* true Misc/Instances/Pins false Misc/Scale\ bar true Shape\ Types/Pins false
 } {
   lappend options [list $control $visible]
 }

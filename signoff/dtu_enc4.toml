@@ -59,3 +59,8 @@ reason = "address and write data held unchanged from before the request rises un
 scheme = "qualified"
 from = ["u_bridge_core.response_rdata"]
 reason = "read data held unchanged from before the acknowledge rises until the next request, and taken by the AHB half only on the synchronized acknowledge"
+
+# outline of the first floorplan: 1,797.12 x 2,876.58 um die, 1.6 times as tall as wide at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5169560
