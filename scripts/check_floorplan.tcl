@@ -532,12 +532,16 @@ proc kept_walk { module prefix overrides modules cells_name } {
 }
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set design_text [rtl_text $root/design.json]
+set design_json $root/design.json
+if { [info exists ::env(CHECK_DESIGN_JSON)] } {
+  set design_json [file normalize $::env(CHECK_DESIGN_JSON)]
+}
+set design_text [rtl_text $design_json]
 if { ![regexp {"top"\s*:\s*"(\w+)"} $design_text -> top] } {
   fail_and_exit "no top in design.json"
 }
 set modules [dict create]
-foreach { - path } [regexp -all -inline {"(rtl/[^"]+\.sv)"} $design_text] {
+foreach { - path } [regexp -all -inline {"((?:[^"]*/)?rtl/[^"]+\.sv)"} $design_text] {
   if { [catch { set text [rtl_text $root/$path] } message] } {
     fail_and_exit $message
   }

@@ -1,6 +1,7 @@
 # run by openroad with FILL_DEF, FILL_SDC and FILL_REPORT set; FILL_SPEF names the layout's
-# parasitics (wires are estimated from the placement without it), FILL_LEAST_SLACK the
-# setup slack wanted in ns (1.0 unless set)
+# parasitics (wires are estimated from the placement without it), FILL_CORNER is slow for
+# setup (the default) or fast for hold, and FILL_LEAST_SLACK the slack wanted in ns (1.0
+# for setup and 0 for hold unless set)
 proc give_up { text } {
   puts "fill path: FAIL, $text"
   exit 1
@@ -21,7 +22,29 @@ foreach path $inputs {
   }
 }
 
-set least_slack 1.0
+set corner slow
+if { [info exists ::env(FILL_CORNER)] && $::env(FILL_CORNER) ne "" } {
+  set corner $::env(FILL_CORNER)
+}
+switch $corner {
+  slow {
+    set delay max
+    set check setup
+    set least_slack 1.0
+    set cell_corner slow_1p08V_125C
+    set macro_corner slow_1p08V_125C
+  }
+  fast {
+    set delay min
+    set check hold
+    set least_slack 0.0
+    set cell_corner fast_1p32V_m40C
+    set macro_corner fast_1p32V_m55C
+  }
+  default {
+    give_up "FILL_CORNER is $corner, not slow or fast"
+  }
+}
 if { [info exists ::env(FILL_LEAST_SLACK)] && $::env(FILL_LEAST_SLACK) ne "" } {
   set least_slack $::env(FILL_LEAST_SLACK)
 }
@@ -30,7 +53,7 @@ if { ![string is double -strict $least_slack] } {
 }
 set fill_bits 12
 
-# slow corner views
+# views of the corner
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
@@ -39,9 +62,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $memories/lef/$macro.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
-  read_liberty $memories/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $memories/lib/${macro}_$macro_corner.lib
 }
 read_def $::env(FILL_DEF)
 set block [ord::get_db_block]
@@ -95,10 +118,10 @@ dict for { lane parts } $lanes {
 }
 
 proc fill_paths { lane bit } {
-  global lanes flops ends
+  global lanes flops ends delay
   set gate [dict get $lanes $lane gate $bit]
   set mux [dict get $lanes $lane mux $bit]
-  return [find_timing_paths -path_delay max -from [dict get $flops $lane] \
+  return [find_timing_paths -path_delay $delay -from [dict get $flops $lane] \
     -through [get_pins [$gate getName]/A] -through [get_pins [$mux getName]/A0] \
     -to [dict get $ends $lane] -group_path_count 1000 -endpoint_path_count 1000 \
     -unique_paths_to_endpoint]
@@ -114,7 +137,7 @@ if { [info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne "" } {
   estimate_parasitics -placement
   set wires "wires estimated from the placement"
 }
-say "setup at the slow corner of $::env(FILL_DEF), $wires"
+say "$check at the $corner corner of $::env(FILL_DEF), $wires"
 
 # base: the enable inverters sit on tie-high nets, so the timer holds every fill path constant
 set failures 0
@@ -209,7 +232,7 @@ close $report
 # the worst path of each lane, in full
 dict for { lane worst } $worst_of_all {
   set bit [lindex $worst 1]
-  report_checks -path_delay max -from [dict get $flops $lane] \
+  report_checks -path_delay $delay -from [dict get $flops $lane] \
     -through [get_pins [[dict get $lanes $lane gate $bit] getName]/A] \
     -through [get_pins [[dict get $lanes $lane mux $bit] getName]/A0] \
     -to [dict get $ends $lane] -fields {slew cap fanout} >> $::env(FILL_REPORT)

@@ -8,7 +8,11 @@ foreach lef $::env(SCAN_CHAINS_LEFS) {
     read_lef $lef
 }
 read_verilog $::env(SCAN_CHAINS_NETLIST)
-link_design dtu_enc
+set top dtu_enc
+if {[info exists ::env(SCAN_CHAINS_TOP)]} {
+    set top $::env(SCAN_CHAINS_TOP)
+}
+link_design $top
 
 set block [ord::get_db_block]
 set chain_count 9
