@@ -92,8 +92,13 @@ layout-eco: layout-final
 	cp $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
 	LAYOUT_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
 
-# The respin's fill enables are moved in memory only, and the fill paths timed at the slow
-# corner of the final layout.
+# The respin's fill enables are moved in memory only, and the fill paths timed on the final
+# layout for setup at the slow corner and for hold at the fast one.
 layout-fill-path: $(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_ECO_RESULTS)/6_final.spef
-	FILL_DEF=$< FILL_SPEF=$(LAYOUT_ECO_RESULTS)/6_final.spef FILL_SDC=$(LAYOUT_SDC) \
-		FILL_REPORT=$(LAYOUT_HOME)/fill_path_slack.rpt openroad -exit scripts/fill_path_slack.tcl
+	status=0; for corner in slow fast; do \
+		FILL_DEF=$< FILL_SPEF=$(LAYOUT_ECO_RESULTS)/6_final.spef FILL_SDC=$(LAYOUT_SDC) FILL_CORNER=$$corner \
+			FILL_REPORT=$(LAYOUT_HOME)/fill_path_$$corner.rpt openroad -exit scripts/fill_path_slack.tcl \
+			> $(LAYOUT_HOME)/fill_path_$$corner.log 2>&1 || status=1; \
+		grep -E '^fill path: (lane [0-9]+: worst|fill paths|.*FAIL)' $(LAYOUT_HOME)/fill_path_$$corner.log \
+			|| echo "fill path: $$corner FAIL, no verdict"; \
+	done; exit $$status
