@@ -41,13 +41,21 @@ view                                    contents
 ``dtu_enc_fast_1p32V_m40C.lib``         timing model at the fast corner
 ``dtu_enc.v``                           final netlist, without supply ports
 ``dtu_enc.spef``                        parasitics of the final layout
-``dtu_enc.sdc``, ``dtu_enc_shift.sdc``  the block's constraints in functional and scan-shift mode
+``dtu_enc.sdc``, ``dtu_enc_shift.sdc``  the block's constraints in functional and scan-shift mode, as the timer holds them
 ======================================  ==============================================================================
 
 Each timing model is written in a session of its own, from constraints without the ports' driving cells, so the slow
 clock-to-output does not leak into the fast view and the chip's own drivers are not counted twice. The models leave
 out the bridge's crossing bounds, which name inner pins, so they are pessimistic on those paths. Flat timing of the
 chip with the block's netlist and SPEF is the reference.
+
+The constraint views are written by the timer from the final layout with its parasitics, one session for each mode, so
+they hold only SDC commands with numbers and named ports and pins, and read in any timer without the block's scripts.
+Each port budget counts from the clock pin of one named register, the one whose clock arrival is nearest the mean of
+its clock at all three corners, and the bridge's crossing bounds list their start and end points. The driving cells
+name no library, so the files read at any corner. The views check reads each file in a session that cannot source a
+file and fails on an error, on a name that matches nothing, on a missing clock, on a port without both input or
+output delays, and on a crossing without its bound.
 
 Outline and pins
 ----------------
@@ -101,3 +109,24 @@ Test
 ``scan_en`` and ``test_mode`` are 0 in functional mode. Chains 0 to 7 shift on ``core_clk`` and chain 8 on
 ``ahb_hclk``, each from ``scan_in[n]`` to ``scan_out[n]`` on the rising edge, with no inversion. Chain lengths are
 reported by the scan-shift simulation of the final netlist.
+
+Both modes hold ``scan_en`` by case analysis, so sign-off times nothing behind it. Its own check
+(``make scan-enable-timing``) lifts that case analysis, and nothing else, in the scan-shift constraints, and times
+``scan_en`` with its 12 ns input delay at the scan enable of every scan flop and the test enable of every clock gate
+against both shift clocks. On the base's final layout of release 1.0 it times all 4,602 pins (4,590 scan flops and 12 clock gates),
+with the same figures on B1 after both stages:
+
+=================  ==========  ================  ===============
+corner             clock       worst setup (ns)  worst hold (ns)
+=================  ==========  ================  ===============
+slow_1p08V_125C    core_clk    +21.345           +0.793
+slow_1p08V_125C    ahb_clk     +21.131           +2.088
+fast_1p32V_m40C    core_clk    +24.809           +0.275
+fast_1p32V_m40C    ahb_clk     +24.705           +0.858
+=================  ==========  ================  ===============
+
+With both clocks rising together at their ports, ``scan_en`` may therefore change from 0.6 ns to 34.5 ns after a
+rising edge. The tester changes it while both clocks are low and at least 5.5 ns before the next rising edge, which
+at 40 ns and a 50% duty cycle leaves a window from 20 ns to 34.5 ns. The window holds for the shift period only,
+because ``scan_en`` is not timed against a functional clock. A capture pulse must therefore come at least one shift
+period after the last shift edge, and a launch from the last shift at 115 MHz is not supported.

@@ -39,3 +39,39 @@ enc4-module-names: enc4-tree
 
 enc4-design: enc4-tree
 	signoff run signoff/dtu_enc4.toml --only design --out $(ENC4_SIGNOFF_OUT)/enc4-design
+
+# layout and the own checks, with the base's flow and scripts
+ENC4_LAYOUT_HOME := build/flow4
+ENC4_RESULTS := $(ENC4_LAYOUT_HOME)/results/ihp-sg13g2/$(ENC4_TOP)
+ENC4_LAYOUT_ARGS = LAYOUT_HOME=$(ENC4_LAYOUT_HOME) LAYOUT_DESIGN=$(ENC4_TOP) LAYOUT_NETLIST=$(ENC4_HOME)/synth/$(ENC4_TOP).v
+ENC4_DFT_ARGS = DFT_HOME=build/dft4 DFT_TOP=$(ENC4_TOP) DFT_TESTS=$(ENC4_HOME)/tests DFT_DESIGN=$(ENC4_HOME)/design.json
+
+.PHONY: enc4-place enc4-layout enc4-equiv-placed enc4-early enc4-checks
+
+enc4-place:
+	$(MAKE) layout-place layout-def $(ENC4_LAYOUT_ARGS)
+
+enc4-layout:
+	$(MAKE) layout-final layout-final-picture layout-eco $(ENC4_LAYOUT_ARGS)
+
+enc4-equiv-placed:
+	$(MAKE) dft-netlist DFT_STAGE=place DFT_RESULTS=$(ENC4_RESULTS)/base $(ENC4_DFT_ARGS)
+	$(MAKE) -C $(ENC4_HOME) -f tools/tools.mk equiv SYNTH_DIR=synth SYNTH_TOP=$(ENC4_TOP) \
+		SYNTH_SOURCES="$$(python3 eco/design_paths.py list $(ENC4_HOME)/design.json files)" \
+		EQ_NETLIST=$(CURDIR)/build/dft4/place.v EQ_DIR=$(CURDIR)/build/eq4/placed
+
+enc4-early:
+	signoff run signoff/dtu_enc4.toml --early $(ENC4_LAYOUT_HOME)/placed.def --out $(ENC4_SIGNOFF_OUT)/enc4-early
+
+# Every check runs, so one failure does not hide the next. The swap-late flag in the RTL leaves
+# each lane's late tie without a load, so synthesis drops it.
+enc4-checks:
+	status=0; \
+	CHECK_DESIGN_JSON=$(ENC4_HOME)/design.json CHECK_UNUSED='*.u_late_tie.u_cell' $(MAKE) layout-check $(ENC4_LAYOUT_ARGS) \
+		LAYOUT_CHECK_DEF=$(ENC4_RESULTS)/eco/6_final.def || status=1; \
+	$(MAKE) scan-check-final FINAL_DEF=$(ENC4_RESULTS)/eco/6_final.def || status=1; \
+	$(MAKE) layout-fill-path $(ENC4_LAYOUT_ARGS) || status=1; \
+	$(MAKE) scan-sim DFT_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
+	$(MAKE) four-state DFT_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
+	$(MAKE) clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
+	exit $$status

@@ -518,7 +518,7 @@ proc kept_walk { module prefix overrides modules cells_name } {
   foreach instance [rtl_instances $text $modules $parameters] {
     lassign $instance type name scopes child_overrides
     foreach path [rtl_expand [list $prefix] $scopes] {
-      if { [string match kept_* $type] } {
+      if { [regexp {(^|_)kept_\w+$} $type] } {
         set wrapper [dict get $modules $type]
         if { ![regexp {\m(sg13g2_\w+)\s+(\w+)\s*\(} $wrapper -> master cell] } {
           fail_and_exit "wrapper $type holds no library cell"
@@ -599,6 +599,13 @@ set freed_patterns {}
 if { [info exists ::env(CHECK_FREED)] } {
   set freed_patterns $::env(CHECK_FREED)
 }
+# A derivative built on a respin's RTL leaves the kept cells that the respin replaced without a load in
+# its RTL, so synthesis drops them; CHECK_UNUSED names them.
+set unused_patterns {}
+if { [info exists ::env(CHECK_UNUSED)] } {
+  set unused_patterns $::env(CHECK_UNUSED)
+}
+set unused {}
 set missing {}
 set wrong_kind {}
 set unloaded {}
@@ -608,7 +615,11 @@ set crowded {}
 dict for { name entry } $kept {
   lassign $entry wrapper master
   if { ![dict exists $placed_insts $name] } {
-    lappend missing $name
+    if { [llength [lmap pattern $unused_patterns { if { [string match $pattern $name] } { set pattern } else continue }]] > 0 } {
+      lappend unused $name
+    } else {
+      lappend missing $name
+    }
     continue
   }
   set inst [dict get $placed_insts $name]
@@ -631,9 +642,10 @@ dict for { name entry } $kept {
     }
   }
 }
-set present [expr { [dict size $kept] - [llength $missing] }]
+set present [expr { [dict size $kept] - [llength $missing] - [llength $unused] }]
 verdict kept_cells [expr { [llength $missing] == 0 }] \
-  "$present of [dict size $kept] kept cells from the RTL present, [llength $missing] missing [lrange $missing 0 5]"
+  "$present of [dict size $kept] kept cells from the RTL present, [llength $missing] missing [lrange $missing 0 5],\
+  [llength $unused] unused by the RTL and absent"
 verdict kept_cell_kinds [expr { [llength $wrong_kind] == 0 }] \
   "[llength $wrong_kind] of another function [lrange $wrong_kind 0 4]"
 verdict kept_loads [expr { [llength $unloaded] == 0 }] \

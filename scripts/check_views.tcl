@@ -1,4 +1,5 @@
-# run by openroad with CHECK_NETLIST, CHECK_LEF, CHECK_LIBERTY (the timing views) and CHECK_DEF (the final layout) set
+# run by openroad with CHECK_DESIGN, CHECK_NETLIST, CHECK_LEF, CHECK_LIBERTY (the timing views), CHECK_SDC (the
+# constraints of each mode) and CHECK_DEF (the final layout) set
 
 set failures 0
 
@@ -9,10 +10,13 @@ proc verdict { name ok detail } {
   }
 }
 
-foreach name {CHECK_NETLIST CHECK_LEF CHECK_LIBERTY} {
+foreach name {CHECK_DESIGN CHECK_NETLIST CHECK_LEF CHECK_LIBERTY CHECK_SDC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "FAIL check: $name is not set"
     exit 1
+  }
+  if { $name eq "CHECK_DESIGN" } {
+    continue
   }
   foreach path $::env($name) {
     if { ![file exists $path] } {
@@ -30,7 +34,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_verilog $::env(CHECK_NETLIST)
-link_design dtu_enc
+set design $::env(CHECK_DESIGN)
+link_design $design
 
 set ports [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -40,9 +45,9 @@ verdict netlist [expr { [dict size $ports] > 0 }] "[dict size $ports] ports in $
 
 # abstract: every port as a pin with shapes, supply pins on TopMetal1
 read_lef $::env(CHECK_LEF)
-set master [[ord::get_db] findMaster dtu_enc]
+set master [[ord::get_db] findMaster $design]
 if { $master eq "NULL" } {
-  verdict lef 0 "no macro dtu_enc in $::env(CHECK_LEF)"
+  verdict lef 0 "no macro $design in $::env(CHECK_LEF)"
   exit 1
 }
 
@@ -235,14 +240,14 @@ foreach path $::env(CHECK_LIBERTY) {
     verdict "liberty $name" 0 "no library named $name"
     continue
   }
-  set cell [$library find_liberty_cell dtu_enc]
+  set cell [$library find_liberty_cell $design]
   if { $cell eq "NULL" } {
-    verdict "liberty $name" 0 "no cell dtu_enc"
+    verdict "liberty $name" 0 "no cell $design"
     continue
   }
 
   set found [dict create]
-  foreach port [get_lib_pins $name/dtu_enc/*] {
+  foreach port [get_lib_pins $name/$design/*] {
     if { ![$port is_bus] } {
       dict set found [$port name] [get_property $port direction]
     }
@@ -273,6 +278,23 @@ foreach path $::env(CHECK_LIBERTY) {
   set tone [lsearch -all -inline [dict keys $launched] tone_*]
   verdict "liberty $name clock to output" [expr { [llength $tone] && ![llength $unlaunched] }] \
     "[llength $outputs] outputs, [llength $tone] tone outputs with one (tone_valid\[0\] from [expr { [dict exists $launched tone_valid\[0\]] ? [dict get $launched tone_valid\[0\]] : "none" }]), without one: [llength $unlaunched] {[lrange $unlaunched 0 4]}"
+}
+
+# hand-off constraints, each mode in a session of its own
+foreach path $::env(CHECK_SDC) {
+  set ::env(CHECK_SDC_FILE) $path
+  set failed [catch { exec [info nameofexecutable] -no_init -exit \
+    [file join [file dirname [info script]] check_handoff_sdc.tcl] 2>@1 } output]
+  set verdicts [regexp -all -inline -line {^(?:PASS|FAIL) .*$} $output]
+  foreach line $verdicts {
+    puts $line
+    if { [string match FAIL* $line] } {
+      incr failures
+    }
+  }
+  if { ![llength $verdicts] || ($failed && ![llength [lsearch -all $verdicts FAIL*]]) } {
+    verdict "sdc [file tail $path]" 0 "the check's session ended without a verdict: [lrange [split $output \n] end-3 end]"
+  }
 }
 
 if { $failures } {

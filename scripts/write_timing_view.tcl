@@ -1,4 +1,4 @@
-# run by the router with VIEWS_ODB, VIEWS_SPEF, VIEWS_SDC, VIEWS_LIBERTY, VIEWS_LIBRARY and VIEWS_MODEL set
+# run by the router with VIEWS_ODB, VIEWS_SPEF, VIEWS_SDC, VIEWS_LIBERTY, VIEWS_LIBRARY, VIEWS_CELL and VIEWS_MODEL set
 foreach library $::env(VIEWS_LIBERTY) {
   read_liberty $library
 }
@@ -12,4 +12,4 @@ read_sdc $::env(VIEWS_SDC)
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 
-write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name dtu_enc $::env(VIEWS_MODEL)
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_MODEL)
