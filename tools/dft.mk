@@ -25,7 +25,10 @@ DFT_SLOW_LIBS = $(DFT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(foreach macro,$(DFT_MACROS),$(DFT_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 DFT_FAST_LIBS = $(DFT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(DFT_MACROS),$(DFT_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-DFT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DFT_DESIGN ?= design.json
+DFT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DFT_DESIGN)"))["files"]))')
+DFT_TOP ?= dtu_enc
+DFT_TESTS ?= tests
 
 .PHONY: dft-netlist scan-chains scan-sim four-state four-state-netlist four-state-rtl clock-report
 
@@ -48,7 +51,7 @@ dft-netlist: $(DFT_NETLIST)
 
 # chains traced in the netlist
 $(DFT_HOME)/%.chains: $(DFT_HOME)/%.v scripts/scan_chains.tcl
-	SCAN_CHAINS_LEFS="$(DFT_LEFS)" SCAN_CHAINS_NETLIST=$< SCAN_CHAINS_REPORT=$@.partial \
+	SCAN_CHAINS_LEFS="$(DFT_LEFS)" SCAN_CHAINS_TOP=$(DFT_TOP) SCAN_CHAINS_NETLIST=$< SCAN_CHAINS_REPORT=$@.partial \
 		openroad -exit -threads 1 scripts/scan_chains.tcl > $@.log 2>&1; status=$$?; \
 		grep '^scan_chains:' $@.log; \
 		[ $$status -eq 0 ] && grep -q '^scan_chains: PASS' $@.log && mv $@.partial $@
@@ -60,28 +63,28 @@ $(DFT_HOME)/models.f: tools/dft.mk
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL -nospecify $(DFT_MODELS) > $@
 
-$(DFT_HOME)/rtl.f: design.json tools/dft.mk
+$(DFT_HOME)/rtl.f: $(DFT_DESIGN) tools/dft.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(DFT_RTL) > $@
 
 # shift through every chain, lengths against the traced ones
-scan-sim: $(DFT_NETLIST) $(DFT_CHAINS) $(DFT_HOME)/models.f tests/scan_shift_tb.sv
+scan-sim: $(DFT_NETLIST) $(DFT_CHAINS) $(DFT_HOME)/models.f $(DFT_TESTS)/scan_shift_tb.sv
 	tools/poppy_run.sh $(DFT_NETLIST:.v=.scan.log) "scan shift" -f $(DFT_HOME)/models.f $(DFT_NETLIST) \
-		tests/scan_shift_tb.sv --top scan_shift_tb --seed $(DFT_SEED) --threads $(DFT_THREADS) +chains=$(DFT_CHAINS)
+		$(DFT_TESTS)/scan_shift_tb.sv --top scan_shift_tb --seed $(DFT_SEED) --threads $(DFT_THREADS) +chains=$(DFT_CHAINS)
 
 # both resets at their minimum length from an unknown start, on the netlist and the RTL
 four-state: four-state-netlist four-state-rtl
 
-four-state-netlist: $(DFT_NETLIST) $(DFT_HOME)/models.f tests/reset_state_tb.sv
+four-state-netlist: $(DFT_NETLIST) $(DFT_HOME)/models.f $(DFT_TESTS)/reset_state_tb.sv
 	status=0; for seed in $(DFT_SEEDS); do \
 		tools/poppy_run.sh $(DFT_NETLIST:.v=.reset_$$seed.log) "reset state" -f $(DFT_HOME)/models.f $(DFT_NETLIST) \
-			tests/reset_state_tb.sv --top reset_state_tb --seed $$seed --threads $(DFT_THREADS) || status=1; \
+			$(DFT_TESTS)/reset_state_tb.sv --top reset_state_tb --seed $$seed --threads $(DFT_THREADS) || status=1; \
 	done; exit $$status
 
-four-state-rtl: $(DFT_HOME)/models.f $(DFT_HOME)/rtl.f $(DFT_RTL) tests/reset_state_tb.sv
+four-state-rtl: $(DFT_HOME)/models.f $(DFT_HOME)/rtl.f $(DFT_RTL) $(DFT_TESTS)/reset_state_tb.sv
 	status=0; for seed in $(DFT_SEEDS); do \
 		tools/poppy_run.sh $(DFT_HOME)/rtl.reset_$$seed.log "reset state" -f $(DFT_HOME)/models.f -f $(DFT_HOME)/rtl.f \
-			tests/reset_state_tb.sv --top reset_state_tb --seed $$seed --threads $(DFT_THREADS) || status=1; \
+			$(DFT_TESTS)/reset_state_tb.sv --top reset_state_tb --seed $$seed --threads $(DFT_THREADS) || status=1; \
 	done; exit $$status
 
 # insertion delay and skew at port registers and memories, one session a corner
