@@ -46,7 +46,7 @@ ENC4_RESULTS := $(ENC4_LAYOUT_HOME)/results/ihp-sg13g2/$(ENC4_TOP)
 ENC4_LAYOUT_ARGS = LAYOUT_HOME=$(ENC4_LAYOUT_HOME) LAYOUT_DESIGN=$(ENC4_TOP) LAYOUT_NETLIST=$(ENC4_HOME)/synth/$(ENC4_TOP).v
 ENC4_DFT_ARGS = DFT_HOME=build/dft4 DFT_TOP=$(ENC4_TOP) DFT_TESTS=$(ENC4_HOME)/tests DFT_DESIGN=$(ENC4_HOME)/design.json
 
-.PHONY: enc4-place enc4-layout enc4-equiv-placed enc4-early enc4-checks
+.PHONY: enc4-place enc4-layout enc4-equiv-placed enc4-early enc4-checks enc4-check-sources enc4-floorplan-check enc4-scan-check
 
 enc4-place:
 	$(MAKE) layout-place layout-def $(ENC4_LAYOUT_ARGS)
@@ -75,3 +75,12 @@ enc4-checks:
 	$(MAKE) four-state DFT_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
 	$(MAKE) clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
 	exit $$status
+
+enc4-check-sources: enc4-tree
+	signoff run signoff/dtu_enc4.toml --only lock,design,bench --out $(ENC4_SIGNOFF_OUT)/enc4-sources
+
+enc4-floorplan-check:
+	CHECK_DESIGN_JSON=$(ENC4_HOME)/design.json CHECK_UNUSED='*.u_late_tie.u_cell' $(MAKE) layout-check $(ENC4_LAYOUT_ARGS)
+
+enc4-scan-check:
+	$(MAKE) scan-check $(ENC4_LAYOUT_ARGS)

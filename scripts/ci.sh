@@ -34,6 +34,16 @@ step scan-check make scan-check
 step equivalence make equiv-placed
 step signoff-early make early
 
+# the four-lane derivative, from its own copy of the sources
+step enc4-sources make enc4-check-sources
+step enc4-module-names make enc4-module-names
+step enc4-synthesis make enc4-synth
+step enc4-placement make enc4-place
+step enc4-floorplan-check make enc4-floorplan-check
+step enc4-scan-check make enc4-scan-check
+step enc4-equivalence make enc4-equiv-placed
+step enc4-signoff-early make enc4-early
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
