@@ -11,6 +11,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/enc4.mk
 include scripts/checks.mk
+include tools/masks.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
