@@ -53,6 +53,7 @@ enc4-place:
 
 enc4-layout:
 	$(MAKE) layout-final layout-final-picture layout-eco $(ENC4_LAYOUT_ARGS)
+	python3 scripts/gds_dates.py $(ENC4_RESULTS)/eco/6_final.gds
 
 enc4-equiv-placed:
 	$(MAKE) dft-netlist DFT_STAGE=place DFT_RESULTS=$(ENC4_RESULTS)/base $(ENC4_DFT_ARGS)
