@@ -222,3 +222,54 @@ a north strip (R19) was read in the same round, and no fault was found in it.
 The same review fixed when the fill scrambler steps, once as a valid tone enters the tone output register and never
 for a tone that a strobe drops. Base timing sees the fill paths as constant, so a what-if report with the fill enable
 at 1 holds them to 1 ns of setup slack at the slow corner, and their hold is first judged at the sign-off of B1.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``dtu_enc4`` (twelve SRAMs, the RTL of B1's first stage at ``LANES`` = 4, the tail fill
+still programmable in metal) was reviewed in the same way, against the requirements and the derivative's part of
+*DTU encoder array: architecture*. The macro area of 1.803 mm2, the strips within the core, the two tables side by
+side, the keep-out inside lane 0's strip, the pin counts per edge, the AHB map at four lanes, the memory read path,
+the chain lengths and the reset and scan-enable trees were worked through and hold. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Databases and GDS are not kept, so a metal stage on the derivative after its tape-out starts from a rebuild.
+       A tool or kit update in between can move a cell in the rebuild, and the stage's XOR against its own start
+       then stays empty while the new metal is drawn for a placement that differs from the masks. The plan also
+       named the base's final database as the start of B1's second stage on the derivative.
+     - serious
+     - The checksums of the derivative's final DEF and GDS are kept in the run records with the tool versions and
+       the checksums of the kit views that built them, and the GDS is written with fixed stream dates so that equal
+       layouts give equal files. A later stage on the derivative has a configuration of its own with a [frozen]
+       table on the derivative's final database, and its first step compares the rebuilt start with the record
+       and stops on any difference (``make enc4-masks-compare``).
+     - The mask record of the derivative, and ``make signoff`` from a clean clone, which rebuilds the derivative and
+       compares its DEF and GDS with the record byte for byte. The comparison failed once on a record with one
+       digit changed.
+   * - D2
+     - The fill paths are constant in base timing, so hold repair never sees them. With 48 fill endpoints over four
+       lanes and at most 30 spare gates a change, of which the fill-enable drivers may take 8, a hold miss on the
+       fill bits of two lanes cannot be mended in metal, and it would first be seen at the respin's sign-off.
+     - serious
+     - The fill what-if times hold at the fast corner as well as setup at the slow corner, with at least 0 and
+       1 ns of slack, and runs among the derivative's own checks. A hold miss there is repaired in the
+       derivative's own flow, before tape-out.
+     - The fill what-if at both corners on the derivative's final layout, worst setup and hold per lane, and on the
+       base. It failed once with the hold bar raised to 0.6 ns.
+   * - D3
+     - Renaming only the top cell leaves every lower module name shared by both blocks, and the module that the
+       swap-late patch changes differs between them. Compiled into one library for chip simulation, one
+       definition replaces the other, so the base shows a flag that its silicon lacks or the derivative loses it.
+     - minor
+     - Every module of the derivative carries the prefix ``dtu_enc4_``, and its top is ``dtu_enc4``. A check of
+       both blocks' RTL fails on a module name that both define.
+     - The module-name check on both RTL trees, in CI. It failed once on the base against a copy without the prefix.
