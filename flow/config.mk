@@ -74,3 +74,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # finishing: fill cells alone, since the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# the four-lane derivative
+# Its resets and scan_en reach every register through buffer trees built by place after global
+# placement, and its memories are clocked no later than the registers behind their outputs, since
+# the memory read is the block's tightest path.
+ifeq ($(DESIGN_NAME),dtu_enc4)
+export FANOUT_TREES = 1
+export MEMORY_CLOCK_EARLY = 1
+endif

@@ -156,3 +156,22 @@ proc dout_registers { macro } {
   }
   return [lsort -integer -index 0 $registers]
 }
+
+proc box_center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# nearest point on a placement row, so that no buffer is put on a macro, a halo or the keep-out
+proc row_point { x y } {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr { min(max($x, [$box xMin]), [$box xMax] - 1) }]
+    set py [expr { min(max($y, [$box yMin]), [$box yMax] - 1) }]
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
+}

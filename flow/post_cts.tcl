@@ -3,6 +3,11 @@
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
+# memory clock pins no later than the registers behind their outputs
+if { [env_var_equals MEMORY_CLOCK_EARLY 1] } {
+  source [file dirname [info script]]/memory_clock.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

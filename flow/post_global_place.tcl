@@ -8,3 +8,8 @@ foreach { lane macros } [lane_macros] {
     }
   }
 }
+
+# buffer trees of the resets and of scan_en, by location
+if { [env_var_equals FANOUT_TREES 1] } {
+  source [file dirname [info script]]/fanout_trees.tcl
+}
