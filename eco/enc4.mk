@@ -74,7 +74,7 @@ enc4-checks:
 	$(MAKE) layout-fill-path $(ENC4_LAYOUT_ARGS) || status=1; \
 	$(MAKE) scan-sim DFT_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
 	$(MAKE) four-state DFT_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
-	$(MAKE) clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
+	CLOCK_REPORT_EARLY_MEMORIES=1 $(MAKE) clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$(ENC4_RESULTS)/eco $(ENC4_DFT_ARGS) || status=1; \
 	exit $$status
 
 enc4-check-sources: enc4-tree

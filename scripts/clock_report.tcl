@@ -104,6 +104,7 @@ foreach instance [[ord::get_db_block] getInsts] {
         lappend macros [get_cells [$instance getName]]
     }
 }
+set read_ports {}
 foreach macro $macros {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
         if {[get_property $pin is_register_clock]} {
@@ -111,12 +112,29 @@ foreach macro $macros {
         }
     }
     foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+        # a memory port's outputs and clock share its letter (A_DOUT, A_CLK)
+        set read_clock [get_full_name $macro]/[string index [get_property $output lib_pin_name] 0]_CLK
         foreach pin [get_fanout -from $output -endpoints_only -flat] {
             if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
-                dict set macro_registers [get_full_name [get_cells -of_objects $pin]] 1
+                set register [get_full_name [get_cells -of_objects $pin]]
+                dict set macro_registers $register 1
+                dict set read_ports $read_clock $register 1
             }
         }
     }
+}
+
+# A layout that clocks its memories early on purpose holds each memory's read clock no later than
+# the registers behind its outputs, both at their late arrival, in place of a bound on the memories'
+# spread. The early arrival at the registers is printed beside it, without pessimism removal.
+set early_memories [expr {[info exists ::env(CLOCK_REPORT_EARLY_MEMORIES)] && $::env(CLOCK_REPORT_EARLY_MEMORIES) eq "1"}]
+
+proc early_arrival {pin} {
+    set arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        return ""
+    }
+    return $arrival
 }
 
 proc late_arrival {pin} {
@@ -189,9 +207,44 @@ foreach clock [all_clocks] {
             lappend outputs [get_full_name [clock_pin [get_cells $name]]]
         }
     }
-    judge "$clock_name memory clock pins" $period $macro_limit $memory
     judge "$clock_name memory output registers" $period $macro_limit $outputs
-    judge "$clock_name ports, memories, outputs" $period $macro_limit [concat $ports $memory $outputs]
+    if {!$early_memories} {
+        judge "$clock_name memory clock pins" $period $macro_limit $memory
+        judge "$clock_name ports, memories, outputs" $period $macro_limit [concat $ports $memory $outputs]
+        continue
+    }
+    judge "$clock_name ports and memory outputs" $period $macro_limit [concat $ports $outputs]
+    foreach read_clock [lsort [dict keys $read_ports]] {
+        if {[lsearch -exact $memory $read_clock] < 0} {
+            continue
+        }
+        set arrival [late_arrival [get_pins $read_clock]]
+        set earliest ""
+        unset -nocomplain earliest_early
+        foreach register [dict keys [dict get $read_ports $read_clock]] {
+            set register_arrival [late_arrival [clock_pin [get_cells $register]]]
+            set register_early [early_arrival [clock_pin [get_cells $register]]]
+            if {$register_arrival eq "" || $register_early eq ""} {
+                fail "$register has no clock arrival"
+                continue
+            }
+            if {$earliest eq "" || $register_arrival < $earliest} {
+                set earliest $register_arrival
+            }
+            if {![info exists earliest_early] || $register_early < $earliest_early} {
+                set earliest_early $register_early
+            }
+        }
+        if {$earliest eq ""} {
+            continue
+        }
+        set verdict [expr {$arrival <= $earliest ? "no later" : "LATER"}]
+        puts [format "clock_report: %s %-50s %.3f ns, %s than its %d output registers from %.3f ns (early %.3f ns)" $::corner \
+            $read_clock $arrival $verdict [dict size [dict get $read_ports $read_clock]] $earliest $earliest_early]
+        if {$arrival > $earliest} {
+            fail [format "%s arrives %.3f ns after the earliest register behind its outputs" $read_clock [expr {$arrival - $earliest}]]
+        }
+    }
 }
 
 if {$failures > 0} {
