@@ -128,7 +128,12 @@ proc clock_slews_met { pin net } {
   if { [get_property $pin slew_max] > $::memory_clock_slew } {
     return 0
   }
-  foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+  # the fanout limit of 8 binds the tree's nets too
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if { [llength $loads] > 8 } {
+    return 0
+  }
+  foreach load $loads {
     if { [get_property $load slew_max] > $::tree_clock_slew } {
       return 0
     }
