@@ -58,16 +58,21 @@ ci:
 	scripts/ci.sh
 
 # A release build starts empty, so every stage is redone from the committed files: the base,
-# then revision B1's two metal-only stages on it and the synthesis of each patched copy.
+# then revision B1's two metal-only stages on it and the synthesis of each patched copy, then the
+# four-lane derivative from its own copy.
 signoff:
 	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/views build/b1 \
-		build/signoff/full build/signoff/b1_swap build/signoff/b1
+		build/signoff/full build/signoff/b1_swap build/signoff/b1 \
+		build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
 	$(MAKE) layout-b1 LAYOUT_CORES=8
 	$(MAKE) b1-synth-swap b1-synth-fill
 	$(MAKE) views
+	$(MAKE) enc4-synth
+	$(MAKE) enc4-layout LAYOUT_CORES=8
+	$(MAKE) enc4-views
 	scripts/signoff.sh
 
 signoff-run:

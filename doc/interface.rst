@@ -2,8 +2,10 @@ Interface
 =========
 
 The DTU encoder array has one DTU input link, one tone output link and one symbol strobe for each of its lanes, an
-AHB-Lite slave for configuration, two clocks, two resets and the scan ports. ``LANES`` is 3. Lane ``i`` uses bit ``i``
-of each one-bit vector and field ``i`` of each wider one, for example ``dtu_data[8*i+7:8*i]``.
+AHB-Lite slave for configuration, two clocks, two resets and the scan ports. The number of lanes, ``LANES`` (L in the
+tables), is 3 in the block ``dtu_enc`` and 4 in the block ``dtu_enc4`` (see `Address map`_), which also has the
+``SWAP_LATE`` flag of revision B1 (see `Revision B1`_). Lane ``i`` uses bit ``i`` of each one-bit vector and field
+``i`` of each wider one, for example ``dtu_data[8*i+7:8*i]``.
 
 Ports
 -----
@@ -286,11 +288,25 @@ Address map
 address                contents
 =====================  ==========================================================
 0x0000                 ``ID``, read only: 0x4454_0100 plus ``LANES``
-0x1000 + 0x100 * i     register page of lane i
+0x1000 + 0x100 * i     register page of lane i, 256 bytes
 0x8000 + 0x1000 * i    shadow table window of lane i, 4 KiB
 =====================  ==========================================================
 
-Pages and windows of lanes at or above ``LANES`` read 0 and ignore writes.
+The pages and the windows follow each other at a fixed stride, so the register at offset ``o`` of lane ``i`` (see
+`Lane registers`_) is at 0x1000 + 0x100 * i + o, and word ``w`` of its window at 0x8000 + 0x1000 * i + 4w. For example,
+``CTRL`` of lane 3 is at 0x1300 and its window starts at 0xB000. In the map the two blocks differ only in the number of
+lanes.
+
+============  ======  ===========  ==================  ==================
+block         lanes   ``ID``       register pages      table windows
+============  ======  ===========  ==================  ==================
+``dtu_enc``   0 to 2  0x4454_0103  0x1000 to 0x12FF    0x8000 to 0xAFFF
+``dtu_enc4``  0 to 3  0x4454_0104  0x1000 to 0x13FF    0x8000 to 0xBFFF
+============  ======  ===========  ==================  ==================
+
+Pages and windows of lanes at or above ``LANES`` read 0 and ignore writes, so in ``dtu_enc`` the addresses 0x1300 to
+0x1FFF and 0xB000 to 0xFFFF, and in ``dtu_enc4`` 0x1400 to 0x1FFF and 0xC000 to 0xFFFF, respond OKAY, read 0 and change
+no lane.
 
 Table window
 ~~~~~~~~~~~~

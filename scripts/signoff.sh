@@ -8,7 +8,8 @@ failures=()
 
 signoff_config() {
     local config=$1 out=$2
-    signoff run "$config" --release --out "$out" 2>&1 | tee "$out.log"
+    shift 2
+    signoff run "$config" --release "$@" --out "$out" 2>&1 | tee "$out.log"
     if ! grep -q '^SIGNOFF PASS' "$out.log"; then
         failures+=("$config: $(grep -E '^SIGNOFF ' "$out.log" || echo 'no verdict')")
     fi
@@ -42,6 +43,27 @@ for variant in b1_swap b1_fill; do
     make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant \
         || failures+=("clock-report $variant")
 done
+
+# own checks of release 1.0's findings on the base and both stages
+for variant in eco b1_swap b1_fill; do
+    results=build/flow/results/ihp-sg13g2/dtu_enc/$variant
+    make scan-enable-timing CHECKS_RESULTS=$results || failures+=("scan-enable-timing $variant")
+done
+make reset-tree-report || failures+=("reset-tree-report")
+make clock-slack CHECKS_SIGNOFF=build/signoff/full || failures+=("clock-slack")
+make cell-growth || failures+=("cell-growth")
+
+# the four-lane derivative: its record, the rebuild against the mask record, sign-off and own checks
+enc4=build/flow4/results/ihp-sg13g2/dtu_enc4/eco
+make enc4-masks-compare || failures+=("enc4-masks-compare")
+signoff_config signoff/dtu_enc4.toml build/signoff/enc4 --record
+make enc4-module-names || failures+=("enc4-module-names")
+make enc4-checks || failures+=("enc4-checks")
+make scan-enable-timing CHECKS_DESIGN=dtu_enc4 CHECKS_RESULTS=$enc4 || failures+=("scan-enable-timing dtu_enc4")
+make reset-tree-report CHECKS_DESIGN=dtu_enc4 CHECKS_RESULTS=$enc4 || failures+=("reset-tree-report dtu_enc4")
+make clock-slack CHECKS_SIGNOFF=build/signoff/enc4 || failures+=("clock-slack dtu_enc4")
+make cell-growth CHECKS_DESIGN=dtu_enc4 CHECKS_RESULTS=$enc4 CHECKS_NETLIST=build/enc4/synth/dtu_enc4.v \
+    || failures+=("cell-growth dtu_enc4")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
