@@ -1,0 +1,56 @@
+Four-lane derivative dtu_enc4: first pass and closure
+=====================================================
+
+The derivative is built by ``make enc4-tree`` from a copy of the committed tree with ``eco/swap_late.patch``, four
+lanes and every module prefixed ``dtu_enc4_``, then synthesized (``make enc4-synth``: 36,927 cells, 5,688 registers)
+and laid out by the base's flow (``make enc4-layout``). The outline that the base's rule gives at the first floorplan
+is 1,797.12 x 2,876.58 um (5,169,560 um2), 52.0% planned, and it is frozen in ``flow/outline.tcl`` and as a goal of
+``signoff/dtu_enc4.toml``. Lane 0 is stacked beside the keep-out, lanes 1 to 3 have their tables side by side under a
+north strip. Seven squares beside the keep-out hold a row piece of 11.04 um only, narrower than a spare flop, and are
+left out by the spares and the scan check alike.
+
+First pass
+----------
+
+Placement read +0.429 ns setup at slow. Global routing left 74 to 88 gcell edges over the adjusted capacity, all
+with free tracks, at the channel between lane 2's tables (109% of what detailed routing fills there), and detailed
+routing ended with 0 violations. ``signoff run signoff/dtu_enc4.toml --record`` (folder ``build/signoff/enc4_first``,
+commit 0a5f36d's scripts) gave::
+
+    PASS  drc          3 of 3 items passed, 1360 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dtu_enc4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+so signoff/pending stayed empty. The review's findings were then worked on this layout. The core reset ran through
+chains of repair buffers (depth 13 to 29, slew 0.43 ns, recovery +2.29 ns at slow in lane 0), and ``scan_en`` reached
+its pins with slews up to 0.77 ns.
+
+Closure
+-------
+
+The reset, AHB reset and ``scan_en`` nets are now buffer trees built by place after global placement
+(``flow/fanout_trees.tcl``), and each memory's read clock is moved up the clock tree until it arrives no later than
+the registers behind its outputs (``flow/memory_clock.tcl``). The first closure run failed ``electrical`` on one clock
+buffer that the memory move left with 9 loads (``clkbuf_7_3_0_core_clk``); the move now keeps every tree net within
+8 loads. On that layout ``signoff run --only slack,electrical`` (folder ``build/signoff/enc4_se``) passed 19 and 36
+items.
+
+=====================================  ===============  ===============
+figure                                 first pass       closure layout
+=====================================  ===============  ===============
+setup at slow, stage report            +1.162 ns        +1.445 ns
+hold at fast, stage report             +0.047 ns        +0.046 ns
+setup at slow, sign-off                +1.149 ns        passed, slack and electrical only
+hold at fast, sign-off                 +0.045 ns        passed, slack and electrical only
+core reset depth, lane 0               13 to 29         10
+core reset worst slew at sinks         0.43 ns          0.21 ns
+recovery at slow, worst lane           +2.29 ns         +5.06 ns (trial of the same scripts)
+memory read clocks against registers   some later       all earlier, 0.25 to 0.50 ns at slow
+=====================================  ===============  ===============
+
+Own checks on the closure layout: floorplan, scan, fill what-if (setup +5.06 ns worst at slow, hold +0.545 ns worst at
+fast), scan shift through 9 chains, four-state reset (3 seeds, netlist and RTL), clock report and scan-enable timing
+passed. The DEF and GDS checksums of this layout are in ``runs/dtu_enc4_masks.txt``.
+
+Not done: the whole sign-off of the closure layout with ``--record``, and the rebuild from a clean clone that compares
+it with the mask record (``make signoff``). Until they run, the closure layout is not signed off.
