@@ -15,7 +15,7 @@ First pass
 Placement read +0.429 ns setup at slow. Global routing left 74 to 88 gcell edges over the adjusted capacity, all
 with free tracks, at the channel between lane 2's tables (109% of what detailed routing fills there), and detailed
 routing ended with 0 violations. ``signoff run signoff/dtu_enc4.toml --record`` (folder ``build/signoff/enc4_first``,
-commit 0a5f36d's scripts) gave::
+layout of commit 37f3888) gave::
 
     PASS  drc          3 of 3 items passed, 1360 s
     PASS  goals        4 of 4 items passed, 0 s

@@ -106,7 +106,7 @@ proc sinks_of { net depth inverted } {
   return $sinks
 }
 
-# Lanes by the index in the instance name, the spares by theirs, and the logic that the
+# Lanes by the index in the instance name, the spares as one group, and the logic that the
 # lanes share (AHB slave, bridge, strobe registers and the reset synchronizer) as one group.
 set shared_prefixes {u_ahb_slave. u_bridge_ahb. u_bridge_core. u_core_reset. strobe}
 proc group_of { name } {
