@@ -54,3 +54,7 @@ passed. The DEF and GDS checksums of this layout are in ``runs/dtu_enc4_masks.tx
 
 Not done: the whole sign-off of the closure layout with ``--record``, and the rebuild from a clean clone that compares
 it with the mask record (``make signoff``). Until they run, the closure layout is not signed off.
+
+The derivative's rows of ``runs/signoff.csv`` come from the first closure run (folder ``build/signoff/enc4_closure``,
+setup +1.453 ns and hold +0.059 ns), which failed ``electrical`` on the fanout of 9 named above and passed every other
+check.
