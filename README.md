@@ -69,6 +69,28 @@ layouts differ by at most 1 ps here, so one table serves for all.
 | shift | fast_1p32V_m40C | core_clk | +26.507 | +0.034 |
 | shift | fast_1p32V_m40C | ahb_clk | +26.611 | +0.150 |
 
+## Four-lane derivative dtu_enc4
+
+`dtu_enc4` is the block at four lanes with the swap-late flag in its RTL (`make enc4-tree`, `eco/enc4.mk`), every
+module prefixed `dtu_enc4_`, twelve SRAMs, configuration `signoff/dtu_enc4.toml` with the locked limits
+`signoff/dtu_enc4.limits.toml`. Its outline is 1,797.12 x 2,876.58 um (5,169,560 um2), from the base's rule at the
+first floorplan. Synthesis gives 36,927 cells; the final layout holds 48,932 (record 10).
+
+| target | specification | first pass (record 10) | closure layout (record 10) |
+| --- | --- | --- | --- |
+| setup at slow | 8.695 ns, 260 ps uncertainty | +1.149 ns (sign-off) | +1.453 ns (closure run), +1.445 ns stage report after the fanout fix |
+| hold at fast | >= 0 | +0.045 ns (sign-off) | +0.059 ns (closure run), +0.046 ns stage report |
+| sign-off | SIGNOFF PASS | PASS with --record, 29 passed | closure run failed electrical (one clock buffer fanout 9), fixed; after the fix slack and electrical pass, whole run not repeated |
+| fill paths | 1 ns setup at slow, 0 hold at fast | | +5.06 ns, +0.545 ns (what-if) |
+| core reset recovery at slow | | +2.29 ns, depth up to 29 | +5.06 ns, depth 10 (trial of the same scripts) |
+| memory read clocks | no later than their output registers | later on some | earlier on all twelve |
+
+CI (`scripts/ci.sh`) runs for the base: model, sources through lock, design, bench and mutants, synthesis, placement,
+floorplan and scan checks, equivalence of the placed netlist and the early sign-off; for B1 the testbench of both
+patched copies and their design descriptions; for the derivative: sources through lock, design and bench, the
+module-name check, synthesis, placement with floorplan and scan checks, equivalence of the placed netlist and the
+early sign-off. CI was not run on the commits that added the derivative.
+
 ## Status
 
 Closed:
@@ -80,6 +102,17 @@ Closed:
   `doc/interface.rst` and designed into the base; B1 stage 2 turns it on.
 
 Open:
+- The derivative's closure layout has no whole sign-off run with `--record` after its last fix, and `make signoff`
+  from a clean clone (base, B1 stage 1, B1 and the derivative, with the comparison against
+  `runs/dtu_enc4_masks.txt`) was not run on the current commit. Release 1.0 (commit 0ab2860) stays the last full
+  release build.
+- The base's core reset reaches lane 2's table registers through about 20 repair buffers in series (slew 0.33 ns,
+  recovery +2.58 ns at slow); only the derivative has buffer trees.
+- Slack of every path group by mode and corner is printed by `make clock-slack`; the base's worst shift-mode group
+  is the bridge's crossing bounds (+3.246 ns at slow) and recovery in func is +2.583 ns at slow (record 6's run).
+- Coverage figures in the table above are from record 6; a later run of the release sources read 99.7% branches.
+- The derivative's testbench is the base's at four lanes; lane 3's window and the addresses past the last lane are
+  specified in `doc/interface.rst` but a testbench change that reads them was not finished.
 - The tail-fill rule still needs the operator's amendment; B1 stage 1 stands ready without it.
 - The block has three lanes, since four came to 35,313 cells at the first synthesis (record 1), and 36,304 cells are
   placed against the 30,000 estimated, of them 2,272 spare cells and the scan-enable tree.
