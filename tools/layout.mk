@@ -92,6 +92,15 @@ layout-eco: layout-final
 	cp $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
 	LAYOUT_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
 
+# the picture of the layout after the ECO stage, the one that is handed off
+.PHONY: layout-eco-picture
+
+layout-eco-picture: $(LAYOUT_HOME)/eco.png
+
+$(LAYOUT_HOME)/eco.png: $(LAYOUT_ECO_RESULTS)/6_final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit scripts/layout_picture.tcl
+
 # The respin's fill enables are moved in memory only, and the fill paths timed on the final
 # layout for setup at the slow corner and for hold at the fast one.
 layout-fill-path: $(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_ECO_RESULTS)/6_final.spef
