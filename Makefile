@@ -78,6 +78,14 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
-# the README's picture, generated from the final layout's picture
-runs/layout.png: $(LAYOUT_HOME)/final.png
-	convert $< -resize 360x557 $@
+# The README's pictures, generated from the pictures of the layouts after the ECO stage, without
+# the picture's dates so that an equal layout gives an equal file.
+.PHONY: pictures
+
+pictures: runs/layout.png runs/layout_dtu_enc4.png
+
+runs/layout.png: $(LAYOUT_HOME)/eco.png
+	convert $< -resize 360x557 -strip $@
+
+runs/layout_dtu_enc4.png: enc4-picture
+	convert build/flow4/eco.png -resize 400x640 -strip $@

@@ -46,7 +46,7 @@ ENC4_RESULTS := $(ENC4_LAYOUT_HOME)/results/ihp-sg13g2/$(ENC4_TOP)
 ENC4_LAYOUT_ARGS = LAYOUT_HOME=$(ENC4_LAYOUT_HOME) LAYOUT_DESIGN=$(ENC4_TOP) LAYOUT_NETLIST=$(ENC4_HOME)/synth/$(ENC4_TOP).v
 ENC4_DFT_ARGS = DFT_HOME=build/dft4 DFT_TOP=$(ENC4_TOP) DFT_TESTS=$(ENC4_HOME)/tests DFT_DESIGN=$(ENC4_HOME)/design.json
 
-.PHONY: enc4-views enc4-place enc4-layout enc4-equiv-placed enc4-early enc4-checks enc4-check-sources enc4-floorplan-check enc4-scan-check
+.PHONY: enc4-picture enc4-views enc4-place enc4-layout enc4-equiv-placed enc4-early enc4-checks enc4-check-sources enc4-floorplan-check enc4-scan-check
 
 enc4-place:
 	$(MAKE) layout-place layout-def $(ENC4_LAYOUT_ARGS)
@@ -54,6 +54,9 @@ enc4-place:
 enc4-layout:
 	$(MAKE) layout-final layout-final-picture layout-eco $(ENC4_LAYOUT_ARGS)
 	python3 scripts/gds_dates.py $(ENC4_RESULTS)/eco/6_final.gds
+
+enc4-picture:
+	$(MAKE) layout-eco-picture $(ENC4_LAYOUT_ARGS)
 
 enc4-equiv-placed:
 	$(MAKE) dft-netlist DFT_STAGE=place DFT_RESULTS=$(ENC4_RESULTS)/base $(ENC4_DFT_ARGS)
