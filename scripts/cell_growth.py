@@ -13,6 +13,8 @@ CLASSES = [
     ("ECO-stage buffers", r"eco_"),
     ("scan-enable tree and scan-out buffers", r"scan_(en|out)_buffer_"),
     ("clock tree buffers", r"clkbuf_"),
+    ("memory clock buffers", r"memory_clock_buffer_"),
+    ("reset and scan-enable trees", r"(ahb_reset|reset|scan_enable)_tree_"),
     ("hold buffers", r"hold\d+$"),
     ("port buffers", r"(input|output)\d+$"),
     ("timing and electrical repair", r"(load_slew|rebuffer|fanout|remap|split|max_cap|max_length|wire|clone)\d+$"),
