@@ -53,10 +53,11 @@ make reset-tree-report || failures+=("reset-tree-report")
 make clock-slack CHECKS_SIGNOFF=build/signoff/full || failures+=("clock-slack")
 make cell-growth || failures+=("cell-growth")
 
-# the four-lane derivative: its record, the rebuild against the mask record, sign-off and own checks
+# the four-lane derivative: the rebuild against the mask record, sign-off and own checks. Its figures are
+# compared with runs/signoff.csv, which a run of its own with --record writes.
 enc4=build/flow4/results/ihp-sg13g2/dtu_enc4/eco
 make enc4-masks-compare || failures+=("enc4-masks-compare")
-signoff_config signoff/dtu_enc4.toml build/signoff/enc4 --record
+signoff_config signoff/dtu_enc4.toml build/signoff/enc4
 make enc4-module-names || failures+=("enc4-module-names")
 make enc4-checks || failures+=("enc4-checks")
 make scan-enable-timing CHECKS_DESIGN=dtu_enc4 CHECKS_RESULTS=$enc4 || failures+=("scan-enable-timing dtu_enc4")
