@@ -245,3 +245,98 @@ The RTL is frozen at commit d333184, after the testbench's first full runs on it
 reason from a report, a review or a failing test, and is recorded with it in the runs. One such change followed: the
 fill scrambler, its readback register and the swap-late taps (commit 1ac4849), for case 3 of the second review of the
 plan and rows F1 to F3 of the design review. The outline is frozen with it at 1,555.68 x 2,491.02 um.
+
+Four-lane derivative
+--------------------
+
+The four-port chip takes the block at four lanes as ``dtu_enc4``, with twelve SRAMs and every line port served. It is
+built by make from a copy of the committed tree, so the frozen sources still rebuild the base. What differs from the
+base, and why:
+
+- RTL: the copy has the swap-late stage's patch applied, because a new mask set carries the flag in its RTL, and
+  ``LANES`` = 4. The tail fill stays metal-programmable as in the base (fill scrambler, readback, fill-enable nets at 0
+  from kept tie cells), so that the tail-fill stage can be run on the derivative once the amendment is approved.
+- Names: the top cell is ``dtu_enc4`` and every module of the copy carries the prefix ``dtu_enc4_``, so that the RTL
+  and netlists of both blocks compile into one library. ``scripts/module_clash.py`` fails on a module name that both
+  RTL trees define.
+- Ports and map: every per-lane vector has four fields, ``ID`` reads 0x4454_0104, and lane 3's page and window follow
+  at the same stride (*Interface*, section Address map).
+- Layout: the base's flow with two stages switched on for this block only, the reset and scan-enable trees and the
+  memory clock move below. With them off, the base's databases are unchanged.
+
+Outline
+~~~~~~~
+
+The base's rule (section Floorplan) on the derivative's synthesized netlist at its first floorplan gives a core of
+1,776.96 x 2,853.90 um and a die of 1,797.12 x 2,876.58 um (5,169,560 um2), 52.0% planned. The outline is frozen in
+``flow/outline.tcl`` and is a goal of the derivative's sign-off configuration. It is not grown to close timing or
+routing. The keep-out is the south-east fifth by quarter, 365.76 x 725.76 um.
+
+Floorplan
+~~~~~~~~~
+
+The core is 1,777 um wide, wide enough for two tables side by side with their halos and the east channel, so the
+floorplan script places:
+
+- lane 0 at the south, beside the keep-out, as the base's stack: table 0 (MX) and table 1 (R0) facing a shared channel
+  of 120 um, and the DFB (MX) above them with its pins facing up, in a strip from 0 to 801.36 um;
+- lanes 1 to 3 as strips of 642.60 um (801.36, 1,443.96 and 2,086.56 um up): the DFB (MX) at the west end of the
+  strip's foot with its pins facing up, a logic band of 172 um, and the two tables (R0) side by side at the strip's
+  head with their pins facing down into the band;
+- a north strip of 120 um above lane 3 for the AHB slave, the two halves of the bridge and the strobe registers,
+  under the AHB pins.
+
+DTU pins are on the west edge at each lane's strip and tone pins on the east edge. Lane 0's tone pins are just above
+the keep-out, beside lane 1's. Halos, pin channels, the bus channel east of lane 0's stack and the grid's Metal5
+straps over every macro are the base's.
+
+Test and spares
+~~~~~~~~~~~~~~~
+
+The chains stay 8 on ``core_clk`` and 1 on ``ahb_clk``. In the final layout the core chains hold 742 to 743 flops and
+the AHB chain 106, 0.14 of their mean. The spare rule gives a cluster of one flop and five gates to 346 squares of
+100 um, and 20 denser clusters beside each lane's tone output register and status register: 366 flops and 1,830
+gates, 45,821 um2, 5.70% of the standard-cell area. Seven squares in the column beside the keep-out hold row pieces of
+11.20 um only, narrower than a spare flop, and get no cluster. The scan check leaves them out by the same rule.
+
+Reset and scan-enable distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, the layout flow's timing repair buffers the core reset and the AHB reset as chains, up to 20 buffers
+deep, and adds buffers in series to the scan stitch's ``scan_en`` tree, up to 14 deep. In the derivative,
+``flow/fanout_trees.tcl`` builds each as a buffer tree from its source after the first global placement, and keeps
+the trees out of later repair:
+
+- sources: the core reset from the reset synchronizer's test-mode bypass cell, the AHB reset and ``scan_en`` from
+  behind their port buffers;
+- leaves: at most 8 loads a buffer, the fanout limit of the library, grouped by location; each level cuts the groups
+  through the widest gap between them (a macro or a channel), and repeaters carry a far source to the root;
+- sizes: from the leaves up, the smallest buffer that holds the slew at its loads.
+
+The project's reset-tree report (``make reset-tree-report``) gives on the final layout, from the run of
+``make signoff`` in a clean clone of commit cc79289 (record 11), at the slow corner for recovery:
+
+==============  =============================  =====  ==========  ===============================
+tree            sinks                          depth  worst slew  recovery slack
+==============  =============================  =====  ==========  ===============================
+core reset      1,371 in each lane             10     0.214 ns    +5.149 ns (lane 1) to +5.292 ns
+core reset      65 shared, 363 spare flops     10     0.214 ns    +5.172 ns
+AHB reset       61                             7      0.202 ns    +7.820 ns
+``scan_en``     1,375 in each lane, 565 more   8      0.200 ns    not a reset
+==============  =============================  =====  ==========  ===============================
+
+Removal slack at the fast corner is +0.879 ns or more. The trees are twice as deep as the fanout limit needs (four or
+five levels for 5,906 sinks), because each level halves the groups where their points lie far apart, and the feed
+from the source counts. Depth costs insertion delay only; the worst slew and the recovery slack are the figures that
+the timing depends on.
+
+Memory read clocks
+~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the base is an SRAM's read into the registers behind its outputs, where the SRAM's clock pin
+arrived 0.13 ns after the capturing flops'. In the derivative, ``flow/memory_clock.tcl`` moves each memory's clock pin
+up the built tree after clock-tree synthesis, one level at a time, until its late arrival is no later than the late
+arrival of every register behind its outputs, and keeps each tree net within 8 loads. The clock report
+(``make clock-report`` with ``CLOCK_REPORT_EARLY_MEMORIES=1``) fails on a memory that arrives later. In record 11 each
+of the twelve memory clock pins arrives 0.245 to 0.506 ns before its output registers at the slow corner. Against the
+registers' early arrival the memory pins are up to 22 ps later at the slow corner, which the check does not enforce.
