@@ -130,3 +130,33 @@ rising edge. The tester changes it while both clocks are low and at least 5.5 ns
 at 40 ns and a 50% duty cycle leaves a window from 20 ns to 34.5 ns. The window holds for the shift period only,
 because ``scan_en`` is not timed against a functional clock. A capture pulse must therefore come at least one shift
 period after the last shift edge, and a launch from the last shift at 115 MHz is not supported.
+
+Four-lane derivative
+--------------------
+
+``dtu_enc4`` is the block at four lanes for the four-port chip, with the swap-late flag of revision B1 in its RTL and
+the tail fill still metal-programmable. Its ports are the base's with four fields in every per-lane vector, its
+register map adds lane 3's page and window (*Interface*, section Address map), and its clocks, modes, port budgets,
+pin sides, keep-out rule, layers and test ports are the base's. Every module of its netlist carries the prefix
+``dtu_enc4_`` and its top cell is ``dtu_enc4``, so its netlist, RTL and GDS sit in one library with the base's.
+
+``make enc4-views`` writes its views into ``build/views4`` from the final layout after its slew and hold ECO stage,
+by the same scripts as the base's: ``dtu_enc4.gds``, ``dtu_enc4.lef``, ``dtu_enc4_slow_1p08V_125C.lib``,
+``dtu_enc4_typ_1p20V_25C.lib``, ``dtu_enc4_fast_1p32V_m40C.lib``, ``dtu_enc4.v``, ``dtu_enc4.spef``, ``dtu_enc4.sdc``
+and ``dtu_enc4_shift.sdc``. The views check passes on them. Of the cells that the derivative's GDS shares by name
+with the base's (the kit's cells and SRAMs and the vias of the stream), none differs in content, in a comparison of
+the two GDS files run once for record 11; that comparison is not a standing check.
+
+The die is 1,797.12 x 2,876.58 um. The keep-out is the south-east corner, 365.76 um wide and 725.76 um tall, open on
+every layer. The DTU pins are on the west edge at each lane's strip, the tone pins on the east edge, lane 0's just
+above the keep-out and beside lane 1's, and AHB-Lite, strobes, clocks, resets and test ports on the north edge.
+
+Power is as in the base: TopMetal1 straps at a pitch of 75.6 um, fed where the chip's TopMetal2 straps cross them,
+and the same 0.5% of the supply from the block's pins to its cells as the block's share of the 3% budget. The
+derivative's measured drop is in the README, from the sign-off run that it names.
+
+The chains are 8 on ``core_clk`` of 742 to 743 flops and 1 on ``ahb_hclk`` of 106, so a shift takes 743 cycles.
+``scan_en`` is timed by the same check at the scan enable of 6,049 scan flops and the test enable of 16 clock gates
+(6,065 pins). It may change from 0.1 ns to 37.2 ns after a rising edge of the shift clocks at the slow and fast
+corners (record 11), so the base's tester window, from 20 ns to 34.5 ns after a rising edge at 40 ns, holds for the
+derivative too.
