@@ -40,11 +40,11 @@ figure                                 first pass       closure layout
 =====================================  ===============  ===============
 setup at slow, stage report            +1.162 ns        +1.445 ns
 hold at fast, stage report             +0.047 ns        +0.046 ns
-setup at slow, sign-off                +1.149 ns        passed, slack and electrical only
-hold at fast, sign-off                 +0.045 ns        passed, slack and electrical only
+setup at slow, sign-off                +1.149 ns        +1.416 ns
+hold at fast, sign-off                 +0.045 ns        +0.050 ns
 core reset depth, lane 0               13 to 29         10
 core reset worst slew at sinks         0.43 ns          0.21 ns
-recovery at slow, worst lane           +2.29 ns         +5.06 ns (trial of the same scripts)
+recovery at slow, worst lane           +2.29 ns         +5.149 ns
 memory read clocks against registers   some later       all earlier, 0.25 to 0.50 ns at slow
 =====================================  ===============  ===============
 
@@ -52,9 +52,27 @@ Own checks on the closure layout: floorplan, scan, fill what-if (setup +5.06 ns 
 fast), scan shift through 9 chains, four-state reset (3 seeds, netlist and RTL), clock report and scan-enable timing
 passed. The DEF and GDS checksums of this layout are in ``runs/dtu_enc4_masks.txt``.
 
-Not done: the whole sign-off of the closure layout with ``--record``, and the rebuild from a clean clone that compares
-it with the mask record (``make signoff``). Until they run, the closure layout is not signed off.
+The whole sign-off of the closure layout with ``--record`` ran on the clean-clone rebuild of record 11, which is
+byte for byte this layout: SIGNOFF PASS, 29 passed, setup +1.416 ns at slow and hold +0.050 ns at fast. Its figures
+replaced the derivative's rows of ``runs/signoff.csv``, which earlier came from the first closure run (folder
+``build/signoff/enc4_closure``, setup +1.453 ns and hold +0.059 ns, failed ``electrical`` on the fanout of 9 named
+above).
 
-The derivative's rows of ``runs/signoff.csv`` come from the first closure run (folder ``build/signoff/enc4_closure``,
-setup +1.453 ns and hold +0.059 ns), which failed ``electrical`` on the fanout of 9 named above and passed every other
-check.
+Cells of the closure layout by kind, from ``make cell-growth`` in record 11's build (fill cells and macros left out):
+
+===========================================================  ======
+class                                                        cells
+===========================================================  ======
+spares                                                       2,928
+timing and electrical repair (load_slew, fanout, max_cap)    4,412
+tie cells                                                    2,063
+clock tree buffers                                           1,468
+reset and scan-enable trees                                  1,790
+hold buffers                                                 427
+port buffers                                                 277
+antenna diodes                                               72
+scan-out buffers                                             9
+ECO-stage and memory clock buffers                           9
+removed from the synthesized netlist                         -2,126
+growth, from 36,927 synthesized to 48,256 final              11,329 (30.7%)
+===========================================================  ======

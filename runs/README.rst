@@ -15,7 +15,12 @@ run  record                                     stage reached  WNS       TNS    
 7    B1 stage 1: swap-late flag                 sign-off       +1.163    0       +0.034  0         0      595,615
 8    B1 stage 2: tail fill                      sign-off       +1.163    0       +0.034  0         0      595,615
 9    Release 1.0 build                          sign-off       +1.163    0       +0.034  0         0      595,615
+10   Derivative dtu_enc4: first pass            sign-off       +1.149    0       +0.045  74-88     0      805,946
+11   Clean rebuild; dtu_enc4 closure sign-off   sign-off       +1.416    0       +0.050  ..        0      803,395
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
-``e`` marks the synthesis tool's own estimate of the layout. Run 2's figure is the four-lane placement, and the
-three-lane placement read -0.66 ns. Synthesis area is standard cells only, and layout area leaves out fill.
+``e`` marks the synthesis tool's own estimate of the layout. Run 10's overflow counts the gcell edges that global
+routing left over the adjusted capacity, all with free tracks, and detailed routing was clean. Runs 10 and 11 give
+the derivative's figures; run 11's build also rebuilt the base and B1, with the figures of run 9. Run 2's figure is
+the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
+layout area leaves out fill.
