@@ -77,8 +77,30 @@ The two blocks' GDS files were compared once, outside the flow, cell by cell for
 common cells (the kit's cells and SRAMs and the stream's vias), none with different contents. That comparison is not a
 standing check.
 
+Build of commit 7ec61b5
+-----------------------
+
+With the derivative's record committed, the release run's script changed to the release bars alone for it, and the
+late load-error test, ``make signoff`` ran again in a fresh clone of commit 7ec61b5 with an empty ``build`` folder.
+It took 47 minutes 8 seconds, ended with exit 0 and no ``not signed off`` line, and gave::
+
+    SIGNOFF PASS dtu_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dtu_enc_b1_swap: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dtu_enc_b1: 31 passed; not applicable: rebuilt, levels, faults
+    xor: PASS, 56 layers equal, 27798924 shapes
+    xor: PASS, 56 layers equal, 27798924 shapes
+    masks: PASS, 2 layout and 19 kit files compared, 0 differ
+    SIGNOFF PASS dtu_enc4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every run included ``lock`` and ``record``, so each configuration's figures lie within 2% of ``runs/signoff.csv``.
+The derivative read setup +1.416 ns and hold +0.050 ns as in its ``--record`` run, and its mutants 27 of 30 and 20 of
+20 in control logic. The base's rebuilt DEFs again begin 165718f4, 452108c4 and f81725ec, and the derivative's DEF
+and GDS again equal the mask record. Every own check passed, the derivative's slack table and cell growth included,
+with the figures given above. The DRC of these release runs leaves out the kit's extra rules above 10,000 cells and
+the density rules, and says so.
+
 CI
 --
 
 ``.ci/run`` passed 20 of 20 steps in a fresh clone of commit cc79289 with an empty home folder, in 11 minutes 10
-seconds, while other runs shared the machine.
+seconds, and again in a fresh clone of commit 7ec61b5, in 10 minutes 13 seconds, while other runs shared the machine.

@@ -1,14 +1,22 @@
 # DTU encoder array
 
-The downstream DTU encoder array of a G.fast distribution-point chip, as one flat block (`dtu_enc`) in IHP SG13G2 at
-115 MHz. Each lane takes framed DTUs from the retransmission queue, scrambles and Reed-Solomon encodes them, buffers
-the codewords in a 2,048-byte data-frame buffer and maps the byte stream onto tones for the constellation encoder.
-Firmware fills the bit tables and swaps them over AHB-Lite. The block has three lanes (`LANES` = 3), since the first
-synthesis at four lanes came to 35,313 cells against the 30,000 planned, and nine SRAMs.
+The downstream DTU encoder array of a G.fast distribution-point chip, as flat hard blocks in IHP SG13G2 at 115 MHz.
+Each lane takes framed DTUs from the retransmission queue, scrambles and Reed-Solomon encodes them, buffers the
+codewords in a 2,048-byte data-frame buffer and maps the byte stream onto tones for the constellation encoder.
+Firmware fills the bit tables and swaps them over AHB-Lite. Two blocks are built from one set of sources:
 
-<img src="runs/layout.png" width="240" alt="routed layout: macro stacks at the west, logic to the east, keep-out at the south-east">
+- `dtu_enc`, three lanes (`LANES` = 3) and nine SRAMs, since the first synthesis at four lanes came to 35,313 cells
+  against the 30,000 planned. It has a base layout and a metal-only revision B1.
+- `dtu_enc4`, the four-lane derivative for the four-port chip, twelve SRAMs, with the swap-late flag of B1 in its RTL
+  and every module prefixed `dtu_enc4_` (section below).
 
-Two revisions share every layer below Metal1:
+<img src="runs/layout.png" width="240" alt="dtu_enc after its ECO stage: macro stacks at the west, logic to the east, keep-out at the south-east">
+<img src="runs/layout_dtu_enc4.png" width="260" alt="dtu_enc4 after its ECO stage: lane 0 stacked beside the keep-out, lanes 1 to 3 with the DFB at the west and the tables side by side, north strip at the top">
+
+The pictures show each block's final layout after its ECO stage (`make pictures`): macros with their names, standard
+cells, the Metal5 and TopMetal1 supply straps, and the keep-out in the south-east corner. Pins are not drawn.
+
+Two revisions of `dtu_enc` share every layer below Metal1:
 
 - **Base**: zero tail fill, `STATUS` bit 8 reserved. Each lane holds a fill scrambler whose state reads back in
   `FILL`, with its outputs gated off in metal.
@@ -16,17 +24,18 @@ Two revisions share every layer below Metal1:
   3 spare flops over three lanes). Stage 2 enables the tail fill from the fill scrambler (no spare gate). Should the
   tail-fill rule not be approved, the layout after stage 1 alone is B1.
 
-**Release 1.0** is commit 0ab2860. `make signoff` from a clean clone of it rebuilt the base, B1 stage 1 and B1 to GDS
-and gave SIGNOFF PASS on all three configurations with the release bars (`signoff run --release`, nothing open), every
-own check and an empty XOR of both stages against the base (record 9 in `runs/`). Later commits change only documents
-and run records.
+**Release 1.0** is commit 0ab2860 (record 9). **The current build** is commit 7ec61b5: `make signoff` from a clean
+clone of it rebuilt the base, B1 stage 1, B1 and `dtu_enc4` to GDS and views and gave SIGNOFF PASS on all four
+configurations with the release bars, every own check, an empty XOR of both stages against the base, and a rebuild of
+`dtu_enc4` equal byte for byte to its mask record (record 11). The base's rebuilt final DEFs are those of records 6
+to 8. Later commits change only documents and run records.
 
-## Targets and results
+## Targets and results of dtu_enc
 
-Figures are from the sign-off runs of records 6 (base), 7 (B1 stage 1) and 8 (B1) in `runs/`, all on the layout of
-the RTL of commit 1ac4849 and the layout scripts of commit 82d660b, and from the project's own checks on those
-layouts. The fill-path figure of the base is the what-if report with the fill enables taken as 1, since base timing
-sees those paths as constant; B1's is stage 2's own report, where they are live.
+Figures are from the sign-off runs of the clean-clone build of record 11 (commit 7ec61b5, with the layouts of the
+RTL of commit 1ac4849 and the layout scripts of commit 82d660b, unchanged since) and from the project's own checks on
+those layouts. The fill-path figure of the base is the what-if report with the fill enables taken as 1, since base
+timing sees those paths as constant; B1's is stage 2's own report (record 8), where they are live.
 
 | target | specification | base | B1 stage 1 | B1 | check |
 | --- | --- | --- | --- | --- | --- |
@@ -37,99 +46,199 @@ sees those paths as constant; B1's is stage 2's own report, where they are live.
 | outline | at most 3,876,000 um2 (frozen) | 1,555.68 x 2,491.02 um | same | same | sign-off goals, frozen |
 | utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | same cells | same cells | floorplan check |
 | keep-out | south-east fifth by quarter, no cells or routing | empty, blocked on every layer | same | same | floorplan check |
-| static IR drop | 3% per rail (block's share 0.5%) | 0.050% | 0.050% | 0.050% | sign-off ir |
+| static IR drop | 3% per rail (block's share 0.5%) | 0.048% | 0.048% | 0.048% | sign-off ir |
 | DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | sign-off drc, lvs |
 | symbol_cycles | at most 2,060 | 2,049 | 2,049 | 2,049 | sign-off goals |
 | first_tone_cycles | at most 6 | 2 | 2 | 2 | sign-off goals |
 | underruns | 0 | 0 | 0 | 0 | sign-off goals |
 | spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 9 gates, 3 flops used | 0 more used | scan check, stage reports |
-| fill paths | 1 ns setup from fill scrambler to tone register | 5.12 ns (what-if) | constant | +5.84 ns setup, +0.61 ns hold (live) | fill what-if, stage 2 report |
+| fill paths | 1 ns setup at slow, 0 hold at fast, fill scrambler to tone register | +5.116 ns setup, +0.546 ns hold (what-if) | constant | +5.84 ns setup, +0.61 ns hold (live, record 8) | fill what-if, stage 2 report |
 | layers below Metal1 | equal to the base | | 56 layers equal | 56 layers equal | XOR |
-| placement, pins, outline | kept from the base | | 0 cells added, moved, removed | 0 cells added, moved, removed; 41 nets rerouted | sign-off frozen |
-| coverage | 90% lines and branches | 100%, 99.1% | 100%, 99.2% | 100%, 99.2% | sign-off coverage |
+| placement, pins, outline | kept from the base | | 0 cells added, moved, removed; 31 nets rerouted | 0 cells added, moved, removed; 41 nets rerouted | sign-off frozen |
+| coverage | 90% lines and branches | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off coverage |
 | mutants | 85% all, 70% control | 90%, 100% | 90%, 100% | 100%, 100% | sign-off mutants |
-| power, workload at typical | | 31.0 mW | 31.0 mW | 31.1 mW | sign-off power |
+| power, workload at typical | | 30.98 mW | 30.98 mW | 31.03 mW | sign-off power |
 | cells | about 30,000 as placed | 27,785 synthesized, 36,304 placed | 27,832 synthesized | 27,876 synthesized (patched copy), 36,304 placed | sign-off size, placement |
 
-Worst slack by clock, mode and corner, from the sign-off timing reports (`scripts/clock_slack.py`), in ns. The three
-layouts differ by at most 1 ps here, so one table serves for all.
+Worst slack of every path group of the sign-off timing reports, by mode and corner (`make clock-slack`), in ns, on
+the base in record 11. B1 stage 1 and B1 differ by at most 1 ps (core_clk setup in func at slow, +1.163), so one
+table serves for all three. `asynchronous` is recovery and removal of the reset pins, and `path delay` the bridge's
+crossing bounds (`request_addr` to `response_rdata` is the worst in shift mode).
 
-| mode | corner | clock | setup slack (ns) | hold slack (ns) |
+| mode | corner | path group | setup or recovery | hold or removal |
 | --- | --- | --- | --- | --- |
-| func | slow_1p08V_125C | core_clk | +1.162 | +0.175 |
+| func | slow_1p08V_125C | asynchronous | +2.583 | +0.543 |
+| func | slow_1p08V_125C | path delay | +2.036 | no paths |
 | func | slow_1p08V_125C | ahb_clk | +7.287 | +0.430 |
-| func | typ_1p20V_25C | core_clk | +2.772 | +0.087 |
+| func | slow_1p08V_125C | core_clk | +1.162 | +0.175 |
+| func | typ_1p20V_25C | asynchronous | +4.851 | +0.306 |
+| func | typ_1p20V_25C | path delay | +3.068 | no paths |
 | func | typ_1p20V_25C | ahb_clk | +8.119 | +0.254 |
-| func | fast_1p32V_m40C | core_clk | +3.242 | +0.034 |
+| func | typ_1p20V_25C | core_clk | +2.772 | +0.087 |
+| func | fast_1p32V_m40C | asynchronous | +6.167 | +0.176 |
+| func | fast_1p32V_m40C | path delay | +3.631 | no paths |
 | func | fast_1p32V_m40C | ahb_clk | +8.611 | +0.150 |
-| shift | slow_1p08V_125C | core_clk | +25.044 | +0.175 |
+| func | fast_1p32V_m40C | core_clk | +3.242 | +0.034 |
+| shift | slow_1p08V_125C | path delay | +3.246 | no paths |
 | shift | slow_1p08V_125C | ahb_clk | +25.288 | +0.430 |
-| shift | typ_1p20V_25C | core_clk | +26.034 | +0.087 |
+| shift | slow_1p08V_125C | core_clk | +25.044 | +0.175 |
+| shift | typ_1p20V_25C | path delay | +5.481 | no paths |
 | shift | typ_1p20V_25C | ahb_clk | +26.119 | +0.254 |
-| shift | fast_1p32V_m40C | core_clk | +26.507 | +0.034 |
+| shift | typ_1p20V_25C | core_clk | +26.034 | +0.087 |
+| shift | fast_1p32V_m40C | path delay | +6.723 | no paths |
 | shift | fast_1p32V_m40C | ahb_clk | +26.611 | +0.150 |
+| shift | fast_1p32V_m40C | core_clk | +26.507 | +0.034 |
 
 ## Four-lane derivative dtu_enc4
 
-`dtu_enc4` is the block at four lanes with the swap-late flag in its RTL (`make enc4-tree`, `eco/enc4.mk`), every
-module prefixed `dtu_enc4_`, twelve SRAMs, configuration `signoff/dtu_enc4.toml` with the locked limits
-`signoff/dtu_enc4.limits.toml`. Its outline is 1,797.12 x 2,876.58 um (5,169,560 um2), from the base's rule at the
-first floorplan. Synthesis gives 36,927 cells; the final layout holds 48,932 (record 10).
+`make enc4-tree` (`eco/enc4.mk`) copies the committed tree, applies the swap-late patch, sets `LANES` = 4 and
+prefixes every module with `dtu_enc4_`; the frozen sources are not edited. The derivative is laid out by the base's
+flow with two stages of its own, buffer trees for the resets and `scan_en` and memory clocks moved up the tree
+(*DTU encoder array*, section Four-lane derivative). Configuration `signoff/dtu_enc4.toml`, with the locked limits
+`signoff/dtu_enc4.limits.toml`; views in `build/views4` (`make enc4-views`).
 
-| target | specification | first pass (record 10) | closure layout (record 10) |
-| --- | --- | --- | --- |
-| setup at slow | 8.695 ns, 260 ps uncertainty | +1.149 ns (sign-off) | +1.453 ns (closure run), +1.445 ns stage report after the fanout fix |
-| hold at fast | >= 0 | +0.045 ns (sign-off) | +0.059 ns (closure run), +0.046 ns stage report |
-| sign-off | SIGNOFF PASS | PASS with --record, 29 passed | closure run failed electrical (one clock buffer fanout 9), fixed; after the fix slack and electrical pass, whole run not repeated |
-| fill paths | 1 ns setup at slow, 0 hold at fast | | +5.06 ns, +0.545 ns (what-if) |
-| core reset recovery at slow | | +2.29 ns, depth up to 29 | +5.06 ns, depth 10 (trial of the same scripts) |
-| memory read clocks | no later than their output registers | later on some | earlier on all twelve |
+Its outline is the one that the base's rule gives at the first floorplan: die 1,797.12 x 2,876.58 um
+(5,169,560 um2), core 1,776.96 x 2,853.90 um, 52.0% planned. It is frozen and a goal of the configuration.
 
-CI (`scripts/ci.sh`) runs for the base: model, sources through lock, design, bench and mutants, synthesis, placement,
-floorplan and scan checks, equivalence of the placed netlist and the early sign-off; for B1 the testbench of both
-patched copies and their design descriptions; for the derivative: sources through lock, design and bench, the
-module-name check, synthesis, placement with floorplan and scan checks, equivalence of the placed netlist and the
-early sign-off. CI was not run on the commits that added the derivative.
+Figures of the closure layout from its whole sign-off with `--record` (record 11, folder `build/signoff/enc4_record`
+of the clean-clone build of commit cc79289, the same DEF and GDS as the mask record) and its own checks in that
+build, beside the base's:
+
+| target | specification | dtu_enc base | dtu_enc4 | check |
+| --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | PASS, 30 passed (release bars, commit 7ec61b5) | PASS with --record, 29 passed; PASS with the release bars and the record compared, 30 passed (commit 7ec61b5) | signoff run |
+| core clock setup at slow | 8.695 ns, 260 ps uncertainty | +1.162 ns | +1.416 ns | sign-off slack |
+| hold at fast | >= 0 | +0.034 ns | +0.050 ns | sign-off slack |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB | 63 ps | 120 ps | sign-off clocks |
+| outline | base's rule, at most 5,169,560 um2 for dtu_enc4 | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | sign-off goals |
+| static IR drop | 3% per rail (block's share 0.5%) | 0.048% | 0.060% (0.72 mV) | sign-off ir |
+| DRC, LVS | no violation | 0, clean | 0, clean (the kit's extra rules run) | sign-off drc, lvs |
+| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 | 2,049, 2, 0 | 2,049, 2, 0 | sign-off goals |
+| coverage | 90% lines and branches | 100%, 99.7% | 100%, 99.7% | sign-off coverage |
+| mutants | 85% all, 70% control | 90%, 100% | 90%, 100% (95% in the --record run, before the late load-error test) | sign-off mutants |
+| power, workload at typical | | 30.98 mW | 40.89 mW | sign-off power |
+| cells | | 27,785 synthesized, 36,304 placed | 36,927 synthesized (5,688 registers), 48,256 placed | sign-off size, placement |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, 269 squares | 5.70%, 346 squares (7 beside the keep-out too narrow for a flop) | scan check |
+| scan chains | 8 on core_clk, 1 on ahb_clk | 560 to 561, 107 | 742 to 743, 106 | scan check, scan-shift simulation |
+| fill paths, what-if | 1 ns setup at slow, 0 hold at fast | +5.116 ns, +0.546 ns | +5.076 ns, +0.545 ns | fill what-if |
+| core reset recovery at slow, worst lane | | +2.735 ns (lane 2), depth up to 20 | +5.149 ns (lane 1), depth 10 | reset-tree report |
+| scan_en worst slew at slow | | 0.707 ns, depth up to 14 | 0.200 ns, depth 8 | reset-tree report |
+| memory read clock against its output registers, slow | no later | | 0.245 to 0.506 ns earlier | clock report |
+
+Slack of every path group of the derivative's sign-off with `--record` (record 11), in ns:
+
+| mode | corner | path group | setup or recovery | hold or removal |
+| --- | --- | --- | --- | --- |
+| func | slow_1p08V_125C | asynchronous | +4.858 | +0.989 |
+| func | slow_1p08V_125C | path delay | +1.633 | no paths |
+| func | slow_1p08V_125C | ahb_clk | +6.678 | +0.421 |
+| func | slow_1p08V_125C | core_clk | +1.416 | +0.137 |
+| func | typ_1p20V_25C | asynchronous | +6.137 | +0.609 |
+| func | typ_1p20V_25C | path delay | +2.822 | no paths |
+| func | typ_1p20V_25C | ahb_clk | +7.813 | +0.247 |
+| func | typ_1p20V_25C | core_clk | +2.700 | +0.091 |
+| func | fast_1p32V_m40C | asynchronous | +6.864 | +0.403 |
+| func | fast_1p32V_m40C | path delay | +3.483 | no paths |
+| func | fast_1p32V_m40C | ahb_clk | +8.409 | +0.144 |
+| func | fast_1p32V_m40C | core_clk | +3.210 | +0.050 |
+| shift | slow_1p08V_125C | path delay | +2.690 | no paths |
+| shift | slow_1p08V_125C | ahb_clk | +24.677 | +0.421 |
+| shift | slow_1p08V_125C | core_clk | +25.026 | +0.137 |
+| shift | typ_1p20V_25C | path delay | +5.200 | no paths |
+| shift | typ_1p20V_25C | ahb_clk | +25.813 | +0.247 |
+| shift | typ_1p20V_25C | core_clk | +25.965 | +0.091 |
+| shift | fast_1p32V_m40C | path delay | +6.592 | no paths |
+| shift | fast_1p32V_m40C | ahb_clk | +26.409 | +0.144 |
+| shift | fast_1p32V_m40C | core_clk | +26.475 | +0.050 |
+
+Cell growth from synthesis to the final layout, by the instance names of the final DEF (`make cell-growth`, record
+11; fill cells and macros left out):
+
+| class | dtu_enc base | dtu_enc4 |
+| --- | ---: | ---: |
+| spares | 2,272 | 2,928 |
+| timing and electrical repair (load_slew, rebuffer, fanout, remap, max_cap) | 4,712 | 4,412 |
+| tie cells of flops without a reset and of the kept cells | 1,546 | 2,063 |
+| clock tree buffers | 942 | 1,468 |
+| reset and scan-enable trees | | 1,790 |
+| scan-enable tree of the scan stitch and scan-out buffers | 561 | 9 |
+| port buffers | 235 | 277 |
+| hold buffers | 160 | 427 |
+| antenna diodes | 38 | 72 |
+| ECO-stage buffers and memory clock buffers | 4 | 9 |
+| removed from the synthesized netlist (buffers, logic, inverters) | -1,951 | -2,126 |
+| growth | 8,519 (30.7%) | 11,329 (30.7%) |
+
+The masks' record, `runs/dtu_enc4_masks.txt`, holds the SHA-256 of the derivative's final DEF and GDS, the versions of
+the tools and the flow and the digests of the kit's views. `make enc4-masks-compare` compares a build with it and
+passed on the clean-clone builds of record 11. A later metal stage on the derivative starts from such a rebuild.
+
+## CI
+
+CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs:
+
+- for the base: the reference model, sign-off's lock, design, bench and mutants on the sources, synthesis, placement,
+  the floorplan and scan checks, the equivalence of the placed netlist to the RTL and the early sign-off;
+- for B1: the testbench of both patched copies and their design descriptions;
+- for the derivative: sign-off's lock, design and bench on its sources, the module-name check, synthesis, placement
+  with the floorplan and scan checks, the equivalence of the placed netlist and the early sign-off.
+
+It passed 20 of 20 steps in 10 minutes 13 seconds in a fresh clone of commit 7ec61b5 with an empty home folder,
+beside other runs on the machine (record 11). Later commits change only documents and run records.
 
 ## Status
 
 Closed:
-- Every check of the sign-off command on the base, on B1 stage 1 and on B1, and the project's own checks: the
-  floorplan check (every kept cell present, each with a load but for the ties that a stage frees on purpose), the
-  scan-shift and four-state reset simulations and the clock report on all three layouts, the scan check and the fill
-  what-if on the base, and the XOR of both stages against the base.
+- Every check of the sign-off command on the base, on B1 stage 1, on B1 and on `dtu_enc4`, with the release bars, in
+  one `make signoff` from a clean clone (record 11), and the derivative's sign-off with `--record`.
+- The project's own checks: the floorplan check (every kept cell present, each with a load but for the ties that a
+  stage frees on purpose), the scan check, the scan-shift and four-state reset simulations, the clock report, the fill
+  what-if at slow for setup and at fast for hold, scan-enable timing, the reset-tree report, on every layout that
+  each applies to; the XOR of both stages against the base; the module-name check of both RTL trees; the mask
+  comparison of the derivative's rebuild.
+- Release 1.0's findings: hand-off SDC written by the timer and read in a session that cannot source a file,
+  `scan_en` timed at every scan enable and clock gate test enable (the tester window is in *Integration*, section Test),
+  slack of every path group, cell growth by kind, the derivative's memory clocks, coverage figures named by run, the
+  picture drawn without markers.
 - The tail-fill rule (design review R16, second review case 3) has its own fill scrambler, specified in
-  `doc/interface.rst` and designed into the base; B1 stage 2 turns it on.
+  *Interface* and designed into the base; B1 stage 2 turns it on.
 
 Open:
-- The derivative's closure layout has no whole sign-off run with `--record` after its last fix, and `make signoff`
-  from a clean clone (base, B1 stage 1, B1 and the derivative, with the comparison against
-  `runs/dtu_enc4_masks.txt`) was not run on the current commit. Release 1.0 (commit 0ab2860) stays the last full
-  release build.
-- The base's core reset reaches lane 2's table registers through about 20 repair buffers in series (slew 0.33 ns,
-  recovery +2.58 ns at slow); only the derivative has buffer trees.
-- Slack of every path group by mode and corner is printed by `make clock-slack`; the base's worst shift-mode group
-  is the bridge's crossing bounds (+3.246 ns at slow) and recovery in func is +2.583 ns at slow (record 6's run).
-- Coverage figures in the table above are from record 6; a later run of the release sources read 99.7% branches.
-- The derivative's testbench is the base's at four lanes; lane 3's window and the addresses past the last lane are
-  specified in `doc/interface.rst` but a testbench change that reads them was not finished.
+- The base's core reset reaches lane 2's table registers through about 20 repair buffers in series (slew up to
+  0.48 ns, recovery +2.735 ns at slow in the reset-tree report, +2.583 ns for the whole asynchronous group in
+  sign-off), and the base's `scan_en` tree gained repair buffers up to 14 deep (slew 0.707 ns at slow). Only the
+  derivative has buffer trees; the base's masks are kept.
+- The derivative's reset trees are 10 levels deep (7 for the AHB reset, 8 for `scan_en`), twice the four or five that
+  the fanout limit of 8 needs, because each level halves the groups where their points lie far apart. The slews
+  (0.214 ns at most) and recovery (+5.149 ns worst) are met.
+- Four reset-tree nets of the derivative carry a crosstalk warning from the router, and sign-off does not check
+  crosstalk.
+- Global routing of the derivative left 74 to 88 gcell edges over the adjusted capacity at the channel between lane
+  2's tables, with free tracks; detailed routing is clean.
+- The derivative's memory clock pins arrive before their output registers' late arrival, but up to 22 ps after the
+  registers' early arrival at slow; the check does not hold them to that.
+- The `scan_en` window assumes both clocks rise together at their ports.
+- Mutants: sign-off's draws pass on every configuration. Survivors that the ports cannot show are listed with their
+  reasons, worked by hand and not proved, in *Mutants that the ports cannot show*; the base's draw of seed 4 catches 24 of 30 against the
+  bar of 26.
 - The tail-fill rule still needs the operator's amendment; B1 stage 1 stands ready without it.
 - The block has three lanes, since four came to 35,313 cells at the first synthesis (record 1), and 36,304 cells are
-  placed against the 30,000 estimated, of them 2,272 spare cells and the scan-enable tree.
+  placed against the 30,000 estimated, of them 2,272 spare cells.
 - DRC ran without the density rules, which are judged on the filled chip, and the kit's SRAMs are black boxes to DRC
-  and LVS. The release runs leave out the kit's extra rules above 10,000 cells (590 rules); the sign-off runs of
-  records 6 to 8 ran them (862 rules) with no violation.
+  and LVS. Release runs leave out the kit's extra rules above 10,000 cells; the base's sign-off runs of records 6 to 8
+  and the derivative's run with `--record` ran them with no violation.
 - The timing views leave out the bridge's crossing bounds (pessimistic there). The abstract's pins are reachable only
   in their own layer from the die edge.
-- The AHB scan chain is 107 flops, about 0.19 of a core chain, against about a third in the plan.
-- Hold at the fast corner is +0.034 ns, against +0.073 ns before the fill scrambler.
+- The AHB scan chain is 107 flops (106 in the derivative), about 0.19 (0.14) of a core chain, against about a third
+  in the plan.
+- Hold at the fast corner is +0.034 ns on the base, against +0.073 ns before the fill scrambler.
 - The testbench never reads `FILL` at the edge just after a symbol's last tone enters, so a fault in the fill
   scrambler's pending-step select on the read path alone would go unseen.
-- Mutants: sign-off's own draw and the draw of seed 3 pass. The draw of seed 4 catches 24 of 30 against the bar of 26;
-  `tb/mutants.rst` lists the six that it leaves, which by argument (not proof) the ports cannot show.
 - Not run on the B1 layouts: the stand-alone equivalence tool (the sign-off equivalence checks ran on both) and the
   scan check's spare count. The stage scripts time with the router's extraction, which read hold up to 20 ps
   better than sign-off's.
+- The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for record
+  11; it is not a standing check.
 
 ## Use
 
@@ -144,14 +253,21 @@ Open:
 | `make b1-bench` | testbench on the patched copies of B1 |
 | `make b1-xor` | layers below Metal1 of each stage against the base |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each revision in `build/views` |
+| `make enc4-tree enc4-bench enc4-synth` | the derivative's sources in `build/enc4`, its testbench and synthesis |
+| `make enc4-place enc4-layout enc4-views` | the derivative's placement, layout to GDS with its ECO stage, and views in `build/views4` |
+| `make enc4-checks enc4-masks-compare` | the derivative's own checks, and its rebuild against the mask record |
+| `make clock-slack cell-growth reset-tree-report scan-enable-timing` | slack by path group, cell growth, reset and scan-enable trees, `scan_en` timing (`CHECKS_DESIGN=dtu_enc4` and its results for the derivative) |
+| `make pictures` | the layout pictures of both blocks in `runs/` |
 | `make ci` | the test command that CI runs |
 | `make signoff` | everything from a clean build, then every configuration's sign-off with the release bars, the own checks and the XOR |
 
 `build/` may be a link to a folder elsewhere. The tools that the project needs are the installed sign-off command
 `signoff` (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts, OpenROAD, KLayout, Python 3, GNU patch, git and
 the IHP SG13G2 kit with its SRAMs; the synthesis, layout, simulation and equivalence tools and their versions are
-listed in `tools/README.rst`. Sign-off configurations: `signoff/dtu_enc.toml` (base), `signoff/dtu_enc_b1_swap.toml`
-(B1 stage 1) and `signoff/dtu_enc_b1.toml` (B1), each with the locked limits `signoff/dtu_enc.limits.toml`.
+listed in *Tools*. Sign-off configurations: `signoff/dtu_enc.toml` (base), `signoff/dtu_enc_b1_swap.toml`
+(B1 stage 1) and `signoff/dtu_enc_b1.toml` (B1), each with the locked limits `signoff/dtu_enc.limits.toml`, and
+`signoff/dtu_enc4.toml` (the derivative) with `signoff/dtu_enc4.limits.toml`. The pictures need ImageMagick's
+`convert`.
 
 The specification is in `doc/`: the plan, the interface, the design review and the integration notes. Run records are
 in `runs/`.
