@@ -1,9 +1,11 @@
 # The respin's two stages are flow variants of their own, the swap-late flag on the ECO
 # layout and the tail fill on the first stage's. Neither rebuilds the layout it starts from.
+# A stage's results lie beside the layout's own, under the design that LAYOUT_DESIGN names.
+stage_results = $(LAYOUT_HOME)/results/ihp-sg13g2/$(LAYOUT_DESIGN)/$(1)
 B1_SWAP_VARIANT = b1_swap
 B1_FILL_VARIANT = b1_fill
-B1_SWAP_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(B1_SWAP_VARIANT)
-B1_FILL_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(B1_FILL_VARIANT)
+B1_SWAP_RESULTS = $(call stage_results,$(B1_SWAP_VARIANT))
+B1_FILL_RESULTS = $(call stage_results,$(B1_FILL_VARIANT))
 B1_XOR_DIR = $(LAYOUT_HOME)/b1_xor
 B1_XOR_THREADS ?= $(LAYOUT_CORES)
 PYTHON_EXE ?= python3
@@ -17,9 +19,9 @@ define b1_stage
 	ECO_SOURCE_DIR=$(abspath $(4)) $(LAYOUT_MAKE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(2) \
 		RUN_LOG_NAME_STEM=$(3) run
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_report do-gds
-	cp $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(1)/6_1_fill.sdc $(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(1)/6_final.sdc
-	LAYOUT_ODB=$(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(1)/6_final.odb \
-		LAYOUT_DEF=$(LAYOUT_HOME)/results/ihp-sg13g2/dtu_enc/$(1)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
+	cp $(call stage_results,$(1))/6_1_fill.sdc $(call stage_results,$(1))/6_final.sdc
+	LAYOUT_ODB=$(call stage_results,$(1))/6_final.odb \
+		LAYOUT_DEF=$(call stage_results,$(1))/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
 endef
 
 layout-b1-swap:
