@@ -37,7 +37,7 @@ $(DFT_HOME)/place.v: $(DFT_RESULTS)/3_place.odb
 $(DFT_HOME)/final.v: $(DFT_RESULTS)/6_final.odb
 $(DFT_HOME)/place.v $(DFT_HOME)/final.v: scripts/write_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_ODB=$(filter %.odb,$^) NETLIST_VERILOG=$@ $(DFT_PNR) -exit scripts/write_netlist.tcl > $@.log 2>&1 \
+	NETLIST_ODB=$(filter %.odb,$^) NETLIST_VERILOG=$@ $(DFT_PNR) -threads $(DFT_THREADS) -exit scripts/write_netlist.tcl > $@.log 2>&1 \
 		|| { cat $@.log; exit 1; }
 
 $(DFT_HOME)/cts.def: $(DFT_RESULTS)/4_cts.odb

@@ -35,18 +35,20 @@ $(SYNTH_DIR)/$(SYNTH_TOP).kinds.txt: $(SYNTH_NETLIST) tools/cell_kinds.awk
 # with its inputs in in/. The scan outputs are taken off both designs, as scan is compared in functional mode.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= build/eq
+EQ_THREADS ?= 8
 
 equiv: $(EQ_NETLIST) tools/eqcheck.yaml tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(SYNTH_TOP) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) $(if $(LANES),-G LANES=$(LANES)) \
+	gatesyn ref --top $(SYNTH_TOP) --threads $(EQ_THREADS) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) $(if $(LANES),-G LANES=$(LANES)) \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_SOURCES) \
 		2> $(EQ_DIR)/ref.log || { cat $(EQ_DIR)/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings || true
 	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(SYNTH_TOP) scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	libraries="$$(printf "'%s', " $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS))"; \
-		sed -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@TOP@|$(SYNTH_TOP)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+		sed -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@TOP@|$(SYNTH_TOP)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+		tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	folder="$$(realpath $(EQ_DIR))"; cd "$$folder" || exit 1; \
 		eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -E 'Verdict|ERROR' eqcheck.out; echo "equivalence check exit $$status"; exit $$status
