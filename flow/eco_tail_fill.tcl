@@ -45,6 +45,31 @@ proc fill_summary { label } {
   }
 }
 
+# the nearest spare buffer within reach whose input is still on its tie and whose output drives nothing
+proc nearest_spare_buffer { point } {
+  global block low_nets used_gates tie_reach
+  set buffer ""
+  set best_distance -1
+  foreach inst [$block getInsts] {
+    if { ![string match spare_* [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+      || [lsearch -exact $used_gates $inst] >= 0 } {
+      continue
+    }
+    set output [$inst findITerm X]
+    set feed [[$inst findITerm A] getNet]
+    if { ([$output getNet] ne "NULL" && [load_count [$output getNet]] > 0) || $feed eq "NULL"
+      || ![dict exists $low_nets [$feed getName]] } {
+      continue
+    }
+    set d [distance [pin_centre $output] $point]
+    if { $d <= $tie_reach && ($best_distance < 0 || $d < $best_distance) } {
+      set buffer $inst
+      set best_distance $d
+    }
+  }
+  return [list $buffer $best_distance]
+}
+
 # fill-enable inverters, and the fill paths from the fill scrambler through the kept
 # AND cells into the tone output register
 set lanes {}
@@ -54,6 +79,7 @@ foreach inst [$block getInsts] {
     dict set lanes $lane inverters $index $inst
   } elseif { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_tail\.u_fill_gate_\d+\.u_cell$} $name -> lane] } {
     dict lappend lanes $lane gates [get_pins $name/A]
+    dict lappend lanes $lane gate_cells $inst
   } elseif { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_fill\.} $name -> lane] && [$inst findITerm CLK] ne "NULL" } {
     dict lappend lanes $lane starts [get_pins $name/CLK]
   } elseif { [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.u_tone_out\.tone_bits\\?\[\d+\\?\]} $name -> lane]
@@ -149,25 +175,7 @@ foreach lane [lsort -integer [dict keys $lanes]] {
         $high $best [[$output getInst] getName] [expr { double($best_distance) / $dbu }] [expr { $loads + 1 }] $tie_fanout]
       continue
     }
-    set buffer ""
-    set best_distance -1
-    foreach inst [$block getInsts] {
-      if { ![string match spare_* [$inst getName]] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
-        || [lsearch -exact $used_gates $inst] >= 0 } {
-        continue
-      }
-      set output [$inst findITerm X]
-      set feed [[$inst findITerm A] getNet]
-      if { ([$output getNet] ne "NULL" && [load_count [$output getNet]] > 0) || $feed eq "NULL"
-        || ![dict exists $low_nets [$feed getName]] } {
-        continue
-      }
-      set d [distance [pin_centre $output] $point]
-      if { $d <= $tie_reach && ($best_distance < 0 || $d < $best_distance) } {
-        set buffer $inst
-        set best_distance $d
-      }
-    }
+    lassign [nearest_spare_buffer $point] buffer best_distance
     if { $buffer eq "" } {
       stop "lane $lane: neither a spare tie-low with room nor an unused spare buffer within\
         [expr { $tie_reach / $dbu }] um of u_fill_enable_$index"
@@ -192,11 +200,72 @@ if { [llength $used_gates] > $gate_limit } {
 set touched_nets [lsort -unique $touched_nets]
 set problems [reroute $touched_nets 6_0_tail_fill]
 check_placement -verbose
-set rerouted [rerouted_nets $routing_def $routing_before]
 
 read_extraction $::env(RESULTS_DIR)/6_0_tail_fill.spef
 timing_summary after
 fill_summary after
+
+# The fill paths are live from here on, so their hold is repaired in this stage. A fill bit short of
+# the bar at the fast corner gets a spare buffer in front of its kept AND cell, counted against the
+# spare gates, and the nets are routed again. FILL_HOLD_MARGIN can raise the bar, never lower it.
+set setup_bar 1.0
+set hold_bar [expr { [info exists ::env(FILL_HOLD_MARGIN)] ? $::env(FILL_HOLD_MARGIN) : 0.0 }]
+if { ![string is double -strict $hold_bar] || $hold_bar < 0.0 } {
+  stop "FILL_HOLD_MARGIN is $hold_bar, it must be a number of ns of at least 0"
+}
+set hold_fixes {}
+for { set round 1 } { $round <= 3 } { incr round } {
+  set short {}
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    if { [dict get $lanes $lane hold] eq "none" || [dict get $lanes $lane hold] >= $hold_bar } {
+      continue
+    }
+    foreach pin [dict get $lanes $lane gates] gate [dict get $lanes $lane gate_cells] {
+      set paths [find_timing_paths -from [dict get $lanes $lane starts] -through $pin \
+        -to [dict get $lanes $lane ends] -path_delay min -corner fast]
+      if { [llength $paths] && [get_property [lindex $paths 0] slack] < $hold_bar } {
+        lappend short [list $lane $gate [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  if { [llength $short] == 0 } {
+    break
+  }
+  if { [llength $used_gates] + [llength $short] > $gate_limit } {
+    stop "hold of [llength $short] fill bits below $hold_bar ns wants [expr { [llength $used_gates] + [llength $short] }]\
+      spare gates, at most $gate_limit allowed"
+  }
+  set first_touched [llength $touched_nets]
+  global_route -start_incremental
+  foreach entry $short {
+    lassign $entry lane gate slack
+    set name [$gate getName]
+    set input [$gate findITerm A]
+    lassign [nearest_spare_buffer [pin_centre $input]] buffer buffer_distance
+    if { $buffer eq "" } {
+      stop "lane $lane: no unused spare buffer within [expr { $tie_reach / $dbu }] um of $name for its hold"
+    }
+    lappend used_gates $buffer
+    set delayed [[$buffer findITerm X] getNet]
+    if { $delayed eq "NULL" } {
+      regexp {u_fill_gate_(\d+)} $name -> bit
+      set delayed [odb::dbNet_create $block fill_hold_${lane}_${bit}_$round]
+      move_pin [$buffer findITerm X] $delayed
+    }
+    set fill_net [$input getNet]
+    move_pin [$buffer findITerm A] $fill_net
+    move_pin $input $delayed
+    lappend hold_fixes [format "lane %d: %s from %.3f ns, spare %s (%.1f um) in front, round %d" $lane $name $slack \
+      [$buffer getName] [expr { double($buffer_distance) / $dbu }] $round]
+  }
+  set problems [concat $problems [reroute [lsort -unique [lrange $touched_nets $first_touched end]] \
+    6_0_tail_fill_hold_$round]]
+  read_extraction $::env(RESULTS_DIR)/6_0_tail_fill.spef
+  timing_summary "hold $round"
+  fill_summary "hold $round"
+}
+set touched_nets [lsort -unique $touched_nets]
+set rerouted [rerouted_nets $routing_def $routing_before]
 
 # the worst fill path of each lane, in full
 set paths_report $::env(REPORTS_DIR)/6_0_tail_fill_paths.rpt
@@ -219,9 +288,17 @@ foreach cell $used_gates {
 say "spares used: [llength $used_gates] gates and 0 flops over [dict size $lanes] lanes, at most $gate_limit gates allowed"
 say_rerouted $rerouted $touched_nets
 
+foreach line $hold_fixes {
+  say $line
+}
 foreach lane [lsort -integer [dict keys $lanes]] {
-  if { [dict get $lanes $lane setup] eq "none" || [dict get $lanes $lane hold] eq "none" } {
+  set setup [dict get $lanes $lane setup]
+  set hold [dict get $lanes $lane hold]
+  if { $setup eq "none" || $hold eq "none" } {
     lappend problems "lane $lane: the fill paths are still constant"
+  } elseif { $setup < $setup_bar || $hold < $hold_bar } {
+    lappend problems [format "lane %d: fill paths at setup %.3f ns and hold %.3f ns, bars %.1f ns and %.3f ns" \
+      $lane $setup $hold $setup_bar $hold_bar]
   }
 }
 if { [llength $problems] } {
