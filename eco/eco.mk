@@ -71,3 +71,30 @@ b1-mutants-fill: b1-tree-fill
 	signoff run signoff/dtu_enc_b1.toml --only bench,mutants --out $(B1_SIGNOFF_OUT)/b1-mutants-fill
 
 b1-mutants: b1-mutants-swap b1-mutants-fill
+
+# each stage's final netlist against its own patched copy, with the equivalence rule of the base
+B1_EQ_HOME ?= build/eq
+B1_EQ_NETLISTS ?= $(B1_EQ_HOME)/b1_netlists
+B1_EQ_THREADS ?= 4
+B1_EQ_COPY_b1_swap ?= swap
+B1_EQ_COPY_b1_fill ?= fill
+
+.PHONY: b1-equiv-swap b1-equiv-fill b1-equiv
+
+# stage check: variant, copy, stage results
+define b1_equiv
+	test -d $(B1_COPY_HOME)/$(2)/synth/stages -a -f $(B1_COPY_HOME)/$(2)/design.json || \
+		{ echo "b1-equiv: no synthesized copy in $(B1_COPY_HOME)/$(2), run make b1-synth-$(2)"; exit 1; }
+	$(MAKE) dft-netlist DFT_STAGE=final DFT_RESULTS=$(3) DFT_HOME=$(B1_EQ_NETLISTS)/$(1) DFT_THREADS=$(B1_EQ_THREADS)
+	$(MAKE) equiv SYNTH_DIR=$(B1_COPY_HOME)/$(2)/synth EQ_THREADS=$(B1_EQ_THREADS) \
+		SYNTH_SOURCES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+		$(B1_COPY_HOME)/$(2)/design.json)" EQ_NETLIST=$(B1_EQ_NETLISTS)/$(1)/final.v EQ_DIR=$(B1_EQ_HOME)/$(1)
+endef
+
+b1-equiv-swap:
+	$(call b1_equiv,b1_swap,$(B1_EQ_COPY_b1_swap),$(B1_SWAP_RESULTS))
+
+b1-equiv-fill:
+	$(call b1_equiv,b1_fill,$(B1_EQ_COPY_b1_fill),$(B1_FILL_RESULTS))
+
+b1-equiv: b1-equiv-swap b1-equiv-fill
