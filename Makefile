@@ -30,6 +30,8 @@ help:
 	@echo "make ci             what CI runs on every landing"
 	@echo "make layout-b1      revision B1: the swap-late and tail-fill stages on the final base layout"
 	@echo "make b1-bench       testbench on the patched copies of B1"
+	@echo "make enc4-layout-a1 the derivative's revision A1: the tail-fill stage on its final layout, after the mask comparison"
+	@echo "make enc4-a1-bench  testbench on the derivative's copy with the tail fill"
 	@echo "make signoff        everything from a clean build to GDS and views of both revisions, then sign-off and the own checks"
 
 # sign-off of the sources: lock, design description, testbench and mutants
@@ -59,11 +61,13 @@ ci:
 
 # A release build starts empty, so every stage is redone from the committed files: the base,
 # then revision B1's two metal-only stages on it and the synthesis of each patched copy, then the
-# four-lane derivative from its own copy.
+# four-lane derivative from its own copy and its revision A1 on it. A1's stage stops where the
+# rebuilt A0 differs from the mask record, and the run goes on so that the sign-off judges the rest.
 signoff:
 	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/views build/b1 \
 		build/signoff/full build/signoff/b1_swap build/signoff/b1 \
-		build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks
+		build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks \
+		build/enc4_a1 build/dft4_a1 build/eq4_a1 build/views4_a1 build/signoff/enc4_a1
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
@@ -73,6 +77,9 @@ signoff:
 	$(MAKE) enc4-synth
 	$(MAKE) enc4-layout LAYOUT_CORES=8
 	$(MAKE) enc4-views
+	$(MAKE) enc4-a1-synth
+	-$(MAKE) enc4-layout-a1 LAYOUT_CORES=8
+	-$(MAKE) enc4-a1-views
 	scripts/signoff.sh
 
 signoff-run:

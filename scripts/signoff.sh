@@ -66,6 +66,15 @@ make clock-slack CHECKS_SIGNOFF=build/signoff/enc4 || failures+=("clock-slack dt
 make cell-growth CHECKS_DESIGN=dtu_enc4 CHECKS_RESULTS=$enc4 CHECKS_NETLIST=build/enc4/synth/dtu_enc4.v \
     || failures+=("cell-growth dtu_enc4")
 
+# the derivative's revision A1: the tail-fill stage on A0, its front-end layers against A0's, the stage's
+# netlist against the A1 sources, and its own checks. As for A0, its figures are compared with
+# runs/signoff.csv, which a run of its own with --record writes.
+signoff_config signoff/dtu_enc4_a1.toml build/signoff/enc4_a1
+make enc4-a1-xor || failures+=("enc4-a1-xor")
+make enc4-a1-equiv || failures+=("enc4-a1-equiv")
+make enc4-a1-checks || failures+=("enc4-a1-checks")
+make enc4-a1-views || failures+=("enc4-a1-views")
+
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
 done
