@@ -44,6 +44,9 @@ step enc4-scan-check make enc4-scan-check
 step enc4-equivalence make enc4-equiv-placed
 step enc4-signoff-early make enc4-early
 
+# the derivative's revision A1, its copy with the tail fill
+step enc4-a1-sources make enc4-a1-check-sources
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
