@@ -160,3 +160,32 @@ The chains are 8 on ``core_clk`` of 742 to 743 flops and 1 on ``ahb_hclk`` of 10
 (6,065 pins). It may change from 0.1 ns to 37.2 ns after a rising edge of the shift clocks at the slow and fast
 corners (record 11), so the base's tester window, from 20 ns to 34.5 ns after a rising edge at 40 ns, holds for the
 derivative too.
+
+Revision A1
+~~~~~~~~~~~
+
+Revision A1 is the derivative with the tail fill, made from A0, the layout of its masks, by a change of metal alone.
+Its cells, their places, the pins and the outline are A0's, and every layer below Metal1 is the same, so A1 reuses
+A0's masks below Metal1. At the registers it differs from A0 in the fill bits alone, which come from each lane's fill
+scrambler as *Interface* gives in its section Fill scrambler.
+
+``make enc4-layout-a1`` makes A1 on the layout in ``build/flow4``. It first compares that layout with the mask record
+(``runs/dtu_enc4_masks.txt``): the rebuilt DEF and GDS, and the database that the stage reads, written again as DEF.
+It stops on any difference. The stage then moves the input of each lane's two fill-enable inverters onto a spare
+tie-low net and times the fill paths in its own extraction, at least 1 ns of setup slack at the slow corner and 0 of
+hold at the fast corner. A fill bit short of hold gets spare buffers in front of its kept AND cell, within the 30 spare
+gates that the change may use. The stage writes its layout as the flow variant ``a1`` beside A0's, and its report in
+``reports/ihp-sg13g2/dtu_enc4/a1/6_0_tail_fill.rpt``.
+
+========  ======================  ======================================================
+revision  views                   layout
+========  ======================  ======================================================
+A0        ``build/views4``        the derivative's final layout after its ECO stage
+A1        ``build/views4_a1``     A0, then the tail-fill stage
+========  ======================  ======================================================
+
+``make enc4-a1-views`` writes A1's views with the same names as A0's and runs the views check on them. As for the
+base and B1, the abstract, the pins and the constraints are the same for both revisions, while the netlist, the
+parasitics and the timing models differ, so a chip takes every view of the revision that it builds. A1's sign-off
+configuration is ``signoff/dtu_enc4_a1.toml``, with the derivative's locked limits and a frozen table that starts from
+A0's final DEF.
