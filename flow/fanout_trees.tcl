@@ -2,9 +2,12 @@ source [file dirname [info script]]/lanes.tcl
 
 set block [ord::get_db_block]
 set ::tree_fanout 8
-set ::feed_length [expr { 800 * [$block getDbUnitsPerMicron] }]
+# At the slow corner with the placement's wire estimate, a branch of 600 um holds the slew
+# target of 0.2 ns by its own delay, so longer branches get repeaters. An sg13g2_buf_8
+# reaches the target at about 240 fF, which 8 buffer inputs and 1,000 um of wire make.
+set ::reach [expr { 600 * [$block getDbUnitsPerMicron] }]
+set ::star_limit [expr { 1000 * [$block getDbUnitsPerMicron] }]
 set ::tree_gap [expr { 20 * [$block getDbUnitsPerMicron] }]
-set ::tree_span [expr { 700 * [$block getDbUnitsPerMicron] }]
 
 proc is_tree_buffer { inst } {
   return [expr { [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] }]
@@ -55,21 +58,20 @@ proc strip_buffers { net } {
   return $loads
 }
 
-# Groups of at most size points and at most span across (width plus height). Each cut goes
-# through the widest empty gap (a macro or a channel) that keeps the number of groups, or
-# else halves the longer side.
-proc split_groups { points size span } {
+# Exactly ceil(count / size) groups of at most size points. Each cut halves the group count
+# across the longer side, through the widest empty gap (a macro or a channel) that keeps
+# the count, or else at the balanced point.
+proc split_groups { points size } {
   set count [llength $points]
   set groups [expr { ($count + $size - 1) / $size }]
+  if { $groups <= 1 } {
+    return [list $points]
+  }
   set extents {}
   foreach axis {0 1} {
     set sorted($axis) [lsort -integer -index $axis $points]
     lappend extents [expr { [lindex $sorted($axis) end $axis] - [lindex $sorted($axis) 0 $axis] }]
   }
-  if { $groups <= 1 && ($count == 1 || [tcl::mathop::+ {*}$extents] <= $span) } {
-    return [list $points]
-  }
-  set groups [expr { max($groups, 2) }]
   set best_gap $::tree_gap
   set cut ""
   foreach axis {0 1} {
@@ -77,7 +79,7 @@ proc split_groups { points size span } {
     for { set first 1 } { $first < $count } { incr first } {
       set gap [expr { [lindex $values $first] - [lindex $values $first-1] }]
       if { $gap > $best_gap && \
-        max(1, ($first + $size - 1) / $size) + max(1, ($count - $first + $size - 1) / $size) == $groups } {
+        ($first + $size - 1) / $size + ($count - $first + $size - 1) / $size == $groups } {
         set best_gap $gap
         set cut [list $axis $first]
       }
@@ -85,11 +87,31 @@ proc split_groups { points size span } {
   }
   if { $cut eq "" } {
     set axis [expr { [lindex $extents 0] >= [lindex $extents 1] ? 0 : 1 }]
-    set cut [list $axis [expr { max(1, round(double($count) * ($groups / 2) / $groups)) }]]
+    set cut [list $axis [expr { min($count - 1, $size * ($groups / 2)) }]]
   }
   lassign $cut axis first
-  return [concat [split_groups [lrange $sorted($axis) 0 [expr { $first - 1 }]] $size $span] \
-    [split_groups [lrange $sorted($axis) $first end] $size $span]]
+  return [concat [split_groups [lrange $sorted($axis) 0 [expr { $first - 1 }]] $size] \
+    [split_groups [lrange $sorted($axis) $first end] $size]]
+}
+
+# nearest point outside the hard placement blockages, which the legalizer would move a
+# buffer out of, away from its loads
+proc free_point { x y } {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set box [$blockage getBBox]
+    if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } {
+      continue
+    }
+    set moves [list [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - 1 }] $y] \
+      [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + 1 }] $y] \
+      [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - 1 }]] \
+      [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + 1 }]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
 }
 
 proc add_buffer { name x y loads } {
@@ -101,10 +123,113 @@ proc add_buffer { name x y loads } {
   foreach iterm $loads {
     $iterm connect $net
   }
-  lassign [row_point $x $y] x y
+  lassign [row_point {*}[free_point $x $y]] x y
   $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+proc repeaters_for { length } {
+  return [expr { max(0, int(ceil(double($length) / $::reach)) - 1) }]
+}
+
+# Repeaters at even steps from a driver point to a load, along x first and then y. The
+# load is connected to the last of them, and the first one's input is returned.
+proc add_repeaters { name x0 y0 load x1 y1 } {
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [repeaters_for $length]
+  set added {}
+  for { set step $count } { $step >= 1 } { incr step -1 } {
+    set along [expr { $length * $step / ($count + 1) }]
+    set dx [expr { min($along, abs($x1 - $x0)) }]
+    set x [expr { $x0 + ($x1 >= $x0 ? $dx : -$dx) }]
+    set dy [expr { $along - $dx }]
+    set y [expr { $y0 + ($y1 >= $y0 ? $dy : -$dy) }]
+    set inst [add_buffer "${name}_$step" $x $y [list $load]]
+    lappend added $inst
+    set load [$inst findITerm A]
+  }
+  return [list $load $added]
+}
+
+proc centroid { group } {
+  set count [llength $group]
+  return [list [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double($count)) }] \
+    [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double($count)) }]]
+}
+
+# wire that a group's buffer drives, each branch up to its first repeater
+proc star_length { group } {
+  lassign [centroid $group] x y
+  set length 0
+  foreach point $group {
+    set branch [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+    incr length [expr { min($branch, $::reach) }]
+  }
+  return $length
+}
+
+proc levels_for { count } {
+  set levels 0
+  for { set reached 1 } { $reached < $count } { set reached [expr { $reached * $::tree_fanout }] } {
+    incr levels
+  }
+  return $levels
+}
+
+# A level's groups, split further where a group's buffer would drive more wire than an
+# sg13g2_buf_8 can, as long as the tree needs no more levels than its sink count does.
+proc level_groups { points level depth } {
+  # The clock tree builder moves the clock gates after the trees are built, so each gate's
+  # test enable gets a leaf of its own, which keeps a moved gate off the other leaves' nets.
+  set gates {}
+  if { $level == 0 } {
+    set others {}
+    foreach point $points {
+      if { [[[lindex $point 2] getInst] findITerm GCLK] ne "NULL" } {
+        lappend gates [list $point]
+      } else {
+        lappend others $point
+      }
+    }
+    set points $others
+  }
+  set groups [concat [split_groups $points $::tree_fanout] $gates]
+  while { 1 } {
+    set worst ""
+    set worst_length $::star_limit
+    foreach group $groups {
+      set length [star_length $group]
+      if { [llength $group] > 1 && $length > $worst_length } {
+        set worst $group
+        set worst_length $length
+      }
+    }
+    if { $worst eq "" || $level + 1 + [levels_for [expr { [llength $groups] + 1 }]] > $depth } {
+      return $groups
+    }
+    set index [lsearch -exact $groups $worst]
+    set halves [split_groups $worst [expr { ([llength $worst] + 1) / 2 }]]
+    set groups [lreplace $groups $index $index {*}$halves]
+  }
+}
+
+# The root stands beside the source, where the source would drive a long wire, or at its
+# group's centroid with a feed from the source, whichever puts fewer repeaters in series.
+proc root_point { start group } {
+  set best ""
+  foreach candidate [list $start [centroid $group]] {
+    lassign $candidate x y
+    set feed [repeaters_for [expr { abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]) }]]
+    set branch 0
+    foreach point $group {
+      set branch [expr { max($branch, [repeaters_for [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]]) }]
+    }
+    if { $best eq "" || $feed + $branch < [lindex $best 0] } {
+      set best [list [expr { $feed + $branch }] $x $y]
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 proc build_tree { name source } {
@@ -119,32 +244,6 @@ proc build_tree { name source } {
     return {}
   }
 
-  # levels from the sinks up to a single root
-  set levels {}
-  while { [llength $points] > 1 } {
-    set level [llength $levels]
-    set buffers {}
-    set next {}
-    # The span is widened where the points lie too far apart to halve their number.
-    set span $::tree_span
-    while { [llength [set groups [split_groups $points $::tree_fanout $span]]] > max(1, [llength $points] / 2) } {
-      set span [expr { 2 * $span }]
-    }
-    foreach group $groups {
-      set count [llength $group]
-      set x [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double($count)) }]
-      set y [expr { round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double($count)) }]
-      set inst [add_buffer "${name}_${level}_[llength $buffers]" $x $y [lmap point $group { lindex $point 2 }]]
-      lappend buffers $inst
-      lappend next [list {*}[box_center [$inst getBBox]] [$inst findITerm A]]
-    }
-    lappend levels $buffers
-    set points $next
-  }
-
-  # Repeaters carry a far source to the root, since a port's net is left unbuffered by
-  # repair while constants hold it.
-  set root [lindex $points 0]
   if { [llength [$source getBTerms]] > 0 } {
     set start [box_center [[lindex [$source getBTerms] 0] getBBox]]
   } else {
@@ -154,28 +253,55 @@ proc build_tree { name source } {
       }
     }
   }
+  # Levels from the sinks up to a single root, each a list of {kind buffers}: the buffers
+  # of a level's groups, or the repeaters on its long branches, nearest the loads first.
+  set depth [levels_for $sinks]
+  set levels {}
+  set level 0
+  while { [llength $points] > 1 } {
+    set buffers {}
+    set branch_repeaters {}
+    set next {}
+    set groups [level_groups $points $level $depth]
+    foreach group $groups {
+      lassign [centroid $group] x y
+      if { [llength $groups] == 1 } {
+        lassign [root_point $start $group] x y
+      }
+      lassign [row_point {*}[free_point $x $y]] x y
+      set buffer_name "${name}_${level}_[llength $buffers]"
+      set loads {}
+      foreach point $group {
+        lassign $point px py load
+        lassign [add_repeaters "${buffer_name}_repeater_[llength $loads]" $x $y $load $px $py] load added
+        lappend branch_repeaters {*}$added
+        lappend loads $load
+      }
+      set inst [add_buffer $buffer_name $x $y $loads]
+      lappend buffers $inst
+      lappend next [list {*}[box_center [$inst getBBox]] [$inst findITerm A]]
+    }
+    if { [llength $branch_repeaters] > 0 } {
+      lappend levels [list repeaters $branch_repeaters]
+    }
+    lappend levels [list "level $level" $buffers]
+    set points $next
+    incr level
+  }
+
+  # Repeaters carry a far source to a root at the centroid, since a port's net is left
+  # unbuffered by repair while constants hold it.
+  set root [lindex $points 0]
   lassign $start x0 y0
   lassign $root x1 y1 load
-  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  set repeaters [expr { int(ceil(double($length) / $::feed_length)) - 1 }]
-  set feed {}
-  for { set step $repeaters } { $step >= 1 } { incr step -1 } {
-    # along x first, then y
-    set along [expr { $length * $step / ($repeaters + 1) }]
-    set dx [expr { min($along, abs($x1 - $x0)) }]
-    set x [expr { $x0 + ($x1 >= $x0 ? $dx : -$dx) }]
-    set dy [expr { $along - $dx }]
-    set y [expr { $y0 + ($y1 >= $y0 ? $dy : -$dy) }]
-    set inst [add_buffer "${name}_feed_$step" $x $y [list $load]]
-    lappend feed $inst
-    set load [$inst findITerm A]
-  }
+  lassign [add_repeaters "${name}_feed" $x0 $y0 $load $x1 $y1] load feed
   $load connect $source
   if { [llength $feed] > 0 } {
-    lappend levels [lreverse $feed]
+    lappend levels [list feed $feed]
   }
-  puts [format "fanout tree %s: %s, %d sinks, %d levels, %d buffers removed" $name [$source getName] \
-    $sinks [llength $levels] $::tree_removed]
+  set repeater_count [tcl::mathop::+ {*}[lmap entry $levels { expr { [lindex $entry 0] eq "repeaters" ? [llength [lindex $entry 1]] : 0 } }]]
+  puts [format "fanout tree %s: %s, %d sinks, %d levels, %d branch repeaters, %d feed repeaters, %d buffers removed" \
+    $name [$source getName] $sinks $level $repeater_count [llength $feed] $::tree_removed]
   return $levels
 }
 
@@ -256,8 +382,8 @@ set target_slew 0.2
 set tree_nets {}
 set tree_buffers {}
 dict for { name levels } $trees {
-  foreach buffers $levels {
-    foreach inst $buffers {
+  foreach entry $levels {
+    foreach inst [lindex $entry 1] {
       set cell [get_cells [$inst getName]]
       set net [get_nets [[[$inst findITerm X] getNet] getName]]
       set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -282,23 +408,22 @@ estimate_parasitics -placement
 # summary: buffers by level from the sinks up, and the worst slews
 dict for { name levels } $trees {
   set line "fanout tree $name:"
-  set level 0
   set sink_slew 0.0
   set tree_slew 0.0
-  foreach buffers $levels {
+  foreach entry $levels {
+    lassign $entry kind buffers
     set counts [dict create]
     foreach inst $buffers {
       dict incr counts [[$inst getMaster] getName]
       foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]] -filter "direction == input"] {
         set slew [get_property $pin slew_max]
         set tree_slew [expr { max($tree_slew, $slew) }]
-        if { $level == 0 } {
+        if { $kind eq "level 0" } {
           set sink_slew [expr { max($sink_slew, $slew) }]
         }
       }
     }
-    append line " level $level [dict get $counts]"
-    incr level
+    append line " $kind [dict get $counts]"
   }
   puts $line
   if { [llength $levels] > 0 } {

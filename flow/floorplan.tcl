@@ -47,7 +47,10 @@ foreach { lane macros } $lanes {
 }
 
 # The channels beside side-by-side tables carry the register buses. Soft blockages keep
-# the placer out of them, since it fills them with logic otherwise.
+# the placer out of them, since it fills them with logic otherwise. Below the channel
+# between the tables, the buses turn into the band beside the tables' read words, and the
+# table logic and repair buffers that the placer put there overflowed global routing, so
+# that mouth, one pin channel deep, takes no cells.
 foreach { lane macros } $lanes {
   if { [lindex $kinds $lane] != "side_by_side" } {
     continue
@@ -56,6 +59,8 @@ foreach { lane macros } $lanes {
   set east [[dict get $macros table_1] getBBox]
   create_blockage -soft -region [list [microns [$west xMax]] [microns [$west yMin]] \
     [microns [$east xMin]] [microns [$east yMax]]]
+  create_blockage -region [list [microns [$west xMax]] [expr { [microns [$west yMin]] - $::pin_channel }] \
+    [microns [$east xMin]] [microns [$west yMin]]]
   create_blockage -soft -region [list [microns [$east xMax]] [microns [$east yMin]] \
     [expr { $core_left + $core_width }] [microns [$east yMax]]]
 }
