@@ -78,8 +78,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # the four-lane derivative
 # Its resets and scan_en reach every register through buffer trees built by place after global
 # placement, and its memories are clocked no later than the registers behind their outputs, since
-# the memory read is the block's tightest path.
+# the memory read is the block's tightest path. The enable of a clock gate that the tree builder
+# moved far from its driver gets a buffer there.
 ifeq ($(DESIGN_NAME),dtu_enc4)
 export FANOUT_TREES = 1
 export MEMORY_CLOCK_EARLY = 1
+export CLOCK_GATE_ENABLE_BUFFERS = 1
 endif

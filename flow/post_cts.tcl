@@ -8,6 +8,11 @@ if { [env_var_equals MEMORY_CLOCK_EARLY 1] } {
   source [file dirname [info script]]/memory_clock.tcl
 }
 
+# enables of clock gates moved far from their drivers
+if { [env_var_equals CLOCK_GATE_ENABLE_BUFFERS 1] } {
+  source [file dirname [info script]]/clock_gate_enables.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
