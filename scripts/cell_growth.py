@@ -14,6 +14,7 @@ CLASSES = [
     ("scan-enable tree and scan-out buffers", r"scan_(en|out)_buffer_"),
     ("clock tree buffers", r"clkbuf_"),
     ("memory clock buffers", r"memory_clock_buffer_"),
+    ("clock-gate enable buffers", r"clock_gate_enable_buffer"),
     ("reset and scan-enable trees", r"(ahb_reset|reset|scan_enable)_tree_"),
     ("hold buffers", r"hold\d+$"),
     ("port buffers", r"(input|output)\d+$"),
