@@ -29,6 +29,8 @@ make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$eco || failures+=("clock-re
 signoff_config signoff/dtu_enc_b1_swap.toml build/signoff/b1_swap
 signoff_config signoff/dtu_enc_b1.toml build/signoff/b1
 make b1-xor || failures+=("b1-xor")
+make b1-equiv-swap || failures+=("b1-equiv-swap")
+make b1-equiv-fill || failures+=("b1-equiv-fill")
 
 # own checks on each stage; the stages leave the kept ties that they replaced without a load
 freed_swap='*.u_late_tie.u_cell'
@@ -38,6 +40,7 @@ for variant in b1_swap b1_fill; do
     freed=$freed_swap
     [ "$variant" = b1_fill ] && freed=$freed_fill
     CHECK_FREED=$freed make layout-check LAYOUT_CHECK_DEF=$results/6_final.def || failures+=("floorplan-check $variant")
+    make scan-check-final FINAL_DEF=$results/6_final.def || failures+=("scan-check-final $variant")
     make scan-sim DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("scan-sim $variant")
     make four-state DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("four-state $variant")
     make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant \
