@@ -18,19 +18,19 @@ dtu_enc,wire_length_um,2.36383e+06
 dtu_enc4,bench_first_tone_cycles,2
 dtu_enc4,bench_symbol_cycles,2049
 dtu_enc4,bench_underruns,0
-dtu_enc4,cell_area_um2,803395
+dtu_enc4,cell_area_um2,805086
 dtu_enc4,core_area_um2,5.07127e+06
 dtu_enc4,die_area_um2,5.16956e+06
 dtu_enc4,excepted_endpoints,498
 dtu_enc4,exceptions,9
-dtu_enc4,hold_slack_ns,0.049791
+dtu_enc4,hold_slack_ns,0.044357
 dtu_enc4,max_delays_ns,8.695
 dtu_enc4,period_ns,8.695
-dtu_enc4,power_mw,40.8881
-dtu_enc4,setup_slack_ns,1.41616
+dtu_enc4,power_mw,40.9219
+dtu_enc4,setup_slack_ns,1.43076
 dtu_enc4,synth_cells,36927
 dtu_enc4,timed_endpoints,32642
-dtu_enc4,wire_length_um,3.20815e+06
+dtu_enc4,wire_length_um,3.35724e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
