@@ -31,6 +31,22 @@ dtu_enc4,setup_slack_ns,1.43076
 dtu_enc4,synth_cells,36927
 dtu_enc4,timed_endpoints,32642
 dtu_enc4,wire_length_um,3.35724e+06
+dtu_enc4_a1,bench_first_tone_cycles,2
+dtu_enc4_a1,bench_symbol_cycles,2049
+dtu_enc4_a1,bench_underruns,0
+dtu_enc4_a1,cell_area_um2,805086
+dtu_enc4_a1,core_area_um2,5.07127e+06
+dtu_enc4_a1,die_area_um2,5.16956e+06
+dtu_enc4_a1,excepted_endpoints,498
+dtu_enc4_a1,exceptions,9
+dtu_enc4_a1,hold_slack_ns,0.044357
+dtu_enc4_a1,max_delays_ns,8.695
+dtu_enc4_a1,period_ns,8.695
+dtu_enc4_a1,power_mw,40.9964
+dtu_enc4_a1,setup_slack_ns,1.43076
+dtu_enc4_a1,synth_cells,37835
+dtu_enc4_a1,timed_endpoints,32642
+dtu_enc4_a1,wire_length_um,3.35759e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
