@@ -286,6 +286,12 @@ floorplan script places:
 - a north strip of 120 um above lane 3 for the AHB slave, the two halves of the bridge and the strobe registers,
   under the AHB pins.
 
+Below the channel between the two tables of lanes 1 to 3, the register buses from the north turn into the band
+beside the tables' read words. The placer filled that mouth with table logic and repair buffers, and global routing
+overflowed there (19 gcell edges over their adjusted capacity in record 11). A hard placement blockage one pin channel
+deep (60 um) keeps the mouth free of cells, which leaves one or two edges over by one track at the west corner of lane
+2's east table, where lane 2's west table's read words pass on their way to the table logic east of the channel.
+
 DTU pins are on the west edge at each lane's strip and tone pins on the east edge. Lane 0's tone pins are just above
 the keep-out, beside lane 1's. Halos, pin channels, the bus channel east of lane 0's stack and the grid's Metal5
 straps over every macro are the base's.
@@ -305,30 +311,53 @@ Reset and scan-enable distribution
 In the base, the layout flow's timing repair buffers the core reset and the AHB reset as chains, up to 20 buffers
 deep, and adds buffers in series to the scan stitch's ``scan_en`` tree, up to 14 deep. In the derivative,
 ``flow/fanout_trees.tcl`` builds each as a buffer tree from its source after the first global placement, and keeps
-the trees out of later repair:
+the trees out of later repair. The sources are the core reset from the reset synchronizer's test-mode bypass cell, and
+the AHB reset and ``scan_en`` from behind their port buffers. The tree is built from the sinks up:
 
-- sources: the core reset from the reset synchronizer's test-mode bypass cell, the AHB reset and ``scan_en`` from
-  behind their port buffers;
-- leaves: at most 8 loads a buffer, the fanout limit of the library, grouped by location; each level cuts the groups
-  through the widest gap between them (a macro or a channel), and repeaters carry a far source to the root;
-- sizes: from the leaves up, the smallest buffer that holds the slew at its loads.
+- Each level is cut into ceil(n/8) groups of at most 8 points by location, the fanout limit of the library. A cut
+  halves the group count across the longer side, through the widest gap between the points (a macro or a channel)
+  that keeps the count.
+- A group whose buffer would drive more than 1,000 um of wire is split again, as long as the tree still needs no more
+  levels than its sink count does (five for 4,097 to 32,768 sinks). An ``sg13g2_buf_8`` at the slow corner reaches
+  the slew target of 0.2 ns at about 240 fF, which 8 buffer inputs and 1,000 um of wire make.
+- A branch longer than 600 um gets repeaters at even steps. At 0.173 fF/um and 2.07 ohm/um, the placement's wire
+  estimate, such a branch alone takes about 0.14 ns of the 0.2 ns.
+- The root stands beside the source, or at its group's centroid with a feed of repeaters from the source, whichever
+  puts fewer repeaters in series.
+- Clock gates get leaves of their own, since the clock tree builder moves them to their registers after the trees
+  are built.
+- Each buffer is the smallest that holds the slew target at its loads, from the leaves up.
 
-The project's reset-tree report (``make reset-tree-report``) gives on the final layout, from the run of
-``make signoff`` in a clean clone of commit cc79289 (record 11), at the slow corner for recovery:
+The fanout limit alone needs at least 739, 759 and 9 leaf buffers for the 5,905, 6,065 and 68 sinks, and 1,726
+buffers in all, so trees of this fanout cannot be much smaller than the 1,790 buffers of the trees that halved their
+groups. The new trees have 1,892 buffers, 39 of them repeaters.
 
-==============  =============================  =====  ==========  ===============================
-tree            sinks                          depth  worst slew  recovery slack
-==============  =============================  =====  ==========  ===============================
-core reset      1,371 in each lane             10     0.214 ns    +5.149 ns (lane 1) to +5.292 ns
-core reset      65 shared, 363 spare flops     10     0.214 ns    +5.172 ns
-AHB reset       61                             7      0.202 ns    +7.820 ns
-``scan_en``     1,375 in each lane, 565 more   8      0.200 ns    not a reset
-==============  =============================  =====  ==========  ===============================
+The project's reset-tree report (``make reset-tree-report``) gives on the final layout of revision A0 (record 12), at
+the slow corner for recovery. Depth counts every buffer from the source to a sink, repeaters included.
 
-Removal slack at the fast corner is +0.879 ns or more. The trees are twice as deep as the fanout limit needs (four or
-five levels for 5,906 sinks), because each level halves the groups where their points lie far apart, and the feed
-from the source counts. Depth costs insertion delay only; the worst slew and the recovery slack are the figures that
-the timing depends on.
+==============  =============================  ===========  ==========  ===============================
+tree            sinks                          depth        worst slew  recovery slack
+==============  =============================  ===========  ==========  ===============================
+core reset      1,371 in each lane             5 to 8       0.213 ns    +5.521 ns (lane 0) to +5.992 ns
+core reset      65 shared, 356 spare flops     5 to 8       0.208 ns    +5.520 ns
+AHB reset       58 and 10 spare flops          6            0.189 ns    +7.948 ns
+``scan_en``     1,375 in each lane, 565 more   6 to 10      0.260 ns    not a reset
+==============  =============================  ===========  ==========  ===============================
+
+Removal slack at the fast corner is +0.390 ns or more. Before this change the trees had 8, 4 and 7 levels, the sinks
+lay 10, 7 and 8 buffers deep, and the worst recovery slack was +5.149 ns. The five levels of fanout are the least for
+each tree. The rest of the depth is repeaters, where a sink lies far from the source: ``scan_en`` enters at the north
+edge, 2.6 mm from lane 0, and its deepest sinks have four repeaters in series. The trees that halved their groups were
+shallower there only because their upper nets were left long, with slews up to 0.879 ns inside the tree.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+The clock tree builder moves each clock gate to the registers that it gates. In the derivative that left 14 of the 16
+gates 226 to 757 um from the logic that drives their enables, and lane 1's read-gate enable, driven by an
+``o21ai_1``, reached a slew of 2.52 ns after routing, over the library's limit of 2.507 ns, and set the worst setup
+path (+1.304 ns). ``flow/clock_gate_enables.tcl`` puts an ``sg13g2_buf_8`` beside the driver of each enable that now
+runs further than 200 um, after the clock tree and before timing repair.
 
 Memory read clocks
 ~~~~~~~~~~~~~~~~~~
