@@ -6,14 +6,59 @@ committed tree with ``eco/swap_late.patch`` and ``eco/tail_fill.patch``, at four
 (``make enc4-a1-tree``, in ``build/enc4_a1``). The stage is ``flow/eco_tail_fill.tcl``, run by ``make
 enc4-layout-a1`` as the flow variant ``a1`` beside A0's final layout, and judged by ``signoff/dtu_enc4_a1.toml``.
 
-Every figure below comes from one development run on a copy of the derivative's layout folder
-(``build/a1dev/flow4``), taken while it held the A0 layout of the mask record of commit f5c2368, before the rebuild
-with the new reset and scan-enable trees and the routing fix. The stage scripts are those of commit 70f89a1, and the
-tail-fill script that of commit 4c0cc0e. A0's rebuild changes the layout and its mask record, so these figures are
-to be run again on it.
+The stage was run on revision A0 of record 12 (``make enc4-a1-synth enc4-layout-a1 LAYOUT_CORES=8`` at commit
+aa224a6) and signed off with ``signoff run signoff/dtu_enc4_a1.toml --record`` (22 minutes). The sections after this
+one are from an earlier development run on a copy of the A0 layout of record 11, which found the testbench's gap on
+lane 3 and exercised the stage's hold repair.
+
+On revision A0
+--------------
+
+The stage compared A0 with the new mask record and the database it reads with the recorded DEF before it changed
+anything::
+
+    masks: PASS, 2 layout and 19 kit files compared, 0 differ
+    a1 start: build/flow4/a1_start.def equals the recorded def
+
+It moved each lane's two fill-enable inputs onto spare tie-low nets (47.8 to 90.5 um away, at most 4 of 8 loads on
+each), used no spare gate and rerouted 14 nets, all touched by the change::
+
+    spares used: 0 gates and 0 flops over 4 lanes, at most 30 gates allowed
+    nets rerouted: 14, of them 0 not touched by the change
+    PASS
+
+==============================  ============  ============  ============  ============
+fill paths, stage's extraction  lane 0        lane 1        lane 2        lane 3
+==============================  ============  ============  ============  ============
+setup at slow                   +6.091 ns     +6.208 ns     +5.875 ns     +5.683 ns
+hold at fast                    +0.662 ns     +0.478 ns     +0.630 ns     +0.759 ns
+==============================  ============  ============  ============  ============
+
+Before the change every lane's fill paths were constant. No hold repair was needed.
+
+=================================================  =============================================================
+check                                              result
+=================================================  =============================================================
+sign-off with ``--record``                         SIGNOFF PASS, 30 passed (frozen, equiv, rtl, bench 15 of 15,
+                                                   coverage, mutants, drc, lvs among them); setup +1.431 ns, hold
+                                                   +0.044 ns, power 41.00 mW, 37,835 cells synthesized
+XOR of A1's GDS against A0's (``enc4-a1-xor``)     ``xor: PASS, 56 layers equal, 37068066 shapes``
+equivalence, stage netlist against A1 sources      EQUIVALENT, exit 0
+own checks (``enc4-a1-checks``)                    passed: floorplan check with the enable ties freed, scan check,
+                                                   scan shift, four-state reset, clock report, scan-enable timing
+                                                   (+23.691 ns setup, +1.078 ns hold at slow), fill path report
+views of A0 and A1 (``enc4-a1-views``)             views check passed on both
+=================================================  =============================================================
+
+The testbench of the A1 copy now passes its fill run on all four lanes: the fill run of ``eco/tail_fill.patch``
+drives lane 3 with loads of 12, and checks 1,280 fill bits there, 645 of them 1. The sign-off's mutant draw on A1 left
+survivor 16, ``run_last`` never reset, a survivor that the base shares (*Mutants that the ports cannot show*).
+
+Development run on the earlier A0
+---------------------------------
 
 Start and stage
----------------
+~~~~~~~~~~~~~~~
 
 The stage first compares A0 with the mask record, then writes the database that it reads as DEF again and looks for
 that DEF's and the final GDS's checksums in the record::
@@ -57,7 +102,7 @@ copy of the base's layout folder (``make layout-b1-fill LAYOUT_HOME=build/a1dev/
 (SHA-256 beginning f81725ec) and the same fill-path figures.
 
 Checks
-------
+~~~~~~
 
 ================================================  ==============================================================
 check                                             result
@@ -90,15 +135,16 @@ once on a report that ended on FAIL and once on a missing report.
 Failed and not run
 ------------------
 
-The bench of the A1 copy fails its ``fill`` run, on lane 3 alone, in Verilator and in the simulator alike::
+In the development run the bench of the A1 copy failed its ``fill`` run on lane 3 alone, in Verilator and in the
+simulator alike::
 
     lane 3: 0 fill bits checked, 0 of them 1 on tones 3 and later
     ERROR 93655.1 ns: bench: lane 3 checked only 0 fill bits of 1 on tones 3 and later
 
-The fill run of the testbench that ``eco/tail_fill.patch`` adds drives lanes 0 to 2 only and then asks for 16 fill
-bits of 1 on every lane, so at four lanes it checks no fill on lane 3. The other ten runs passed. The testbench was not
-changed here, and CI's A1 step fails until it is.
+The fill run that ``eco/tail_fill.patch`` adds drove lanes 0 to 2 only. The patch now drives lane 3 as well, and the
+run passes (above).
 
-Not run: a whole sign-off of A1 and its ``--record`` run, so ``runs/signoff.csv`` has no A1 row for a release run
-to compare with; DRC, LVS, IR drop, power, coverage, mutants and gate-level simulation of A1; the whole
-``make signoff`` with A1 in it.
+The fill path of A1 has no what-if of its own, since its fill paths are live: its own check is the stage's report,
+which is not an independent timing, and sign-off's slack check holds those paths to 0 ns rather than the stage's 1 ns.
+The floorplan check of A1 reads the kept-cell list of A0's sources in ``build/enc4``, where the enable ties are still
+tie-high. Gate-level simulation of A1 beyond sign-off's own was not run.
