@@ -155,11 +155,11 @@ Power is as in the base: TopMetal1 straps at a pitch of 75.6 um, fed where the c
 and the same 0.5% of the supply from the block's pins to its cells as the block's share of the 3% budget. The
 derivative's measured drop is in the README, from the sign-off run that it names.
 
-The chains are 8 on ``core_clk`` of 742 to 743 flops and 1 on ``ahb_hclk`` of 106, so a shift takes 743 cycles.
+The chains are 8 on ``core_clk`` of 742 flops and 1 on ``ahb_hclk`` of 113, so a shift takes 742 cycles.
 ``scan_en`` is timed by the same check at the scan enable of 6,049 scan flops and the test enable of 16 clock gates
-(6,065 pins). It may change from 0.1 ns to 37.2 ns after a rising edge of the shift clocks at the slow and fast
-corners (record 11), so the base's tester window, from 20 ns to 34.5 ns after a rising edge at 40 ns, holds for the
-derivative too.
+(6,065 pins). On A0 it may change from 0.556 ns to 37.497 ns after a rising edge of the shift clocks at the slow and
+fast corners (record 12), so the base's tester window, from 20 ns to 34.5 ns after a rising edge at 40 ns, holds for the
+derivative too. A1 has the same chains and the same window.
 
 Revision A1
 ~~~~~~~~~~~

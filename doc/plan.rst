@@ -299,8 +299,8 @@ straps over every macro are the base's.
 Test and spares
 ~~~~~~~~~~~~~~~
 
-The chains stay 8 on ``core_clk`` and 1 on ``ahb_clk``. In the final layout the core chains hold 742 to 743 flops and
-the AHB chain 106, 0.14 of their mean. The spare rule gives a cluster of one flop and five gates to 346 squares of
+The chains stay 8 on ``core_clk`` and 1 on ``ahb_clk``. In the final layout of A0 the core chains hold 742 flops each
+and the AHB chain 113, 0.15 of their mean. The spare rule gives a cluster of one flop and five gates to 346 squares of
 100 um, and 20 denser clusters beside each lane's tone output register and status register: 366 flops and 1,830
 gates, 45,821 um2, 5.70% of the standard-cell area. Seven squares in the column beside the keep-out hold row pieces of
 11.20 um only, narrower than a spare flop, and get no cluster. The scan check leaves them out by the same rule.
@@ -366,6 +366,28 @@ The worst setup path of the base is an SRAM's read into the registers behind its
 arrived 0.13 ns after the capturing flops'. In the derivative, ``flow/memory_clock.tcl`` moves each memory's clock pin
 up the built tree after clock-tree synthesis, one level at a time, until its late arrival is no later than the late
 arrival of every register behind its outputs, and keeps each tree net within 8 loads. The clock report
-(``make clock-report`` with ``CLOCK_REPORT_EARLY_MEMORIES=1``) fails on a memory that arrives later. In record 11 each
-of the twelve memory clock pins arrives 0.245 to 0.506 ns before its output registers at the slow corner. Against the
-registers' early arrival the memory pins are up to 22 ps later at the slow corner, which the check does not enforce.
+(``make clock-report`` with ``CLOCK_REPORT_EARLY_MEMORIES=1``) fails on a memory that arrives later. On revision A0
+(record 12) each of the twelve memory clock pins arrives 0.258 to 0.500 ns before its output registers' late arrival
+at the slow corner, and 0.039 to 0.279 ns before their early arrival. The check does not enforce the second figure,
+which in record 11 was up to 22 ps the wrong way.
+
+Revisions A0 and A1
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's masks are revision A0, recorded in ``runs/dtu_enc4_masks.txt`` (the SHA-256 of the final DEF and
+GDS, the tool and flow versions and the kit views' digests). Revision A1 is A0 with the tail fill turned on in metal,
+built as B1's second stage is on the base: the copy of the sources with ``eco/swap_late.patch`` and
+``eco/tail_fill.patch`` at four lanes (``build/enc4_a1``), and the stage ``flow/eco_tail_fill.tcl`` as the flow
+variant ``a1`` beside A0's final layout (``make enc4-layout-a1``). The stage:
+
+- first compares the rebuilt A0 with the mask record and the database that it reads with the recorded DEF, and stops
+  on a difference;
+- moves each lane's two fill-enable inputs from their kept tie-high cells to spare tie-low nets, with at most 30
+  spare gates;
+- holds each lane's fill paths to 1 ns of setup at slow and 0 of hold at fast in its own timing, and puts spare
+  buffers in front of a kept AND cell whose fill bit is short of hold.
+
+``signoff/dtu_enc4_a1.toml`` signs A1 off with the derivative's locked limits and a frozen table on A0's final DEF
+(no cell added, removed, moved or resized). The XOR of A1's layers below Metal1 against A0's must be empty, and the
+stage's netlist is proved equal to the A1 sources by the equivalence tool (``make enc4-a1-xor enc4-a1-equiv``).
+
