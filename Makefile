@@ -30,6 +30,7 @@ help:
 	@echo "make ci             what CI runs on every landing"
 	@echo "make layout-b1      revision B1: the swap-late and tail-fill stages on the final base layout"
 	@echo "make b1-bench       testbench on the patched copies of B1"
+	@echo "make b1-equiv       each B1 stage netlist against its own patched copy"
 	@echo "make enc4-layout-a1 the derivative's revision A1: the tail-fill stage on its final layout, after the mask comparison"
 	@echo "make enc4-a1-bench  testbench on the derivative's copy with the tail fill"
 	@echo "make signoff        everything from a clean build to GDS and views of both revisions, then sign-off and the own checks"
