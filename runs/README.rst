@@ -16,11 +16,18 @@ run  record                                     stage reached  WNS       TNS    
 8    B1 stage 2: tail fill                      sign-off       +1.163    0       +0.034  0         0      595,615
 9    Release 1.0 build                          sign-off       +1.163    0       +0.034  0         0      595,615
 10   Derivative dtu_enc4: first pass            sign-off       +1.149    0       +0.045  74-88     0      805,946
-11   Clean rebuild; dtu_enc4 closure sign-off   sign-off       +1.416    0       +0.050  ..        0      803,395
+11   Clean rebuild; dtu_enc4 closure sign-off   sign-off       +1.416    0       +0.050  19 (18)   0      803,395
+12   dtu_enc4 A0: trees, channel mouths         sign-off       +1.431    0       +0.044  1 (2)     0      805,086
+13   B1 stage netlists stand-alone              equivalence    ..        ..      ..      ..        ..     ..
+14   FILL at the last tone, seed-4 survivors    bench          ..        ..      ..      ..        ..     ..
+15   dtu_enc4 A1: tail-fill stage               sign-off       +1.431    0       +0.044  1 (2)     0      805,086
+16   Release 1.1 build                          sign-off       +1.431    0       +0.044  1 (2)     0      805,086
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
-``e`` marks the synthesis tool's own estimate of the layout. Run 10's overflow counts the gcell edges that global
-routing left over the adjusted capacity, all with free tracks, and detailed routing was clean. Runs 10 and 11 give
-the derivative's figures; run 11's build also rebuilt the base and B1, with the figures of run 9. Run 2's figure is
+``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
+global routing left over the adjusted capacity, all with free tracks, with the count after the repairs in
+parentheses; run 10 gave a range over its global routes, and run 11's figure is that of its final global route.
+Detailed routing was clean in each. Runs 10 to 12 and 15 give the derivative's figures; runs 11 and 16 also rebuilt
+the base and B1, with the figures of run 9, and run 16 gives A0's figures, A1's being equal. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
