@@ -43,7 +43,7 @@ sign-off with ``--record``                         SIGNOFF PASS, 30 passed (froz
                                                    coverage, mutants, drc, lvs among them); setup +1.431 ns, hold
                                                    +0.044 ns, power 41.00 mW, 37,835 cells synthesized
 XOR of A1's GDS against A0's (``enc4-a1-xor``)     ``xor: PASS, 56 layers equal, 37068066 shapes``
-equivalence, stage netlist against A1 sources      EQUIVALENT, exit 0
+equivalence, stage netlist against A1 sources      equal, exit 0
 own checks (``enc4-a1-checks``)                    passed: floorplan check with the enable ties freed, scan check,
                                                    scan shift, four-state reset, clock report, scan-enable timing
                                                    (+23.691 ns setup, +1.078 ns hold at slow), fill path report
@@ -108,7 +108,7 @@ Checks
 check                                             result
 ================================================  ==============================================================
 XOR of A1's GDS against A0's (``enc4-a1-xor``)    ``xor: PASS, 56 layers equal, 37107718 shapes``
-equivalence, stage netlist against A1 sources     EQUIVALENT, exit 0
+equivalence, stage netlist against A1 sources     equal, exit 0
 sign-off ``frozen``, ``equiv``, ``rtl``           PASS; cells added, removed, moved, resized 0; nets rerouted 14
 sign-off ``slack``, ``electrical``                PASS; setup +1.416 ns, hold +0.050 ns
 sign-off ``lock``, ``design``, ``bench``          lock and design PASS, bench FAIL (14 of 15)
@@ -126,7 +126,7 @@ goals and failed on the figures that only a bench or layout check measures, whic
 ``build/a1dev/views4`` and ``build/a1dev/views4_a1``.
 
 The equivalence check was also run on A0's final netlist against the A1 sources, where the fill enables still read 0.
-It did not pass: after 6 minutes 40 seconds the checker gave INCONCLUSIVE (exit 2), no relation between the
+It did not pass: after 6 minutes 40 seconds the checker gave no answer (exit 2), no relation between the
 registers found. That is a failure of the rule but not a counterexample.
 
 The fill path of A1 has no what-if, since its fill paths are live: its own check is the stage's report, and it failed
