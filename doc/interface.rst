@@ -371,6 +371,11 @@ The lanes run on undisturbed, and the core half of the bridge returns to idle. A
 address, write-data and read-data registers that cross between the clocks have no reset and change only while the
 handshake is idle.
 
+In revisions B2 and A2 no transfer that is answered with ERROR is performed after the core domain has left reset,
+whatever the order of the two resets, and every transfer after an AHB reset waits until the AHB half has seen the
+state of the core domain (see `Reset order`_). The integration notes list the earlier revisions' behaviour as an
+erratum.
+
 Each reset must be held low for at least 4 ``ahb_hclk`` cycles and at least 9 ``core_clk`` cycles (80 ns at the
 nominal clocks). This covers the two-stage synchronizers of request and acknowledge on both sides, and the return of
 the four-phase handshake to idle: the other half sees the reset within 3 cycles of its clock, and drops its side of the
@@ -406,3 +411,81 @@ happens at the first strobe.
 ``SWAP_LATE`` is cleared by writing 1 to bit 8 of ``STATUS`` and by the core reset, and keeps its value through an AHB
 reset. As for every status bit, a set and a clear in the same cycle leave it set. Both come from register writes,
 which the lane performs one at a time, so they never fall in the same cycle.
+
+Revisions B2 and A2
+-------------------
+
+Revisions B2 of ``dtu_enc`` and A2 of ``dtu_enc4`` are made by a change of metal alone. B2 is made from the first
+stage of revision B1, which has the swap-late flag and fill bits of 0, and A2 from A0. Both differ from the layouts
+they are made from only in the reset order of the bridge, and all else in this document holds for them.
+
+========  ============  =====================================  ==============  ===============  ===========
+revision  block         made from                              ``SWAP_LATE``   fill bits        reset order
+========  ============  =====================================  ==============  ===============  ===========
+base      ``dtu_enc``   ..                                     no              0                first
+B1        ``dtu_enc``   base, in two stages of metal           yes             s(12k + n)       first
+B2        ``dtu_enc``   B1's first stage (swap-late flag)      yes             0                fixed
+A0        ``dtu_enc4``  ..                                     yes             0                first
+A1        ``dtu_enc4``  A0                                     yes             s(12k + n)       first
+A2        ``dtu_enc4``  A0                                     yes             0                fixed
+========  ============  =====================================  ==============  ===============  ===========
+
+"First" is the behaviour of `Resets`_ with a transfer in the first cycle after ``ahb_hresetn`` rises passed to the
+core domain at once. "Fixed" is the behaviour below.
+
+Reset order
+~~~~~~~~~~~
+
+No transfer answered with ERROR is performed after the core domain has left reset. A transfer in flight when
+``core_rst_n`` is asserted may have been performed before that reset, whatever its response. The reset then clears
+the registers, so every register reads its reset value after the release, and the tables are invalid until they are
+written again, so a table write in flight may or may not have reached its table. A read in flight gets ERROR, or OKAY
+with the value that its register or table word had before the reset. Firmware must load the tables again after a core
+reset.
+
+The AHB half sees the reset state of the core domain through a two-stage synchronizer that the AHB reset sets to
+"core running". Edge 1 is the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises, and cycle k is the cycle after edge
+k. The state that the synchronizer takes at edge k is shown from edge k + 1. For it, the core domain is in reset from
+the fall of ``core_rst_n`` to the third ``core_clk`` edge after its rise, the first edge at which the core domain
+runs. A flag that the AHB reset clears counts
+edges 1 and 2, and until it is set the AHB half passes no request to the core domain and decides no ERROR. A transfer
+whose address phase is sampled at edge 1 or 2 is decided by the state at edge 1:
+
+====================  ===========================================  =======================================
+address phase         core domain running at edge 1                core domain in reset at edge 1
+====================  ===========================================  =======================================
+edge 1                ``ahb_hreadyout`` low in cycles 1 and 2,     ``ahb_hreadyout`` low in cycles 1 and 2,
+                      request to the core domain at edge 3, then   ERROR in cycles 3 and 4
+                      the normal wait
+edge 2                ``ahb_hreadyout`` low in cycle 2, request    ``ahb_hreadyout`` low in cycle 2, ERROR
+                      at edge 3, then the normal wait              in cycles 3 and 4
+====================  ===========================================  =======================================
+
+A transfer sampled at edge n, from n = 3 on, gets ERROR in cycles n and n + 1 if the core domain was in reset at edge
+n - 2. Otherwise it gets ERROR in cycles n + 1 and n + 2 if the core domain was in reset at edge n - 1, and else its
+request rises at edge n + 1, followed by the normal wait.
+
+A transfer sampled at edge 1 thus waits one cycle longer than the same transfer sampled at edge 2, and its wait
+stays within the bound of 12 ``ahb_hclk`` cycles of `AHB-Lite slave`_. From edge 3 on the flag changes nothing. IDLE
+and BUSY transfers, and transfers refused for their size or alignment, get their responses as in `AHB-Lite slave`_
+in every cycle.
+
+No other reset order leaves a request that the core domain can take after the AHB half has answered ERROR:
+
+- Only the core-domain state can make the AHB half answer a transfer with ERROR after it has raised a request. The
+  request rises only two edges after a sample that showed the core domain running, and after an AHB reset the first
+  such sample is taken at edge 1, after the release. If the AHB half later answers ERROR, the core reset was
+  therefore asserted after that sample, at time ta, while the request was high.
+- The reset state of the core domain is set at ta itself. The AHB half's synchronizer takes it at the first or, after
+  a metastable sample, the second ``ahb_hclk`` edge after ta and shows it one edge later, so the AHB half drops the
+  request and decides ERROR at the fourth edge after ta at the latest, within 4 cycles of 20 ns (80 ns).
+- ``core_rst_n`` is held low for at least 4 ``ahb_hclk`` and 9 ``core_clk`` cycles, so it rises no earlier than ta +
+  80 ns. The core domain leaves reset at the second ``core_clk`` edge after that, and its request synchronizer first
+  samples at the third, so no earlier than ta + 80 ns + 2 x 8.7 ns = ta + 97.4 ns. By then the request has been low
+  for at least 17.4 ns.
+- An AHB reset clears the request at once, and the transfers it cuts off get no response at all.
+
+A request that the AHB half has dropped after ERROR was therefore taken by the core domain, if at all, before ta,
+and the core reset has cleared its effect on the registers. Because the AHB half raises a request only while its
+synchronized acknowledge is low, and takes an acknowledge only while its own request is high, every acknowledge
+completes the request that raised it, and every read returns the value of its own register.
