@@ -2,95 +2,6 @@ set ::report_label "swap late"
 set ::report_file $::env(REPORTS_DIR)/6_0_swap_late.rpt
 source [file join [file dirname [info script]] eco_common.tcl]
 
-# The source of a pin's signal, through buffers and inverters, and the number of
-# inversions on the way (a port, or the output pin of the first other cell).
-proc signal_source { iterm } {
-  set inverted 0
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      return [list "" $inverted]
-    }
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [list [$bterm getName] $inverted]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver eq "" } {
-      return [list "" $inverted]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_(buf|clkbuf|dlygate)} $master] } {
-      set iterm [$inst findITerm A]
-    } elseif { [regexp {^sg13g2_(inv|clkinv)} $master] } {
-      set iterm [$inst findITerm A]
-      set inverted [expr { !$inverted }]
-    } else {
-      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
-    }
-  }
-  return [list "" $inverted]
-}
-
-proc source_text { source } {
-  lassign $source name inverted
-  return [expr { $inverted ? "$name inverted" : $name }]
-}
-
-proc inst_centre { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# a net tied low by a spare cluster's tie cell
-proc spare_tie_net { net } {
-  if { $net eq "NULL" } {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set inst [$iterm getInst]
-      return [expr { [string match spare_* [$inst getName]]
-        && [[$inst getMaster] getName] eq "sg13g2_tielo" }]
-    }
-  }
-  return 0
-}
-
-# A spare is unused while every data input sits on a spare tie net and a gate's output
-# drives nothing. A flop keeps its clock, reset and scan pins, and its output on the chain.
-proc unused_spare { inst } {
-  set flop [expr { [$inst findITerm SCD] ne "NULL" }]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [$iterm isOutputSignal] } {
-      if { !$flop && $net ne "NULL" && [llength [$net getITerms]] > 1 } {
-        return 0
-      }
-    } elseif { [$iterm isInputSignal] } {
-      if { [lsearch -exact {CLK RESET_B SCD SCE} [[$iterm getMTerm] getName]] < 0 && ![spare_tie_net $net] } {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-proc path_slack { delay corner args } {
-  set paths [find_timing_paths {*}$args -path_delay $delay -corner $corner]
-  if { [llength $paths] == 0 } {
-    return "none"
-  }
-  return [format "%.3f ns" [get_property [lindex $paths 0] slack]]
-}
-
 timing_summary before
 
 # taps and status register of each lane
@@ -202,22 +113,6 @@ foreach inst [$block getInsts] {
 }
 say [format "%d unused spare flops, %s unused spare gates" [llength $spare_flops] \
   [join [lmap { kind cells } $spare_gates { format "%d %s" [llength $cells] $kind }] ", "]]
-
-proc nearest { cells point reach taken } {
-  set best ""
-  set best_distance -1
-  foreach cell $cells {
-    if { [lsearch -exact $taken $cell] >= 0 } {
-      continue
-    }
-    set d [distance [inst_centre $cell] $point]
-    if { $d <= $reach && ($best_distance < 0 || $d < $best_distance) } {
-      set best $cell
-      set best_distance $d
-    }
-  }
-  return $best
-}
 
 set taken {}
 foreach lane [lsort -integer [dict keys $lanes]] {
