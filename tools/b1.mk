@@ -19,6 +19,7 @@ define b1_stage
 	ECO_SOURCE_DIR=$(abspath $(4)) $(LAYOUT_MAKE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(2) \
 		RUN_LOG_NAME_STEM=$(3) run
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_report do-gds
+	python3 scripts/gds_dates.py $(call stage_results,$(1))/6_final.gds
 	cp $(call stage_results,$(1))/6_1_fill.sdc $(call stage_results,$(1))/6_final.sdc
 	LAYOUT_ODB=$(call stage_results,$(1))/6_final.odb \
 		LAYOUT_DEF=$(call stage_results,$(1))/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl

@@ -89,6 +89,7 @@ layout-eco: layout-final
 	ECO_SOURCE_DIR=$(abspath $(LAYOUT_RESULTS)) $(LAYOUT_ECO_MAKE) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(LAYOUT_ECO_MAKE) do-6_report do-gds
+	python3 scripts/gds_dates.py $(LAYOUT_ECO_RESULTS)/6_final.gds
 	cp $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
 	LAYOUT_ODB=$(LAYOUT_ECO_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_ECO_RESULTS)/6_final.def $(LAYOUT_PNR) -exit flow/write_def.tcl
 
