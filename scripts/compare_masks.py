@@ -1,3 +1,4 @@
+import argparse
 import hashlib
 import os
 import pathlib
@@ -12,36 +13,87 @@ def digest(path):
     return value.hexdigest()
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: compare_masks.py RECORD")
-    record = pathlib.Path(sys.argv[1])
-    if not record.is_file():
-        sys.exit(f"masks: FAIL, no record {record}")
-    kit_root = os.environ.get("PDK_ROOT")
-    compared = {"layout": 0, "kit": 0}
-    differences = []
+def pair(text):
+    name, separator, path = text.partition("=")
+    if not separator or not name or not path:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME=PATH")
+    return name, path
+
+
+def read_record(record):
+    entries = []
     for number, line in enumerate(record.read_text().splitlines(), 1):
-        if not line or line.startswith("#") or line.startswith("version "):
-            if line.startswith("version "):
-                print(f"masks: recorded {line[len('version '):]}")
+        if not line or line.startswith("#"):
+            continue
+        if line.startswith("version "):
+            entries.append(("version", None, line[len("version "):]))
             continue
         words = line.split(" ", 3)
-        if len(words) != 4 or words[0] != "sha256" or words[2] not in compared:
+        if len(words) != 4 or words[0] != "sha256" or words[2] not in ("layout", "kit") or len(words[1]) != 64:
             sys.exit(f"masks: FAIL, unread line {number} of {record}: {line}")
-        expected, kind, name = words[1], words[2], words[3]
-        path = pathlib.Path(name) if kind == "layout" else pathlib.Path(kit_root or "", name)
-        if kind == "kit" and not kit_root:
-            sys.exit("masks: FAIL, PDK_ROOT is not set")
+        entries.append((words[2], words[1], words[3]))
+    return entries
+
+
+# A recorded layout name under a recorded home is read under the home given now, so that a
+# build elsewhere, or a copy of one, can be compared with the record.
+def layout_path(name, homes):
+    for recorded, now in homes:
+        if name.startswith(recorded.rstrip("/") + "/"):
+            return pathlib.Path(now, name[len(recorded.rstrip("/")) + 1:])
+    return pathlib.Path(name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare layout and kit files with a mask record")
+    parser.add_argument("record", type=pathlib.Path)
+    parser.add_argument("--home", type=pair, action="append", default=[], metavar="RECORDED=NOW",
+                        help="read recorded layout names under RECORDED from NOW")
+    parser.add_argument("--file", type=pair, action="append", default=[], metavar="NAME=PATH",
+                        help="compare PATH with the recorded layout NAME, and nothing else")
+    arguments = parser.parse_args()
+
+    record = arguments.record
+    if not record.is_file():
+        sys.exit(f"masks: FAIL, no record {record}")
+    entries = read_record(record)
+    for kind, _, text in entries:
+        if kind == "version":
+            print(f"masks: recorded {text}")
+    recorded_layouts = {name: expected for kind, expected, name in entries if kind == "layout"}
+    if not recorded_layouts:
+        sys.exit(f"masks: FAIL, {record} records no layout file")
+
+    # files named on the command line, or every file of the record
+    checks = []
+    if arguments.file:
+        for name, path in arguments.file:
+            if name not in recorded_layouts:
+                sys.exit(f"masks: FAIL, {record} records no layout {name}")
+            checks.append(("layout", recorded_layouts[name], name, pathlib.Path(path)))
+    else:
+        kit_root = os.environ.get("PDK_ROOT")
+        for kind, expected, name in entries:
+            if kind == "layout":
+                checks.append((kind, expected, name, layout_path(name, arguments.home)))
+            elif kind == "kit":
+                if not kit_root:
+                    sys.exit("masks: FAIL, PDK_ROOT is not set")
+                checks.append((kind, expected, name, pathlib.Path(kit_root, name)))
+
+    compared = {"layout": 0, "kit": 0}
+    differences = []
+    for kind, expected, name, path in checks:
+        shown = name if str(path) == name else f"{name} (read from {path})"
         if not path.is_file():
-            differences.append(f"{kind} {name}: missing")
+            differences.append(f"{kind} {shown}: missing")
             continue
         found = digest(path)
         compared[kind] += 1
         if found != expected:
-            differences.append(f"{kind} {name}: {found[:16]} against {expected[:16]} recorded")
-    if compared["layout"] == 0:
-        sys.exit(f"masks: FAIL, {record} records no layout file")
+            differences.append(f"{kind} {shown}: {found[:16]} against {expected[:16]} recorded")
+        elif arguments.file:
+            print(f"masks: equal, {path} is the recorded {name}")
     for difference in differences:
         print(f"masks: differs, {difference}")
     verdict = "FAIL" if differences else "PASS"
