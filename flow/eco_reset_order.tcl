@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { $master eq $flop_master } {
     lappend spare_flops $inst
-  } elseif { [regexp {^sg13g2_(nand2|inv)_\d+$} $master -> kind] } {
+  } elseif { [regexp {^sg13g2_(nand2|inv|buf)_\d+$} $master -> kind] } {
     dict lappend spare_gates $kind $inst
   }
 }
@@ -69,25 +69,37 @@ say [format "%d unused spare flops, %s unused spare gates" [llength $spare_flops
   [join [lmap { kind cells } $spare_gates { format "%d %s" [llength $cells] $kind }] ", "]]
 
 # The flag's flop must share the request's clock and reset, so that both leave the AHB reset at the same edge.
+# Spares take the clock of most flops in their square, so where core flops crowd the bridge the nearest such
+# flop can lie far off. It is then taken from farther away. A spare buffer beside ahb_down's flop drives a long
+# input, so that the crossing of ahb_down to the core half keeps its load.
+set far_reach [expr { 1000 * $dbu }]
 set centre [inst_centre $request]
 set flop ""
+set flop_distance 0
 foreach entry [lsort -integer -index 0 [lmap candidate $spare_flops { list [distance [inst_centre $candidate] $centre] $candidate }]] {
   lassign $entry d candidate
-  if { $d > $spare_reach } {
+  if { $d > $far_reach } {
     break
   }
   set candidate_clock [signal_source [$candidate findITerm CLK]]
   set candidate_reset [signal_source [$candidate findITerm RESET_B]]
   if { $candidate_clock eq $clock && $candidate_reset eq $reset } {
     set flop $candidate
+    set flop_distance $d
     break
   }
-  say [format "%s at %.1f um passed over, clock %s, reset %s" [$candidate getName] [expr { double($d) / $dbu }] \
-    [source_text $candidate_clock] [source_text $candidate_reset]]
+  if { $d <= $spare_reach } {
+    say [format "%s at %.1f um passed over, clock %s, reset %s" [$candidate getName] [expr { double($d) / $dbu }] \
+      [source_text $candidate_clock] [source_text $candidate_reset]]
+  }
 }
 if { $flop eq "" } {
-  stop "no unused spare flop within [expr { $spare_reach / $dbu }] um of the request on clock [source_text $clock]\
+  stop "no unused spare flop within [expr { $far_reach / $dbu }] um of the request on clock [source_text $clock]\
     and reset [source_text $reset]"
+}
+if { $flop_distance > $spare_reach } {
+  say [format "no unused spare flop on clock %s within %.0f um of the request; %s is the nearest, at %.1f um" \
+    [source_text $clock] [expr { double($spare_reach) / $dbu }] [$flop getName] [expr { double($flop_distance) / $dbu }]]
 }
 set taken [list $flop]
 set cells [list flop $flop]
@@ -99,6 +111,18 @@ foreach kind {nand2 inv} {
   }
   lappend taken $gate
   lappend cells $kind $gate
+}
+set input_distance [distance [inst_centre $flop] [inst_centre $running]]
+if { $input_distance > $spare_reach } {
+  say [format "%s lies %.1f um from %s, so a spare buffer drives its input" [$flop getName] \
+    [expr { double($input_distance) / $dbu }] [$running getName]]
+  set candidates [expr { [dict exists $spare_gates buf] ? [dict get $spare_gates buf] : {} }]
+  set gate [nearest $candidates [inst_centre $running] $spare_reach $taken]
+  if { $gate eq "" } {
+    stop "no unused spare buf within [expr { $spare_reach / $dbu }] um of [$running getName]"
+  }
+  lappend taken $gate
+  lappend cells buf $gate
 }
 set gate_count [expr { [llength $cells] / 2 - 1 }]
 if { $gate_count > $gate_limit } {
@@ -139,7 +163,15 @@ if { $known eq "NULL" } {
 }
 set next_inverted [odb::dbNet_create $block reset_order_next_inverted]
 set next [odb::dbNet_create $block reset_order_next]
-move_pin [$flop findITerm D] $running_net
+if { [dict exists $cells buf] } {
+  set buffer [dict get $cells buf]
+  set running_far [odb::dbNet_create $block reset_order_running]
+  move_pin [$buffer findITerm A] $running_net
+  move_pin [$buffer findITerm X] $running_far
+  move_pin [$flop findITerm D] $running_far
+} else {
+  move_pin [$flop findITerm D] $running_net
+}
 move_pin [$nand findITerm A] $old_next
 move_pin [$nand findITerm B] $known
 move_pin [$nand findITerm Y] $next_inverted
