@@ -391,3 +391,47 @@ variant ``a1`` beside A0's final layout (``make enc4-layout-a1``). The stage:
 (no cell added, removed, moved or resized). The XOR of A1's layers below Metal1 against A0's must be empty, and the
 stage's netlist is proved equal to the A1 sources by the equivalence tool (``make enc4-a1-xor enc4-a1-equiv``).
 
+
+Reset-order fix
+---------------
+
+Every revision up to B1 and A1 can perform a write or read that it answers with ERROR, when ``ahb_hresetn`` is
+released shortly before or after ``core_rst_n`` and a transfer falls in the AHB half's first cycle (record 14). The
+core-state synchronizer of the AHB half resets to "core running", so that transfer raises its request at once, and
+the core domain can take the request after it leaves reset while the AHB half answers ERROR. *Interface*, section
+Reset order, gives the rule of revisions B2 and A2 and the argument that no reset order breaks it. The integration
+notes list the fault as an erratum of the earlier revisions.
+
+The fix is one change of the bridge's AHB half, ``eco/reset_order_fix.patch`` with its testbench change. A flag
+register (``u_bridge_ahb.core_known``), cleared by the AHB reset, takes the complement of ``ahb_down`` and so rises at
+the second edge after the release, when the synchronizer first shows the core's state. The request's next state is
+ANDed with it. The ``ahb_down`` flop already holds that complement, because it resets to 1 and every flop of the kit
+resets to 0, so the change takes one spare flop on ``ahb_clk`` with the AHB reset, a NAND and an inverter. No ERROR can
+be decided earlier, because the synchronizer shows "core running" until the same edge.
+
+Stages
+~~~~~~
+
+The stages now run in the order swap-late, reset-order fix, tail fill. Revision B2 is the fix stage
+(``flow/eco_reset_order.tcl``) on the final database of B1's first stage, as the flow variant ``b2``, and revision A2
+the same stage on A0, as the flow variant ``a2``. B1, A0 and A1 stay as released. The copies of the sources are the
+frozen tree with ``eco/swap_late.patch`` and ``eco/reset_order_fix.patch`` for B2 (``build/b1/b2``), and A0's copy with
+the fix as well for A2 (``build/enc4_a2``). Once the tail-fill amendment is approved, revisions B3 and A3 are the
+tail-fill stage on B2 and A2, with the patches swap-late, reset-order fix and tail fill applied in that order, each
+with its own sign-off configuration and a frozen table on B2 or A2. They are not built before then.
+
+The stage finds the request and ``ahb_down`` flops by name, takes the nearest unused spare flop on the request's
+clock and reset and the nearest spare NAND and inverter, and reroutes only the nets that it touched. The spare flop
+keeps its place in chain 8 and its reset on the AHB reset net. Spares take the clock of most flops in their square,
+and in the derivative the core flops crowd the bridge, so A0's nearest spare flop on ``ahb_clk`` lies 788 um from the
+request. A2 takes that flop, with a spare buffer beside ``ahb_down``'s flop driving its input.
+
+Each start is checked before the stage. The checksums of the base's and B1's first stage's final DEF and GDS are kept
+with the tool and kit versions in ``runs/dtu_enc_masks.txt``, and B2's stage first compares the rebuilt layouts with
+them and the database that it reads with the recorded DEF, as A2's stage does with A0's mask record. B2's and A2's own
+checksums are recorded at their sign-off, so that B3 and A3 can start from a checked database.
+
+Each revision has its own sign-off configuration with its block's locked limits and a frozen table on its start
+(``signoff/dtu_enc_b2.toml``, ``signoff/dtu_enc4_a2.toml``). The targets are the respin's: at most 30 spare gates, no
+cell added, moved, removed or resized, the stage's netlist proved equal to its patched copy, an empty XOR of the layers
+below Metal1 against the start, and SIGNOFF PASS.
