@@ -2,7 +2,10 @@ import argparse
 import hashlib
 import os
 import pathlib
+import struct
 import sys
+
+from gds_dates import BGNLIB, BGNSTR, EPOCH
 
 
 def digest(path):
@@ -11,6 +14,23 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             value.update(block)
     return value.hexdigest()
+
+
+# A layout's GDS is digested with its library and cell stamps at the epoch, as the flow writes them,
+# because a build made before the flow fixed the stamps carries its time of writing there.
+def layout_digest(path):
+    if path.suffix != ".gds":
+        return digest(path)
+    data = bytearray(path.read_bytes())
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack(">HB", data[position:position + 3])
+        if length < 4:
+            break
+        if kind in (BGNLIB, BGNSTR) and length == 4 + len(EPOCH):
+            data[position + 4:position + length] = EPOCH
+        position += length
+    return hashlib.sha256(data).hexdigest()
 
 
 def pair(text):
@@ -46,12 +66,19 @@ def layout_path(name, homes):
 
 def main():
     parser = argparse.ArgumentParser(description="compare layout and kit files with a mask record")
-    parser.add_argument("record", type=pathlib.Path)
+    parser.add_argument("record", type=pathlib.Path, nargs="?")
+    parser.add_argument("--digest", type=pathlib.Path, metavar="LAYOUT",
+                        help="print the digest of a layout file as a record holds it, and nothing else")
     parser.add_argument("--home", type=pair, action="append", default=[], metavar="RECORDED=NOW",
                         help="read recorded layout names under RECORDED from NOW")
     parser.add_argument("--file", type=pair, action="append", default=[], metavar="NAME=PATH",
                         help="compare PATH with the recorded layout NAME, and nothing else")
     arguments = parser.parse_args()
+    if arguments.digest:
+        print(layout_digest(arguments.digest))
+        return
+    if arguments.record is None:
+        parser.error("give a record, or --digest LAYOUT")
 
     record = arguments.record
     if not record.is_file():
@@ -88,7 +115,7 @@ def main():
         if not path.is_file():
             differences.append(f"{kind} {shown}: missing")
             continue
-        found = digest(path)
+        found = layout_digest(path) if kind == "layout" else digest(path)
         compared[kind] += 1
         if found != expected:
             differences.append(f"{kind} {shown}: {found[:16]} against {expected[:16]} recorded")
