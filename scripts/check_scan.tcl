@@ -117,6 +117,55 @@ proc root_of {iterm} {
     return ""
 }
 
+# a net tied low by a spare cluster's tie cell
+proc spare_tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [lindex $driver 0] ne "iterm"} {
+        return 0
+    }
+    set inst [[lindex $driver 1] getInst]
+    expr {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_tielo"}
+}
+
+# A spare is unused while every data input sits on a spare tie net and a gate's output drives
+# nothing. A flop keeps its clock, reset and scan pins, and its output feeds the chain alone
+# (antenna diodes aside).
+proc unused_spare {inst} {
+    set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {!$flop} {
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    return 0
+                }
+                continue
+            }
+            foreach sink [sinks_of $net] {
+                lassign $sink kind term
+                if {$kind eq "bterm"} {
+                    if {![string match scan_out* [$term getName]]} {
+                        return 0
+                    }
+                } elseif {[[$term getMTerm] getName] ne "SCD" && ![regexp {^sg13g2_antenna} [[[$term getInst] getMaster] getName]]} {
+                    return 0
+                }
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {[lsearch -exact {CLK RESET_B SCD SCE} [[$iterm getMTerm] getName]] < 0 && ![spare_tie_net $net]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # flops
 set flops {}
 set first_stages {}
@@ -331,8 +380,11 @@ foreach row [$block getRows] {
     }
 }
 
-# spares per square
+# spares per square, and those still unused
 set spares {}
+set unused {}
+set unused_total {flops 0 gates 0}
+set used_total {flops 0 gates 0}
 set spare_area 0.0
 set cell_area 0.0
 set spare_flops_by_clock {}
@@ -352,14 +404,24 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set key "[expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $square_size}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $square_size}]"
     if {[is_flop $inst]} {
-        dict incr spares "$key flops"
+        set kind flops
         dict incr spare_flops_by_clock [dict get $flops $name clock]
     } elseif {[$inst getITerms] ne "" && ![regexp {^sg13g2_tie} [$master getName]]} {
-        dict incr spares "$key gates"
+        set kind gates
+    } else {
+        continue
+    }
+    dict incr spares "$key $kind"
+    if {[unused_spare $inst]} {
+        dict incr unused "$key $kind"
+        dict incr unused_total $kind
+    } else {
+        dict incr used_total $kind
     }
 }
 set spare_flop_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]
 set counted 0
+set counted_keys {}
 set narrow 0
 set short 0
 set histogram {}
@@ -375,6 +437,7 @@ foreach key [lsort -dictionary [dict keys $placeable]] {
         continue
     }
     incr counted
+    lappend counted_keys $key
     set flop_count [expr {[dict exists $spares "$key flops"] ? [dict get $spares "$key flops"] : 0}]
     set gate_count [expr {[dict exists $spares "$key gates"] ? [dict get $spares "$key gates"] : 0}]
     dict incr histogram "$flop_count flops $gate_count gates"
@@ -397,6 +460,85 @@ foreach {bucket squares} [lsort -stride 2 -dictionary $histogram] {
 }
 puts [format "check_scan: spares %.0f um2, %.2f%% of %.0f um2 of standard cells; spare flops by clock: %s" \
     $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $spare_flops_by_clock]
+
+# unused spares by square as a map, north row first (flops/gates, - where not counted)
+proc spare_count {counts key} {
+    expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}
+}
+set columns {}
+set rows {}
+foreach key $counted_keys {
+    lassign [split $key ,] column row
+    lappend columns $column
+    lappend rows $row
+}
+if {[llength $counted_keys] > 0} {
+    set last_column [tcl::mathfunc::max {*}$columns]
+    foreach row [lsort -integer -decreasing -unique $rows] {
+        set cells {}
+        for {set column 0} {$column <= $last_column} {incr column} {
+            if {[lsearch -exact $counted_keys "$column,$row"] < 0} {
+                lappend cells -
+            } else {
+                lappend cells "[spare_count $unused "$column,$row flops"]/[spare_count $unused "$column,$row gates"]"
+            }
+        }
+        puts [format "check_scan: unused row %2d: %s" $row [join $cells " "]]
+    }
+}
+foreach key [lsort -dictionary -unique [lmap entry [dict keys $spares] {lindex $entry 0}]] {
+    set square_flops [expr {[spare_count $spares "$key flops"] - [spare_count $unused "$key flops"]}]
+    set square_gates [expr {[spare_count $spares "$key gates"] - [spare_count $unused "$key gates"]}]
+    if {$square_flops > 0 || $square_gates > 0} {
+        puts "check_scan: square $key: $square_gates gates and $square_flops flops used,\
+            [spare_count $unused "$key gates"] gates and [spare_count $unused "$key flops"] flops left"
+    }
+}
+set used_gates [dict get $used_total gates]
+set used_flops [dict get $used_total flops]
+puts "check_scan: spares used: $used_gates gates and $used_flops flops;\
+    unused: [dict get $unused_total gates] gates and [dict get $unused_total flops] flops"
+
+# used spares against the stage reports, summed over every stage that the layout went through
+# Without a report the layout is the base's, on which every spare is unused, so a used spare fails:
+# it was wired outside a counted stage, or a stage's layout was checked without its report, and
+# neither may pass with no comparison.
+set reports [expr {[info exists ::env(SCAN_CHECK_STAGE_REPORT)] ? $::env(SCAN_CHECK_STAGE_REPORT) : ""}]
+set reported_gates 0
+set reported_flops 0
+set reports_read 1
+foreach report $reports {
+    if {![file isfile $report]} {
+        fail "no stage report $report"
+        set reports_read 0
+        continue
+    }
+    set handle [open $report]
+    set lines [lsearch -all -inline -regexp [split [read $handle] \n] {^spares used:}]
+    close $handle
+    if {[llength $lines] != 1} {
+        fail "$report holds [llength $lines] lines 'spares used:', not one"
+        set reports_read 0
+        continue
+    }
+    if {![regexp {^spares used: (\d+) gates and (\d+) flops over } [lindex $lines 0] -> gates flops]} {
+        fail "unread line in $report: [lindex $lines 0]"
+        set reports_read 0
+        continue
+    }
+    puts "check_scan: stage report $report: $gates gates and $flops flops used"
+    incr reported_gates $gates
+    incr reported_flops $flops
+}
+if {[llength $reports] == 0} {
+    puts "check_scan: no stage report, so no spare may be used"
+    if {$used_gates > 0 || $used_flops > 0} {
+        fail "$used_gates gates and $used_flops flops used on a layout with no stage report"
+    }
+} elseif {$reports_read && ($used_gates != $reported_gates || $used_flops != $reported_flops)} {
+    fail "$used_gates gates and $used_flops flops used, where the stage reports give\
+        $reported_gates gates and $reported_flops flops"
+}
 
 if {[llength $failures] > 0} {
     puts "check_scan: FAIL, [llength $failures] findings"
