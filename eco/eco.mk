@@ -84,7 +84,7 @@ B1_EQ_COPY_b1_fill ?= fill
 # stage check: variant, copy, stage results
 define b1_equiv
 	test -d $(B1_COPY_HOME)/$(2)/synth/stages -a -f $(B1_COPY_HOME)/$(2)/design.json || \
-		{ echo "b1-equiv: no synthesized copy in $(B1_COPY_HOME)/$(2), run make b1-synth-$(2)"; exit 1; }
+		{ echo "$(1) equivalence: no synthesized copy in $(B1_COPY_HOME)/$(2)"; exit 1; }
 	$(MAKE) dft-netlist DFT_STAGE=final DFT_RESULTS=$(3) DFT_HOME=$(B1_EQ_NETLISTS)/$(1) DFT_THREADS=$(B1_EQ_THREADS)
 	$(MAKE) equiv SYNTH_DIR=$(B1_COPY_HOME)/$(2)/synth EQ_THREADS=$(B1_EQ_THREADS) \
 		SYNTH_SOURCES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
