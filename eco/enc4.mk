@@ -182,7 +182,8 @@ enc4-a1-checks:
 	status=0; \
 	CHECK_DESIGN_JSON=$(ENC4_HOME)/design.json CHECK_UNUSED='*.u_late_tie.u_cell' CHECK_FREED='*.u_enable_tie_*.u_cell' \
 		$(MAKE) layout-check $(ENC4_LAYOUT_ARGS) LAYOUT_CHECK_DEF=$(ENC4_A1_RESULTS)/6_final.def || status=1; \
-	$(MAKE) scan-check-final FINAL_DEF=$(ENC4_A1_RESULTS)/6_final.def || status=1; \
+	$(MAKE) scan-check-final FINAL_DEF=$(ENC4_A1_RESULTS)/6_final.def \
+		SCAN_CHECK_STAGE_REPORT=$(ENC4_LAYOUT_HOME)/reports/ihp-sg13g2/$(ENC4_TOP)/$(ENC4_A1_VARIANT)/6_0_tail_fill.rpt || status=1; \
 	$(MAKE) enc4-a1-fill-path || status=1; \
 	$(MAKE) scan-sim DFT_STAGE=final $(ENC4_A1_DFT_ARGS) || status=1; \
 	$(MAKE) four-state DFT_STAGE=final $(ENC4_A1_DFT_ARGS) || status=1; \

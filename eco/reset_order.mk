@@ -43,6 +43,7 @@ b2-check-sources: b2-tree
 B2_VARIANT = b2
 B2_RESULTS = $(call stage_results,$(B2_VARIANT))
 B2_REPORT = $(LAYOUT_HOME)/reports/ihp-sg13g2/$(LAYOUT_DESIGN)/$(B2_VARIANT)/$(RESET_ORDER_STEM).rpt
+B1_SWAP_REPORT = $(LAYOUT_HOME)/reports/ihp-sg13g2/$(LAYOUT_DESIGN)/$(B1_SWAP_VARIANT)/6_0_swap_late.rpt
 B2_SPACED_NETS ?= $(LAYOUT_HOME)/b2_spaced_nets.txt
 B2_XOR_DIR = $(LAYOUT_HOME)/b2_xor
 
@@ -87,11 +88,13 @@ b2-views:
 	$(MAKE) views-revision VIEWS_RESULTS=$(B2_RESULTS) VIEWS_DIR=$(VIEWS_ROOT)/b2
 
 # B2's own checks, every one run. The floorplan check reads the base's design description, with the
-# late tie that B1 stage 1 freed.
+# late tie that B1 stage 1 freed. The layout holds the spares of both stages on the base, so the scan
+# check counts them against both stage reports.
 b2-checks:
 	status=0; \
 	CHECK_FREED='*.u_late_tie.u_cell' $(MAKE) layout-check LAYOUT_CHECK_DEF=$(B2_RESULTS)/6_final.def || status=1; \
-	$(MAKE) scan-check-final FINAL_DEF=$(B2_RESULTS)/6_final.def SCAN_CHECK_STAGE_REPORT=$(B2_REPORT) || status=1; \
+	$(MAKE) scan-check-final FINAL_DEF=$(B2_RESULTS)/6_final.def SCAN_CHECK_STAGE_REPORT="$(B1_SWAP_REPORT) $(B2_REPORT)" \
+		|| status=1; \
 	$(MAKE) scan-sim DFT_STAGE=final $(B2_DFT_ARGS) || status=1; \
 	$(MAKE) four-state DFT_STAGE=final $(B2_DFT_ARGS) || status=1; \
 	$(MAKE) clock-report DFT_CLOCK_STAGE=final $(B2_DFT_ARGS) || status=1; \

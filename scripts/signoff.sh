@@ -32,15 +32,21 @@ make b1-xor || failures+=("b1-xor")
 make b1-equiv-swap || failures+=("b1-equiv-swap")
 make b1-equiv-fill || failures+=("b1-equiv-fill")
 
-# own checks on each stage; the stages leave the kept ties that they replaced without a load
+# Own checks on each stage. The stages leave the kept ties that they replaced without a load, and the scan
+# check counts the used spares against the reports of every stage on the base.
 freed_swap='*.u_late_tie.u_cell'
 freed_fill="$freed_swap *.u_enable_tie_*.u_cell"
 for variant in b1_swap b1_fill; do
     results=build/flow/results/ihp-sg13g2/dtu_enc/$variant
     freed=$freed_swap
-    [ "$variant" = b1_fill ] && freed=$freed_fill
+    reports=build/flow/reports/ihp-sg13g2/dtu_enc/b1_swap/6_0_swap_late.rpt
+    if [ "$variant" = b1_fill ]; then
+        freed=$freed_fill
+        reports="$reports build/flow/reports/ihp-sg13g2/dtu_enc/b1_fill/6_0_tail_fill.rpt"
+    fi
     CHECK_FREED=$freed make layout-check LAYOUT_CHECK_DEF=$results/6_final.def || failures+=("floorplan-check $variant")
-    make scan-check-final FINAL_DEF=$results/6_final.def || failures+=("scan-check-final $variant")
+    make scan-check-final FINAL_DEF=$results/6_final.def SCAN_CHECK_STAGE_REPORT="$reports" \
+        || failures+=("scan-check-final $variant")
     make scan-sim DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("scan-sim $variant")
     make four-state DFT_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant || failures+=("four-state $variant")
     make clock-report DFT_CLOCK_STAGE=final DFT_RESULTS=$results DFT_HOME=build/dft_$variant \
@@ -55,6 +61,25 @@ done
 make reset-tree-report || failures+=("reset-tree-report")
 make clock-slack CHECKS_SIGNOFF=build/signoff/full || failures+=("clock-slack")
 make cell-growth || failures+=("cell-growth")
+
+# The router's crosstalk warnings on the reset and scan_en trees of a stage's final layout, which the
+# reset-order stages must leave with none of those nets. The target and its settings are those of
+# tools/crosstalk.mk: keep this call in step with it.
+crosstalk_report() {
+    local name=$1 design=$2 results=$3
+    make crosstalk-report CROSSTALK_DESIGN="$design" CROSSTALK_RESULTS="$results" || failures+=("crosstalk-report $name")
+}
+
+# revision B2: the reset-order fix on B1 stage 1, its front-end layers against B1 stage 1's, the stage's
+# netlist against the B2 sources and, to show that the fix is in it, against B1 stage 1's sources
+b2=build/flow/results/ihp-sg13g2/dtu_enc/b2
+signoff_config signoff/dtu_enc_b2.toml build/signoff/b2
+make b2-xor || failures+=("b2-xor")
+make b2-equiv || failures+=("b2-equiv")
+make b2-equiv-unpatched || failures+=("b2-equiv-unpatched")
+make b2-checks || failures+=("b2-checks")
+crosstalk_report b2 dtu_enc $b2
+make b2-views || failures+=("b2-views")
 
 # the four-lane derivative: the rebuild against the mask record, sign-off and own checks. Its figures are
 # compared with runs/signoff.csv, which a run of its own with --record writes.
@@ -77,6 +102,15 @@ make enc4-a1-xor || failures+=("enc4-a1-xor")
 make enc4-a1-equiv || failures+=("enc4-a1-equiv")
 make enc4-a1-checks || failures+=("enc4-a1-checks")
 make enc4-a1-views || failures+=("enc4-a1-views")
+
+# the derivative's revision A2: the reset-order fix on A0, as B2 on B1 stage 1
+signoff_config signoff/dtu_enc4_a2.toml build/signoff/enc4_a2
+make enc4-a2-xor || failures+=("enc4-a2-xor")
+make enc4-a2-equiv || failures+=("enc4-a2-equiv")
+make enc4-a2-equiv-unpatched || failures+=("enc4-a2-equiv-unpatched")
+make enc4-a2-checks || failures+=("enc4-a2-checks")
+crosstalk_report a2 dtu_enc4 build/flow4/results/ihp-sg13g2/dtu_enc4/a2
+make enc4-a2-views || failures+=("enc4-a2-views")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
