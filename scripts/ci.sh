@@ -26,6 +26,7 @@ step signoff-sources make check-sources
 step b1-bench-swap make b1-bench-swap
 step b1-bench-fill make b1-bench-fill
 step b1-design make b1-design
+step b2-sources make b2-check-sources
 step synthesis make synth
 step placement make layout-place
 step placed-def make layout-def
@@ -44,8 +45,9 @@ step enc4-scan-check make enc4-scan-check
 step enc4-equivalence make enc4-equiv-placed
 step enc4-signoff-early make enc4-early
 
-# the derivative's revision A1, its copy with the tail fill
+# the derivative's revisions A1 and A2, its copies with the tail fill and with the reset-order fix
 step enc4-a1-sources make enc4-a1-check-sources
+step enc4-a2-sources make enc4-a2-check-sources
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
