@@ -66,8 +66,8 @@ make cell-growth || failures+=("cell-growth")
 # reset-order stages must leave with none of those nets. The target and its settings are those of
 # tools/crosstalk.mk: keep this call in step with it.
 crosstalk_report() {
-    local name=$1 design=$2 results=$3
-    make crosstalk-report CROSSTALK_DESIGN="$design" CROSSTALK_RESULTS="$results" || failures+=("crosstalk-report $name")
+    local name=$1 results=$2 list=$3
+    make crosstalk-report CROSSTALK_DIR="$results/" CROSSTALK_OUT="$list" || failures+=("crosstalk-report $name")
 }
 
 # revision B2: the reset-order fix on B1 stage 1, its front-end layers against B1 stage 1's, the stage's
@@ -78,7 +78,7 @@ make b2-xor || failures+=("b2-xor")
 make b2-equiv || failures+=("b2-equiv")
 make b2-equiv-unpatched || failures+=("b2-equiv-unpatched")
 make b2-checks || failures+=("b2-checks")
-crosstalk_report b2 dtu_enc $b2
+crosstalk_report b2 $b2 build/flow/crosstalk/b2.txt
 make b2-views || failures+=("b2-views")
 
 # the four-lane derivative: the rebuild against the mask record, sign-off and own checks. Its figures are
@@ -109,7 +109,7 @@ make enc4-a2-xor || failures+=("enc4-a2-xor")
 make enc4-a2-equiv || failures+=("enc4-a2-equiv")
 make enc4-a2-equiv-unpatched || failures+=("enc4-a2-equiv-unpatched")
 make enc4-a2-checks || failures+=("enc4-a2-checks")
-crosstalk_report a2 dtu_enc4 build/flow4/results/ihp-sg13g2/dtu_enc4/a2
+crosstalk_report a2 build/flow4/results/ihp-sg13g2/dtu_enc4/a2 build/flow4/crosstalk/a2.txt
 make enc4-a2-views || failures+=("enc4-a2-views")
 
 for failure in "${failures[@]}"; do
