@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/layout.mk
+include tools/crosstalk.mk
 include tools/b1.mk
 include tools/dft.mk
 include tools/views.mk

@@ -38,8 +38,9 @@ b2-check-sources: b2-tree
 	signoff run signoff/dtu_enc_b2.toml --only lock,design,bench --out $(B1_SIGNOFF_OUT)/b2-sources
 
 # The B2 stage on B1 stage 1's final layout, as flow variant b2. Its start is first proved to be the
-# recorded one. The stage respaces the reset and scan_en tree nets listed in B2_SPACED_NETS, one name a
-# line, which the crosstalk report of the start writes; that file is the stage's prerequisite.
+# recorded one. The stage respaces the tree nets listed in B2_SPACED_NETS, the first word of each line,
+# which the crosstalk report of the start writes with the couplings taken twice, so that every tree net
+# keeps a margin of two on its extracted coupling; that file is the stage's prerequisite.
 B2_VARIANT = b2
 B2_RESULTS = $(call stage_results,$(B2_VARIANT))
 B2_REPORT = $(LAYOUT_HOME)/reports/ihp-sg13g2/$(LAYOUT_DESIGN)/$(B2_VARIANT)/$(RESET_ORDER_STEM).rpt
@@ -48,6 +49,11 @@ B2_SPACED_NETS ?= $(LAYOUT_HOME)/b2_spaced_nets.txt
 B2_XOR_DIR = $(LAYOUT_HOME)/b2_xor
 
 .PHONY: b2-stage layout-b2 b2-xor
+
+SPACING_COUPLING := 2
+
+$(B2_SPACED_NETS): $(B1_SWAP_RESULTS)/6_final.odb
+	$(MAKE) crosstalk-report CROSSTALK_DIR=$(B1_SWAP_RESULTS)/ CROSSTALK_OUT=$@ CROSSTALK_COUPLING=$(SPACING_COUPLING)
 
 b2-stage: export RESET_ORDER_SPACED_NETS = $(abspath $(B2_SPACED_NETS))
 b2-stage: $(B2_SPACED_NETS)
@@ -132,6 +138,10 @@ ENC4_A2_SPACED_NETS ?= $(ENC4_LAYOUT_HOME)/a2_spaced_nets.txt
 ENC4_A2_XOR_DIR = $(ENC4_LAYOUT_HOME)/a2_xor
 
 .PHONY: enc4-a2-stage enc4-layout-a2 enc4-a2-xor
+
+$(ENC4_A2_SPACED_NETS): $(ENC4_RESULTS)/eco/6_final.odb
+	$(MAKE) crosstalk-report $(ENC4_LAYOUT_ARGS) CROSSTALK_DIR=$(ENC4_RESULTS)/eco/ CROSSTALK_OUT=$@ \
+		CROSSTALK_COUPLING=$(SPACING_COUPLING)
 
 enc4-a2-stage: export RESET_ORDER_SPACED_NETS = $(abspath $(ENC4_A2_SPACED_NETS))
 enc4-a2-stage: $(ENC4_A2_SPACED_NETS)

@@ -1,9 +1,7 @@
 set ::report_label "reset order"
 set ::report_file $::env(REPORTS_DIR)/6_0_reset_order.rpt
 source [file join [file dirname [info script]] eco_common.tcl]
-if { [file exists [file join [file dirname [info script]] tree_spacing.tcl]] } {
-  source [file join [file dirname [info script]] tree_spacing.tcl]
-}
+source [file join [file dirname [info script]] tree_spacing.tcl]
 
 timing_summary before
 
@@ -134,7 +132,7 @@ set spaced_nets {}
 if { [info exists ::env(RESET_ORDER_SPACED_NETS)] && $::env(RESET_ORDER_SPACED_NETS) ne "" } {
   set handle [open $::env(RESET_ORDER_SPACED_NETS)]
   foreach line [split [read $handle] \n] {
-    set name [string trim $line]
+    set name [lindex [split [string trim $line]] 0]
     if { $name eq "" || [string index $name 0] eq "#" } {
       continue
     }
@@ -146,6 +144,9 @@ if { [info exists ::env(RESET_ORDER_SPACED_NETS)] && $::env(RESET_ORDER_SPACED_N
   close $handle
 }
 say "tree nets to space: [llength $spaced_nets]"
+foreach name $spaced_nets {
+  say "  $name"
+}
 
 set routing_def $::env(OBJECTS_DIR)/6_0_reset_order_routing.def
 set routing_before [routing_snapshot $routing_def]
@@ -179,9 +180,7 @@ move_pin [$inv findITerm A] $next_inverted
 move_pin [$inv findITerm Y] $next
 move_pin [$request findITerm D] $next
 
-if { [llength $spaced_nets] } {
-  space_tree_nets $spaced_nets
-}
+space_tree_nets $spaced_nets
 set touched_nets [lsort -unique [concat $touched_nets $spaced_nets]]
 set problems [reroute $touched_nets 6_0_reset_order]
 check_placement -verbose

@@ -62,13 +62,19 @@ make reset-tree-report || failures+=("reset-tree-report")
 make clock-slack CHECKS_SIGNOFF=build/signoff/full || failures+=("clock-slack")
 make cell-growth || failures+=("cell-growth")
 
-# The router's crosstalk warnings on the reset and scan_en trees of a stage's final layout, which the
-# reset-order stages must leave with none of those nets. The target and its settings are those of
-# tools/crosstalk.mk: keep this call in step with it.
+# The router's crosstalk warnings on the reset trees of a final layout, with the extracted couplings. The
+# reset-order stages must leave none of those nets; their starts are listed for the record.
 crosstalk_report() {
-    local name=$1 results=$2 list=$3
-    make crosstalk-report CROSSTALK_DIR="$results/" CROSSTALK_OUT="$list" || failures+=("crosstalk-report $name")
+    local name=$1 results=$2 list=$3 bar=$4
+    shift 4
+    if ! make crosstalk-report CROSSTALK_DIR="$results/" CROSSTALK_OUT="$list" "$@"; then
+        failures+=("crosstalk-report $name")
+    elif [ "$bar" = none ] && [ -s "$list" ]; then
+        failures+=("crosstalk-report $name: $(wc -l < "$list") nets flagged")
+    fi
 }
+crosstalk_report base build/flow/results/ihp-sg13g2/dtu_enc/eco build/flow/crosstalk/eco.txt listed
+crosstalk_report b1_swap build/flow/results/ihp-sg13g2/dtu_enc/b1_swap build/flow/crosstalk/b1_swap.txt listed
 
 # revision B2: the reset-order fix on B1 stage 1, its front-end layers against B1 stage 1's, the stage's
 # netlist against the B2 sources and, to show that the fix is in it, against B1 stage 1's sources
@@ -78,7 +84,7 @@ make b2-xor || failures+=("b2-xor")
 make b2-equiv || failures+=("b2-equiv")
 make b2-equiv-unpatched || failures+=("b2-equiv-unpatched")
 make b2-checks || failures+=("b2-checks")
-crosstalk_report b2 $b2 build/flow/crosstalk/b2.txt
+crosstalk_report b2 $b2 build/flow/crosstalk/b2.txt none
 make b2-views || failures+=("b2-views")
 
 # the four-lane derivative: the rebuild against the mask record, sign-off and own checks. Its figures are
@@ -109,7 +115,9 @@ make enc4-a2-xor || failures+=("enc4-a2-xor")
 make enc4-a2-equiv || failures+=("enc4-a2-equiv")
 make enc4-a2-equiv-unpatched || failures+=("enc4-a2-equiv-unpatched")
 make enc4-a2-checks || failures+=("enc4-a2-checks")
-crosstalk_report a2 build/flow4/results/ihp-sg13g2/dtu_enc4/a2 build/flow4/crosstalk/a2.txt
+crosstalk_report a0 $enc4 build/flow4/crosstalk/a0.txt listed LAYOUT_HOME=build/flow4 LAYOUT_DESIGN=dtu_enc4
+crosstalk_report a2 build/flow4/results/ihp-sg13g2/dtu_enc4/a2 build/flow4/crosstalk/a2.txt none \
+    LAYOUT_HOME=build/flow4 LAYOUT_DESIGN=dtu_enc4
 make enc4-a2-views || failures+=("enc4-a2-views")
 
 for failure in "${failures[@]}"; do
