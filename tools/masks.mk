@@ -81,3 +81,23 @@ b2-start:
 
 a2-start:
 	$(call masks_start,enc4-masks-compare,$(MASKS_RECORD),$(ENC4_RESULTS)/eco,$(A2_START_NAME),$(A2_START_DEF))
+
+# Revisions B2 and A2 at their sign-off, the starts of B3 and A3 once the tail fill is approved
+B2_MASKS_RECORD := runs/dtu_enc_b2_masks.txt
+A2_MASKS_RECORD := runs/dtu_enc4_a2_masks.txt
+B2_MASKS_LAYOUT = $(patsubst $(LAYOUT_HOME)/%,%,$(call stage_results,b2)/6_final.def $(call stage_results,b2)/6_final.gds)
+A2_MASKS_LAYOUT = $(patsubst $(ENC4_LAYOUT_HOME)/%,%,$(ENC4_RESULTS)/a2/6_final.def $(ENC4_RESULTS)/a2/6_final.gds)
+
+.PHONY: b2-masks-record b2-masks-compare a2-masks-record a2-masks-compare
+
+b2-masks-record:
+	$(call masks_record,the final layout of revision B2 of dtu_enc and of the kit views that built it,$@,$(B2_MASKS_RECORD),$(BASE_MASKS_HOME),$(LAYOUT_HOME),$(B2_MASKS_LAYOUT),$(BASE_MASKS_NOTE))
+
+b2-masks-compare:
+	python3 scripts/compare_masks.py $(B2_MASKS_RECORD) --home $(BASE_MASKS_HOME)=$(LAYOUT_HOME)
+
+a2-masks-record:
+	$(call masks_record,the final layout of revision A2 of dtu_enc4 and of the kit views that built it,$@,$(A2_MASKS_RECORD),$(ENC4_MASKS_HOME),$(ENC4_LAYOUT_HOME),$(A2_MASKS_LAYOUT))
+
+a2-masks-compare:
+	python3 scripts/compare_masks.py $(A2_MASKS_RECORD) --home $(ENC4_MASKS_HOME)=$(ENC4_LAYOUT_HOME)
