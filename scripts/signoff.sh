@@ -81,6 +81,7 @@ crosstalk_report b1_swap build/flow/results/ihp-sg13g2/dtu_enc/b1_swap build/flo
 b2=build/flow/results/ihp-sg13g2/dtu_enc/b2
 signoff_config signoff/dtu_enc_b2.toml build/signoff/b2
 make b2-xor || failures+=("b2-xor")
+make b2-masks-compare || failures+=("b2-masks-compare")
 make b2-equiv || failures+=("b2-equiv")
 make b2-equiv-unpatched || failures+=("b2-equiv-unpatched")
 make b2-checks || failures+=("b2-checks")
@@ -112,6 +113,7 @@ make enc4-a1-views || failures+=("enc4-a1-views")
 # the derivative's revision A2: the reset-order fix on A0, as B2 on B1 stage 1
 signoff_config signoff/dtu_enc4_a2.toml build/signoff/enc4_a2
 make enc4-a2-xor || failures+=("enc4-a2-xor")
+make a2-masks-compare || failures+=("a2-masks-compare")
 make enc4-a2-equiv || failures+=("enc4-a2-equiv")
 make enc4-a2-equiv-unpatched || failures+=("enc4-a2-equiv-unpatched")
 make enc4-a2-checks || failures+=("enc4-a2-checks")
