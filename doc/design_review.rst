@@ -8,7 +8,8 @@ listed as open with its reason.
 The table gives the failing case, its severity, the fix or the reason for none, and the run that covers it. Testbench
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
 architecture, and R19 from the change to three lanes after the first synthesis. Rows F1 to F3 come from the review of
-the respin design-in, which closes R16.
+the respin design-in, which closes R16, rows D1 to D3 from the review of the four-lane derivative, and rows G1 to
+G4 from the review of the reset-order fix.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,62 @@ the chain lengths and the reset and scan-enable trees were worked through and ho
      - Every module of the derivative carries the prefix ``dtu_enc4_``, and its top is ``dtu_enc4``. A check of
        both blocks' RTL fails on a module name that both define.
      - The module-name check on both RTL trees, in CI. It failed once on the base against a copy without the prefix.
+
+Reset-order fix
+---------------
+
+The metal-only fix of a transfer that is answered with ERROR and still performed (revisions B2 and A2, with the
+reroute of the tree nets that the router flags for crosstalk) was reviewed in the same way, against the requirements
+and the architecture's sections on the fix, the respin and the derivative. The reset orders, the first transfers
+after each reset, the stage order and the start databases were worked through. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A fix that holds only a transfer in the AHB half's first cycle leaves a gap. With ``core_rst_n`` released
+       5 ns before the first ``ahb_hclk`` edge after the AHB reset, an IDLE first cycle and a ``SWAP`` write
+       sampled at the second edge, the request may launch while the synchronizer still shows its reset value.
+       ERROR is answered an edge later, and the core domain, out of reset by then, performs the swap. A read
+       launched the same way is performed, and its late acknowledge can complete the next transfer with that
+       read's data.
+     - serious
+     - No request rises and no ERROR is decided until a flag, cleared by the AHB reset, has counted the
+       synchronizer's two stages, for every transfer after the AHB reset (*Interface*, section Reset order).
+     - ``+test=reset_order``: the release of ``ahb_hresetn`` swept across that of ``core_rst_n`` with a write and a
+       read in each of the first three cycles after the AHB reset and back to back, every read checked against
+       its own register. It fails on the copies without the fix (record 17).
+   * - G2
+     - B2 starts from a rebuild of B1's first stage, for which no checksum was recorded. A tool or kit update that
+       moves one cell in the rebuild leaves B2's frozen table and XOR against that rebuild passing, while its
+       metal no longer fits the base's masks below Metal1.
+     - serious
+     - The base's and B1 stage 1's final DEF and GDS checksums are recorded with the tool and kit versions
+       (``runs/dtu_enc_masks.txt``). B2's stage first compares its rebuilt start with them and stops on a
+       difference.
+     - ``make b2-start``, which passes on a clean rebuild and failed once on a start with one cell moved by one
+       site (record 18).
+   * - G3
+     - The tail fill could not be rerun on B2 or A2 as on B1 and A1. A1's proof uses the tail-fill patch alone,
+       its stage compares against A0's checksums only, and the revision carrying both changes had no name.
+     - minor
+     - The fill revisions after B2 and A2 are B3 and A3, with the patches swap-late, reset-order fix and tail fill
+       in that order, their own configurations and frozen tables on B2 or A2. B2's and A2's checksums are
+       recorded at their sign-off. B3 and A3 are built once the amendment is approved.
+     - The checksums of B2 and A2 in their sign-off records (record 18) and mask records.
+   * - G4
+     - The rule "a transfer answered ERROR has no effect, in every reset order" cannot hold for a table write.
+       The core domain writes the SRAM word, ``core_rst_n`` falls 5 ns later and clears the acknowledge before
+       the AHB half sees it, and the AHB half answers ERROR while the word keeps the new data.
+     - minor
+     - The rule is that no transfer answered ERROR is performed after the core domain has left reset. A transfer
+       in flight when the core reset is asserted may have been performed before it. The registers are then
+       cleared, and the tables are invalid until written again.
+     - ``+test=core_reset_write``: the core reset asserted in each cycle of a register write and of a table write,
+       with the outcome that *Interface* gives.
