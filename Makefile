@@ -12,6 +12,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/enc4.mk
 include eco/reset_order.mk
+include eco/reset_order_sweep.mk
 include scripts/checks.mk
 include tools/masks.mk
 

@@ -39,3 +39,25 @@ reset-order-sweep-a0: $(RESET_ORDER_BENCH_PATCH)
 	$(call reset_order_sweep_run,$(RESET_ORDER_SWEEP_HOME)/a0)
 
 reset-order-sweep: reset-order-sweep-b1 reset-order-sweep-a0
+
+# The integration notes' workaround on the same copies: with no transfer sampled at the first edge after
+# ahb_hresetn rises, the sweep must pass in both simulators at every offset.
+define reset_order_workaround_run
+	status=0; \
+	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench-verilator bench-poppy -k SIM_DIR=sim \
+		RTL_FILES="$$(python3 eco/design_paths.py list $(1)/design.json files)" BENCH_RUNS=reset_order_late || status=1; \
+	for log in $(1)/sim/logs/verilator_reset_order_late.log $(1)/sim/logs/poppy_reset_order_late.log; do \
+		count=$$(grep -E '^reset order: 0 of [0-9]+ offsets fail' $$log); \
+		if [ -z "$$count" ] || ! grep -qE '^BENCH PASS' $$log; then \
+			echo "reset-order workaround: FAIL in $$log"; status=1; \
+		else \
+			echo "reset-order workaround: $$log: $${count#reset order: }"; \
+		fi; \
+	done; exit $$status
+endef
+
+.PHONY: reset-order-workaround
+
+reset-order-workaround: reset-order-sweep
+	$(call reset_order_workaround_run,$(RESET_ORDER_SWEEP_HOME)/b1/swap)
+	$(call reset_order_workaround_run,$(RESET_ORDER_SWEEP_HOME)/a0)
