@@ -7,7 +7,7 @@ The block is delivered as one hard macro, ``dtu_enc``, with three lanes. Its beh
 Revisions
 ---------
 
-Two revisions are delivered from one set of masks below Metal1. Revision B1 is the base layout changed in metal alone:
+Every revision of ``dtu_enc`` is delivered from one set of masks below Metal1. Revision B1 is the base layout changed in metal alone:
 its cells, their places, the fill, the pins and the outline are the base's, and every layer through Cont is the same.
 It differs from the base at the registers in two points, which *Interface* gives in its section on revision B1: the tail
 fill comes from each lane's fill scrambler, and ``STATUS`` bit 8 is the sticky ``SWAP_LATE`` flag. B1 is made in two
@@ -20,7 +20,13 @@ revision            views                         layout
 base                ``build/views``               the final layout after the slew and hold ECO
 B1                  ``build/views/b1``            base, then the swap-late and tail-fill stages
 B1, first stage     ``build/views/b1_swap``       base, then the swap-late stage alone
+B2                  ``build/views/b2``            B1's first stage, then the reset-order stage
 ==================  ============================  ==============================================
+
+Revision B2 is B1's first stage with the reset-order fix, made in metal alone on the same masks below Metal1. It
+differs from B1's first stage only in the bridge, as *Interface* gives in its section on revisions B2 and A2, and it
+has no tail fill. The revision with the tail fill on top of the fix is B3, which is built once the tail-fill rule is
+approved.
 
 The abstract, the pins and the constraints are the same for every revision. The netlist, the parasitics and the
 timing models differ, because the stages connect spare cells and reroute the nets that they touch, so a chip must take
@@ -103,6 +109,27 @@ clock pins with the insertion delay of the block taken into account. ``core_rst_
 synchronized inside. ``ahb_hresetn`` must be released synchronously to ``ahb_hclk``, as AHB-Lite requires. Both resets
 must be held for the minimum lengths that *Interface* gives.
 
+Erratum: a transfer answered ERROR is performed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base, B1, A0 and A1 can perform a transfer that they answer with ERROR. The AHB half's synchronizer of the core
+domain's reset state resets to "core running", so a write or read sampled at the first ``ahb_hclk`` edge after
+``ahb_hresetn`` rises raises its request to the core domain at once. If the core domain was still in reset at that
+edge, the AHB half answers ERROR two edges later and drops the request, but a core domain that has left reset in
+between takes the request and performs the access. A retried ``SWAP`` write then swaps twice, and a retried
+``STATUS`` write clears a bit set in between. A read performed in this way can complete the next transfer with its
+data.
+
+In the release-order sweep of record 17, with both resets at their minimum length, this happens when ``core_rst_n``
+rises from 14 ns before to 30 ns after ``ahb_hresetn`` rises (41 of the 121 offsets from 60 ns before to 60 ns after,
+in steps of 1 ns, on both blocks), and only for a transfer sampled at the first edge. Transfers sampled at the second
+or third edge got their correct response at every offset.
+
+Workaround: after ``ahb_hresetn`` rises, start no transfer to the block whose address phase is sampled at the first
+``ahb_hclk`` edge, for example by keeping ``ahb_hsel`` low or ``ahb_htrans`` IDLE in that cycle. The same sweep with
+the first transfers sampled at the second and third edges passes at every offset on B1's first stage and A0
+(``make reset-order-workaround``, record 17). Revisions B2 and A2 do not have the fault and need no workaround.
+
 Test
 ----
 
@@ -182,6 +209,7 @@ revision  views                   layout
 ========  ======================  ======================================================
 A0        ``build/views4``        the derivative's final layout after its ECO stage
 A1        ``build/views4_a1``     A0, then the tail-fill stage
+A2        ``build/views4_a2``     A0, then the reset-order stage
 ========  ======================  ======================================================
 
 ``make enc4-a1-views`` writes A1's views with the same names as A0's and runs the views check on them. As for the
@@ -189,3 +217,18 @@ base and B1, the abstract, the pins and the constraints are the same for both re
 parasitics and the timing models differ, so a chip takes every view of the revision that it builds. A1's sign-off
 configuration is ``signoff/dtu_enc4_a1.toml``, with the derivative's locked limits and a frozen table that starts from
 A0's final DEF.
+
+Revisions B2 and A2
+~~~~~~~~~~~~~~~~~~~
+
+Revisions B2 and A2 carry the reset-order fix (*Interface*, section Reset order), made in metal alone: B2 on B1's
+first stage and A2 on A0. ``make layout-b2`` first compares the rebuilt base and B1's first stage with their record
+(``runs/dtu_enc_masks.txt``) and the database that the stage reads with the recorded DEF, and stops on any
+difference. ``make enc4-layout-a2`` does the same against A0's record. The stage connects one spare flop on
+``ahb_hclk`` and two or three spare gates, spaces the reset-tree nets that the router's crosstalk check flags on the
+start with twice its extracted couplings, and writes the flow variants ``b2`` and ``a2``. Their final DEF and GDS
+checksums are kept in ``runs/dtu_enc_b2_masks.txt`` and ``runs/dtu_enc4_a2_masks.txt``, the starts of B3 and A3.
+Their sign-off configurations are ``signoff/dtu_enc_b2.toml`` and ``signoff/dtu_enc4_a2.toml``, with the blocks'
+locked limits and frozen tables on B1's first stage and A0. ``make b2-views`` and ``make enc4-a2-views`` write their
+views. The spare flop stays in the AHB chain, so chains, their lengths and the tester window are those of the
+revision that each starts from.

@@ -14,6 +14,7 @@ $(RESET_ORDER_BENCH_PATCH): eco/reset_order_fix.patch
 
 # Arguments: copy, log folder. Each simulator's run must end on BENCH FAIL and print the sweep's count.
 define reset_order_sweep_run
+	rm -f $(1)/sim/logs/verilator_reset_order.log $(1)/sim/logs/poppy_reset_order.log
 	status=0; \
 	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench-verilator bench-poppy -k SIM_DIR=sim \
 		RTL_FILES="$$(python3 eco/design_paths.py list $(1)/design.json files)" BENCH_RUNS=reset_order || true; \
@@ -43,6 +44,7 @@ reset-order-sweep: reset-order-sweep-b1 reset-order-sweep-a0
 # The integration notes' workaround on the same copies: with no transfer sampled at the first edge after
 # ahb_hresetn rises, the sweep must pass in both simulators at every offset.
 define reset_order_workaround_run
+	rm -f $(1)/sim/logs/verilator_reset_order_late.log $(1)/sim/logs/poppy_reset_order_late.log
 	status=0; \
 	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench-verilator bench-poppy -k SIM_DIR=sim \
 		RTL_FILES="$$(python3 eco/design_paths.py list $(1)/design.json files)" BENCH_RUNS=reset_order_late || status=1; \
