@@ -47,6 +47,22 @@ dtu_enc4_a1,setup_slack_ns,1.43076
 dtu_enc4_a1,synth_cells,37835
 dtu_enc4_a1,timed_endpoints,32642
 dtu_enc4_a1,wire_length_um,3.35759e+06
+dtu_enc4_a2,bench_first_tone_cycles,2
+dtu_enc4_a2,bench_symbol_cycles,2049
+dtu_enc4_a2,bench_underruns,0
+dtu_enc4_a2,cell_area_um2,805086
+dtu_enc4_a2,core_area_um2,5.07127e+06
+dtu_enc4_a2,die_area_um2,5.16956e+06
+dtu_enc4_a2,excepted_endpoints,498
+dtu_enc4_a2,exceptions,9
+dtu_enc4_a2,hold_slack_ns,0.044146
+dtu_enc4_a2,max_delays_ns,8.695
+dtu_enc4_a2,period_ns,8.695
+dtu_enc4_a2,power_mw,40.9221
+dtu_enc4_a2,setup_slack_ns,1.43076
+dtu_enc4_a2,synth_cells,37129
+dtu_enc4_a2,timed_endpoints,32644
+dtu_enc4_a2,wire_length_um,3.35806e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
@@ -79,3 +95,19 @@ dtu_enc_b1_swap,setup_slack_ns,1.1632
 dtu_enc_b1_swap,synth_cells,27832
 dtu_enc_b1_swap,timed_endpoints,24739
 dtu_enc_b1_swap,wire_length_um,2.36455e+06
+dtu_enc_b2,bench_first_tone_cycles,2
+dtu_enc_b2,bench_symbol_cycles,2049
+dtu_enc_b2,bench_underruns,0
+dtu_enc_b2,cell_area_um2,595615
+dtu_enc_b2,core_area_um2,3.79019e+06
+dtu_enc_b2,die_area_um2,3.87523e+06
+dtu_enc_b2,excepted_endpoints,490
+dtu_enc_b2,exceptions,9
+dtu_enc_b2,hold_slack_ns,0.033952
+dtu_enc_b2,max_delays_ns,8.695
+dtu_enc_b2,period_ns,8.695
+dtu_enc_b2,power_mw,30.9823
+dtu_enc_b2,setup_slack_ns,1.1632
+dtu_enc_b2,synth_cells,27948
+dtu_enc_b2,timed_endpoints,24741
+dtu_enc_b2,wire_length_um,2.36465e+06
