@@ -22,7 +22,7 @@ run  record                                     stage reached  WNS       TNS    
 14   FILL at the last tone, seed-4 survivors    bench          ..        ..      ..      ..        ..     ..
 15   dtu_enc4 A1: tail-fill stage               sign-off       +1.431    0       +0.044  1 (2)     0      805,086
 16   Release 1.1 build                          sign-off       +1.431    0       +0.044  1 (2)     0      805,086
-17   Reset-order sweep and core reset in writes bench          ..        ..      ..      ..        ..     ..
+17   Reset-order sweep, core reset in writes    bench          ..        ..      ..      ..        ..     ..
 18   B2 and A2: reset-order stage               sign-off       +1.431    0       +0.044  1 (2)     0      805,086
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
