@@ -431,6 +431,13 @@ with the tool and kit versions in ``runs/dtu_enc_masks.txt``, and B2's stage fir
 them and the database that it reads with the recorded DEF, as A2's stage does with A0's mask record. B2's and A2's own
 checksums are recorded at their sign-off, so that B3 and A3 can start from a checked database.
 
+The same stepping spaces reset-tree nets that could be thrown by their neighbours. The router's crosstalk check looks
+at nets that lead through buffers to asynchronous set and reset pins, and flags one whose neighbours could move it by
+about 0.62 of the supply or more. On the routed and extracted starts it flags no net. The stage gives the nets that it
+flags on the start with twice the extracted couplings a rule of four times the layers' spacing and reroutes them,
+since their nearest neighbours run two tracks away and twice the spacing would leave them there. That is none on B1's
+first stage and three repeater nets of A0's core-reset tree. The check does not look at ``scan_en`` nets.
+
 Each revision has its own sign-off configuration with its block's locked limits and a frozen table on its start
 (``signoff/dtu_enc_b2.toml``, ``signoff/dtu_enc4_a2.toml``). The targets are the respin's: at most 30 spare gates, no
 cell added, moved, removed or resized, the stage's netlist proved equal to its patched copy, an empty XOR of the layers
