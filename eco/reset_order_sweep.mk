@@ -14,11 +14,13 @@ $(RESET_ORDER_BENCH_PATCH): eco/reset_order_fix.patch
 
 # Arguments: copy, log folder. Each simulator's run must end on BENCH FAIL and print the sweep's count.
 define reset_order_sweep_run
-	rm -f $(1)/sim/logs/verilator_reset_order.log $(1)/sim/logs/poppy_reset_order.log
+	rm -f $(1)/sim/logs/*_reset_order.log
 	status=0; \
-	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench-verilator bench-poppy -k SIM_DIR=sim \
+	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench -k SIM_DIR=sim \
 		RTL_FILES="$$(python3 eco/design_paths.py list $(1)/design.json files)" BENCH_RUNS=reset_order || true; \
-	for log in $(1)/sim/logs/verilator_reset_order.log $(1)/sim/logs/poppy_reset_order.log; do \
+	logs=$$(ls $(1)/sim/logs/*_reset_order.log 2>/dev/null); \
+	[ $$(echo $$logs | wc -w) -eq 2 ] || { echo "reset-order sweep: FAIL, not one log from each simulator"; exit 1; }; \
+	for log in $$logs; do \
 		count=$$(grep -E '^reset order: [0-9]+ of [0-9]+ offsets fail' $$log); \
 		if [ -z "$$count" ] || ! grep -qE '^BENCH FAIL' $$log || [ "$${count#reset order: 0 of}" != "$$count" ]; then \
 			echo "reset-order sweep: FAIL, $$log does not show the fault"; status=1; \
@@ -44,11 +46,13 @@ reset-order-sweep: reset-order-sweep-b1 reset-order-sweep-a0
 # The integration notes' workaround on the same copies: with no transfer sampled at the first edge after
 # ahb_hresetn rises, the sweep must pass in both simulators at every offset.
 define reset_order_workaround_run
-	rm -f $(1)/sim/logs/verilator_reset_order_late.log $(1)/sim/logs/poppy_reset_order_late.log
+	rm -f $(1)/sim/logs/*_reset_order_late.log
 	status=0; \
-	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench-verilator bench-poppy -k SIM_DIR=sim \
+	$(MAKE) --no-print-directory -C $(1) -f tools/sim.mk bench -k SIM_DIR=sim \
 		RTL_FILES="$$(python3 eco/design_paths.py list $(1)/design.json files)" BENCH_RUNS=reset_order_late || status=1; \
-	for log in $(1)/sim/logs/verilator_reset_order_late.log $(1)/sim/logs/poppy_reset_order_late.log; do \
+	logs=$$(ls $(1)/sim/logs/*_reset_order_late.log 2>/dev/null); \
+	[ $$(echo $$logs | wc -w) -eq 2 ] || { echo "reset-order workaround: FAIL, not one log from each simulator"; exit 1; }; \
+	for log in $$logs; do \
 		count=$$(grep -E '^reset order: 0 of [0-9]+ offsets fail' $$log); \
 		if [ -z "$$count" ] || ! grep -qE '^BENCH PASS' $$log; then \
 			echo "reset-order workaround: FAIL in $$log"; status=1; \
