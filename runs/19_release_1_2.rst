@@ -58,4 +58,5 @@ Not run
 The release runs leave out the kit's extra DRC rules, which the runs with ``--record`` of records 12, 15 and 18 ran
 with no violation, and density, which is judged on the filled chip. The base's and B1's runs with ``--record`` are
 those of records 6 to 8. ``make reset-order-sweep`` and ``make reset-order-workaround`` are not part of ``make
-signoff``; they ran for record 17. Later commits change only documents, run records and the README.
+signoff``; they ran for record 17. Later commits change only documents, run records, the README and ``eco/reset_order_sweep.mk``,
+which ``make signoff`` does not use; its sweep and workaround targets passed again after that change.

@@ -34,8 +34,8 @@ The revisions of `dtu_enc` share every layer below Metal1:
 B1, B2, `dtu_enc4` revision A0, A1 and A2 to GDS and views, and gave SIGNOFF PASS on all seven configurations with
 the release bars, every own check, an empty XOR of both B1 stages against the base, of B2 against B1 stage 1 and of
 A1 and A2 against A0, and rebuilds equal byte for byte to the records of the base, B1 stage 1, A0, B2 and A2 (DEF,
-and GDS with its stream dates at the epoch). It took 100 minutes 35 seconds. Later commits change only documents, run records and
-the README. Release 1.1 was commit ddfbd3d (record 16), release 1.0 commit 0ab2860 (record 9).
+and GDS with its stream dates at the epoch). It took 100 minutes 35 seconds. Later commits change only documents, run records,
+the README and the make file of the reset-order sweep, which `make signoff` does not use. Release 1.1 was commit ddfbd3d (record 16), release 1.0 commit 0ab2860 (record 9).
 
 ## Targets and results of dtu_enc
 
