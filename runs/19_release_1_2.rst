@@ -50,7 +50,8 @@ CI
 
 ``.ci/run`` with an empty home folder passed 23 of 23 steps in 11 minutes 22 seconds in a fresh clone of commit
 0d457cd, beside this run on the machine. The new steps, B2's and A2's copies through sign-off's lock, design and
-bench, took about half a minute each.
+bench, took about half a minute each. CI passed 23 of 23 again in 16 minutes 55 seconds at commit ff43fbe, after the
+change to the sweep's make file.
 
 Not run
 -------

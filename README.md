@@ -213,7 +213,7 @@ CI (`.ci/run`, which calls `make ci`, `scripts/ci.sh`) runs:
 - for A1, B2 and A2: sign-off's lock, design and bench on each patched copy.
 
 It passed 23 of 23 steps in 11 minutes 22 seconds in a fresh clone of commit 0d457cd with an empty home folder, beside
-the release build on the machine (record 19).
+the release build on the machine (record 19), and again in 16 minutes 55 seconds at commit ff43fbe.
 
 ## Status
 
