@@ -101,3 +101,33 @@ a2-masks-record:
 
 a2-masks-compare:
 	python3 scripts/compare_masks.py $(A2_MASKS_RECORD) --home $(ENC4_MASKS_HOME)=$(ENC4_LAYOUT_HOME)
+
+# Revisions B3 and A3: the tail-fill stage starts from B2 or A2, proved equal to its record first
+B3_START_DEF ?= $(LAYOUT_HOME)/b3_start.def
+B3_START_NAME = $(BASE_MASKS_HOME)/$(patsubst $(LAYOUT_HOME)/%,%,$(call stage_results,b2))/6_final
+A3_START_DEF ?= $(ENC4_LAYOUT_HOME)/a3_start.def
+A3_START_NAME = $(ENC4_MASKS_HOME)/$(patsubst $(ENC4_LAYOUT_HOME)/%,%,$(ENC4_RESULTS))/a2/6_final
+B3_MASKS_RECORD := runs/dtu_enc_b3_masks.txt
+A3_MASKS_RECORD := runs/dtu_enc4_a3_masks.txt
+B3_MASKS_LAYOUT = $(patsubst $(LAYOUT_HOME)/%,%,$(call stage_results,b3)/6_final.def $(call stage_results,b3)/6_final.gds)
+A3_MASKS_LAYOUT = $(patsubst $(ENC4_LAYOUT_HOME)/%,%,$(ENC4_RESULTS)/a3/6_final.def $(ENC4_RESULTS)/a3/6_final.gds)
+
+.PHONY: b3-start a3-start b3-masks-record b3-masks-compare a3-masks-record a3-masks-compare
+
+b3-start:
+	$(call masks_start,b2-masks-compare,$(B2_MASKS_RECORD),$(call stage_results,b2),$(B3_START_NAME),$(B3_START_DEF))
+
+a3-start:
+	$(call masks_start,a2-masks-compare,$(A2_MASKS_RECORD),$(ENC4_RESULTS)/a2,$(A3_START_NAME),$(A3_START_DEF))
+
+b3-masks-record:
+	$(call masks_record,the final layout of revision B3 of dtu_enc and of the kit views that built it,$@,$(B3_MASKS_RECORD),$(BASE_MASKS_HOME),$(LAYOUT_HOME),$(B3_MASKS_LAYOUT),$(BASE_MASKS_NOTE))
+
+b3-masks-compare:
+	python3 scripts/compare_masks.py $(B3_MASKS_RECORD) --home $(BASE_MASKS_HOME)=$(LAYOUT_HOME)
+
+a3-masks-record:
+	$(call masks_record,the final layout of revision A3 of dtu_enc4 and of the kit views that built it,$@,$(A3_MASKS_RECORD),$(ENC4_MASKS_HOME),$(ENC4_LAYOUT_HOME),$(A3_MASKS_LAYOUT))
+
+a3-masks-compare:
+	python3 scripts/compare_masks.py $(A3_MASKS_RECORD) --home $(ENC4_MASKS_HOME)=$(ENC4_LAYOUT_HOME)
