@@ -13,6 +13,7 @@ include eco/eco.mk
 include eco/enc4.mk
 include eco/reset_order.mk
 include eco/reset_order_sweep.mk
+include eco/tail_fill_last.mk
 include scripts/checks.mk
 include tools/masks.mk
 
@@ -41,6 +42,8 @@ help:
 	@echo "make b2-equiv       the B2 stage netlist against the B2 copy"
 	@echo "make enc4-layout-a2 the derivative's revision A2: the reset-order fix on A0, after the start check"
 	@echo "make enc4-a2-bench  testbench on the derivative's copy with the reset-order fix"
+	@echo "make layout-b3      revision B3, held: the tail fill on B2, after the start check"
+	@echo "make enc4-layout-a3 the derivative's revision A3, held: the tail fill on A2, after the start check"
 	@echo "make signoff        everything from a clean build to GDS and views of every revision, then sign-off and the own checks"
 
 # sign-off of the sources: lock, design description, testbench and mutants
@@ -69,25 +72,28 @@ ci:
 	scripts/ci.sh
 
 # A release build starts empty, so every stage is redone from the committed files: the base,
-# then revision B1's two metal-only stages on it and B2's fix on B1's first stage, the synthesis of
-# each patched copy, then the four-lane derivative from its own copy and its revisions A1 and A2 on it.
-# The B2, A1 and A2 stages stop where their rebuilt start differs from its record, and the run goes
-# on so that the sign-off judges the rest.
+# then revision B1's two metal-only stages on it, B2's fix on B1's first stage and B3's tail fill on
+# B2, the synthesis of each patched copy, then the four-lane derivative from its own copy and its
+# revisions A1, A2 and A3 on it. The B2, B3, A1, A2 and A3 stages stop where their rebuilt start
+# differs from its record, and the run goes on so that the sign-off judges the rest.
 signoff:
 	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/dft_b2 build/views build/b1 \
 		build/signoff/full build/signoff/b1_swap build/signoff/b1 build/signoff/b2 \
 		build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks \
 		build/enc4_a1 build/dft4_a1 build/eq4_a1 build/views4_a1 build/signoff/enc4_a1 \
 		build/enc4_a2 build/dft4_a2 build/eq4_a2 build/eq4_a2_unpatched build/eq4_a2_unpatched.log build/views4_a2 \
-		build/signoff/enc4_a2
+		build/signoff/enc4_a2 build/dft_b3 build/signoff/b3 \
+		build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
 	$(MAKE) layout-b1 LAYOUT_CORES=8
 	-$(MAKE) layout-b2 LAYOUT_CORES=8
-	$(MAKE) b1-synth-swap b1-synth-fill b2-synth
+	-$(MAKE) layout-b3 LAYOUT_CORES=8
+	$(MAKE) b1-synth-swap b1-synth-fill b2-synth b3-synth
 	$(MAKE) views
 	-$(MAKE) b2-views
+	-$(MAKE) b3-views
 	$(MAKE) enc4-synth
 	$(MAKE) enc4-layout LAYOUT_CORES=8
 	$(MAKE) enc4-views
@@ -97,6 +103,9 @@ signoff:
 	$(MAKE) enc4-a2-synth
 	-$(MAKE) enc4-layout-a2 LAYOUT_CORES=8
 	-$(MAKE) enc4-a2-views
+	$(MAKE) enc4-a3-synth
+	-$(MAKE) enc4-layout-a3 LAYOUT_CORES=8
+	-$(MAKE) enc4-a3-views
 	scripts/signoff.sh
 
 signoff-run:

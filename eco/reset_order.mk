@@ -6,11 +6,11 @@ RESET_ORDER_STEM := 6_0_reset_order
 
 # An equivalence run that must not end in a proof, to show that the fix is in the netlist. Only exit 1 or 2
 # of the check (a difference, or no proof) passes; any other end means that the check did not run.
-# Arguments: name, log of the run.
+# Arguments: name, log of the run, and the copy where it is not the one without the fix.
 equiv_unproved = code=$$(sed -n 's/^equivalence check exit \([0-9]*\)$$/\1/p' $(2) | tail -n 1); \
 	case "$$code" in \
-	0) echo "$(1): FAIL, the netlist is proved equal to the copy without the fix"; exit 1 ;; \
-	1|2) echo "$(1): PASS, the netlist is not proved equal to the copy without the fix (exit $$code)" ;; \
+	0) echo "$(1): FAIL, the netlist is proved equal to $(or $(3),the copy without the fix)"; exit 1 ;; \
+	1|2) echo "$(1): PASS, the netlist is not proved equal to $(or $(3),the copy without the fix) (exit $$code)" ;; \
 	*) tail -n 20 $(2); echo "$(1): FAIL, the check ended without a verdict, log $(2)"; exit 1 ;; \
 	esac
 

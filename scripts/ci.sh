@@ -27,6 +27,7 @@ step b1-bench-swap make b1-bench-swap
 step b1-bench-fill make b1-bench-fill
 step b1-design make b1-design
 step b2-sources make b2-check-sources
+step b3-sources make b3-check-sources
 step synthesis make synth
 step placement make layout-place
 step placed-def make layout-def
@@ -45,9 +46,11 @@ step enc4-scan-check make enc4-scan-check
 step enc4-equivalence make enc4-equiv-placed
 step enc4-signoff-early make enc4-early
 
-# the derivative's revisions A1 and A2, its copies with the tail fill and with the reset-order fix
+# the derivative's revisions A1, A2 and A3: its copies with the tail fill, with the reset-order fix,
+# and with the fix and then the tail fill
 step enc4-a1-sources make enc4-a1-check-sources
 step enc4-a2-sources make enc4-a2-check-sources
+step enc4-a3-sources make enc4-a3-check-sources
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -88,6 +88,23 @@ make b2-checks || failures+=("b2-checks")
 crosstalk_report b2 $b2 build/flow/crosstalk/b2.txt none
 make b2-views || failures+=("b2-views")
 
+# revision B3, held until the tail fill is approved: the tail fill on B2, its front-end layers against
+# B2's and the base's, the stage's netlist against the B3 sources and, to show that the fill is in it,
+# against B2's sources. Its own checks read the fill paths from this sign-off's timing.
+b3=build/flow/results/ihp-sg13g2/dtu_enc/b3
+signoff_config signoff/dtu_enc_b3.toml build/signoff/b3
+make b3-xor || failures+=("b3-xor")
+make b3-masks-compare || failures+=("b3-masks-compare")
+make b3-equiv || failures+=("b3-equiv")
+make b3-equiv-b2 || failures+=("b3-equiv-b2")
+make b3-checks || failures+=("b3-checks")
+crosstalk_report b3 $b3 build/flow/crosstalk/b3.txt none
+make b3-views || failures+=("b3-views")
+
+# B1's fill paths from its sign-off's timing, beside the stage's own report
+python3 scripts/fill_path_signoff.py build/signoff/b1 --lanes 3 --report build/flow/b1_fill_path.rpt \
+    || failures+=("b1 fill path from sign-off")
+
 # the four-lane derivative: the rebuild against the mask record, sign-off and own checks. Its figures are
 # compared with runs/signoff.csv, which a run of its own with --record writes.
 enc4=build/flow4/results/ihp-sg13g2/dtu_enc4/eco
@@ -109,6 +126,8 @@ make enc4-a1-xor || failures+=("enc4-a1-xor")
 make enc4-a1-equiv || failures+=("enc4-a1-equiv")
 make enc4-a1-checks || failures+=("enc4-a1-checks")
 make enc4-a1-views || failures+=("enc4-a1-views")
+python3 scripts/fill_path_signoff.py build/signoff/enc4_a1 --lanes 4 --report build/flow4/a1_fill_path.rpt \
+    || failures+=("a1 fill path from sign-off")
 
 # the derivative's revision A2: the reset-order fix on A0, as B2 on B1 stage 1
 signoff_config signoff/dtu_enc4_a2.toml build/signoff/enc4_a2
@@ -121,6 +140,17 @@ crosstalk_report a0 $enc4 build/flow4/crosstalk/a0.txt listed LAYOUT_HOME=build/
 crosstalk_report a2 build/flow4/results/ihp-sg13g2/dtu_enc4/a2 build/flow4/crosstalk/a2.txt none \
     LAYOUT_HOME=build/flow4 LAYOUT_DESIGN=dtu_enc4
 make enc4-a2-views || failures+=("enc4-a2-views")
+
+# the derivative's revision A3, held as B3 is: the tail fill on A2
+signoff_config signoff/dtu_enc4_a3.toml build/signoff/enc4_a3
+make enc4-a3-xor || failures+=("enc4-a3-xor")
+make a3-masks-compare || failures+=("a3-masks-compare")
+make enc4-a3-equiv || failures+=("enc4-a3-equiv")
+make enc4-a3-equiv-a2 || failures+=("enc4-a3-equiv-a2")
+make enc4-a3-checks || failures+=("enc4-a3-checks")
+crosstalk_report a3 build/flow4/results/ihp-sg13g2/dtu_enc4/a3 build/flow4/crosstalk/a3.txt none \
+    LAYOUT_HOME=build/flow4 LAYOUT_DESIGN=dtu_enc4
+make enc4-a3-views || failures+=("enc4-a3-views")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
