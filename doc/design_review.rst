@@ -321,8 +321,10 @@ after each reset, the stage order and the start databases were worked through. F
      - minor
      - The fill revisions after B2 and A2 are B3 and A3, with the patches swap-late, reset-order fix and tail fill
        in that order, their own configurations and frozen tables on B2 or A2. B2's and A2's checksums are
-       recorded at their sign-off. B3 and A3 are built once the amendment is approved.
-     - The checksums of B2 and A2 in their sign-off records (record 18) and mask records.
+       recorded at their sign-off. B3 and A3 are built and signed off ahead of the amendment and held until it
+       is approved, each stage starting with a comparison of its rebuilt start against B2's or A2's record.
+     - The checksums of B2 and A2 in their sign-off records (record 18) and mask records, and the B3 and A3 stages
+       with their start checks and sign-off (record 20).
    * - G4
      - The rule "a transfer answered ERROR has no effect, in every reset order" cannot hold for a table write.
        The core domain writes the SRAM word, ``core_rst_n`` falls 5 ns later and clears the acknowledge before

@@ -232,3 +232,27 @@ Their sign-off configurations are ``signoff/dtu_enc_b2.toml`` and ``signoff/dtu_
 locked limits and frozen tables on B1's first stage and A0. ``make b2-views`` and ``make enc4-a2-views`` write their
 views. The spare flop stays in the AHB chain, so chains, their lengths and the tester window are those of the
 revision that each starts from.
+
+Revisions B3 and A3
+~~~~~~~~~~~~~~~~~~~
+
+Revisions B3 and A3 are the tail-fill stage of B1 and A1, made in metal alone on B2 and A2, so they carry both the
+fill bits and the reset-order fix. They are built and signed off ahead of the tail-fill amendment and held. ``make
+layout-b3`` first compares the rebuilt B2 with its record (``runs/dtu_enc_b2_masks.txt``) and the database that the
+stage reads with the recorded DEF, and stops on any difference. ``make enc4-layout-a3`` does the same against A2's
+record. The stage moves the input of each fill-enable inverter to a spare tie-low net, as B1's second stage does, and
+writes the flow variants ``b3`` and ``a3``. Their final DEF and GDS checksums are kept in ``runs/dtu_enc_b3_masks.txt``
+and ``runs/dtu_enc4_a3_masks.txt``. Their sign-off configurations are ``signoff/dtu_enc_b3.toml`` and
+``signoff/dtu_enc4_a3.toml``, with the blocks' locked limits and frozen tables on B2 and A2. ``make b3-views`` and
+``make enc4-a3-views`` write their views. Chains and the tester window are those of B2 and A2.
+
+The masks to take depend on the amendment:
+
+===================  ====================  ====================
+tail-fill amendment  ``dtu_enc``           ``dtu_enc4``
+===================  ====================  ====================
+approved             B3 (flow variant b3)  A3 (flow variant a3)
+not approved         B2 (flow variant b2)  A2 (flow variant a2)
+===================  ====================  ====================
+
+B1 and A1, which have the tail fill without the fix, keep the erratum above and are not taken in either case.

@@ -416,9 +416,13 @@ The stages now run in the order swap-late, reset-order fix, tail fill. Revision 
 (``flow/eco_reset_order.tcl``) on the final database of B1's first stage, as the flow variant ``b2``, and revision A2
 the same stage on A0, as the flow variant ``a2``. B1, A0 and A1 stay as released. The copies of the sources are the
 frozen tree with ``eco/swap_late.patch`` and ``eco/reset_order_fix.patch`` for B2 (``build/b1/b2``), and A0's copy with
-the fix as well for A2 (``build/enc4_a2``). Once the tail-fill amendment is approved, revisions B3 and A3 are the
-tail-fill stage on B2 and A2, with the patches swap-late, reset-order fix and tail fill applied in that order, each
-with its own sign-off configuration and a frozen table on B2 or A2. They are not built before then.
+the fix as well for A2 (``build/enc4_a2``). Revisions B3 and A3 are the tail-fill stage (``flow/eco_tail_fill.tcl``)
+on B2 and A2, as the flow variants ``b3`` and ``a3``, with the patches swap-late, reset-order fix and tail fill applied
+to their copies in that order (``build/b1/b3``, ``build/enc4_a3``), each with its own sign-off configuration and a
+frozen table on B2 or A2 (``signoff/dtu_enc_b3.toml``, ``signoff/dtu_enc4_a3.toml``). They are built and signed off
+ahead of the tail-fill amendment and held until it is approved, so that their masks can go out as soon as it comes.
+Each stage first compares its rebuilt start with B2's or A2's mask record and stops on any difference. The fill paths
+of B3 and A3 are read from their sign-off's own timing at the slow and fast corners.
 
 The stage finds the request and ``ahb_down`` flops by name, takes the nearest unused spare flop on the request's
 clock and reset and the nearest spare NAND and inverter, and reroutes only the nets that it touched. The spare flop
