@@ -16,6 +16,7 @@ include eco/reset_order_sweep.mk
 include eco/tail_fill_last.mk
 include scripts/checks.mk
 include tools/masks.mk
+include tools/mutant_proofs.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
