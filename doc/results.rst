@@ -1,0 +1,299 @@
+Results
+=======
+
+Two blocks are built from one set of sources. ``dtu_enc`` has three lanes and nine SRAMs, and ``dtu_enc4`` is the
+four-lane derivative with twelve SRAMs. Every revision of a block keeps the block's first masks below Metal1, and each
+later revision is a stage of metal alone on an earlier one. The figures below name the run that made them, numbered as
+in *Runs*, with the commit where the run's record gives one.
+
+Revisions
+---------
+
+Each revision is signed off by its own configuration, with the locked limits ``signoff/dtu_enc.limits.toml`` for
+``dtu_enc`` and ``signoff/dtu_enc4.limits.toml`` for ``dtu_enc4``. A revision made on another has a frozen table on
+its start's final database. A checksum record holds the SHA-256 of the final DEF and GDS, the versions of the tools
+and the flow and the digests of the kit's views, and a stage compares its rebuilt start with its start's record first.
+The views of each revision are listed in *Integration*. The base's outline is frozen, within 3,876,000 um2, and the
+derivative's locked limits hold its outline as a goal on ``die_area_um2`` of at most 5,170,000 um2.
+
+==========  ==========  ===========================  ================================  ==============================
+revision    start       patches                      configuration                     checksum record
+==========  ==========  ===========================  ================================  ==============================
+base        synthesis   none                         ``signoff/dtu_enc.toml``          ``runs/dtu_enc_masks.txt``
+B1 stage 1  base        swap-late                    ``signoff/dtu_enc_b1_swap.toml``  ``runs/dtu_enc_masks.txt``
+B1          B1 stage 1  swap-late, tail fill         ``signoff/dtu_enc_b1.toml``       none
+B2          B1 stage 1  swap-late, reset-order fix   ``signoff/dtu_enc_b2.toml``       ``runs/dtu_enc_b2_masks.txt``
+B3          B2          swap-late, reset-order fix,  ``signoff/dtu_enc_b3.toml``       \-
+                        tail fill
+A0          synthesis   swap-late, ``LANES`` = 4,    ``signoff/dtu_enc4.toml``         ``runs/dtu_enc4_masks.txt``
+                        module prefix
+A1          A0          as A0, tail fill             ``signoff/dtu_enc4_a1.toml``      none
+A2          A0          as A0, reset-order fix       ``signoff/dtu_enc4_a2.toml``      ``runs/dtu_enc4_a2_masks.txt``
+A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml``      \-
+==========  ==========  ===========================  ================================  ==============================
+
+The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
+whose state reads back in ``FILL``, with its outputs gated off in metal until a tail-fill stage turns them on. The
+base, B1, A0 and A1 keep the erratum that *Integration* gives under Clocks and resets, in which a transfer answered
+ERROR is performed. B2 and A2 follow the rule of *Interface*, section Reset order. B3 and A3 are held until the
+tail-fill amendment is approved, and a dash marks what this release does not give for them.
+
+``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
+prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
+base's flow with the stages of its own that *DTU encoder array*, section Four-lane derivative, describes. ``make
+enc4-masks-compare`` compares a build of A0 with its checksum record. It passed on the release 1.2 build, whose A1 and
+A2 stages start from that comparison.
+
+``make pictures`` draws the final layouts of both blocks after their ECO stages, ``runs/layout.png`` and
+``runs/layout_dtu_enc4.png``, with the macros and their names, the standard cells, the Metal5 and TopMetal1 supply
+straps and the keep-out. Pins are not drawn. The derivative's picture shows lane 0 stacked beside the keep-out, lanes
+1 to 3 with the DFB at the west and the tables side by side, and the north strip at the top.
+
+Releases
+--------
+
+Release 1.2 is commit 0d457cd (run 19). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+B2, A0, A1 and A2 to GDS and views, and gave SIGNOFF PASS on all seven configurations with the release bars. Every own
+check passed, the XORs of both B1 stages against the base, of B2 against B1 stage 1 and of A1 and A2 against A0 were
+empty, and the rebuilds of the base, B1 stage 1, A0, B2 and A2 equalled their records byte for byte (the DEF, and the
+GDS with its stream dates at the epoch). The run took 100 minutes 35 seconds. Later commits change only documents, run
+records, the README and the make file of the reset-order sweep, which ``make signoff`` does not use. Release 1.1 was
+commit ddfbd3d (run 16) and release 1.0 commit 0ab2860 (run 9).
+
+Each revision was also signed off alone with ``--record``. Those runs include the kit's extra DRC rules, which a
+release run leaves out above 10,000 cells.
+
+==========  ==========================  ========================  ========================================
+revision    release 1.2 build (run 19)  run with ``--record``     commit of that run
+==========  ==========================  ========================  ========================================
+base        PASS, 30 passed             run 6, PASS, 29 passed    RTL 1ac4849, layout scripts ae65e1f
+B1 stage 1  PASS, 31 passed             run 7, PASS, 30 passed    stage scripts 82d660b, patch 1186406
+B1          PASS, 31 passed             run 8, PASS, 30 passed    stage scripts 82d660b, patches 1186406
+B2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
+B3          \-                          \-                        \-
+A0          PASS, 30 passed             run 12, PASS, 29 passed   fc680b2
+A1          PASS, 31 passed             run 15, PASS, 30 passed   aa224a6
+A2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
+A3          \-                          \-                        \-
+==========  ==========================  ========================  ========================================
+
+The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 19, whose base and B1 layouts are
+those of runs 6 to 8 byte for byte and whose B2 is that of run 18. Those of ``dtu_enc4`` come from runs 12, 15 and 18
+(the first two in the folders ``build/signoff/enc4-record`` and ``build/signoff/enc4_a1-record``), on the layouts that
+run 19 rebuilt byte for byte, and from the own checks on them.
+
+Timing by path group
+--------------------
+
+``make clock-slack`` lists the worst slack of every path group of the sign-off timing reports, in ns. The base's
+figures are from runs 11 (commit cc79289) and 16 (commit ddfbd3d), and A0's from run 12 (commit fc680b2). B1 stage 1
+and B1 differ from the base by at most 1 ps (``core_clk`` setup in ``func`` at slow, +1.163), and A1's run 15 gives
+A0's table to the picosecond. B2 and A2 equal their starts in worst setup and hold to the picosecond (run 18), and
+their slack by group was not listed. ``asynchronous`` is recovery and removal at the reset pins, and ``path delay``
+the bridge's crossing bounds, whose worst in ``shift`` mode runs from ``request_addr`` to ``response_rdata``.
+
+=====  ===============  ============  ===========  ===========  ===========  ===========
+mode   corner           path group    base setup   base hold    A0 setup     A0 hold
+=====  ===============  ============  ===========  ===========  ===========  ===========
+func   slow_1p08V_125C  asynchronous  +2.583       +0.543       +5.319       +1.048
+func   slow_1p08V_125C  path delay    +2.036       no paths     +2.052       no paths
+func   slow_1p08V_125C  ahb_clk       +7.287       +0.430       +6.934       +0.500
+func   slow_1p08V_125C  core_clk      +1.162       +0.175       +1.431       +0.176
+func   typ_1p20V_25C    asynchronous  +4.851       +0.306       +6.450       +0.619
+func   typ_1p20V_25C    path delay    +3.068       no paths     +3.062       no paths
+func   typ_1p20V_25C    ahb_clk       +8.119       +0.254       +7.957       +0.290
+func   typ_1p20V_25C    core_clk      +2.772       +0.087       +2.711       +0.119
+func   fast_1p32V_m40C  asynchronous  +6.167       +0.176       +7.112       +0.390
+func   fast_1p32V_m40C  path delay    +3.631       no paths     +3.626       no paths
+func   fast_1p32V_m40C  ahb_clk       +8.611       +0.150       +8.501       +0.171
+func   fast_1p32V_m40C  core_clk      +3.242       +0.034       +3.236       +0.044
+shift  slow_1p08V_125C  path delay    +3.246       no paths     +2.767       no paths
+shift  slow_1p08V_125C  ahb_clk       +25.288      +0.430       +24.934      +0.500
+shift  slow_1p08V_125C  core_clk      +25.044      +0.175       +25.086      +0.176
+shift  typ_1p20V_25C    path delay    +5.481       no paths     +5.253       no paths
+shift  typ_1p20V_25C    ahb_clk       +26.119      +0.254       +25.957      +0.290
+shift  typ_1p20V_25C    core_clk      +26.034      +0.087       +25.976      +0.119
+shift  fast_1p32V_m40C  path delay    +6.723       no paths     +6.638       no paths
+shift  fast_1p32V_m40C  ahb_clk       +26.611      +0.150       +26.501      +0.171
+shift  fast_1p32V_m40C  core_clk      +26.507      +0.034       +26.501      +0.044
+=====  ===============  ============  ===========  ===========  ===========  ===========
+
+Layout
+------
+
+These figures come from the own checks and the router's logs on the base's final layout (run 11 for the trees, run 13
+for the spares) and on A0 (run 12). A1 and A2 add, move and remove no cell, so they keep A0's trees, chains and spare
+clusters, and B1's stages keep the base's chains and spare clusters (run 13).
+
+====================================  ==================================  ============================================
+figure                                base                                A0, also A1 and A2
+====================================  ==================================  ============================================
+utilization                           52.2% planned, 54.1% placed         52.0% planned
+keep-out                              empty, blocked on every layer       floorplan check passed (run 19)
+static IR drop                        0.048%                              0.065% (0.78 mV)
+scan chains, 8 on ``core_clk`` and 1  560 to 561 flops, 107               742 flops, 113
+on ``ahb_clk``
+spares                                5.97% of cell area, a cluster in    5.70%, a cluster in 346 squares (7 beside
+                                      every one of 269 squares            the keep-out are too narrow for a flop)
+global routing                        no overflow                         1 gcell edge over by one track, 2 after
+                                                                          repair, with free tracks
+core reset tree at slow               depth up to 20, recovery +2.735 ns  5 fanout levels, depth 5 to 8, slew 0.213
+                                                                          ns, recovery +5.520 ns
+``scan_en`` tree at slow              depth up to 14, slew 0.707 ns       5 fanout levels, depth 6 to 10, slew 0.260
+                                                                          ns
+memory read clock against its output                                      0.258 to 0.500 ns earlier, and 0.039 to
+registers, slow                                                           0.279 ns before their early arrival
+synthesized registers                                                     5,688
+====================================  ==================================  ============================================
+
+Cell growth
+-----------
+
+``make cell-growth`` sorts the cells that the final DEF holds beyond the synthesized netlist by their instance names,
+leaving out fill cells and macros (base from run 11, commit cc79289, and A0 from run 12, commit fc680b2). A1 adds no
+cell to A0.
+
+============================================================================  ==============  ==============
+class                                                                         dtu_enc base    dtu_enc4 A0
+============================================================================  ==============  ==============
+spares                                                                        2,272           2,928
+timing and electrical repair (load_slew, rebuffer, fanout, remap, max_cap)    4,712           4,413
+tie cells of flops without a reset and of the kept cells                      1,546           2,066
+clock tree buffers                                                            942             1,289
+reset and scan-enable trees                                                                   1,892
+scan-enable tree of the scan stitch and scan-out buffers                      561             9
+port buffers                                                                  235             277
+hold buffers                                                                  160             396
+antenna diodes                                                                38              59
+ECO-stage, memory clock and clock-gate enable buffers                         4               24
+removed from the synthesized netlist (buffers, logic, inverters)              -1,951          -2,126
+growth                                                                        8,519 (30.7%)   11,227 (30.4%)
+============================================================================  ==============  ==============
+
+Metal stages
+------------
+
+Each stage's figures are from its run with ``--record`` (runs 7, 8, 15 and 18). Its equivalence is the stand-alone
+proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
+enc4-a1-equiv``, ``make enc4-a2-equiv``), which passes on exit 0 alone, and B2's and A2's netlists are also held
+against the copies without the fix (``make b2-equiv-unpatched``, ``make enc4-a2-equiv-unpatched``). The frozen check
+of B1's two stages counts cells added, moved and removed, and that of A1, B2 and A2 resized cells as well. The scan
+check of B2 counts 11 gates and 4 flops used, those of B1 stage 1 and B2 together.
+
+============================  ================  ===============  =================  ===============  =================
+figure                        B1 stage 1        B1               B2                 A1               A2
+============================  ================  ===============  =================  ===============  =================
+spares used by the stage      9 gates, 3 flops  none             2 gates, 1 flop    none             3 gates, 1 flop
+cells added, moved, removed   none              none             none               none             none
+or resized
+nets rerouted                 31                41               6                  14               37
+XOR below Metal1              56 layers equal   56 layers equal  56 layers equal    56 layers equal  56 layers equal
+                              to the base       to the base      to B1 stage 1      to A0            to A0
+netlist against its own copy  equal, exit 0     equal, exit 0    equal, exit 0      equal, exit 0    equal, exit 0
+netlist against the copy                                         not proved, exit                    not proved, exit
+without the fix                                                  1                                   1
+============================  ================  ===============  =================  ===============  =================
+
+The fill paths run from each lane's fill scrambler to the tone output register. Base timing sees them as constant, so
+the base's and A0's figures are the what-if report with the fill enables taken as 1: +5.116 ns of setup at slow and
++0.546 ns of hold at fast on the base (runs 6 and 11), and +5.246 ns and +0.492 ns on A0 (run 12). In B1 and A1 they
+are live, and the figures are the stages' own reports: +5.84 ns and +0.61 ns (run 8), and +5.683 ns and +0.478 ns (run
+15). B1 stage 1, B2 and A2 keep them constant, and the what-if was not run on A2.
+
+The release-order sweep moves the release of ``ahb_hresetn`` across that of ``core_rst_n`` from 60 ns before to 60 ns
+after, in steps of 1 ns (121 offsets). Without the fix it fails at 41 offsets on B1 stage 1 and A0, and with the fix
+at none on B2 and A2, in Verilator and in the simulator (run 17, testbench of commit 48a7338). The base and B1 have
+the bridge of B1 stage 1, and A1 that of A0, so the sweep was not run on them. ``make reset-order-sweep`` and ``make
+reset-order-workaround`` passed again at commit 06434ea.
+
+``make crosstalk-report`` reruns the router's crosstalk check on a routed layout's extracted parasitics (run 18). It
+flags no reset-tree net on the base, B1 stage 1, B2, A0 or A2. At twice the couplings it flags three repeater nets of
+A0's core-reset tree, which A2 spaces, and none on the others. It was not run on B1 or A1.
+
+CI
+--
+
+CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
+
+- For the base, the reference model, sign-off's lock, design, bench and mutants on the sources, synthesis, placement,
+  the floorplan and scan checks, the equivalence of the placed netlist to the RTL and the early sign-off.
+- For B1, the testbench of both patched copies and their design descriptions.
+- For the derivative, sign-off's lock, design and bench on its sources, the module-name check, synthesis, placement
+  with the floorplan and scan checks, the equivalence of the placed netlist and the early sign-off.
+- For A1, B2 and A2, sign-off's lock, design and bench on each patched copy.
+
+It passed 23 of 23 steps in 11 minutes 22 seconds in a fresh clone of commit 0d457cd with an empty home folder, beside
+the release build (run 19), and again in 16 minutes 55 seconds at commit ff43fbe.
+
+Closed items
+------------
+
+- Every check of the sign-off command on the base, B1 stage 1, B1, B2, A0, A1 and A2, with the release bars, in one
+  ``make signoff`` from a clean clone (run 19), and the sign-off of A0, A1, B2 and A2 with ``--record`` (runs 12, 15
+  and 18). ``signoff lock`` passes with both blocks' locked limits.
+- The reset-order fix (runs 17 and 18). *Interface*, section Reset order, states the rule, the response and wait of a
+  transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
+  release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and the
+  simulator. The core reset in each cycle of a register and a table write gives the specified outcome, and the
+  workaround of the erratum passes at every offset. B2 and A2 use 2 and 3 spare gates and one spare flop each, with no
+  cell added, moved, removed or resized, an empty XOR below Metal1 against their starts, and netlists proved equal to
+  their patched copies and not to the copies without the fix.
+- Start checks (*Design review*, row G2). The base's and B1 stage 1's DEF and GDS checksums are recorded with the tool
+  and kit versions, and B2's stage compares its rebuilt start with them first. It failed on a start with one cell
+  moved. B2's and A2's checksums are recorded for B3 and A3 (row G3).
+- Crosstalk. The router's warnings of 11 to 22 reset-tree nets at up to 0.75 came from wires estimated before routing.
+  On the extracted final layouts its check flags no net, and A2 spaces the three nets that it flags at twice the
+  couplings, so none is left (run 18).
+- The scan check counts used and unused spares from the connectivity, maps the unused ones per 100 um square and fails
+  where its count differs from the stage reports. It failed on a DEF with one more spare wired.
+- The project's own checks on every layout that each applies to: floorplan, scan, scan-shift and four-state reset
+  simulations, clock report, fill what-if, scan-enable timing and reset-tree report. The XORs of both B1 stages
+  against the base, of B2 against B1 stage 1 and of A1 and A2 against A0, the stand-alone equivalence of every stage's
+  netlist, the module-name check and the mask comparisons passed as well.
+- Items of earlier releases: A0's trees and channel mouths (run 12), A1's tail fill (run 15), the ``FILL`` read at the
+  last tone (run 14), the findings of release 1.0, and the tail-fill rule designed into the base.
+
+Open items
+----------
+
+- Erratum of the base, B1, A0 and A1. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises
+  can be answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after
+  ``ahb_hresetn`` (run 17). *Integration* gives the workaround, and these revisions keep the fault.
+- A2's flag flop is 788 um from the request, since the derivative's spare rule gave no square near the bridge to
+  ``ahb_hclk`` (spares take the clock of most flops in their square). The base has 4 spare flops on ``ahb_hclk`` of
+  284.
+- The router does not check ``scan_en`` nets for crosstalk, so none can be flagged. It prints no formula or bar for
+  its figure, and the bar of about 0.62 was found by scaling the couplings.
+- The testbench takes either core state at an AHB edge within 0.5 ns of a reset edge and models no metastability. The
+  sweep does not reach the row "ERROR in cycles n + 1 and n + 2" of *Interface*, section Reset order, which only
+  ``core_reset_write`` reaches, and no test combines a core reset in a write with an AHB reset. The new flag without
+  its reset is a mutant that no test can show, since each edge in the AHB reset loads it with 0.
+- B3 and A3 wait for the tail-fill amendment. The copies list 12 bench runs, sign-off's maximum, and the tail-fill
+  patch's hunk on the list of runs does not apply after the reset-order patch (run 17). Both must be settled for B3.
+- Global routing of A0, A1 and A2 ends with 1 gcell edge over its adjusted capacity by one track, 2 after the
+  repairs, with free tracks (run 12). Detailed routing is clean.
+- The derivative's trees put sinks up to 8 (core reset) and 10 (``scan_en``) buffers from their source, with 1,892
+  tree buffers against the 1,726 that the fanout limit alone needs.
+- The base's core reset reaches lane 2's table registers through about 20 repair buffers (recovery +2.735 ns at
+  slow), and its ``scan_en`` tree has repair buffers up to 14 deep. The base's masks are kept.
+- Mutants. Sign-off's draws pass on every configuration. The draws of seed 4 catch 24 of 30 on the base and on B2,
+  against the bar of 26, for the reasons in *Mutants that the ports cannot show*, which were worked by hand and not
+  proved.
+- The equivalence tool answers a real difference with exit 1 or 2, and only exit 0 passes.
+- A1's fill-path check is the stage's own report, and A1's floorplan check reads A0's list of kept cells. The stage
+  scripts time with the router's extraction, which read hold up to 20 ps better than sign-off's.
+- Once, an incremental Verilator build in an existing copy kept its old binary after a one-character testbench edit
+  (run 17). Release and CI builds start empty.
+- The ``scan_en`` window of *Integration*, section Test, assumes that both clocks rise together at their ports.
+- The block has three lanes, since four came to 35,313 cells at the first synthesis, and 36,304 cells are placed
+  against the 30,000 estimated, 2,272 of them spares.
+- DRC ran without the density rules, which are judged on the filled chip, and the kit's SRAMs are black boxes to DRC
+  and LVS. Release runs leave out the kit's extra rules above 10,000 cells, and the runs with ``--record`` ran them
+  with no violation.
+- The timing views leave out the bridge's crossing bounds, so they are pessimistic there. The abstract's pins are
+  reachable only in their own layer from the die edge.
+- The AHB scan chain is 107 flops (113 in the derivative), about 0.19 (0.15) of a core chain, against about a third
+  in the plan.
+- Hold at the fast corner is +0.034 ns on the base, against +0.073 ns before the fill scrambler (run 5).
+- The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
+  It is not a standing check.
