@@ -173,32 +173,38 @@ growth                                                                        8,
 Metal stages
 ------------
 
-Each stage's figures are from its run with ``--record`` (runs 7, 8, 15 and 18). Its equivalence is the stand-alone
-proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
-enc4-a1-equiv``, ``make enc4-a2-equiv``), which passes on exit 0 alone, and B2's and A2's netlists are also held
-against the copies without the fix (``make b2-equiv-unpatched``, ``make enc4-a2-equiv-unpatched``). The frozen check
-of B1's two stages counts cells added, moved and removed, and that of A1, B2 and A2 resized cells as well. The scan
-check of B2 counts 11 gates and 4 flops used, those of B1 stage 1 and B2 together.
+Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18 and 20). Its equivalence is the
+stand-alone proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
+b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``), which passes on exit 0 alone.
+B2's and A2's netlists are also held against the copies without the fix (``make b2-equiv-unpatched``, ``make
+enc4-a2-equiv-unpatched``), and B3's and A3's against the copies without the tail fill (``make b3-equiv-b2``, ``make
+enc4-a3-equiv-a2``), which must not prove. The frozen check of B1's two stages counts cells added, moved and removed,
+and that of A1, B2, B3, A2 and A3 resized cells as well. The scan check of B2 counts 11 gates and 4 flops used, those
+of B1 stage 1 and B2 together, and that of B3 the same, since B3's stage uses no spare cell.
 
-============================  ================  ===============  =================  ===============  =================
-figure                        B1 stage 1        B1               B2                 A1               A2
-============================  ================  ===============  =================  ===============  =================
-spares used by the stage      9 gates, 3 flops  none             2 gates, 1 flop    none             3 gates, 1 flop
-cells added, moved, removed   none              none             none               none             none
+============================  ================  ===============  =================  =================  ===============  =================  =================
+figure                        B1 stage 1        B1               B2                 B3                 A1               A2                 A3
+============================  ================  ===============  =================  =================  ===============  =================  =================
+spares used by the stage      9 gates, 3 flops  none             2 gates, 1 flop    none               none             3 gates, 1 flop    none
+cells added, moved, removed   none              none             none               none               none             none               none
 or resized
-nets rerouted                 31                41               6                  14               37
-XOR below Metal1              56 layers equal   56 layers equal  56 layers equal    56 layers equal  56 layers equal
-                              to the base       to the base      to B1 stage 1      to A0            to A0
-netlist against its own copy  equal, exit 0     equal, exit 0    equal, exit 0      equal, exit 0    equal, exit 0
-netlist against the copy                                         not proved, exit                    not proved, exit
-without the fix                                                  1                                   1
-============================  ================  ===============  =================  ===============  =================
+nets rerouted                 31                41               6                  10                 14               37                 14
+XOR below Metal1              56 layers equal   56 layers equal  56 layers equal    56 layers equal    56 layers equal  56 layers equal    56 layers equal
+                              to the base       to the base      to B1 stage 1      to B2 and to the   to A0            to A0              to A2 and to A0
+                                                                                    base
+netlist against its own copy  equal, exit 0     equal, exit 0    equal, exit 0      equal, exit 0      equal, exit 0    equal, exit 0      equal, exit 0
+netlist against the copy                                         not proved, exit   not proved, exit                    not proved, exit   not proved, exit
+below it                                                         1                  2                                   1                  2
+============================  ================  ===============  =================  =================  ===============  =================  =================
 
 The fill paths run from each lane's fill scrambler to the tone output register. Base timing sees them as constant, so
 the base's and A0's figures are the what-if report with the fill enables taken as 1: +5.116 ns of setup at slow and
-+0.546 ns of hold at fast on the base (runs 6 and 11), and +5.246 ns and +0.492 ns on A0 (run 12). In B1 and A1 they
-are live, and the figures are the stages' own reports: +5.84 ns and +0.61 ns (run 8), and +5.683 ns and +0.478 ns (run
-15). B1 stage 1, B2 and A2 keep them constant, and the what-if was not run on A2.
++0.546 ns of hold at fast on the base (runs 6 and 11), and +5.246 ns and +0.492 ns on A0 (run 12). In B1, A1, B3 and
+A3 they are live. The stages' own reports give +5.84 ns and +0.61 ns for B1 (run 8), +5.683 ns and +0.478 ns for A1
+(run 15), +5.844 ns and +0.613 ns for B3 and +5.683 ns and +0.478 ns for A3 (run 20). Sign-off's own timing bounds
+them from below by the least slack at the tone register's D pins (``scripts/fill_path_signoff.py``): +1.936 ns and
++0.212 ns on B1 and B3, +1.889 ns and +0.260 ns on A1 and A3 (runs 19 and 20). B1 stage 1, B2 and A2 keep them
+constant, and the what-if was not run on A2.
 
 The release-order sweep moves the release of ``ahb_hresetn`` across that of ``core_rst_n`` from 60 ns before to 60 ns
 after, in steps of 1 ns (121 offsets). Without the fix it fails at 41 offsets on B1 stage 1 and A0, and with the fix
@@ -206,9 +212,9 @@ at none on B2 and A2, in Verilator and in the simulator (run 17, testbench of co
 the bridge of B1 stage 1, and A1 that of A0, so the sweep was not run on them. ``make reset-order-sweep`` and ``make
 reset-order-workaround`` passed again at commit 06434ea.
 
-``make crosstalk-report`` reruns the router's crosstalk check on a routed layout's extracted parasitics (run 18). It
-flags no reset-tree net on the base, B1 stage 1, B2, A0 or A2. At twice the couplings it flags three repeater nets of
-A0's core-reset tree, which A2 spaces, and none on the others. It was not run on B1 or A1.
+``make crosstalk-report`` reruns the router's crosstalk check on a routed layout's extracted parasitics (runs 18 and
+20). It flags no reset-tree net on the base, B1 stage 1, B2, B3, A0, A2 or A3. At twice the couplings it flags three
+repeater nets of A0's core-reset tree, which A2 spaces, and none on the others. It was not run on B1 or A1.
 
 CI
 --

@@ -25,12 +25,16 @@ run  record                                     stage reached  WNS       TNS    
 17   Reset-order sweep, core reset in writes    bench          ..        ..      ..      ..        ..     ..
 18   B2 and A2: reset-order stage               sign-off       +1.431    0       +0.044  1 (2)     0      805,086
 19   Release 1.2 build                          sign-off       +1.431    0       +0.044  1 (2)     0      805,086
+20   B3 and A3: tail fill after the fix         sign-off       +1.431    0       +0.044  1 (2)     0      805,086
+21   Reset tests in one run, both resets        bench          ..        ..      ..      ..        ..     ..
+22   Seed-4 survivors, equivalence check        equivalence    ..        ..      ..      ..        ..     ..
+23   Release 1.3 build                          sign-off       +1.431    0       +0.044  1 (2)     0      805,086
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
 global routing left over the adjusted capacity, all with free tracks, with the count after the repairs in
 parentheses; run 10 gave a range over its global routes, and run 11's figure is that of its final global route.
-Detailed routing was clean in each. Runs 10 to 12, 15 and 18 give the derivative's figures, run 18 A2's, B2's being those of run 9 (+1.163, +0.034); runs 11, 16 and 19 also rebuilt
-the base and B1, with the figures of run 9, and runs 16 and 19 give A0's figures, A1's and A2's being equal. Run 2's figure is
+Detailed routing was clean in each. Runs 10 to 12, 15, 18 and 20 give the derivative's figures, run 18 A2's and run 20 A3's, B2's and B3's being those of run 9 (+1.163, +0.034); runs 11, 16, 19 and 23 also rebuilt
+the base and B1, with the figures of run 9, and runs 16, 19 and 23 give A0's figures, A1's, A2's and A3's being equal. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.

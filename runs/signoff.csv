@@ -63,6 +63,22 @@ dtu_enc4_a2,setup_slack_ns,1.43076
 dtu_enc4_a2,synth_cells,37129
 dtu_enc4_a2,timed_endpoints,32644
 dtu_enc4_a2,wire_length_um,3.35806e+06
+dtu_enc4_a3,bench_first_tone_cycles,2
+dtu_enc4_a3,bench_symbol_cycles,2049
+dtu_enc4_a3,bench_underruns,0
+dtu_enc4_a3,cell_area_um2,805086
+dtu_enc4_a3,core_area_um2,5.07127e+06
+dtu_enc4_a3,die_area_um2,5.16956e+06
+dtu_enc4_a3,excepted_endpoints,498
+dtu_enc4_a3,exceptions,9
+dtu_enc4_a3,hold_slack_ns,0.044145
+dtu_enc4_a3,max_delays_ns,8.695
+dtu_enc4_a3,period_ns,8.695
+dtu_enc4_a3,power_mw,40.9966
+dtu_enc4_a3,setup_slack_ns,1.43076
+dtu_enc4_a3,synth_cells,36910
+dtu_enc4_a3,timed_endpoints,32644
+dtu_enc4_a3,wire_length_um,3.35841e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
@@ -111,3 +127,19 @@ dtu_enc_b2,setup_slack_ns,1.1632
 dtu_enc_b2,synth_cells,27948
 dtu_enc_b2,timed_endpoints,24741
 dtu_enc_b2,wire_length_um,2.36465e+06
+dtu_enc_b3,bench_first_tone_cycles,2
+dtu_enc_b3,bench_symbol_cycles,2049
+dtu_enc_b3,bench_underruns,0
+dtu_enc_b3,cell_area_um2,595615
+dtu_enc_b3,core_area_um2,3.79019e+06
+dtu_enc_b3,die_area_um2,3.87523e+06
+dtu_enc_b3,excepted_endpoints,490
+dtu_enc_b3,exceptions,9
+dtu_enc_b3,hold_slack_ns,0.033952
+dtu_enc_b3,max_delays_ns,8.695
+dtu_enc_b3,period_ns,8.695
+dtu_enc_b3,power_mw,31.0314
+dtu_enc_b3,setup_slack_ns,1.16321
+dtu_enc_b3,synth_cells,27942
+dtu_enc_b3,timed_endpoints,24741
+dtu_enc_b3,wire_length_um,2.36483e+06
