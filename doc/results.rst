@@ -23,13 +23,13 @@ base        synthesis   none                         ``signoff/dtu_enc.toml``   
 B1 stage 1  base        swap-late                    ``signoff/dtu_enc_b1_swap.toml``  ``runs/dtu_enc_masks.txt``
 B1          B1 stage 1  swap-late, tail fill         ``signoff/dtu_enc_b1.toml``       none
 B2          B1 stage 1  swap-late, reset-order fix   ``signoff/dtu_enc_b2.toml``       ``runs/dtu_enc_b2_masks.txt``
-B3          B2          swap-late, reset-order fix,  ``signoff/dtu_enc_b3.toml``       \-
+B3          B2          swap-late, reset-order fix,  ``signoff/dtu_enc_b3.toml``       ``runs/dtu_enc_b3_masks.txt``
                         tail fill
 A0          synthesis   swap-late, ``LANES`` = 4,    ``signoff/dtu_enc4.toml``         ``runs/dtu_enc4_masks.txt``
                         module prefix
 A1          A0          as A0, tail fill             ``signoff/dtu_enc4_a1.toml``      none
 A2          A0          as A0, reset-order fix       ``signoff/dtu_enc4_a2.toml``      ``runs/dtu_enc4_a2_masks.txt``
-A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml``      \-
+A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml``      ``runs/dtu_enc4_a3_masks.txt``
 ==========  ==========  ===========================  ================================  ==============================
 
 The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
@@ -256,6 +256,19 @@ Closed items
   simulations, clock report, fill what-if, scan-enable timing and reset-tree report. The XORs of both B1 stages
   against the base, of B2 against B1 stage 1 and of A1 and A2 against A0, the stand-alone equivalence of every stage's
   netlist, the module-name check and the mask comparisons passed as well.
+- Revisions B3 and A3 (run 20): the tail-fill stage on B2 and A2, each after a start check against its start's
+  checksum record, with no spare cell used, no cell added, moved, removed or resized, empty XORs below Metal1 against
+  the start and the first masks, netlists proved equal to their copies, fill paths of at least +1.889 ns of setup and
+  +0.212 ns of hold from sign-off's own timing, no reset-tree net flagged for crosstalk, every own check, views, and
+  SIGNOFF PASS with ``--record``. Their checksums are in ``runs/dtu_enc_b3_masks.txt`` and
+  ``runs/dtu_enc4_a3_masks.txt``.
+- The reset-order patch's tests in one bench run (run 21), so that the three patches apply in the order swap-late,
+  reset-order fix, tail fill and B3's and A3's copies hold every run of B1, B2, A1 and A2 within 12. The combined run
+  fails without the fix and on each bridge and reset mutant that its parts caught. Both resets asserted together in
+  each core and AHB cycle of a register write and of a table write give the specified outcome on B2, A2, B3 and A3 in
+  both simulators, and fail on the copies without the fix at 49 of 122 releases.
+- Seed 4's survivors 10, 12 and 106 proved equal to the unmutated RTL at their modules' ports on the base and on B2
+  (run 22, ``make mutant-proofs``).
 - Items of earlier releases: A0's trees and channel mouths (run 12), A1's tail fill (run 15), the ``FILL`` read at the
   last tone (run 14), the findings of release 1.0, and the tail-fill rule designed into the base.
 
@@ -265,17 +278,22 @@ Open items
 - Erratum of the base, B1, A0 and A1. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises
   can be answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after
   ``ahb_hresetn`` (run 17). *Integration* gives the workaround, and these revisions keep the fault.
-- A2's flag flop is 788 um from the request, since the derivative's spare rule gave no square near the bridge to
-  ``ahb_hclk`` (spares take the clock of most flops in their square). The base has 4 spare flops on ``ahb_hclk`` of
-  284.
+- A2's flag flop, which A3 keeps, is 788 um from the request, since the derivative's spare rule gave no square near
+  the bridge to ``ahb_hclk`` (spares take the clock of most flops in their square). The base has 4 spare flops on
+  ``ahb_hclk`` of 284.
 - The router does not check ``scan_en`` nets for crosstalk, so none can be flagged. It prints no formula or bar for
   its figure, and the bar of about 0.62 was found by scaling the couplings.
 - The testbench takes either core state at an AHB edge within 0.5 ns of a reset edge and models no metastability. The
   sweep does not reach the row "ERROR in cycles n + 1 and n + 2" of *Interface*, section Reset order, which only
-  ``core_reset_write`` reaches, and no test combines a core reset in a write with an AHB reset. The new flag without
-  its reset is a mutant that no test can show, since each edge in the AHB reset loads it with 0.
-- B3 and A3 wait for the tail-fill amendment. The copies list 12 bench runs, sign-off's maximum, and the tail-fill
-  patch's hunk on the list of runs does not apply after the reset-order patch (run 17). Both must be settled for B3.
+  ``core_reset_write`` reaches. ``reset_both`` lets both resets fall at one instant, with no skew between them, and
+  releases the AHB reset 0 to 20 ns after the core reset, never before it (run 21). The new flag without its reset is
+  a mutant that no test can show, since each edge in the AHB reset loads it with 0.
+- B3 and A3 are held until the tail-fill amendment is approved. Their netlists against B2's and A2's copies end with
+  exit 2, no relation between the registers found, and a run with both resets named gave no verdict in 30 minutes, so
+  the difference is shown by simulation (B3's bench on B2's RTL fails its fill and golden runs), not by the
+  equivalence check (run 20). The bench now holds 12 runs, sign-off's maximum, so a further test must join a run.
+- A3's mutant 17 (and A1's), a fill-enable tie-low net stuck at 0, survives sign-off's draw and changes nothing, by
+  reasoning: the net is driven by a kept tie-low cell.
 - Global routing of A0, A1 and A2 ends with 1 gcell edge over its adjusted capacity by one track, 2 after the
   repairs, with free tracks (run 12). Detailed routing is clean.
 - The derivative's trees put sinks up to 8 (core reset) and 10 (``scan_en``) buffers from their source, with 1,892
@@ -283,11 +301,14 @@ Open items
 - The base's core reset reaches lane 2's table registers through about 20 repair buffers (recovery +2.735 ns at
   slow), and its ``scan_en`` tree has repair buffers up to 14 deep. The base's masks are kept.
 - Mutants. Sign-off's draws pass on every configuration. The draws of seed 4 catch 24 of 30 on the base and on B2,
-  against the bar of 26, for the reasons in *Mutants that the ports cannot show*, which were worked by hand and not
-  proved.
+  against the bar of 26. Of its survivors, 10, 12 and 106 are proved equal at their modules' ports, and 3, 11, 16,
+  19, 95 and 98 are settled neither by proof nor by test, with the reasons in *Mutants that the ports cannot show*
+  (run 22). The step from a module's proof to the block is reasoning.
 - The equivalence tool answers a real difference with exit 1 or 2, and only exit 0 passes.
-- A1's fill-path check is the stage's own report, and A1's floorplan check reads A0's list of kept cells. The stage
-  scripts time with the router's extraction, which read hold up to 20 ps better than sign-off's.
+- A1's and A3's floorplan checks read A0's list of kept cells. The fill paths' bound from sign-off's timing is the
+  worst slack at the tone register's D pins, whose worst paths start elsewhere, so it is looser than the fill paths'
+  own slack, which only the stages' reports give. The stage scripts time with the router's extraction, which read
+  hold up to 20 ps better than sign-off's.
 - Once, an incremental Verilator build in an existing copy kept its old binary after a one-character testbench edit
   (run 17). Release and CI builds start empty.
 - The ``scan_en`` window of *Integration*, section Test, assumes that both clocks rise together at their ports.

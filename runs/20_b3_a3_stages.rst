@@ -1,5 +1,5 @@
 Revisions B3 and A3: the tail fill after the reset-order fix
-===========================================================
+============================================================
 
 Revision B3 is the tail-fill stage (``flow/eco_tail_fill.tcl``, B1's second stage) on B2's final database, and A3 the
 same stage on A2. Each copy of the sources applies ``eco/swap_late.patch``, ``eco/reset_order_fix.patch`` and

@@ -35,49 +35,55 @@ a figure that this release does not give.
 
 | target | specification | base | B1 stage 1 | B1 | B2 | B3 | A0 | A1 | A2 | A3 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off, release 1.2 build | SIGNOFF PASS | PASS | PASS | PASS | PASS | - | PASS | PASS | PASS | - |
-| setup at slow, 1.08 V 125 C, 5% OCV | 8.695 ns, 260 ps uncertainty | +1.162 ns | +1.163 ns | +1.163 ns | +1.163 ns | - | +1.431 ns | +1.431 ns | +1.431 ns | - |
-| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | - | +0.044 ns | +0.044 ns | +0.044 ns | - |
-| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | - | met | met | met | - |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 63 ps | 63 ps | 63 ps | - | 148 ps | 148 ps | 148 ps | - |
-| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4` | 1,555.68 x 2,491.02 um | same | same | same | - | 1,797.12 x 2,876.58 um | same | same | - |
-| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | same cells | same cells | same cells | - | 52.0% planned | same cells | same cells | - |
-| floorplan check: keep-out, pin sides, layers | south-east fifth by quarter free of cells and wires | pass | pass | pass | pass | - | pass | pass | pass | - |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.048% | 0.048% | 0.048% | - | 0.065% | 0.065% | 0.065% | - |
-| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | - | 0, clean | 0, clean | 0, clean | - |
-| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | - | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | - |
-| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | - | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | - |
-| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 100%, 100% | 90%, 100% | - | 90%, 100% | 93%, 100% | 90%, 100% | - |
-| power, workload at typical | | 30.98 mW | 30.98 mW | 31.03 mW | 30.98 mW | - | 40.92 mW | 41.00 mW | 40.92 mW | - |
-| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 27,832, 36,304 | 27,876, 36,304 | 27,948, 36,304 | - | 36,927, 48,154 | 37,835, 48,154 | 37,129, 48,154 | - |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | | | | - | 5.70%, every square wide enough | | | - |
-| spares used by the stage | at most 30 gates a change | | 9 gates, 3 flops | none | 2 gates, 1 flop | - | | none | 3 gates, 1 flop | - |
-| cells added, moved or removed | none | | none | none | none | - | | none | none | - |
-| stage netlist against its patched copy | equal | | equal | equal | equal | - | | equal | equal | - |
-| layers below Metal1, by XOR | equal to the base or A0 | | equal | equal | equal to B1 stage 1 | - | | equal | equal | - |
-| fill paths, setup at slow and hold at fast | 1 ns and 0 at least | +5.116, +0.546 ns (what-if) | constant | +5.84, +0.61 ns | constant | - | +5.246, +0.492 ns (what-if) | +5.683, +0.478 ns | constant | - |
-| release-order sweep, offsets failing | 0 of 121 | not run | 41 | not run | 0 | - | 41 | not run | 0 | - |
-| reset-tree nets flagged for crosstalk | none | none | none | not run | none | - | none | not run | none | - |
+| sign-off, release 1.2 build | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup at slow, 1.08 V 125 C, 5% OCV | 8.695 ns, 260 ps uncertainty | +1.162 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.431 ns | +1.431 ns | +1.431 ns | +1.431 ns |
+| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.044 ns | +0.044 ns | +0.044 ns | +0.044 ns |
+| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met | met | met | met | met |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 63 ps | 63 ps | 63 ps | 63 ps | 148 ps | 148 ps | 148 ps | 148 ps |
+| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4` | 1,555.68 x 2,491.02 um | same | same | same | same | 1,797.12 x 2,876.58 um | same | same | same |
+| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | same cells | same cells | same cells | same cells | 52.0% planned | same cells | same cells | same cells |
+| floorplan check: keep-out, pin sides, layers | south-east fifth by quarter free of cells and wires | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.048% | 0.048% | 0.048% | 0.048% | 0.065% | 0.065% | 0.065% | 0.065% |
+| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
+| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% |
+| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 100%, 100% | 90%, 100% | 100%, 100% | 90%, 100% | 93%, 100% | 90%, 100% | 93%, 100% |
+| power, workload at typical | | 30.98 mW | 30.98 mW | 31.03 mW | 30.98 mW | 31.03 mW | 40.92 mW | 41.00 mW | 40.92 mW | 41.00 mW |
+| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 27,832, 36,304 | 27,876, 36,304 | 27,948, 36,304 | 27,942, 36,304 | 36,927, 48,154 | 37,835, 48,154 | 37,129, 48,154 | 36,910, 48,154 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | | | | | 5.70%, every square wide enough | | | |
+| spares used by the stage | at most 30 gates a change | | 9 gates, 3 flops | none | 2 gates, 1 flop | none | | none | 3 gates, 1 flop | none |
+| cells added, moved or removed | none | | none | none | none | none | | none | none | none |
+| stage netlist against its patched copy | equal | | equal | equal | equal | equal | | equal | equal | equal |
+| layers below Metal1, by XOR | equal to the base or A0 | | equal | equal | equal to B1 stage 1 | equal to B2 and the base | | equal | equal | equal to A2 and A0 |
+| fill paths, setup at slow and hold at fast | 1 ns and 0 at least | +5.116, +0.546 ns (what-if) | constant | +5.84, +0.61 ns | constant | +5.844, +0.613 ns | +5.246, +0.492 ns (what-if) | +5.683, +0.478 ns | constant | +5.683, +0.478 ns |
+| release-order sweep, offsets failing | 0 of 121 | not run | 41 | not run | 0 | 0 | 41 | not run | 0 | 0 |
+| reset-tree nets flagged for crosstalk | none | none | none | not run | none | none | none | not run | none | none |
 
 ## Status
 
 Closed:
-- SIGNOFF PASS on the seven revisions up to B2 and A2 in one `make signoff` from a clean clone, and on A0, A1, B2
-  and A2 with `--record`.
-- The reset-order fix on B2 and A2, with the rule in *Interface*, section Reset order. The release-order sweep fails
-  without the fix on both blocks and passes with it, and the erratum's workaround passes.
-- Start checks of A1, B2 and A2 against the checksums of their starts, and the checksums of B2 and A2 recorded for B3
-  and A3.
-- The router's crosstalk check flags no reset-tree net on the extracted final layouts.
-- The project's own checks, the XORs and the stand-alone equivalence of every stage.
+- SIGNOFF PASS on all nine revisions in one `make signoff` from a clean clone of release 1.3, and on every revision
+  with `--record`, B3 and A3 in run 20.
+- B3 and A3, the tail fill after the reset-order fix, built and signed off and held: start checks against B2's and
+  A2's checksum records, no spare cell used, XORs empty against their starts and against the first masks, their own
+  checksums recorded.
+- The reset-order fix on B2, A2, B3 and A3, with the rule in *Interface*, section Reset order. The release-order sweep
+  fails without the fix and passes with it, the erratum's workaround passes, and both resets asserted together in each
+  cycle of a register write and of a table write pass in both simulators (run 21).
+- Every test of the B1, B2, A1 and A2 copies also runs in B3's and A3's, within sign-off's 12 bench runs.
+- The fill paths of B1, A1, B3 and A3 read from sign-off's own timing, and seed 4's survivors 10, 12 and 106 proved
+  equal at their modules' ports (run 22).
+- The router's crosstalk check flags no reset-tree net on the extracted final layouts, and every own check, XOR and
+  stand-alone equivalence of the stages passes.
 
 Open (the main items, which *Results*, section Open items, lists in full):
 - The erratum of the base, B1, A0 and A1, with the workaround in *Integration*.
-- B3 and A3 wait for the tail-fill amendment, and the bench-run list and the tail-fill patch must be settled for B3.
-- A2's flag flop stands 788 um from the request it gates.
+- B3 and A3 are held until the tail-fill amendment is approved. Their netlists against the copies without the tail
+  fill end undecided, not with a difference, which simulation shows instead.
+- A2's and A3's flag flop stands 788 um from the request it gates.
 - Crosstalk is not checked on `scan_en` nets, and the router prints no bar for its figure.
-- The reset tests model no metastability and leave two cases unreached, and the draws of mutant seed 4 fall short of
-  the bar on the base and B2.
+- The reset tests model no metastability, and both resets fall only at one instant together. The draws of mutant seed
+  4 fall short of the bar on the base and B2, with six survivors settled neither by proof nor by test.
 - One gcell edge of the derivative's global routing is over by one track. Its reset and `scan_en` trees are deeper
   than the fanout needs, and the base's run through long repair chains.
 - The cell count is over the estimate, at three lanes. DRC leaves out density and sees the SRAMs as black boxes, and
