@@ -23,8 +23,9 @@ be performed when the two resets are released close together (*Integration*, sec
 
 **Release 1.2** is commit 0d457cd (run 19 of *Runs*). `make signoff` from a clean clone of it rebuilt the seven
 revisions up to B2 and A2 to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own check,
-empty XORs against each start and rebuilds equal to the checksum records. Later commits change only documents, run
-records, the README and the sweep's make file, which `make signoff` does not use.
+empty XORs against each start and rebuilds equal to the checksum records. Release 1.3, which adds B3 and A3, is built
+from commit 09a805f. Its `make signoff` from a clean clone had not ended at this commit, so B3's and A3's figures below
+come from their runs with `--record` (run 20).
 
 ## Targets and results
 
@@ -62,8 +63,8 @@ a figure that this release does not give.
 ## Status
 
 Closed:
-- SIGNOFF PASS on all nine revisions in one `make signoff` from a clean clone of release 1.3, and on every revision
-  with `--record`, B3 and A3 in run 20.
+- SIGNOFF PASS on the seven revisions up to B2 and A2 in one `make signoff` from a clean clone of release 1.2, and on
+  every revision with `--record`, B3 and A3 in run 20.
 - B3 and A3, the tail fill after the reset-order fix, built and signed off and held: start checks against B2's and
   A2's checksum records, no spare cell used, XORs empty against their starts and against the first masks, their own
   checksums recorded.
