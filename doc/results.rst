@@ -52,35 +52,36 @@ straps and the keep-out. Pins are not drawn. The derivative's picture shows lane
 Releases
 --------
 
-Release 1.2 is commit 0d457cd (run 19). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
-B2, A0, A1 and A2 to GDS and views, and gave SIGNOFF PASS on all seven configurations with the release bars. Every own
-check passed, the XORs of both B1 stages against the base, of B2 against B1 stage 1 and of A1 and A2 against A0 were
-empty, and the rebuilds of the base, B1 stage 1, A0, B2 and A2 equalled their records byte for byte (the DEF, and the
-GDS with its stream dates at the epoch). The run took 100 minutes 35 seconds. Later commits change only documents, run
-records, the README and the make file of the reset-order sweep, which ``make signoff`` does not use. Release 1.1 was
-commit ddfbd3d (run 16) and release 1.0 commit 0ab2860 (run 9).
+Release 1.3 is commit 09a805f (run 23). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+B2, B3, A0, A1, A2 and A3 to GDS and views, and gave SIGNOFF PASS on all nine configurations with the release bars.
+Every own check passed, the nine XORs (both B1 stages against the base, B2 against B1 stage 1, B3 against B2 and the
+base, A1 and A2 against A0, A3 against A2 and A0) were empty, and the rebuilds of the base, B1 stage 1, B2, B3, A0, A2
+and A3 equalled their records byte for byte (the DEF, and the GDS with its stream dates at the epoch). The run took
+153 minutes 37 seconds. Later commits change only documents, run records and the README. Release 1.2 was commit
+0d457cd (run 19), release 1.1 commit ddfbd3d (run 16) and release 1.0 commit 0ab2860 (run 9).
 
 Each revision was also signed off alone with ``--record``. Those runs include the kit's extra DRC rules, which a
 release run leaves out above 10,000 cells.
 
 ==========  ==========================  ========================  ========================================
-revision    release 1.2 build (run 19)  run with ``--record``     commit of that run
+revision    release 1.3 build (run 23)  run with ``--record``     commit of that run
 ==========  ==========================  ========================  ========================================
 base        PASS, 30 passed             run 6, PASS, 29 passed    RTL 1ac4849, layout scripts ae65e1f
 B1 stage 1  PASS, 31 passed             run 7, PASS, 30 passed    stage scripts 82d660b, patch 1186406
 B1          PASS, 31 passed             run 8, PASS, 30 passed    stage scripts 82d660b, patches 1186406
 B2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
-B3          \-                          \-                        \-
+B3          PASS, 31 passed             run 20, PASS, 30 passed   configuration 7959e18, sources 4abb997
 A0          PASS, 30 passed             run 12, PASS, 29 passed   fc680b2
 A1          PASS, 31 passed             run 15, PASS, 30 passed   aa224a6
 A2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
-A3          \-                          \-                        \-
+A3          PASS, 31 passed             run 20, PASS, 30 passed   configuration 7959e18, sources 4abb997
 ==========  ==========================  ========================  ========================================
 
-The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 19, whose base and B1 layouts are
-those of runs 6 to 8 byte for byte and whose B2 is that of run 18. Those of ``dtu_enc4`` come from runs 12, 15 and 18
-(the first two in the folders ``build/signoff/enc4-record`` and ``build/signoff/enc4_a1-record``), on the layouts that
-run 19 rebuilt byte for byte, and from the own checks on them.
+The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 23, whose base and B1 layouts are
+those of runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is that of run 20. Those of ``dtu_enc4``
+come from runs 12, 15, 18 and 20 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record`` and
+``build/signoff/enc4_a3-record`` among them), on the layouts that run 23 rebuilt byte for byte, and from the own
+checks on them.
 
 Timing by path group
 --------------------
@@ -226,17 +227,18 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
 - For B1, the testbench of both patched copies and their design descriptions.
 - For the derivative, sign-off's lock, design and bench on its sources, the module-name check, synthesis, placement
   with the floorplan and scan checks, the equivalence of the placed netlist and the early sign-off.
-- For A1, B2 and A2, sign-off's lock, design and bench on each patched copy.
+- For A1, B2, B3, A2 and A3, sign-off's lock, design and bench on each patched copy.
 
-It passed 23 of 23 steps in 11 minutes 22 seconds in a fresh clone of commit 0d457cd with an empty home folder, beside
-the release build (run 19), and again in 16 minutes 55 seconds at commit ff43fbe.
+It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
+the release build (run 23), and in 16 minutes 33 seconds at commit da6c99e. Release 1.2's commit 0d457cd passed its 23
+steps in 11 minutes 22 seconds (run 19).
 
 Closed items
 ------------
 
-- Every check of the sign-off command on the base, B1 stage 1, B1, B2, A0, A1 and A2, with the release bars, in one
-  ``make signoff`` from a clean clone (run 19), and the sign-off of A0, A1, B2 and A2 with ``--record`` (runs 12, 15
-  and 18). ``signoff lock`` passes with both blocks' locked limits.
+- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2 and A3, with the release bars,
+  in one ``make signoff`` from a clean clone (run 23), and the sign-off of every revision with ``--record`` (runs 6 to
+  8, 12, 15, 18 and 20). ``signoff lock`` passes with both blocks' locked limits.
 - The reset-order fix (runs 17 and 18). *Interface*, section Reset order, states the rule, the response and wait of a
   transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
   release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and the

@@ -21,22 +21,22 @@ be performed when the two resets are released close together (*Integration*, sec
 
 ## Release
 
-**Release 1.2** is commit 0d457cd (run 19 of *Runs*). `make signoff` from a clean clone of it rebuilt the seven
-revisions up to B2 and A2 to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own check,
-empty XORs against each start and rebuilds equal to the checksum records. Release 1.3, which adds B3 and A3, is built
-from commit 09a805f. Its `make signoff` from a clean clone had not ended at this commit, so B3's and A3's figures below
-come from their runs with `--record` (run 20).
+**Release 1.3** is commit 09a805f (run 23 of *Runs*). `make signoff` from a clean clone of it rebuilt all nine
+revisions, B3 and A3 included, to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own
+check, empty XORs against each start and against the first masks, and rebuilds equal to the checksum records. Later
+commits change only documents, run records and the README. B3 and A3 are held until the tail-fill amendment is
+approved (*Integration*, section Revisions B3 and A3).
 
 ## Targets and results
 
-The sign-off figures of `dtu_enc` are from the release 1.2 build, and those of `dtu_enc4` from its runs with
-`--record` (runs 12, 15 and 18) on layouts that the release build rebuilt byte for byte. *Results* gives the run and
+The sign-off figures of `dtu_enc` are from the release 1.3 build, and those of `dtu_enc4` from its runs with
+`--record` (runs 12, 15, 18 and 20) on layouts that the release build rebuilt byte for byte. *Results* gives the run and
 commit of every figure, and the detail. Synthesized cells of a metal revision are its patched copy's, and a dash marks
 a figure that this release does not give.
 
 | target | specification | base | B1 stage 1 | B1 | B2 | B3 | A0 | A1 | A2 | A3 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off, release 1.2 build | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| sign-off, release 1.3 build | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | setup at slow, 1.08 V 125 C, 5% OCV | 8.695 ns, 260 ps uncertainty | +1.162 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.431 ns | +1.431 ns | +1.431 ns | +1.431 ns |
 | hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.044 ns | +0.044 ns | +0.044 ns | +0.044 ns |
 | port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met | met | met | met | met |
@@ -63,8 +63,8 @@ a figure that this release does not give.
 ## Status
 
 Closed:
-- SIGNOFF PASS on the seven revisions up to B2 and A2 in one `make signoff` from a clean clone of release 1.2, and on
-  every revision with `--record`, B3 and A3 in run 20.
+- SIGNOFF PASS on all nine revisions in one `make signoff` from a clean clone of release 1.3 (run 23), and on every
+  revision with `--record`, B3 and A3 in run 20.
 - B3 and A3, the tail fill after the reset-order fix, built and signed off and held: start checks against B2's and
   A2's checksum records, no spare cell used, XORs empty against their starts and against the first masks, their own
   checksums recorded.
@@ -96,26 +96,17 @@ Open (the main items, which *Results*, section Open items, lists in full):
 | command | does |
 | --- | --- |
 | `make model bench synth` | reference model checks, every testbench run on the RTL, synthesis into `build/synth` |
-| `make layout-place` | floorplan, grid, scan, spares and global placement |
-| `make layout-final layout-eco` | clock tree, routing, fill, GDS, then the slew and hold ECO stage |
-| `make layout-b1 b1-bench b1-xor b1-equiv` | B1's two stages on the base, their copies' testbench, their XOR against the base and their equivalence |
-| `make b2-bench b2-synth layout-b2` | B2's copy, its testbench and synthesis, then the start check and the reset-order stage on B1 stage 1 |
-| `make b2-xor b2-equiv b2-equiv-unpatched b2-checks b2-views` | B2's XOR, its netlist against its copy and the copy without the fix, its own checks and views |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each revision of `dtu_enc` |
-| `make enc4-tree enc4-bench enc4-synth` | the derivative's sources in `build/enc4`, its testbench and synthesis |
-| `make enc4-place enc4-layout enc4-views` | the derivative's placement, layout to GDS with its ECO stage, and views in `build/views4` |
-| `make enc4-checks enc4-masks-compare` | the derivative's own checks, and its rebuild against its checksum record |
-| `make enc4-a1-bench enc4-a1-synth enc4-layout-a1` | A1's copy, its testbench and synthesis, and the tail-fill stage on A0 |
-| `make enc4-a1-xor enc4-a1-equiv enc4-a1-checks enc4-a1-views` | A1's XOR, equivalence, own checks and views |
-| `make enc4-a2-bench enc4-a2-synth enc4-layout-a2` | the same for A2 on A0, with `enc4-a2-xor`, `-equiv`, `-equiv-unpatched`, `-checks` and `-views` |
-| `make b3-bench b3-synth layout-b3` | B3's copy, its testbench and synthesis, then the start check against B2's record and the tail-fill stage on B2 |
-| `make b3-xor b3-equiv b3-equiv-b2 b3-checks b3-views` | B3's XORs against B2 and the base, its netlist against its copy and against B2's, its own checks and views |
-| `make enc4-a3-bench enc4-a3-synth enc4-layout-a3` | the same for A3 on A2, with `enc4-a3-xor`, `-equiv`, `-equiv-a2`, `-checks` and `-views` |
+| `make layout-place layout-final layout-eco` | floorplan, grid, scan, spares and placement, then clock tree, routing, fill, GDS and the slew and hold ECO stage |
+| `make layout-b1 layout-b2 layout-b3` | B1's two stages on the base, B2 on B1 stage 1 and B3 on B2, each after its start check |
+| `make enc4-layout enc4-layout-a1 enc4-layout-a2 enc4-layout-a3` | the derivative A0 from `build/enc4`, then A1 and A2 on A0 and A3 on A2 |
+| `make b2-bench b2-synth` | a patched copy's testbench and synthesis, likewise `b1-`, `b3-`, `enc4-`, `enc4-a1-`, `enc4-a2-` and `enc4-a3-` |
+| `make b3-xor b3-equiv b3-equiv-b2 b3-checks b3-views` | a stage's XORs, its netlist against its copy and the copy below, its own checks and views, likewise for the other stages |
+| `make views enc4-views enc4-checks` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the derivative's own checks |
+| `make base-masks-compare enc4-masks-compare b2-start a2-start b3-start a3-start` | rebuilds against their checksum records, and the start checks of the stages |
 | `make mutant-proofs` | seed 4's survivors 10, 12 and 106 proved equal at their modules' ports, on the base and on B2 |
 | `make reset-order-sweep reset-order-workaround` | the release-order sweep on B1 stage 1 and A0, which must fail, and the erratum's workaround, which must pass |
-| `make base-masks-compare b2-start a2-start b3-start a3-start` | the rebuilt base and B1 stage 1 against their record, and the starts of B2, A2, B3 and A3 |
 | `make crosstalk-report CROSSTALK_DIR=...` | the router's crosstalk check on a routed layout's reset-tree nets |
-| `make clock-slack cell-growth reset-tree-report scan-enable-timing` | slack by path group, cell growth, the reset and `scan_en` trees and `scan_en` timing (`CHECKS_DESIGN=dtu_enc4` for the derivative) |
+| `make clock-slack cell-growth reset-tree-report scan-enable-timing` | slack by path group, cell growth, the reset and `scan_en` trees and `scan_en` timing |
 | `make pictures ci` | the layout pictures of both blocks in `runs/`, and the test command that CI runs |
 | `make signoff` | everything from a clean build, then every sign-off with the release bars, the own checks and the XORs |
 
