@@ -14,6 +14,7 @@ include eco/enc4.mk
 include eco/reset_order.mk
 include eco/reset_order_sweep.mk
 include eco/tail_fill_last.mk
+include eco/power.mk
 include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk
