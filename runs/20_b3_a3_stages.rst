@@ -92,7 +92,9 @@ B3's bench, with B2's RTL put in place of B3's (``rtl/tail_term.sv`` is the only
 ``fill`` run with 1,166 errors and its ``golden`` run with 18 in Verilator, since the fill bits stay 0 where
 ``s(12k + n)`` is expected::
 
-    ERROR 18463.8 ns: lane 0 symbol 2 tone 14 at edge 2123: index 43 load 12 bits 000, expected index 43 load 12 bits fff B3's own copy passes every run (record 21).
+    ERROR 18463.8 ns: lane 0 symbol 2 tone 14 at edge 2123: index 43 load 12 bits 000, expected index 43 load 12 bits fff
+
+B3's own copy passes every run (record 21).
 
 Sign-off with ``--record`` (``signoff run signoff/dtu_enc_b3.toml --record`` and ``signoff run
 signoff/dtu_enc4_a3.toml --record``, on commit 7959e18's configurations and the sources of commit 4abb997) wrote
