@@ -47,3 +47,9 @@ reset-tree-report:
 		grep -E '^reset tree:' $(CHECKS_DIR)/reset_tree_$$corner.log || status=1; \
 		grep -q "^reset tree: $$corner PASS" $(CHECKS_DIR)/reset_tree_$$corner.log || status=1; \
 	done; exit $$status
+
+# sign-off's per-instance power of one run, by kind of cell and by unit and lane
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(CHECKS_SIGNOFF)
