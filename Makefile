@@ -15,9 +15,11 @@ include eco/reset_order.mk
 include eco/reset_order_sweep.mk
 include eco/tail_fill_last.mk
 include eco/power.mk
+include eco/spare_trial.mk
 include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk
+include tools/power.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
