@@ -29,6 +29,7 @@ run  record                                     stage reached  WNS       TNS    
 21   Reset tests in one run, both resets        bench          ..        ..      ..      ..        ..     ..
 22   Seed-4 survivors, equivalence check        equivalence    ..        ..      ..      ..        ..     ..
 23   Release 1.3 build                          sign-off       +1.431    0       +0.044  1 (2)     0      805,086
+24   A2's power by kind, unit and lane          power          ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
