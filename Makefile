@@ -20,6 +20,7 @@ include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk
 include tools/power.mk
+include tools/power_equiv.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
