@@ -52,6 +52,11 @@ step enc4-a1-sources make enc4-a1-check-sources
 step enc4-a2-sources make enc4-a2-check-sources
 step enc4-a3-sources make enc4-a3-check-sources
 
+# revision C0, the power-recovery mask set: A0's sources with the reset-order fix and the power patch, and C1,
+# which adds the tail fill after them
+step c0-sources make c0-check-sources
+step c1-sources make c1-check-sources
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
