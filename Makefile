@@ -15,6 +15,7 @@ include eco/reset_order.mk
 include eco/reset_order_sweep.mk
 include eco/tail_fill_last.mk
 include eco/power.mk
+include eco/power_layout.mk
 include eco/spare_trial.mk
 include scripts/checks.mk
 include tools/masks.mk

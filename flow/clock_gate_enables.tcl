@@ -12,6 +12,10 @@ foreach inst [$block getInsts] {
   if { [$inst findITerm GCLK] eq "NULL" || $enable eq "NULL" || [$enable getNet] eq "NULL" } {
     continue
   }
+  # a spare region's enable stays on its tie, which a metal change moves
+  if { [string match clock_gate_spare_* [$inst getName]] } {
+    continue
+  }
   set driver ""
   foreach iterm [[$enable getNet] getITerms] {
     if { [$iterm isOutputSignal] } {

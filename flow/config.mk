@@ -85,3 +85,27 @@ export FANOUT_TREES = 1
 export MEMORY_CLOCK_EARLY = 1
 export CLOCK_GATE_ENABLE_BUFFERS = 1
 endif
+
+# revision C0 of the derivative, the power-recovery mask set
+# Its outline is kept under its own key. The AHB half is fenced under its pins, and the spare flops of each region share a clock gate
+# whose enable is a kept tie-low net. The library's pace gave the derivative's clock tree
+# leaves at a slew of 84 ps, far sharper than the sign-off limit of 150 ps at typical, with
+# buffers of 8 and 16 driving about 6 sinks. Aimed at 0.2 ns at slow (about 0.12 ns at
+# typical), leaves take their 8 sinks from smaller buffers. The reset and scan_en trees
+# stop at the levels that their sink counts need at a fanout of 8.
+# With a skew limit of 150 ps the tree builder kept all of it back for routing and balanced the
+# tree to no skew of its own. The 220 ps that it asks for saved 26 buffers and 63 hold buffers
+# at the same worst slack.
+# The tree nets above the leaves are routed at six times the spacing on Metal4 and Metal5,
+# which clears them from the router's crosstalk warnings with the couplings taken twice. The
+# rule on Metal2 and Metal3 as well overflowed the global routes.
+ifeq ($(LAYOUT_REVISION),c0)
+export LAYOUT_REVISION
+export SPARE_CLOCK_GATES = 1
+export AHB_FENCE = 1
+export FANOUT_TREE_REPEATERS = 0
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.22 -max_slew 0.2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spaced_trees.tcl
+export TREE_NET_SPACING = 6
+export TREE_NET_LAYERS = Metal4:Metal5
+endif

@@ -8,6 +8,13 @@ set ::tree_fanout 8
 set ::reach [expr { 600 * [$block getDbUnitsPerMicron] }]
 set ::star_limit [expr { 1000 * [$block getDbUnitsPerMicron] }]
 set ::tree_gap [expr { 20 * [$block getDbUnitsPerMicron] }]
+# Without repeaters a tree is exactly as deep as its fanout levels. Long groups are not split
+# either, since the extra groups gave the root eight children spread over the die and a slew
+# of 5.8 ns in the tree, and compact groups of eight keep the upper nets short.
+if { [env_var_equals FANOUT_TREE_REPEATERS 0] } {
+  set ::reach [expr { 1000000 * [$block getDbUnitsPerMicron] }]
+  set ::star_limit [expr { 1000000 * [$block getDbUnitsPerMicron] }]
+}
 
 proc is_tree_buffer { inst } {
   return [expr { [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] }]

@@ -123,6 +123,39 @@ if { [north_strip_height $kinds] == 0.0 && $top_edge != "" } {
     $member_area $top_edge $fence_bottom $fence_right $fence_top]
 }
 
+# Revision C0 fences the AHB half into the north strip under its pins, also at 40%, so that
+# the spare flops on ahb_clk laid across the fence stay within reach of every AHB register.
+if { [env_var_equals AHB_FENCE 1] && [north_strip_height $kinds] > 0.0 } {
+  set members {}
+  set member_area 0.0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(u_ahb_slave|u_bridge_ahb)\.} [$inst getName]] } {
+      lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr { $member_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 908 "no AHB slave or AHB-side bridge cell found"
+  }
+  set fence_top [expr { $core_bottom + $core_height }]
+  set fence_height [expr { [rows_of $::north_strip] - [rows_of $::macro_halo] }]
+  set fence_width [expr { ceil($member_area / 0.4 / $fence_height / $site_width) * $site_width }]
+  set die_width [microns [[$block getDieArea] dx]]
+  set fence_left [expr { min(max($core_left, 0.55 * $die_width - $fence_width / 2), $core_left + $core_width - $fence_width) }]
+  set fence_left [expr { $core_left + floor(($fence_left - $core_left) / $site_width) * $site_width }]
+  set region [odb::dbRegion_create $block ahb_half]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $fence_left] [dbu [expr { $fence_top - $fence_height }]] \
+    [dbu [expr { $fence_left + $fence_width }]] [dbu $fence_top]
+  set group [odb::dbGroup_create $region ahb_half]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d AHB cells of %.0f um2 fenced in %.2f %.2f %.2f %.2f" [llength $members] \
+    $member_area $fence_left [expr { $fence_top - $fence_height }] [expr { $fence_left + $fence_width }] $fence_top]
+}
+
 # Rows stop at the halos, and a halo short of the keep-out. A cell pin in a routing cell
 # that the keep-out's obstructions cover has no track out, and such pins overflowed global
 # routing along the keep-out's west edge.

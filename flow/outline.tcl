@@ -65,9 +65,15 @@ set derived_height [expr { ceil(($aspect * $die_width - 2 * $margin_y) / $row_he
 set frozen_outlines {
   dtu_enc {1555.68 2491.02}
   dtu_enc4 {1797.12 2876.58}
+  dtu_enc4_c0 {1779.84 2850.12}
 }
-if { [dict exists $frozen_outlines $::env(DESIGN_NAME)] } {
-  lassign [dict get $frozen_outlines $::env(DESIGN_NAME)] die_right die_top
+# A new mask set of a block keeps its own outline, under the block and revision.
+set outline_key $::env(DESIGN_NAME)
+if { [info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) ne "" } {
+  append outline_key _$::env(LAYOUT_REVISION)
+}
+if { [dict exists $frozen_outlines $outline_key] } {
+  lassign [dict get $frozen_outlines $outline_key] die_right die_top
   set outline_state frozen
 } else {
   set die_right $derived_width

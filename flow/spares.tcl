@@ -370,6 +370,11 @@ foreach key [lsort -dictionary [dict keys $placeable]] {
     incr square_count
 }
 
+# shared clock gates of the spare flops
+if {[info exists ::env(SPARE_CLOCK_GATES)] && $::env(SPARE_CLOCK_GATES) == 1} {
+    source [file join [file dirname [info script]] spare_gates.tcl]
+}
+
 # spare area
 set spare_area 0
 set cell_area 0
