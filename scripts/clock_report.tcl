@@ -20,10 +20,65 @@ foreach lib $::env(CLOCK_REPORT_LIBS) {
 }
 read_def $::env(CLOCK_REPORT_DEF)
 
+# registers below a clock pin, through the tree's buffers and inverters
+proc clock_sinks {driver} {
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend sinks {*}[clock_sinks $output]
+            }
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc netlist_value {pin} {
+    if {[catch {sta::pin_sim_logic_value $pin} value]} {
+        return X
+    }
+    return $value
+}
+
+# gates held off in the netlist
+# A clock gate whose enable is tied low gives its registers no functional clock until a metal
+# change ties it high, and the timer ignores the test enable, so scan_en never opens it either.
+# Such a gate is opened by case analysis once the constraints are read, so that its registers
+# are judged on the clock that they get in shift and after that change. Only spare flops may sit
+# behind it: a register whose D is not a constant of the netlist fails here. The values are read
+# before the constraints, so that a case analysis never passes for a tie.
+set held_gates {}
+set held_registers {}
+foreach gate_clock [get_pins -quiet */GCLK] {
+    set gate [get_full_name [get_cells -of_objects $gate_clock]]
+    set enable [get_pins -quiet $gate/GATE]
+    if {[llength $enable] != 1 || [netlist_value $enable] ne "0"} {
+        continue
+    }
+    lappend held_gates $gate
+    foreach sink [clock_sinks $gate_clock] {
+        set register [get_full_name [get_cells -of_objects $sink]]
+        set data [get_pins -quiet $register/D]
+        if {[llength $data] != 1 || [netlist_value $data] ni {0 1}} {
+            fail "$register is clocked through $gate, whose enable is tied low, and is not a spare flop"
+            continue
+        }
+        dict set held_registers $register $gate
+    }
+}
+
 # constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
+suppress_message STA 1521
+foreach gate $held_gates {
+    set_case_analysis 1 [get_pins $gate/GATE]
+}
 
 # parasitics
 # Without extracted parasitics the wires are estimated from placement, with the
@@ -180,6 +235,21 @@ proc judge {label period limit pins} {
     }
 }
 
+# a register that no clock reaches would otherwise drop out of its group
+foreach name [lsort -unique [concat [dict keys $port_registers] [dict keys $macro_registers]]] {
+    if {![dict exists $register_clock $name]} {
+        fail "$name has no clock"
+    }
+}
+if {[dict size $held_registers] > 0} {
+    puts "clock_report: $corner [dict size $held_registers] spare flops behind [llength $held_gates] gates whose enable is tied low, judged with the gates open"
+}
+dict for {name gate} $held_registers {
+    if {![dict exists $register_clock $name]} {
+        fail "$name has no clock with $gate open"
+    }
+}
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set period [get_property $clock period]
@@ -190,6 +260,16 @@ foreach clock [all_clocks] {
         }
     }
     judge "$clock_name port registers" $period $port_limit $ports
+
+    set held {}
+    dict for {name gate} $held_registers {
+        if {[dict exists $register_clock $name] && [dict get $register_clock $name] eq $clock_name} {
+            lappend held [get_full_name [clock_pin [get_cells $name]]]
+        }
+    }
+    if {[llength $held] > 0} {
+        judge "$clock_name spare flops, gates open" $period $port_limit $held
+    }
 
     # memories are judged on the clock that reaches them
     set memory {}

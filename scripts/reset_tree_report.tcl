@@ -38,12 +38,33 @@ foreach macro $macros {
 read_def $::env(RESET_TREE_DEF)
 set block [ord::get_db_block]
 
+# Clock gates whose enable is tied low in the netlist hold the spare flops behind them without
+# a functional clock, so their reset pins would have no recovery or removal check. The timer
+# ignores a gate's test enable, so these gates are opened by case analysis once the constraints
+# are read, and the flops are checked against the clock they get in shift and after a metal
+# change ties the enable high. The enables are read before the constraints, so that only a tie
+# counts.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set enable [get_pins -quiet [$inst getName]/GATE]
+  if { [llength $enable] == 1 && ![catch { sta::pin_sim_logic_value $enable } value] && $value eq "0" } {
+    lappend held_gates $enable
+  }
+}
+
 # The parasitics are read before the constraints, whose port budgets are measured on the tree,
 # and again after them, so that the ports' loads reach the reduced nets.
 read_spef $::env(RESET_TREE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(RESET_TREE_SDC)
 read_spef $::env(RESET_TREE_SPEF)
+suppress_message STA 1521
+foreach enable $held_gates {
+  set_case_analysis 1 $enable
+}
 
 proc sta_pin { iterm } {
   set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -113,7 +134,7 @@ proc group_of { name } {
   if { [regexp {^g_lane\\?\[(\d+)\\?\]\.} $name -> lane] } {
     return "lane $lane"
   }
-  if { [string match spare_* $name] } {
+  if { [string match spare_* $name] || [string match clock_gate_spare_* $name] } {
     return spares
   }
   foreach prefix $::shared_prefixes {
@@ -168,6 +189,9 @@ proc say { text } {
 }
 say "$corner corner, [file tail $::env(RESET_TREE_DEF)] with [file tail $::env(RESET_TREE_SPEF)]"
 say "depth counts the buffers and inverters from the source (the bypass cell or the port) to each sink"
+if { [llength $held_gates] > 0 } {
+  say "[llength $held_gates] clock gates with their enable tied low, opened for the spare flops behind them"
+}
 set check [expr { $corner eq "slow" ? "recovery" : "removal" }]
 set failures 0
 foreach { title net } $sources {

@@ -41,6 +41,20 @@ if { [$block getName] ne $::env(SCAN_DESIGN) } {
   give_up "$::env(SCAN_DEF) holds [$block getName], not $::env(SCAN_DESIGN)"
 }
 
+# Clock gates whose enable is tied low in the netlist (the spare flops' region gates), read before
+# the constraints so that no case analysis counts. The timer takes a gate's output as CLK and GATE
+# and ignores SCE, so scan_en never opens these gates and their flops would get no clock at all.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set enable [get_pins -quiet [$inst getName]/GATE]
+  if { [llength $enable] == 1 && ![catch { sta::pin_sim_logic_value $enable } value] && $value eq "0" } {
+    lappend held_gates $enable
+  }
+}
+
 # The parasitics are read before the constraints, whose port budgets are measured on the tree,
 # and again after them, so that the ports' loads reach the reduced nets.
 read_spef $::env(SCAN_SPEF)
@@ -52,6 +66,12 @@ read_spef $::env(SCAN_SPEF)
 # nothing else, times each change of scan_en at the scan flops and clock gates against the shift
 # clocks, from the input delay that the shift constraints give it.
 unset_case_analysis [get_ports scan_en]
+
+# Shift holds those gates open through SCE, so they are opened here on their enable instead.
+suppress_message STA 1521
+foreach enable $held_gates {
+  set_case_analysis 1 $enable
+}
 
 # scan flops and clock gates, with their test enable pins
 set flops 0
@@ -82,6 +102,9 @@ proc say { text } {
 }
 say "$::env(SCAN_DESIGN) at $corner ($cell_view), $::env(SCAN_DEF) with $::env(SCAN_SPEF), constraints $::env(SCAN_SDC) with scan_en free"
 say "[expr { $flops + $gates }] cells: $flops scan flops and $gates clock gates, [llength $enables] test enable pins"
+if { [llength $held_gates] > 0 } {
+  say "[llength $held_gates] clock gates with their enable tied low, opened as scan_en opens them in shift"
+}
 
 # worst setup and hold at each pin, from the port
 set failures 0
