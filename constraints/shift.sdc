@@ -14,6 +14,16 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # the tester holds both resets inactive while the chains shift
 set_case_analysis 1 [get_ports {core_rst_n ahb_hresetn}]
 
+# Revision C0's spare flops share region clock gates whose enable is a kept tie-low net and whose test enable is
+# scan_en. The timer takes a gate's output as the clock AND its enable, without the test enable, so a tied-off gate
+# would leave its spare flops unclocked even in shift, where scan_en opens it. A 1 on those enables times the spare
+# flops behind an open gate in both modes: in shift as scan_en opens it, and in functional mode as a metal change that
+# takes a spare flop and ties its gate's enable high will, so that each spare flop is timed before it is used.
+set spare_gate_enables [get_pins -quiet clock_gate_spare_*/GATE]
+if {[llength $spare_gate_enables] > 0} {
+    set_case_analysis 1 $spare_gate_enables
+}
+
 # drivers and loads
 set tone_outputs [get_ports {tone_valid[*] tone_first[*] tone_index[*] tone_load[*] tone_bits[*]}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
