@@ -131,3 +131,29 @@ a3-masks-record:
 
 a3-masks-compare:
 	python3 scripts/compare_masks.py $(A3_MASKS_RECORD) --home $(ENC4_MASKS_HOME)=$(ENC4_LAYOUT_HOME)
+
+# Revision C0, the derivative's power-recovery mask set, and C1, its tail-fill stage
+C0_MASKS_RECORD := runs/dtu_enc4_c0_masks.txt
+C1_MASKS_RECORD := runs/dtu_enc4_c1_masks.txt
+C0_MASKS_HOME := build/flow_c0
+C0_MASKS_LAYOUT = $(patsubst $(C0_LAYOUT_HOME)/%,%,$(C0_FINAL)/6_final.def $(C0_FINAL)/6_final.gds)
+C1_MASKS_LAYOUT = $(patsubst $(C0_LAYOUT_HOME)/%,%,$(C1_RESULTS)/6_final.def $(C1_RESULTS)/6_final.gds)
+C1_START_DEF ?= $(C0_LAYOUT_HOME)/c1_start.def
+C1_START_NAME = $(C0_MASKS_HOME)/$(patsubst $(C0_LAYOUT_HOME)/%,%,$(C0_FINAL))/6_final
+
+.PHONY: c0-masks-record c0-masks-compare c1-start c1-masks-record c1-masks-compare
+
+c0-masks-record:
+	$(call masks_record,the final layout of revision C0 of dtu_enc4 and of the kit views that built it,$@,$(C0_MASKS_RECORD),$(C0_MASKS_HOME),$(C0_LAYOUT_HOME),$(C0_MASKS_LAYOUT))
+
+c0-masks-compare:
+	python3 scripts/compare_masks.py $(C0_MASKS_RECORD) --home $(C0_MASKS_HOME)=$(C0_LAYOUT_HOME)
+
+c1-start:
+	$(call masks_start,c0-masks-compare,$(C0_MASKS_RECORD),$(C0_FINAL),$(C1_START_NAME),$(C1_START_DEF))
+
+c1-masks-record:
+	$(call masks_record,the final layout of revision C1 of dtu_enc4 and of the kit views that built it,$@,$(C1_MASKS_RECORD),$(C0_MASKS_HOME),$(C0_LAYOUT_HOME),$(C1_MASKS_LAYOUT))
+
+c1-masks-compare:
+	python3 scripts/compare_masks.py $(C1_MASKS_RECORD) --home $(C0_MASKS_HOME)=$(C0_LAYOUT_HOME)
