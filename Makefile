@@ -16,6 +16,7 @@ include eco/reset_order_sweep.mk
 include eco/tail_fill_last.mk
 include eco/power.mk
 include eco/power_layout.mk
+include eco/power_c1.mk
 include eco/spare_trial.mk
 include scripts/checks.mk
 include tools/masks.mk
@@ -50,6 +51,9 @@ help:
 	@echo "make enc4-a2-bench  testbench on the derivative's copy with the reset-order fix"
 	@echo "make layout-b3      revision B3, held: the tail fill on B2, after the start check"
 	@echo "make enc4-layout-a3 the derivative's revision A3, held: the tail fill on A2, after the start check"
+	@echo "make c0-layout      the derivative's power-recovery mask set C0 on its own netlist (after make c0-synth)"
+	@echo "make layout-c1      revision C1, held: the tail fill on C0, after the start check"
+	@echo "make c0-trial       the spare-flop trial stage on C0, in a folder of its own"
 	@echo "make signoff        everything from a clean build to GDS and views of every revision, then sign-off and the own checks"
 
 # sign-off of the sources: lock, design description, testbench and mutants
@@ -80,7 +84,8 @@ ci:
 # A release build starts empty, so every stage is redone from the committed files: the base,
 # then revision B1's two metal-only stages on it, B2's fix on B1's first stage and B3's tail fill on
 # B2, the synthesis of each patched copy, then the four-lane derivative from its own copy and its
-# revisions A1, A2 and A3 on it. The B2, B3, A1, A2 and A3 stages stop where their rebuilt start
+# revisions A1, A2 and A3 on it, and last the derivative's mask set C0 from its own copy with C1's
+# tail fill on it. The B2, B3, A1, A2, A3 and C1 stages stop where their rebuilt start
 # differs from its record, and the run goes on so that the sign-off judges the rest.
 signoff:
 	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/dft_b2 build/views build/b1 \
@@ -89,7 +94,10 @@ signoff:
 		build/enc4_a1 build/dft4_a1 build/eq4_a1 build/views4_a1 build/signoff/enc4_a1 \
 		build/enc4_a2 build/dft4_a2 build/eq4_a2 build/eq4_a2_unpatched build/eq4_a2_unpatched.log build/views4_a2 \
 		build/signoff/enc4_a2 build/dft_b3 build/signoff/b3 \
-		build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3
+		build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3 \
+		build/enc4_c0 build/flow_c0 build/dft4_c0 build/eq4_c0 build/eq4_c0_a2 build/views4_c0 build/c0_trial \
+		build/signoff/enc4_c0 build/enc4_c1 build/dft4_c1 build/eq4_c1 build/eq4_c1_c0 build/eq4_c1_c0.log build/views4_c1 \
+		build/signoff/enc4_c1
 	mkdir -p build/signoff
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
@@ -112,6 +120,12 @@ signoff:
 	$(MAKE) enc4-a3-synth
 	-$(MAKE) enc4-layout-a3 LAYOUT_CORES=8
 	-$(MAKE) enc4-a3-views
+	$(MAKE) c0-synth
+	$(MAKE) c0-layout LAYOUT_CORES=8
+	$(MAKE) c0-views
+	$(MAKE) c1-synth
+	-$(MAKE) layout-c1 LAYOUT_CORES=8
+	-$(MAKE) c1-views
 	scripts/signoff.sh
 
 signoff-run:

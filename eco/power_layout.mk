@@ -49,6 +49,8 @@ c0-tree-report:
 
 c0-crosstalk:
 	$(MAKE) crosstalk-report $(C0_LAYOUT_ARGS) CROSSTALK_DIR=$(C0_FINAL)/ CROSSTALK_OUT=$(C0_CHECKS_DIR)/crosstalk.txt
+	if [ -s $(C0_CHECKS_DIR)/crosstalk.txt ]; then \
+		echo "c0-crosstalk: FAIL, $$(wc -l < $(C0_CHECKS_DIR)/crosstalk.txt) reset or scan_en nets flagged"; exit 1; fi
 
 # Every check runs, so one failure does not hide the next.
 c0-checks:
@@ -63,3 +65,16 @@ c0-checks:
 	$(MAKE) c0-tree-report || status=1; \
 	$(MAKE) c0-crosstalk || status=1; \
 	exit $$status
+
+# C0's final netlist, scan stitched as laid out, against C0's own copy
+.PHONY: c0-equiv-final
+
+c0-equiv-final:
+	$(MAKE) dft-netlist DFT_STAGE=final $(C0_DFT_ARGS)
+	$(MAKE) c0-equiv C0_EQ_NETLIST=$(C0_DFT_HOME)/final.v
+
+# C0's abstract against A0's: the same pins on the same sides in the same order
+.PHONY: c0-abstract-check
+
+c0-abstract-check:
+	python3 scripts/compare_abstracts.py build/views4/$(ENC4_TOP).lef $(C0_VIEWS)/$(ENC4_TOP).lef

@@ -152,6 +152,29 @@ crosstalk_report a3 build/flow4/results/ihp-sg13g2/dtu_enc4/a3 build/flow4/cross
     LAYOUT_HOME=build/flow4 LAYOUT_DESIGN=dtu_enc4
 make enc4-a3-views || failures+=("enc4-a3-views")
 
+# the derivative's revision C0, the power-recovery mask set, on its own netlist and outline: the rebuild against its
+# mask record, sign-off with the power goal, its power by kind and unit, equivalence with its own copy and with A2's
+# copy, own checks with the router's crosstalk warnings, and the spare-flop trial stage with its XOR
+make c0-masks-compare || failures+=("c0-masks-compare")
+signoff_config signoff/dtu_enc4_c0.toml build/signoff/enc4_c0
+make power-breakdown CHECKS_SIGNOFF=build/signoff/enc4_c0 || failures+=("power-breakdown c0")
+make c0-equiv-final || failures+=("c0-equiv-final")
+make c0-equiv-a2 || failures+=("c0-equiv-a2")
+make c0-checks || failures+=("c0-checks")
+make c0-trial || failures+=("c0-trial")
+make c0-trial-xor || failures+=("c0-trial-xor")
+make c0-views || failures+=("c0-views")
+make c0-abstract-check || failures+=("c0-abstract-check")
+
+# the derivative's revision C1, held as A3 is: the tail fill on C0
+signoff_config signoff/dtu_enc4_c1.toml build/signoff/enc4_c1
+make c1-xor || failures+=("c1-xor")
+make c1-masks-compare || failures+=("c1-masks-compare")
+make c1-equiv || failures+=("c1-equiv")
+make c1-equiv-c0 || failures+=("c1-equiv-c0")
+make c1-checks || failures+=("c1-checks")
+make c1-views || failures+=("c1-views")
+
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
 done
