@@ -24,7 +24,7 @@ leakage            0.015
 =================  ======
 
 By kind of cell (clock buffers are the tree builder's ``clkbuf_*`` and the memories' clock buffers; spare cells are
-every ``spare_*`` cell, their flops included; hold buffers are the repair's ``hold*``):
+every ``spare_*`` cell, their flops included; hold buffers are the repair's ``hold*`` and the ECO stage's ``eco_hold_buffer*``):
 
 ===================  ======  ======  =======
 kind                 cells   mW      share

@@ -15,7 +15,7 @@ TOP_UNIT = re.compile(r"^(u_\w+)\.")
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d+$|^sg13g2_dl[hl]\w*$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)\w*$")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|memory_clock_buffer_)")
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^(hold|eco_hold_buffer)\d+$")
 
 # The order decides: a spare flop or a spare region's clock gate counts as a spare cell.
 KINDS = ["spare cells", "macros", "clock gates", "flops", "hold buffers", "clock buffers", "physical cells",
