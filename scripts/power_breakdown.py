@@ -17,14 +17,17 @@ PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)\w*$")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|memory_clock_buffer_)")
 HOLD_BUFFER = re.compile(r"^(hold|eco_hold_buffer)\d+$")
 
-# The order decides: a spare flop or a spare region's clock gate counts as a spare cell.
-KINDS = ["spare cells", "macros", "clock gates", "flops", "hold buffers", "clock buffers", "physical cells",
+# The order decides: a spare flop counts as a spare cell, and a spare region's clock gate and its tie cell as a
+# spare clock gate.
+KINDS = ["spare cells", "spare clock gates", "macros", "clock gates", "flops", "hold buffers", "clock buffers", "physical cells",
          "combinational cells"]
 
 
 def kind_of(instance, cell):
     if instance.startswith("spare_"):
         return "spare cells"
+    if instance.startswith("clock_gate_spare_"):
+        return "spare clock gates"
     if cell.startswith("RM_"):
         return "macros"
     if cell.startswith("sg13g2_slgcp"):
@@ -48,7 +51,7 @@ def unit_of(instance, kind):
     found = TOP_UNIT.match(instance)
     if found:
         return "top", found.group(1)
-    if kind in ("spare cells", "clock buffers", "hold buffers", "physical cells"):
+    if kind in ("spare cells", "spare clock gates", "clock buffers", "hold buffers", "physical cells"):
         return "top", kind
     return "top", "other top-level cells"
 
