@@ -8,8 +8,8 @@ listed as open with its reason.
 The table gives the failing case, its severity, the fix or the reason for none, and the run that covers it. Testbench
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
 architecture, and R19 from the change to three lanes after the first synthesis. Rows F1 to F3 come from the review of
-the respin design-in, which closes R16, rows D1 to D3 from the review of the four-lane derivative, and rows G1 to
-G4 from the review of the reset-order fix.
+the respin design-in, which closes R16, rows D1 to D3 from the review of the four-lane derivative, rows G1 to
+G4 from the review of the reset-order fix, and rows P1 to P5 from the review of the power-recovery mask set C0.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,65 @@ after each reset, the stage order and the start databases were worked through. F
        cleared, and the tables are invalid until written again.
      - ``+test=core_reset_write``: the core reset asserted in each cycle of a register write and of a table write,
        with the outcome that *Interface* gives.
+
+Power recovery
+--------------
+
+The plan for revision C0 (*DTU encoder array: architecture*, section Power recovery) was reviewed in the same way,
+against the requirements, the plan's budget and the Liberty figures. The gates' enables, the RS encoder's parity
+cycles, the equivalence with A2, the outline rule on a gated netlist, the new routes of the tree nets and the cost of
+gating spare flops were worked through. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The RS parity register was gated while no byte is taken. With N = 255 and R = 16 the encoder shifts 16 parity
+       bytes out with ``dtu_ready`` low, so the register would stop, the DFB would get the last stage 16 times, and
+       the next codeword would start from a state other than zero.
+     - serious
+     - The gate opens when a byte is taken, a parity byte is shifted out or the register clears (``!run |
+       advance``). The register still clocks on 92,160 of 108,959 lane-clock edges of the workload; the gate is kept
+       for about 0.2 mW.
+     - The bench's check of every codeword's parity against the model, on C0's copy in both simulators; the proof
+       of C0's copy against A2's (``make c0-equiv-a2``), which a parity gate without ``!run`` fails.
+   * - P2
+     - Nothing held C0 to A2's cycles. A registered gate enable can move the first tone to edge 3 and the symbol to
+       2,050 cycles, both within the goals of 6 and 2,060, and a proof against A2's copy would then end undecided.
+     - serious
+     - Each gate's enable is the old load condition, and C0's copy is proved equal to A2's copy register by register
+       with each gate taken as its registers' enable; an undecided proof fails. The locked limits hold the
+       workload's figures at A2's (2,049 and 2).
+     - ``make c0-equiv-a2`` (exit 0; a shadow, a parity and a one-cycle-late symbol gate each end in exit 2 and
+       fail); sign-off's goals on ``bench_symbol_cycles`` and ``bench_first_tone_cycles``.
+   * - P3
+     - The plan kept A0's outline and pins, but gating removes a multiplexer from each gated flop, so the
+       derivative's rule gives a smaller die; forced into A0's die, starting utilization falls below the
+       specification's 52%, and nothing compared pins or straps with A0.
+     - serious
+     - C0's outline follows the rule on its own netlist (1.6:1 at 52%) and is frozen under its own key; pins keep
+       A0's sides, order and grouping; the integration notes give C0's abstract and its differences from A0's.
+     - The floorplan check on C0 (utilization, keep-out, pin sides); the integration notes' abstract against the
+       built LEF.
+   * - P4
+     - C0 routes from scratch and adds test-enable loads to the ``scan_en`` tree, but A2's rule that no reset or
+       ``scan_en`` tree net is in the router's crosstalk warnings was in neither C0's nor C1's targets.
+     - serious
+     - A2's rule holds for C0 and C1, read from the router's own report. C0 routes the tree nets above the leaves at
+       six times the spacing on Metal4 and Metal5.
+     - ``make c0-checks`` and ``make c1-checks``: the crosstalk report on C0's and C1's final layouts, none flagged.
+   * - P5
+     - One gate per spare flop saves almost nothing: ``sg13g2_slgcp_1`` costs about 21.7 fJ a cycle against the
+       flop's 25 fJ. Eight flops spread over several squares load a gate with 0.1 to 0.15 pF, about 0.6 to 0.95 ns
+       of slew at slow.
+     - minor
+     - A region holds at least eight spare flops on one clock, with a buffer below its gate where the slew needs one;
+       the breakdown gives the region gates' share.
+     - The power breakdown of C0 against A2's (spare cells and clock gates); the clock report's slew on C0; the
+       spare-flop trial stage (``make c0-trial``).

@@ -256,3 +256,53 @@ not approved         B2 (flow variant b2)  A2 (flow variant a2)
 ===================  ====================  ====================
 
 B1 and A1, which have the tail fill without the fix, keep the erratum above and are not taken in either case.
+
+Revisions C0 and C1
+~~~~~~~~~~~~~~~~~~~
+
+Revision C0 is a new mask set of ``dtu_enc4`` that takes A0's place in the chip: the same top cell, ports, clocks,
+modes, port budgets and test ports, the function of A2 at every port and register and in every cycle (*Interface*,
+section Revisions B2, B3, A2, A3, C0 and C1), and less power on the workload (the README gives the figure and the run
+that made it). It gates the clocks of register banks that load rarely and of the spare flops. Revision C1 is the
+tail-fill stage made on C0 in metal alone, built, signed off and held as A3 is. ``make c0-layout`` builds C0 from
+its own copy of the sources (after ``make c0-synth``), and ``make layout-c1`` first compares the rebuilt C0 with its
+record (``runs/dtu_enc4_c0_masks.txt``), then writes the flow variant ``c1``; C1's checksums are kept in
+``runs/dtu_enc4_c1_masks.txt``. ``make c0-views`` and ``make c1-views`` write their views into ``build/views4_c0`` and
+``build/views4_c1`` with the same names as A0's.
+
+With C0 the masks to take become:
+
+===================  ====================================================
+tail-fill amendment  ``dtu_enc4``
+===================  ====================================================
+approved             C1 (flow variant c1), in place of A3
+not approved         C0, in place of A2
+===================  ====================================================
+
+C0's abstract differs from A0's in its outline and in where the pins and straps fall, not in what they are or their
+order:
+
+=================  ==================================  ==================================
+item               A0 (and A1 to A3)                   C0 and C1
+=================  ==================================  ==================================
+die                1,797.12 x 2,876.58 um              1,779.84 x 2,850.12 um
+keep-out           365.76 x 725.76 um, south-east      362.40 x 718.20 um, south-east
+DTU pins (west)    44                                  the same, moved south by 0 to
+                                                       26.88 um
+tone pins (east)   120                                 the same, moved south by 5.04 to
+                                                       28.56 um
+north pins         118                                 the same, moved west by 1.92 to
+                                                       15.36 um
+TopMetal1 straps   pitch 75.6 um                       pitch 75.6 um, the same first
+                                                       straps; the last VDD strap at
+                                                       x = 1,754.78 um
+feed points        421 VDD, 431 VSS                    416 VDD, 431 VSS
+=================  ==================================  ==================================
+
+``make c0-abstract-check`` compares C0's LEF with A0's and fails on a pin that one lacks, changes side or changes its
+order along a side. The chip's TopMetal2 straps at a pitch of 151.2 um feed C0 where they cross its TopMetal1 straps,
+as for A0. The chains are 8 on ``core_clk`` of 742 flops and 1 on ``ahb_hclk`` of 112, so a shift still takes 742
+cycles. ``scan_en`` is timed at the scan enable of 6,048 scan flops and the test enable of 162 clock gates (6,210
+pins), and may change from 0.814 ns to 37.868 ns after a rising edge of the shift clocks at the slow and fast
+corners, within the base's tester window. The spare flops behind their region gates shift as every other flop.
+

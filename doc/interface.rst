@@ -412,14 +412,19 @@ happens at the first strobe.
 reset. As for every status bit, a set and a clear in the same cycle leave it set. Both come from register writes,
 which the lane performs one at a time, so they never fall in the same cycle.
 
-Revisions B2, B3, A2 and A3
----------------------------
+Revisions B2, B3, A2, A3, C0 and C1
+-----------------------------------
 
 Revisions B2 of ``dtu_enc`` and A2 of ``dtu_enc4`` are made by a change of metal alone. B2 is made from the first
 stage of revision B1, which has the swap-late flag and fill bits of 0, and A2 from A0. Both differ from the layouts
 they are made from only in the reset order of the bridge, and all else in this document holds for them. Revisions B3
 and A3 are the tail fill of B1 and A1 made on B2 and A2, again in metal alone, so they have both the fill bits of
 `Revision B1`_ and the reset order below. B3 and A3 are held until the tail-fill amendment is approved.
+
+Revision C0 of ``dtu_enc4`` is a new mask set with the function of A2 at every port and register and in every cycle:
+it carries the swap-late flag and the reset order below in its RTL, and gates the clocks of register banks that load
+rarely, which is not seen at the ports. Revision C1 is the tail fill made on C0 in metal alone, and is held as B3 and
+A3 are.
 
 ========  ============  =====================================  ==============  ===============  ===========  ======
 revision  block         made from                              ``SWAP_LATE``   fill bits        reset order  status
@@ -432,6 +437,8 @@ A0        ``dtu_enc4``  ..                                     yes             0
 A1        ``dtu_enc4``  A0                                     yes             s(12k + n)       first        issued
 A2        ``dtu_enc4``  A0                                     yes             0                fixed        issued
 A3        ``dtu_enc4``  A2                                     yes             s(12k + n)       fixed        held
+C0        ``dtu_enc4``  ..                                     yes             0                fixed        issued
+C1        ``dtu_enc4``  C0                                     yes             s(12k + n)       fixed        held
 ========  ============  =====================================  ==============  ===============  ===========  ======
 
 "First" is the behaviour of `Resets`_ with a transfer in the first cycle after ``ahb_hresetn`` rises passed to the

@@ -446,3 +446,122 @@ Each revision has its own sign-off configuration with its block's locked limits 
 (``signoff/dtu_enc_b2.toml``, ``signoff/dtu_enc4_a2.toml``). The targets are the respin's: at most 30 spare gates, no
 cell added, moved, removed or resized, the stage's netlist proved equal to its patched copy, an empty XOR of the layers
 below Metal1 against the start, and SIGNOFF PASS.
+
+Power recovery
+--------------
+
+Distribution points take their power from the subscriber lines, so revision C0 of ``dtu_enc4`` is a new mask set
+that cuts the derivative's power to at most 36.0 mW on the workload run at the typical corner, from A2's 40.92 mW, and
+changes nothing at the ports. Its function is A2's at every port and register and in every cycle: the swap-late flag
+and the reset-order fix are in its RTL, and the tail fill stays metal-programmable. C0 takes A0's place in the chip
+with the same top cell and ports. Revision C1 is the tail-fill stage on C0, built, signed off and held as A3 is.
+
+C0's sources are the frozen tree with ``eco/swap_late.patch``, ``eco/reset_order_fix.patch`` and
+``eco/power.patch`` applied in that order, at four lanes and with every module prefixed ``dtu_enc4_``
+(``build/enc4_c0``). The power patch changes RTL alone and leaves every line that ``eco/tail_fill.patch`` changes,
+with its context, as it is, so C1's copy applies the tail fill after it unchanged (``build/enc4_c1``).
+
+Budget
+~~~~~~
+
+A2's sign-off power on the workload, summed by kind (record 24), puts 17.2 mW in flops, 10.3 mW in the clock tree's
+buffers and wires, 8.1 mW in the memories, 3.4 mW in logic and 1.8 mW in the spare flops. A flop clocked on every
+edge takes 4.5 to 5 uW whether it loads or not, and one behind a closed gate about 0.1 uW. The measures therefore
+stop the clock of flops that load rarely, together with the tree below them, and of the spare flops.
+
+Register-bank gates
+~~~~~~~~~~~~~~~~~~~
+
+A bank that loads on an enable gets a clock gate of its own through the ``clock_gate`` wrapper, with ``scan_en`` on
+the test enable, and its registers lose their enable multiplexers. The gate's enable is the bank's old load
+condition, so every register loads in the same cycles as in A2 and keeps its name. A bank of fewer than about eight
+flops keeps its multiplexer. The patch adds 101 gates (117 with A2's 16), over 3,078 flops:
+
+=====================  ===============================================  =====  ===============================
+unit                   banks                                            gates  enable
+=====================  ===============================================  =====  ===============================
+configuration          status read data; code; parity, length and       7 a    the write, strobe or swap that
+                       count; swap target; symbol; active; shadow       lane   loads the bank
+tables                 word-0 copies of both tables, low and high       4 a    a copy write of that half, to
+                       halves                                           lane   the table not in use
+prefetch queue         each of the four entries; read word and count    5 a    a push to that entry; a read
+                                                                        lane
+mapper                 window low; window high; refill start and step;  6 a    the window's refill; the
+                       frame start; frame bytes; last entry             lane   frame's start
+RS encoder             parity register                                  1 a    ``!run | advance``: a byte
+                                                                        lane   taken, a parity byte shifted
+                                                                               out or the clear
+DFB writer             word address, byte lanes and data                1 a    ``run & taken``
+                                                                        lane
+AHB slave              address; read data                               2      the address phase taken; a
+                                                                               read answered
+bridge, AHB side       request address and data                         1      the request's launch
+bridge, core side      access; response data                            2      the access's start; the
+                                                                               start or the answer
+=====================  ===============================================  =====  ===============================
+
+The response data of the bridge's core side keeps its hold term behind a gate that opens on the start of an access
+or on the answer, since the exact load condition put a crossing on the gate's enable. Every enable is a function of
+registers with a reset and of ports, so that no gated clock is unknown after reset. The mapper's window enable comes
+from ``d_taken``, a register with a reset that takes table data, so it is known from reset on and follows the tables
+once they are written. Banks that load on nearly every edge keep the free clock: the tone output's skid, the
+queue's fetched word, the mapper's lead and end offsets, the status bits, the scrambler and fill states.
+
+The RS parity register still clocks on 92,160 of 108,959 lane-clock edges of the workload (review row P1), and its
+gate is kept for about 0.2 mW.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops of each region, at least eight on one clock, share one clock gate (``clock_gate_spare_CLOCK_N``)
+whose enable is a kept tie-low net (``clock_gate_spare_CLOCK_N_enable``) and whose test enable is ``scan_en``. They
+shift in scan and hold still otherwise. The regions come from halving each clock's spare flops until a region would
+hold fewer than eight: C0 has 44 regions on ``core_clk`` and one on ``ahb_clk``, of 8 to 15 flops. The tree builder
+puts a buffer below a gate where the slew needs one. A gate for a single flop would cost about as much as the flop's
+clock pin.
+
+The AHB half is fenced under its pins in the north strip, with a spare flop on ``ahb_clk`` in each cell of a 100 um
+grid over the fence and more beside any AHB register that is still farther than 75 um from one, so that every
+register of the AHB half has a spare flop on ``ahb_clk`` within 150 um in the final layout
+(``scripts/check_spare_reach.tcl``). The density rule and the 3% floor hold as in A0.
+
+A metal change that takes a spare flop moves its region gate's enable to a tie-high net made from a spare inverter
+whose input sits on a spare tie-low net, which counts as one spare gate, and clocks the whole region from then on.
+The trial stage on C0 (``flow/eco_spare_trial.tcl``, ``make c0-trial``, in ``build/c0_trial``) shows that edit on
+one spare flop of each clock. The timer reads a gate's output as the clock AND its enable, without the test enable,
+so the constraints hold those enables at 1 in both modes: the spare flops are timed as ``scan_en`` clocks them in
+shift and as a metal change that takes one will clock them in functional mode.
+
+Clock tree
+~~~~~~~~~~
+
+The SDC's fanout limit of 8 binds the tree's leaves before the slew limit does, and the kit has one size of clock
+gate, which cannot drive eight flops within the slew aimed at (0.2 ns at slow, about 0.12 ns at typical), so every
+gate drives its registers through leaf buffers. Each of the 162 gates starts a subtree of its own, which leaves some
+leaves part-filled. The tree builder gets a skew bound of 0.22 ns: with 0.15 ns it kept the whole bound back for
+routing and balanced the tree to no skew of its own, with more buffers and hold buffers.
+
+Outline, pins and trees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+C0's outline follows the derivative's rule on its own synthesized netlist, 1.6 times as tall as wide at 52% starting
+utilization, and is frozen at its first floorplan under the key ``dtu_enc4_c0``: 1,779.84 x 2,850.12 um, 51.9% over
+the core less the keep-out. The gates remove an enable multiplexer from each of 3,046 flops, so the die is 1.9% smaller
+than A0's. Pins keep A0's sides, order and grouping by interface and lane; their positions follow the smaller edges
+by the same rule. The keep-out, the power grid and the feed points follow their rules on the new outline, and the
+integration notes give C0's abstract.
+
+The reset and ``scan_en`` trees take the fewest levels of eight that their sinks need below a single root, with no
+repeaters: the 5,905 core-reset sinks and the 6,210 ``scan_en`` sinks five levels each (more than 8^4 = 4,096), the
+67 AHB-reset sinks three, under the input buffer of its port, so four in all. Their nets above the leaves are routed at six
+times the spacing on Metal4 and Metal5, so that none is in the router's crosstalk warnings (review row P4).
+
+Stages and checks
+~~~~~~~~~~~~~~~~~
+
+C0's netlist is proved equal to its own copy, and its copy to A2's copy register by register, each gate taken as its
+registers' enable (``make c0-equiv-a2``, review row P2). Its sign-off configuration ``signoff/dtu_enc4_c0.toml``
+includes the locked ``signoff/dtu_enc4_c0.limits.toml``, which holds the power goal and the workload's figures at
+A2's exactly. C1 is the tail-fill stage (``flow/eco_tail_fill.tcl``) on C0's final database, as the flow variant
+``c1``, after a comparison of the rebuilt C0 with its mask record, with ``signoff/dtu_enc4_c1.toml`` and a frozen table
+on C0.
