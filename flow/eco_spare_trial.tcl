@@ -134,10 +134,12 @@ foreach kind {nand2 inv} {
 say [format "%d unused spare flops, %d unused spare nand2 and %d unused spare inv" [llength $spare_flops] \
   [llength [dict get $spare_gates nand2]] [llength [dict get $spare_gates inv]]]
 
-# functional registers by clock
+# functional registers by clock, synchronizer stages aside, since a second load on a stage that may go
+# metastable would be a crossing of its own
 set registers {}
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] || [$inst findITerm D] eq "NULL" || [$inst findITerm Q] eq "NULL"
+  if { [string match spare_* [$inst getName]] || [string match *u_sync_* [$inst getName]]
+    || [string match u_core_reset.* [$inst getName]] || [$inst findITerm D] eq "NULL" || [$inst findITerm Q] eq "NULL"
     || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL" } {
     continue
   }
