@@ -30,13 +30,19 @@ A0          synthesis   swap-late, ``LANES`` = 4,    ``signoff/dtu_enc4.toml``  
 A1          A0          as A0, tail fill             ``signoff/dtu_enc4_a1.toml``      none
 A2          A0          as A0, reset-order fix       ``signoff/dtu_enc4_a2.toml``      ``runs/dtu_enc4_a2_masks.txt``
 A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml``      ``runs/dtu_enc4_a3_masks.txt``
+C0          synthesis   as A2, power                 ``signoff/dtu_enc4_c0.toml``      ``runs/dtu_enc4_c0_masks.txt``
+C1          C0          as C0, tail fill             ``signoff/dtu_enc4_c1.toml``      ``runs/dtu_enc4_c1_masks.txt``
 ==========  ==========  ===========================  ================================  ==============================
 
 The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
 whose state reads back in ``FILL``, with its outputs gated off in metal until a tail-fill stage turns them on. The
 base, B1, A0 and A1 keep the erratum that *Integration* gives under Clocks and resets, in which a transfer answered
 ERROR is performed. B2 and A2 follow the rule of *Interface*, section Reset order. B3 and A3 are held until the
-tail-fill amendment is approved, and a dash marks what this release does not give for them.
+tail-fill amendment is approved, and a dash marks what this release does not give for them. C0 is a new mask set of
+``dtu_enc4`` with A2's function and less power, from its own copy (``make c0-tree``: A2's patches and the power
+patch), synthesized, floorplanned and laid out anew, with ``signoff/dtu_enc4_c0.limits.toml`` as its locked limits: the
+derivative's, the power goal of 36.0 mW on the workload and the workload's figures held to A2's. C1 is the tail fill
+on C0, held as A3 is.
 
 ``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
 prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
@@ -82,6 +88,30 @@ those of runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is t
 come from runs 12, 15, 18 and 20 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record`` and
 ``build/signoff/enc4_a3-record`` among them), on the layouts that run 23 rebuilt byte for byte, and from the own
 checks on them.
+
+Power
+-----
+
+Sign-off's power on the workload (``+test=workload +seed=1``, typical corner, over the whole run), summed by kind
+with ``make power-breakdown``. A2's run is release 1.3's (record 24), C0's its run with ``--record`` (record 25).
+
+===================  ======  ======
+kind, mW             A2      C0
+===================  ======  ======
+flops                17.182  8.572
+clock buffers        10.280  3.783
+macros               8.100   8.100
+combinational cells  3.444   3.056
+spare cells          1.815   0.029
+spare clock gates    ..      0.076
+clock gates          0.038   0.210
+hold buffers         0.062   0.063
+total                40.922  23.889
+===================  ======  ======
+
+The register-bank gates take 8.6 mW off the flops and most of the clock tree's 6.5 mW; the spare-region gates take
+1.8 mW off the spare flops. Record 25 gives each measure against its estimate, the figures by unit, and C0's timing,
+area and cells against A2's.
 
 Timing by path group
 --------------------

@@ -79,6 +79,38 @@ dtu_enc4_a3,setup_slack_ns,1.43076
 dtu_enc4_a3,synth_cells,36910
 dtu_enc4_a3,timed_endpoints,32644
 dtu_enc4_a3,wire_length_um,3.35841e+06
+dtu_enc4_c0,bench_first_tone_cycles,2
+dtu_enc4_c0,bench_symbol_cycles,2049
+dtu_enc4_c0,bench_underruns,0
+dtu_enc4_c0,cell_area_um2,743423
+dtu_enc4_c0,core_area_um2,4.97539e+06
+dtu_enc4_c0,die_area_um2,5.07276e+06
+dtu_enc4_c0,excepted_endpoints,498
+dtu_enc4_c0,exceptions,11
+dtu_enc4_c0,hold_slack_ns,0.019256
+dtu_enc4_c0,max_delays_ns,8.695
+dtu_enc4_c0,period_ns,8.695
+dtu_enc4_c0,power_mw,23.8885
+dtu_enc4_c0,setup_slack_ns,0.39276
+dtu_enc4_c0,synth_cells,31317
+dtu_enc4_c0,timed_endpoints,32843
+dtu_enc4_c0,wire_length_um,2.95902e+06
+dtu_enc4_c1,bench_first_tone_cycles,2
+dtu_enc4_c1,bench_symbol_cycles,2049
+dtu_enc4_c1,bench_underruns,0
+dtu_enc4_c1,cell_area_um2,743423
+dtu_enc4_c1,core_area_um2,4.97539e+06
+dtu_enc4_c1,die_area_um2,5.07276e+06
+dtu_enc4_c1,excepted_endpoints,498
+dtu_enc4_c1,exceptions,11
+dtu_enc4_c1,hold_slack_ns,0.019266
+dtu_enc4_c1,max_delays_ns,8.695
+dtu_enc4_c1,period_ns,8.695
+dtu_enc4_c1,power_mw,23.9688
+dtu_enc4_c1,setup_slack_ns,0.392761
+dtu_enc4_c1,synth_cells,31304
+dtu_enc4_c1,timed_endpoints,32843
+dtu_enc4_c1,wire_length_um,2.95925e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
