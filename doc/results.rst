@@ -301,6 +301,20 @@ Closed items
   both simulators, and fail on the copies without the fix at 49 of 122 releases.
 - Seed 4's survivors 10, 12 and 106 proved equal to the unmutated RTL at their modules' ports on the base and on B2
   (run 22, ``make mutant-proofs``).
+- Revision C0, the power-recovery mask set (runs 24 and 25): SIGNOFF PASS with ``--record`` on the locked C0 limits,
+  23.889 mW on the workload against the goal of 36.0 mW and A2's 40.922 mW, with A2's workload figures (2,049, 2, 0).
+  C0's copy is proved equal to A2's copy register by register, each clock gate taken as its registers' enable, and
+  three wrong gate enables each fail that proof; its final netlist is proved equal to its own copy. Its outline
+  follows the derivative's rule on its own netlist (1,779.84 x 2,850.12 um) with A0's pins on the same sides in the
+  same order (``make c0-abstract-check``), no global-routing overflow, no reset-tree net in the router's crosstalk
+  warnings, every AHB register within 150 um of a spare flop on ``ahb_clk`` (at most 54.3 um), 364 spare flops behind
+  45 region gates, spares at 6.09% in every square wide enough, and every own check. The power breakdown fails on a
+  row it can't read and on a sum more than 1% from ``power_mw``, and sums C0's and A2's rows to 0.000%.
+- Revision C1 and the spare-flop trial (run 26): the tail fill on C0 after the start check against C0's record, no
+  spare cell used, an empty XOR against C0, its netlist equal to its own copy and not to C0's, fill paths from
+  sign-off's timing at least +1.790 ns of setup and +0.254 ns of hold, every own check and SIGNOFF PASS with
+  ``--record``. The trial takes a gated spare flop on each clock for 4 spare gates and 2 flops, clocked and timed,
+  with an empty XOR against C0.
 - Items of earlier releases: A0's trees and channel mouths (run 12), A1's tail fill (run 15), the ``FILL`` read at the
   last tone (run 14), the findings of release 1.0, and the tail-fill rule designed into the base.
 
@@ -354,5 +368,25 @@ Open items
 - The AHB scan chain is 107 flops (113 in the derivative), about 0.19 (0.15) of a core chain, against about a third
   in the plan.
 - Hold at the fast corner is +0.034 ns on the base, against +0.073 ns before the fill scrambler (run 5).
+- C0's worst setup slack is +0.393 ns, on the path-delay bound of ``core_rst_n`` to the reset synchronizer through 17
+  repair buffers, and its hold slack +0.019 ns, against A2's +1.431 and +0.044 ns (run 25). The tree builder's skew
+  bound of 0.22 ns, which saved buffers, hold buffers and 0.22 mW, costs hold margin at the fast corner.
+- C0's clock tree has 1,400 buffers against A2's 1,299 and 230 mm of clock wire at the tree stage: each of its 162
+  gates starts a subtree, which leaves part-filled leaves, and the kit's one clock-gate size drives no register
+  directly within the slew aimed at. The trees below closed gates are quiet, so the tree's power fell from 10.3 to
+  3.8 mW, but the tree is not the smallest that the slew limit allows.
+- C0's reset and ``scan_en`` trees each have a single root below their source. The AHB reset's root drives two
+  buffers under the port's input buffer, one level more than a tree rooted at that buffer would need (run 25).
+- The spare regions' clock gates have their enables tied low, and the timer does not read the test enable, so the
+  constraints hold those enables at 1 by case analysis in both modes. The spare flops are timed as if clocked in
+  functional mode, where they are still, which is pessimistic and is what a metal change that takes one makes true.
+- C0's register-bank gates and the spare-flop gates are not checked for glitches or enable timing by the equivalence
+  check (``control_rule: off``, ``clock_gates: as_enables``); sign-off's timing checks the gates' enable paths. The
+  proof of C0's copy against A2's holds ``scan_en`` at 0, so the gates' test enables are compared in no mode.
+- The flow's own power report reads a quiet flop's clock pin at the Liberty table's 21.5 fJ a cycle, against 43.1 fJ
+  in sign-off's per-instance power, and over-reads propagated logic; it compares stages only. The cause of the factor
+  of two was not looked into.
+- The trial stage has no branch for a second change in a region already enabled, and the trial layout had no
+  sign-off, scan or four-state run of its own on the final C0 (run 26).
 - The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
   It is not a standing check.
