@@ -95,7 +95,24 @@ short high-activity nets       none beyond the floorplan's     not separated; ea
 small hold repair              hold buffers' 0.06 mW           350 hold buffers at 0.063 mW, against 396 at 0.062
 =============================  ==============================  =====================================================
 
-The flow's own power report (``make power-report``) judged the tree settings at the clock-tree stage: clock network
+The flow's own power report (``make power-report``, each copy's own workload dump) judged the measures at placement
+and at the clock tree, against A0's layout with A2's dump (A2's layout is A0's below Metal1), in mW:
+
+=================  ===============  ===============  ===============  ===============
+group              A0, placement    C0, placement    A0, clock tree   C0, clock tree
+=================  ===============  ===============  ===============  ===============
+clock network      0.925            0.822            11.082           5.236
+registers          10.678           6.249            10.539           6.137
+combinational      6.509            6.309            6.345            6.071
+macros             8.101            8.101            8.101            8.101
+spares             1.067            0.840            1.053            0.750
+hold buffers       0                0                0.053            0.061
+total              27.281           22.322           37.173           26.357
+=================  ===============  ===============  ===============  ===============
+
+At placement the clock is ideal and only the gates count in the clock network. The report puts a register's clock pin
+at half sign-off's energy, so its register and spare figures fall by less than sign-off's, and it takes the spare
+region gates as open for part of the time. It also judged the tree settings at the clock-tree stage: clock network
 4.839 mW with the skew bound of 0.15 ns, 4.700 mW with 0.22 ns, and 4.780 mW without inverters. It counts each
 spare region gate as open for half the time, since its enable's activity is propagated, so it reads the spare
 trees at about 0.76 mW where sign-off's simulation gives 0.029 mW.
