@@ -162,6 +162,8 @@ Checks on C0
   four-state reset with no gated clock unknown, clock report (364 spare flops behind 45 gates judged with the gates
   open, skew 0.258 ns against 0.300), scan-enable timing (6,210 of 6,210 pins at both corners), reset and ``scan_en``
   trees, crosstalk (no net flagged with the extracted couplings; 48 with them taken ten times).
+- The spare-reach check (``make c0-spare-reach``, ``scripts/check_spare_reach.tcl``) failed on A0's final DEF, whose
+  spare flops take the clock of most flops in their square: 103 of 105 AHB registers out of reach.
 - The crosstalk target fails on a flagged net: with a list holding one reset-tree net it stopped with ``c0-crosstalk:
   FAIL, 1 reset or scan_en nets flagged``.
 - Global routing: no overflow in the final congestion report.
