@@ -135,10 +135,13 @@ signoff-run:
 # the picture's dates so that an equal layout gives an equal file.
 .PHONY: pictures
 
-pictures: runs/layout.png runs/layout_dtu_enc4.png
+pictures: runs/layout.png runs/layout_dtu_enc4.png runs/layout_dtu_enc4_c0.png
 
 runs/layout.png: $(LAYOUT_HOME)/eco.png
 	convert $< -resize 360x557 -strip $@
 
 runs/layout_dtu_enc4.png: enc4-picture
 	convert build/flow4/eco.png -resize 400x640 -strip $@
+
+runs/layout_dtu_enc4_c0.png: c0-picture
+	convert $(C0_LAYOUT_HOME)/eco.png -resize 400x640 -strip $@

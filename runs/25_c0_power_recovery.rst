@@ -8,6 +8,10 @@ the feed points of C0's final DEF, which wrote the rows ``dtu_enc4_c0`` of ``run
 bench, synthesis and equivalence figures come from the same sources, run beside it. A2's figures are those of record
 24 (the release 1.3 build).
 
+``runs/layout_dtu_enc4_c0.png`` is C0's final layout after its ECO stage (``make pictures``): the outline is A0's
+plan at 1,779.84 x 2,850.12 um, with lane 0 stacked beside the keep-out, lanes 1 to 3 with the DFB at the west and
+the tables side by side, and the AHB half fenced at the top.
+
 Verdict: ``SIGNOFF PASS dtu_enc4_c0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Power on
 the workload (``+test=workload +seed=1``, typical corner, whole run): **23.889 mW** against the goal of 36.0 mW and
 A2's 40.922 mW, 41.6% less. The workload's figures are A2's: symbol 2,049 cycles, first tone 2, no underrun.
