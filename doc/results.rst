@@ -257,9 +257,10 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
 - For B1, the testbench of both patched copies and their design descriptions.
 - For the derivative, sign-off's lock, design and bench on its sources, the module-name check, synthesis, placement
   with the floorplan and scan checks, the equivalence of the placed netlist and the early sign-off.
-- For A1, B2, B3, A2 and A3, sign-off's lock, design and bench on each patched copy.
+- For A1, B2, B3, A2, A3, C0 and C1, sign-off's lock, design and bench on each patched copy.
 
-It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
+It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
+the release 1.4 build. It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
 the release build (run 23), and in 16 minutes 33 seconds at commit da6c99e. Release 1.2's commit 0d457cd passed its 23
 steps in 11 minutes 22 seconds (run 19).
 
