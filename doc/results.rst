@@ -387,7 +387,8 @@ Open items
 - The flow's own power report reads a quiet flop's clock pin at the Liberty table's 21.5 fJ a cycle, against 43.1 fJ
   in sign-off's per-instance power, and over-reads propagated logic; it compares stages only. The cause of the factor
   of two was not looked into.
-- The trial stage has no branch for a second change in a region already enabled, and the trial layout had no
-  sign-off, scan or four-state run of its own on the final C0 (run 26).
+- The trial stage has no branch for a second change in a region already enabled. Its layout passed sign-off's timing,
+  electrical, frozen, constrained and clock checks, scan shift, four-state reset and equivalence with C0's copy
+  (``make c0-trial-checks``), but no whole sign-off (run 26).
 - The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
   It is not a standing check.

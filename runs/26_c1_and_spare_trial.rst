@@ -63,6 +63,9 @@ Cost against the 30-gate rule: enabling a region takes one spare gate (the inver
 itself takes what its logic needs, here one NAND a flop: 4 gates and 2 flops for the two clocks. Once enabled, the
 region clocks all its flops, 9 on ``core_clk`` and 8 on ``ahb_clk`` here, at about 5 uW each at 115 MHz by record
 24's per-flop figure, so about 45 uW and about 17 uW on the 50 MHz ``ahb_clk``. A later change in the same region
-takes no further gate for the enable; the stage has no branch for that yet. Sign-off of the trial, its scan-shift
-and four-state simulations and its equivalence were not run in this record; an earlier run of the stage on a
-preliminary C0 layout passed sign-off's ``slack``, ``electrical`` and ``frozen`` checks with every cell kept.
+takes no further gate for the enable; the stage has no branch for that yet. ``make c0-trial-checks`` (added after release 1.4's commit) then checked the trial's layout: sign-off's
+``slack``, ``electrical``, ``frozen``, ``constrained`` and ``clocks`` on a configuration made from C0's with the
+trial's layout and a frozen table on C0 (``SIGNOFF PARTIAL``, 5 passed, none failed: no cell added, moved, removed or
+resized), the scan-shift simulation through the 9 chains (PASS, 4,644 shift cycles), the four-state reset simulation
+(PASS) and the trial's netlist against C0's copy (exit 0). The rest of sign-off (power, DRC, LVS and the others) was
+not run on the trial.

@@ -25,7 +25,8 @@ be performed when the two resets are released close together (*Integration*, sec
 
 **Release 1.4**, with C0 and C1, is commit 1af10fa. Its clean build (`make signoff` from a clean clone) has not ended
 at the time of this commit, so C0's and C1's figures below are those of their runs with `--record` (runs 25 and 26),
-and the last release that passed whole is 1.3.
+and the last release that passed whole is 1.3. Later commits change documents, run records, the README, the pictures'
+make rule and the spare-flop trial's own checks (`make c0-trial-checks`), which the release does not run.
 
 **Release 1.3** is commit 09a805f (run 23 of *Runs*). `make signoff` from a clean clone of it rebuilt all nine
 revisions, B3 and A3 included, to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own
