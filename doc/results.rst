@@ -58,7 +58,13 @@ straps and the keep-out. Pins are not drawn. The derivative's picture shows lane
 Releases
 --------
 
-Release 1.3 is commit 09a805f (run 23). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+Release 1.4 is commit 1af10fa (run 27). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+B2, B3, A0, A1, A2, A3, C0 and C1 to GDS and views, and gave SIGNOFF PASS on all eleven configurations with the
+release bars. Every own check passed, every XOR was empty (C1 against C0 and the trial against C0 among them), and the
+rebuilds equalled their records byte for byte, C0's and C1's included. The run took 178 minutes 44
+seconds.
+
+Release 1.3 was commit 09a805f (run 23). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
 B2, B3, A0, A1, A2 and A3 to GDS and views, and gave SIGNOFF PASS on all nine configurations with the release bars.
 Every own check passed, the nine XORs (both B1 stages against the base, B2 against B1 stage 1, B3 against B2 and the
 base, A1 and A2 against A0, A3 against A2 and A0) were empty, and the rebuilds of the base, B1 stage 1, B2, B3, A0, A2
@@ -70,7 +76,7 @@ Each revision was also signed off alone with ``--record``. Those runs include th
 release run leaves out above 10,000 cells.
 
 ==========  ==========================  ========================  ========================================
-revision    release 1.3 build (run 23)  run with ``--record``     commit of that run
+revision    release 1.4 build (run 27)  run with ``--record``     commit of that run
 ==========  ==========================  ========================  ========================================
 base        PASS, 30 passed             run 6, PASS, 29 passed    RTL 1ac4849, layout scripts ae65e1f
 B1 stage 1  PASS, 31 passed             run 7, PASS, 30 passed    stage scripts 82d660b, patch 1186406
@@ -81,13 +87,15 @@ A0          PASS, 30 passed             run 12, PASS, 29 passed   fc680b2
 A1          PASS, 31 passed             run 15, PASS, 30 passed   aa224a6
 A2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
 A3          PASS, 31 passed             run 20, PASS, 30 passed   configuration 7959e18, sources 4abb997
+C0          PASS, 30 passed             run 25, PASS, 29 passed   configuration 504389e, layout 59fe973
+C1          PASS, 31 passed             run 26, PASS, 30 passed   configuration 4b2509b
 ==========  ==========================  ========================  ========================================
 
-The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 23, whose base and B1 layouts are
+The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 27, whose base and B1 layouts are
 those of runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is that of run 20. Those of ``dtu_enc4``
-come from runs 12, 15, 18 and 20 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record`` and
-``build/signoff/enc4_a3-record`` among them), on the layouts that run 23 rebuilt byte for byte, and from the own
-checks on them.
+come from runs 12, 15, 18, 20, 25 and 26 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record``,
+``build/signoff/enc4_a3-record``, ``build/signoff/enc4_c0_record`` and ``build/signoff/enc4_c1_record`` among them), on
+the layouts that run 27 rebuilt byte for byte, and from the own checks on them.
 
 Power
 -----
@@ -267,9 +275,9 @@ steps in 11 minutes 22 seconds (run 19).
 Closed items
 ------------
 
-- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2 and A3, with the release bars,
-  in one ``make signoff`` from a clean clone (run 23), and the sign-off of every revision with ``--record`` (runs 6 to
-  8, 12, 15, 18 and 20). ``signoff lock`` passes with both blocks' locked limits.
+- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2, A3, C0 and C1, with the
+  release bars, in one ``make signoff`` from a clean clone (run 27), and the sign-off of every revision with
+  ``--record`` (runs 6 to 8, 12, 15, 18, 20, 25 and 26). ``signoff lock`` passes with both blocks' locked limits.
 - The reset-order fix (runs 17 and 18). *Interface*, section Reset order, states the rule, the response and wait of a
   transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
   release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and the

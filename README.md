@@ -23,28 +23,26 @@ be performed when the two resets are released close together (*Integration*, sec
 
 ## Release
 
-**Release 1.4**, with C0 and C1, is commit 1af10fa. Its clean build (`make signoff` from a clean clone) has not ended
-at the time of this commit, so C0's and C1's figures below are those of their runs with `--record` (runs 25 and 26),
-and the last release that passed whole is 1.3. Later commits change documents, run records, the README, the pictures'
-make rule and the spare-flop trial's own checks (`make c0-trial-checks`), which the release does not run.
+**Release 1.4** is commit 1af10fa (run 27 of *Runs*). `make signoff` from a clean clone of it rebuilt all eleven
+revisions, C0 and C1 included, to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own
+check, empty XORs against each start and against the first masks, and rebuilds equal to the checksum records
+(178 min 44 s). C0 is the derivative's new mask set with A2's function and 23.89 mW on the workload
+against the goal of 36.0 mW; C1 is held as A3 is. Later commits change documents, run records, the README, the
+pictures' make rule and the spare-flop trial's own checks (`make c0-trial-checks`), which the release does not run.
 
-**Release 1.3** is commit 09a805f (run 23 of *Runs*). `make signoff` from a clean clone of it rebuilt all nine
-revisions, B3 and A3 included, to GDS and views, and gave SIGNOFF PASS on each with the release bars, every own
-check, empty XORs against each start and against the first masks, and rebuilds equal to the checksum records. Later
-commits change only documents, run records and the README. B3 and A3 are held until the tail-fill amendment is
-approved (*Integration*, section Revisions B3 and A3).
+Release 1.3 was commit 09a805f (run 23). B3, A3 and C1 are held until the tail-fill amendment is approved
+(*Integration*, sections Revisions B3 and A3, Revisions C0 and C1).
 
 ## Targets and results
 
-The sign-off figures of `dtu_enc` are from the release 1.3 build, and those of `dtu_enc4` from its runs with
-`--record` (runs 12, 15, 18 and 20) on layouts that the release build rebuilt byte for byte, and runs 25 and 26 for C0
-and C1. C0's worst setup group is the path-delay bound on `core_rst_n`; on `core_clk` it has +1.552 ns. *Results* gives the run and
+The sign-off figures of `dtu_enc` are from the release 1.4 build, and those of `dtu_enc4` from its runs with
+`--record` (runs 12, 15, 18, 20, 25 and 26) on layouts that the release build rebuilt byte for byte. C0's worst setup group is the path-delay bound on `core_rst_n`; on `core_clk` it has +1.552 ns. *Results* gives the run and
 commit of every figure, and the detail. Synthesized cells of a metal revision are its patched copy's, and a dash marks
 a figure that this release does not give.
 
 | target | specification | base | B1 stage 1 | B1 | B2 | B3 | A0 | A1 | A2 | A3 | C0 | C1 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS, `--record` | PASS, `--record` |
+| sign-off, release 1.4 build | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | setup at slow, 1.08 V 125 C, 5% OCV | 8.695 ns, 260 ps uncertainty | +1.162 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.163 ns | +1.431 ns | +1.431 ns | +1.431 ns | +1.431 ns | +0.393 ns | +0.393 ns |
 | hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.034 ns | +0.044 ns | +0.044 ns | +0.044 ns | +0.044 ns | +0.019 ns | +0.019 ns |
 | port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met | met | met | met | met | met | met |
@@ -71,8 +69,8 @@ a figure that this release does not give.
 ## Status
 
 Closed:
-- SIGNOFF PASS on all nine revisions in one `make signoff` from a clean clone of release 1.3 (run 23), and on every
-  revision with `--record`, B3 and A3 in run 20.
+- SIGNOFF PASS on all eleven revisions in one `make signoff` from a clean clone of release 1.4 (run 27), and on every
+  revision with `--record`, C0 and C1 in runs 25 and 26.
 - B3 and A3, the tail fill after the reset-order fix, built and signed off and held: start checks against B2's and
   A2's checksum records, no spare cell used, XORs empty against their starts and against the first masks, their own
   checksums recorded.
@@ -108,7 +106,6 @@ Open (the main items, which *Results*, section Open items, lists in full):
   slack +0.019 ns. Its clock tree has more buffers than A0's (1,400 against 1,299): the gates split the leaves, and
   the one clock-gate size of the kit drives no register directly. The flow's own power report reads a quiet flop's clock
   pin at half sign-off's energy, the Liberty table's figure; the cause was not looked into.
-- Release 1.4's clean build has not ended at this commit.
 - The cell count is over the estimate, at three lanes. DRC leaves out density and sees the SRAMs as black boxes, and
   release runs leave out the kit's extra rules.
 - The AHB scan chain is shorter than planned, and the base's hold slack fell with the fill scrambler.
