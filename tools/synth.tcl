@@ -39,7 +39,12 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     set parameters [list -parameter LANES=$::env(LANES)]
 }
 read_rtl -top $top {*}$parameters {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# the functional constraints, or a speed grade's
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis times its cells 5% later than the constraints' late derate, to leave room for what placement and
 # the clock tree lose.

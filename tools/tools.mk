@@ -10,6 +10,8 @@ SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # synthesis
 SYNTH_DIR := build/synth
+# constraints that synthesis times to: the functional mode, or a speed grade's
+SYNTH_SDC ?= constraints/func.sdc
 SYNTH_TOP ?= dtu_enc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
@@ -17,10 +19,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).kinds.txt
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(SYNTH_SOURCES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_SOURCES)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	LANES=$(LANES) SYNTH_TOP=$(SYNTH_TOP) gatesyn --run-record $(SYNTH_DIR)/$(SYNTH_TOP).run.json tools/synth.tcl \
+	LANES=$(LANES) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) gatesyn --run-record $(SYNTH_DIR)/$(SYNTH_TOP).run.json tools/synth.tcl \
 		$(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 || { tail -n 20 $(SYNTH_DIR)/$(SYNTH_TOP).log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/$(SYNTH_TOP).log
 
