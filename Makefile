@@ -18,6 +18,7 @@ include eco/power.mk
 include eco/power_layout.mk
 include eco/power_c1.mk
 include eco/spare_trial.mk
+include eco/speed.mk
 include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk

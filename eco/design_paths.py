@@ -33,6 +33,22 @@ def strip(path, folder):
     return path[len(folder) + 1:]
 
 
+# A speed grade runs its clock at another period: the description's clock, and the testbench's +period_ns on
+# every run, so that the bench drives the core clock at it.
+def set_period(design, port, period_ns):
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        sys.exit(f"{len(clocks)} clocks on port {port}, expected one")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period_ns)
+    runs = []
+    for plusargs in design["bench"]["plusargs"]:
+        if "+period_ns=" in plusargs:
+            sys.exit(f"run '{plusargs}' already sets a period")
+        runs.append(f"{plusargs} +period_ns={period_ns}")
+    design["bench"]["plusargs"] = runs
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -42,6 +58,10 @@ def main():
     list_command = commands.add_parser("list", help="RTL files inside the copy, or the bench's run names")
     list_command.add_argument("design")
     list_command.add_argument("what", choices=["files", "runs"])
+    period_command = commands.add_parser("period", help="set the core clock's period, in the clocks and on every bench run")
+    period_command.add_argument("design")
+    period_command.add_argument("port")
+    period_command.add_argument("period_ns")
     arguments = parser.parse_args()
 
     path = pathlib.Path(arguments.design)
@@ -50,6 +70,10 @@ def main():
     if arguments.command == "rebase":
         folder = arguments.folder.rstrip("/")
         path.write_text(json.dumps(rebase(design, folder), indent=2) + "\n")
+        return
+
+    if arguments.command == "period":
+        path.write_text(json.dumps(set_period(design, arguments.port, arguments.period_ns), indent=2) + "\n")
         return
 
     folder = str(path.parent)
