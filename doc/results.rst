@@ -35,14 +35,17 @@ C1          C0          as C0, tail fill             ``signoff/dtu_enc4_c1.toml`
 ==========  ==========  ===========================  ================================  ==============================
 
 The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
-whose state reads back in ``FILL``, with its outputs gated off in metal until a tail-fill stage turns them on. The
-base, B1, A0 and A1 keep the erratum that *Integration* gives under Clocks and resets, in which a transfer answered
-ERROR is performed. B2 and A2 follow the rule of *Interface*, section Reset order. B3 and A3 are held until the
-tail-fill amendment is approved, and a dash marks what this release does not give for them. C0 is a new mask set of
-``dtu_enc4`` with A2's function and less power, from its own copy (``make c0-tree``: A2's patches and the power
-patch), synthesized, floorplanned and laid out anew, with ``signoff/dtu_enc4_c0.limits.toml`` as its locked limits: the
-derivative's, the power goal of 36.0 mW on the workload and the workload's figures held to A2's. C1 is the tail fill
-on C0, held as A3 is.
+whose state reads back in ``FILL``, with its outputs gated off in metal until a tail-fill stage turns them on. B1 adds
+the sticky ``SWAP_LATE`` flag to the base in stage 1 and the tail fill in stage 2. Should the tail-fill rule not be
+approved, the layout after stage 1 is B1. The base, B1, A0 and A1 keep the erratum that *Integration* gives under
+Clocks and resets, in which a transfer answered ERROR is performed. B2 and A2 follow the rule of *Interface*, section
+Reset order. B3 and A3 are held until the tail-fill amendment is approved. C0 is a new mask set of ``dtu_enc4`` with
+A2's function and less power, from its own copy (``make c0-tree``: A2's patches and the power patch), synthesized,
+floorplanned and laid out anew, with ``signoff/dtu_enc4_c0.limits.toml`` as its locked limits: the derivative's, the
+power goal of 36.0 mW on the workload and the workload's figures held to A2's. C0 draws 41.6% less power than A2 on
+the workload, from clock gates on register banks that load rarely and on the spare flops. C1 is the tail fill on C0,
+held as A3 is. D0, a speed grade of ``dtu_enc4`` with C0's function and ``core_clk`` at 140 MHz (7.142 ns), and D1,
+its tail fill, to be held as C1 is, are being built and have no figures here yet.
 
 ``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
 prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
@@ -61,8 +64,9 @@ Releases
 Release 1.4 is commit 1af10fa (run 27). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
 B2, B3, A0, A1, A2, A3, C0 and C1 to GDS and views, and gave SIGNOFF PASS on all eleven configurations with the
 release bars. Every own check passed, every XOR was empty (C1 against C0 and the trial against C0 among them), and the
-rebuilds equalled their records byte for byte, C0's and C1's included. The run took 178 minutes 44
-seconds.
+rebuilds equalled their records byte for byte, C0's and C1's included. The run took 178 minutes 44 seconds. Later
+commits change documents, run records, the README, the pictures' make rule and the spare-flop trial's own checks
+(``make c0-trial-checks``), which the release does not run.
 
 Release 1.3 was commit 09a805f (run 23). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
 B2, B3, A0, A1, A2 and A3 to GDS and views, and gave SIGNOFF PASS on all nine configurations with the release bars.
@@ -91,11 +95,42 @@ C0          PASS, 30 passed             run 25, PASS, 29 passed   configuration 
 C1          PASS, 31 passed             run 26, PASS, 30 passed   configuration 4b2509b
 ==========  ==========================  ========================  ========================================
 
-The sign-off figures of ``dtu_enc`` in the README's table of targets come from run 27, whose base and B1 layouts are
-those of runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is that of run 20. Those of ``dtu_enc4``
-come from runs 12, 15, 18, 20, 25 and 26 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record``,
-``build/signoff/enc4_a3-record``, ``build/signoff/enc4_c0_record`` and ``build/signoff/enc4_c1_record`` among them), on
-the layouts that run 27 rebuilt byte for byte, and from the own checks on them.
+Figures by revision
+-------------------
+
+The sign-off figures of ``dtu_enc`` in the README and below come from run 27, whose base and B1 layouts are those of
+runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is that of run 20. Those of ``dtu_enc4`` come from
+runs 12, 15, 18, 20, 25 and 26 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record``,
+``build/signoff/enc4_a3-record``, ``build/signoff/enc4_c0_record`` and ``build/signoff/enc4_c1_record`` among them),
+on the layouts that run 27 rebuilt byte for byte, and from the own checks on them.
+
+Every revision gave SIGNOFF PASS in run 27, met the port budgets, had no DRC violation and a clean LVS, passed the
+floorplan check (keep-out, pin sides and layers), and gave the workload's figures 2,049, 2 and 0 (symbol cycles,
+first tone cycles and underruns) and coverage of 100% of lines and 99.7% of branches. A metal revision keeps its
+mask set's die and placed cells. Synthesized cells of a metal revision are its patched copy's. Setup is at slow and
+hold at fast, power is on the workload at the typical corner, and mutants are all and control.
+
+==========  ===  =========  =========  ======  ========  ========  ==================  ==========
+revision    run  setup      hold       skew    IR drop   power     cells, synthesized  mutants
+                                                                   and placed
+==========  ===  =========  =========  ======  ========  ========  ==================  ==========
+base        27   +1.162 ns  +0.034 ns  63 ps   0.048%    30.98 mW  27,785, 36,304      90%, 100%
+B1 stage 1  27   +1.163 ns  +0.034 ns  63 ps   0.048%    30.98 mW  27,832, 36,304      90%, 100%
+B1          27   +1.163 ns  +0.034 ns  63 ps   0.048%    31.03 mW  27,876, 36,304      100%, 100%
+B2          27   +1.163 ns  +0.034 ns  63 ps   0.048%    30.98 mW  27,948, 36,304      90%, 100%
+B3          27   +1.163 ns  +0.034 ns  63 ps   0.048%    31.03 mW  27,942, 36,304      100%, 100%
+A0          12   +1.431 ns  +0.044 ns  148 ps  0.065%    40.92 mW  36,927, 48,154      90%, 100%
+A1          15   +1.431 ns  +0.044 ns  148 ps  0.065%    41.00 mW  37,835, 48,154      93%, 100%
+A2          18   +1.431 ns  +0.044 ns  148 ps  0.065%    40.92 mW  37,129, 48,154      90%, 100%
+A3          20   +1.431 ns  +0.044 ns  148 ps  0.065%    41.00 mW  36,910, 48,154      93%, 100%
+C0          25   +0.393 ns  +0.019 ns  152 ps  0.078%    23.89 mW  31,317, 42,714      90%, 100%
+C1          26   +0.393 ns  +0.019 ns  152 ps  0.078%    23.97 mW  31,304, 42,714      93%, 100%
+==========  ===  =========  =========  ======  ========  ========  ==================  ==========
+
+C0's worst setup group is the path-delay bound on ``core_rst_n``, and on ``core_clk`` it has +1.552 ns (run 25). The
+spares are 5.97% of cell area on the base, with a cluster in every 100 um square, and 5.70% on A0 and 6.09% on C0,
+with a cluster in every square wide enough. The metal stages, their fill paths, the release-order sweep and the
+crosstalk check are given by revision in Metal stages.
 
 Power
 -----
@@ -212,48 +247,53 @@ growth                                                                        8,
 Metal stages
 ------------
 
-Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18 and 20). Its equivalence is the
+Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18, 20 and 26). Its equivalence is the
 stand-alone proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
-b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``), which passes on exit 0 alone.
-B2's and A2's netlists are also held against the copies without the fix (``make b2-equiv-unpatched``, ``make
-enc4-a2-equiv-unpatched``), and B3's and A3's against the copies without the tail fill (``make b3-equiv-b2``, ``make
-enc4-a3-equiv-a2``), which must not prove. The frozen check of B1's two stages counts cells added, moved and removed,
-and that of A1, B2, B3, A2 and A3 resized cells as well. The scan check of B2 counts 11 gates and 4 flops used, those
-of B1 stage 1 and B2 together, and that of B3 the same, since B3's stage uses no spare cell.
+b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``, ``make c1-equiv``), which passes
+on exit 0 alone. B2's and A2's netlists are also held against the copies without the fix (``make b2-equiv-unpatched``,
+``make enc4-a2-equiv-unpatched``), and B3's, A3's and C1's against the copies without the tail fill (``make
+b3-equiv-b2``, ``make enc4-a3-equiv-a2``, ``make c1-equiv-c0``), which must not prove. The frozen check of B1's two
+stages counts cells added, moved and removed, and that of A1, B2, B3, A2, A3 and C1 resized cells as well. No stage
+added, moved, removed or resized a cell. A stage may use at most 30 spare gates. The scan check of B2 counts 11 gates
+and 4 flops used, those of B1 stage 1 and B2 together, and that of B3 the same, since B3's stage uses no spare cell.
 
-============================  ================  ===============  =================  =================  ===============  =================  =================
-figure                        B1 stage 1        B1               B2                 B3                 A1               A2                 A3
-============================  ================  ===============  =================  =================  ===============  =================  =================
-spares used by the stage      9 gates, 3 flops  none             2 gates, 1 flop    none               none             3 gates, 1 flop    none
-cells added, moved, removed   none              none             none               none               none             none               none
-or resized
-nets rerouted                 31                41               6                  10                 14               37                 14
-XOR below Metal1              56 layers equal   56 layers equal  56 layers equal    56 layers equal    56 layers equal  56 layers equal    56 layers equal
-                              to the base       to the base      to B1 stage 1      to B2 and to the   to A0            to A0              to A2 and to A0
-                                                                                    base
-netlist against its own copy  equal, exit 0     equal, exit 0    equal, exit 0      equal, exit 0      equal, exit 0    equal, exit 0      equal, exit 0
-netlist against the copy                                         not proved, exit   not proved, exit                    not proved, exit   not proved, exit
-below it                                                         1                  2                                   1                  2
-============================  ================  ===============  =================  =================  ===============  =================  =================
+==========  ================  ========  ==================  ===============  ===================
+stage       spares used       nets      XOR below Metal1,   netlist against  netlist against the
+                              rerouted  56 layers equal to  its own copy     copy below it
+==========  ================  ========  ==================  ===============  ===================
+B1 stage 1  9 gates, 3 flops  31        the base            equal, exit 0
+B1          none              41        the base            equal, exit 0
+B2          2 gates, 1 flop   6         B1 stage 1          equal, exit 0    not proved, exit 1
+B3          none              10        B2 and the base     equal, exit 0    not proved, exit 2
+A1          none              14        A0                  equal, exit 0
+A2          3 gates, 1 flop   37        A0                  equal, exit 0    not proved, exit 1
+A3          none              14        A2 and A0           equal, exit 0    not proved, exit 2
+C1          none              13        C0                  equal, exit 0    not proved, exit 2
+==========  ================  ========  ==================  ===============  ===================
 
-The fill paths run from each lane's fill scrambler to the tone output register. Base timing sees them as constant, so
-the base's and A0's figures are the what-if report with the fill enables taken as 1: +5.116 ns of setup at slow and
-+0.546 ns of hold at fast on the base (runs 6 and 11), and +5.246 ns and +0.492 ns on A0 (run 12). In B1, A1, B3 and
-A3 they are live. The stages' own reports give +5.84 ns and +0.61 ns for B1 (run 8), +5.683 ns and +0.478 ns for A1
-(run 15), +5.844 ns and +0.613 ns for B3 and +5.683 ns and +0.478 ns for A3 (run 20). Sign-off's own timing bounds
-them from below by the least slack at the tone register's D pins (``scripts/fill_path_signoff.py``): +1.936 ns and
-+0.212 ns on B1 and B3, +1.889 ns and +0.260 ns on A1 and A3 (runs 19 and 20). B1 stage 1, B2 and A2 keep them
-constant, and the what-if was not run on A2.
+The fill paths run from each lane's fill scrambler to the tone output register, and must keep at least 1 ns of setup
+at slow and 0 of hold at fast. Base timing sees them as constant, so the base's and A0's figures are the what-if
+report with the fill enables taken as 1: +5.116 ns of setup at slow and +0.546 ns of hold at fast on the base (runs 6
+and 11), and +5.246 ns and +0.492 ns on A0 (run 12). In B1, A1, B3, A3 and C1 they are live. The stages' own reports
+give +5.84 ns and +0.61 ns for B1 (run 8), +5.683 ns and +0.478 ns for A1 (run 15), +5.844 ns and +0.613 ns for B3
+and +5.683 ns and +0.478 ns for A3 (run 20), and +5.123 to +6.050 ns and +0.682 to +0.926 ns by lane for C1 (run 26).
+Sign-off's own timing bounds them from below by the least slack at the tone register's D pins
+(``scripts/fill_path_signoff.py``): +1.936 ns and +0.212 ns on B1 and B3, +1.889 ns and +0.260 ns on A1 and A3 (runs
+19 and 20), and +1.790 ns and +0.254 ns on C1 (run 26). B1 stage 1, B2, A2 and C0 keep them constant, and the what-if
+was not run on A2.
 
 The release-order sweep moves the release of ``ahb_hresetn`` across that of ``core_rst_n`` from 60 ns before to 60 ns
-after, in steps of 1 ns (121 offsets). Without the fix it fails at 41 offsets on B1 stage 1 and A0, and with the fix
-at none on B2 and A2, in Verilator and in the simulator (run 17, testbench of commit 48a7338). The base and B1 have
-the bridge of B1 stage 1, and A1 that of A0, so the sweep was not run on them. ``make reset-order-sweep`` and ``make
-reset-order-workaround`` passed again at commit 06434ea.
+after, in steps of 1 ns (121 offsets), and must fail at none. Without the fix it fails at 41 offsets on B1 stage 1
+and A0, and with the fix at none on B2 and A2, in Verilator and in the simulator (run 17, testbench of commit
+48a7338). B3 and A3 fail at none in the combined reset run (run 21), and C0 and C1, whose copies hold the same run in
+their bench, at none in sign-off's bench (runs 25 and 26). The base and B1 have the bridge of B1 stage 1, and A1 that
+of A0, so the sweep was not run on them. ``make reset-order-sweep`` and ``make reset-order-workaround`` passed again at
+commit 06434ea.
 
 ``make crosstalk-report`` reruns the router's crosstalk check on a routed layout's extracted parasitics (runs 18 and
 20). It flags no reset-tree net on the base, B1 stage 1, B2, B3, A0, A2 or A3. At twice the couplings it flags three
-repeater nets of A0's core-reset tree, which A2 spaces, and none on the others. It was not run on B1 or A1.
+repeater nets of A0's core-reset tree, which A2 spaces, and none on the others. C0's and C1's own checks flag no net,
+and 48 with the couplings taken ten times (runs 25 and 26). It was not run on B1 or A1.
 
 CI
 --
@@ -330,6 +370,7 @@ Closed items
 Open items
 ----------
 
+- Revisions D0 and D1 are being built, and no figure of theirs is given yet.
 - Erratum of the base, B1, A0 and A1. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises
   can be answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after
   ``ahb_hresetn`` (run 17). *Integration* gives the workaround, and these revisions keep the fault.
