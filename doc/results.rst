@@ -433,9 +433,11 @@ Open items
 - C0's register-bank gates and the spare-flop gates are not checked for glitches or enable timing by the equivalence
   check (``control_rule: off``, ``clock_gates: as_enables``); sign-off's timing checks the gates' enable paths. The
   proof of C0's copy against A2's holds ``scan_en`` at 0, so the gates' test enables are compared in no mode.
-- The flow's own power report reads a quiet flop's clock pin at the Liberty table's 21.5 fJ a cycle, against 43.1 fJ
-  in sign-off's per-instance power, and over-reads propagated logic; it compares stages only. The cause of the factor
-  of two was not looked into.
+- The flow's own power report reads a quiet flop's clock pin at 21.2 fJ a cycle, against 42.7 fJ in sign-off's
+  per-instance power, because the router counts a pin's internal power group without a ``when`` condition only where
+  no condition holds, and sign-off's OpenROAD counts it at every transition on top of the conditional groups (run 29).
+  On the same activity the report's flops read 3.36 mW under OpenROAD's on C0's placement and 3.29 mW on the final
+  layout. The report also over-reads propagated logic, so it compares stages only.
 - The trial stage has no branch for a second change in a region already enabled. Its layout passed sign-off's timing,
   electrical, frozen, constrained and clock checks, scan shift, four-state reset and equivalence with C0's copy
   (``make c0-trial-checks``), but no whole sign-off (run 26).

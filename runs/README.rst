@@ -33,6 +33,7 @@ run  record                                     stage reached  WNS       TNS    
 25   C0: power-recovery mask set                sign-off       +0.393    0       +0.019  0         0      743,423
 26   C1 on C0; spare-flop trial                 sign-off       +0.393    0       +0.019  0         0      743,423
 27   Release 1.4 build                          sign-off       +0.393    0       +0.019  0         0      743,423
+29   Flow power report against sign-off         power          ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
