@@ -33,6 +33,7 @@ run  record                                     stage reached  WNS       TNS    
 25   C0: power-recovery mask set                sign-off       +0.393    0       +0.019  0         0      743,423
 26   C1 on C0; spare-flop trial                 sign-off       +0.393    0       +0.019  0         0      743,423
 27   Release 1.4 build                          sign-off       +0.393    0       +0.019  0         0      743,423
+28   D0 start point: C0 at 7.142 ns             timing         -1.160    -3.419  +0.019  ..        ..     743,423
 29   Flow power report against sign-off         power          ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
@@ -41,6 +42,7 @@ global routing left over the adjusted capacity, all with free tracks, with the c
 parentheses; run 10 gave a range over its global routes, and run 11's figure is that of its final global route.
 Detailed routing was clean in each. Runs 10 to 12, 15, 18 and 20 give the derivative's figures, run 18 A2's and run 20 A3's, B2's and B3's being those of run 9 (+1.163, +0.034); runs 11, 16, 19 and 23 also rebuilt
 the base and B1, with the figures of run 9, and runs 16, 19 and 23 give A0's figures, A1's, A2's and A3's being equal. Runs 25 to 27 give C0's and C1's figures, run 27 rebuilding all the others as run 23 did, whose worst setup group is the path-delay
-bound on ``core_rst_n`` (+1.552 ns on ``core_clk``). Run 2's figure is
+bound on ``core_rst_n`` (+1.552 ns on ``core_clk``). Run 28 times C0's final layout at D0's period of 7.142 ns with
+sign-off's slack and electrical checks alone, and its TNS adds the recovery misses to the setup misses. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
