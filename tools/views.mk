@@ -13,6 +13,9 @@ VIEWS_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
 
 VIEWS_SDC = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.sdc _shift.sdc)
+# the modes' constraints that the hand-off's are written from: the block's, or a speed grade's
+VIEWS_FUNC_SDC ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .spef) $(VIEWS_SDC) $(VIEWS_LIBERTY)
 
 .PHONY: views views-revision views-check
@@ -51,11 +54,11 @@ VIEWS_WRITE_SDC = mkdir -p $(VIEWS_DIR) && HANDOFF_ODB=$(VIEWS_RESULTS)/6_final.
 	HANDOFF_CONSTRAINTS=$< HANDOFF_SDC=$@ $(VIEWS_PNR) -threads $(VIEWS_THREADS) -exit scripts/write_handoff_sdc.tcl \
 	> $(basename $@).log 2>&1 || { rm -f $@; tail -n 20 $(basename $@).log; exit 1; }
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc: constraints/func.sdc $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef \
+$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc: $(VIEWS_FUNC_SDC) $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef \
 		scripts/write_handoff_sdc.tcl
 	$(VIEWS_WRITE_SDC)
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: constraints/shift.sdc $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef \
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS_SHIFT_SDC) $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef \
 		scripts/write_handoff_sdc.tcl
 	$(VIEWS_WRITE_SDC)
 
