@@ -99,7 +99,8 @@ endif
 # The tree nets above the leaves are routed at six times the spacing on Metal4 and Metal5,
 # which clears them from the router's crosstalk warnings with the couplings taken twice. The
 # rule on Metal2 and Metal3 as well overflowed the global routes.
-ifeq ($(LAYOUT_REVISION),c0)
+# Revision D0, the speed grade, keeps every one of these settings.
+ifneq ($(filter c0 d0,$(LAYOUT_REVISION)),)
 export LAYOUT_REVISION
 export SPARE_CLOCK_GATES = 1
 export AHB_FENCE = 1
@@ -108,4 +109,16 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.22 -max_slew 0.2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spaced_trees.tcl
 export TREE_NET_SPACING = 6
 export TREE_NET_LAYERS = Metal4:Metal5
+endif
+
+# revision D0 of the derivative, the speed grade at 140 MHz
+# The memories' reads set the limit at 7.142 ns, so each memory's clock arrives before the registers behind
+# its outputs by at least 0.6 ns at the slow corner for a DFB and 0.45 ns for a table, sized from the Liberty
+# files with the scan flop with reset that captures each bit and its load. The tree is built 0.1 ns further,
+# since routing took up to 0.04 ns back from a first layout built 0.05 ns further. The core reset's synchronizer and its test-mode bypass stand beside the core_rst_n
+# pin, so that the port's one-period bound covers a short wire and the reset tree starts at the bypass.
+ifeq ($(LAYOUT_REVISION),d0)
+export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_2P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_512x64_c2_bm_bist 0.45
+export MEMORY_CLOCK_MARGIN = 0.1
+export RESET_SYNC_AT_PIN = 1
 endif

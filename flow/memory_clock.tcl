@@ -162,12 +162,74 @@ proc memory_paths { title } {
 set ::memory_clock_slew 0.15
 set ::tree_clock_slew 0.3
 set ::memory_clock_buffers [dict create]
+
+# A speed grade gives each memory master a least offset at the slow corner, by which its clock arrives before
+# the registers behind its outputs, and the flow aims that far plus a margin for routing. Without offsets, a
+# memory clock is held no later than those registers.
+set ::memory_clock_offsets [dict create]
+if { [info exists ::env(MEMORY_CLOCK_OFFSETS)] } {
+  foreach { master offset } $::env(MEMORY_CLOCK_OFFSETS) {
+    dict set ::memory_clock_offsets $master $offset
+  }
+}
+set ::memory_clock_margin [expr { [info exists ::env(MEMORY_CLOCK_MARGIN)] ? $::env(MEMORY_CLOCK_MARGIN) : 0.0 }]
+
+proc memory_offset { macro } {
+  set master [[$macro getMaster] getName]
+  if { [dict exists $::memory_clock_offsets $master] } {
+    return [expr { [dict get $::memory_clock_offsets $master] + $::memory_clock_margin }]
+  }
+  return 0.0
+}
+
+proc offset_short { gap offset } {
+  return [expr { [lindex $gap 0] + $offset - [lindex $gap 1] }]
+}
+
+# Where a memory's clock can climb no higher (a clock gate above it), the registers behind its outputs take
+# their clock through a buffer of their own after the tree's leaf, one level at a time. Each of them takes
+# only the memory's output, so the paths that lose the delay are those that leave them.
+set ::memory_read_delays 0
+proc delay_registers { registers } {
+  set groups [dict create]
+  foreach register $registers {
+    set clock [$register findITerm CLK]
+    dict lappend groups [[$clock getNet] getName] $register
+  }
+  dict for { net members } $groups {
+    set pins {}
+    set xs 0
+    set ys 0
+    foreach register $members {
+      lappend pins [get_pins [$register getName]/CLK]
+      lassign [$register getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set count [llength $members]
+    lassign [row_point [expr { $xs / $count }] [expr { $ys / $count }]] x y
+    set name memory_read_delay_$::memory_read_delays
+    incr ::memory_read_delays
+    insert_buffer -buffer_cell $::memory_read_delay_cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    foreach register $members {
+      set clock_net [[$register findITerm CLK] getNet]
+      if { [$clock_net getName] eq $net } {
+        utl::error FLW 933 "no delay buffer was put before [$register getName] on $net"
+      }
+      $clock_net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+}
+set ::memory_read_delay_cell sg13g2_buf_2
+set ::memory_read_delay_levels 6
 set report [open $::env(REPORTS_DIR)/4_memory_clock.rpt w]
 set before [memory_paths "memory paths before"]
 
 # Each memory clock pin is moved up its tree, a same-polarity net at a time, until its late
 # arrival at the slow corner is no later than the early arrival at every register behind
-# its outputs. The fast corner is reported alongside.
+# its outputs, by the memory's offset where one is given. The fast corner is reported alongside.
 set rows {}
 foreach { lane macros } [lane_macros] {
   dict for { role macro } $macros {
@@ -196,11 +258,12 @@ foreach { lane macros } [lane_macros] {
       if { [llength $registers] == 0 } {
         continue
       }
+      set offset [memory_offset $macro]
       set start [clock_gap $pin $registers]
       set gap $start
       set source [list [$clock_iterm getNet] 0]
       foreach net [clock_ancestors [$clock_iterm getNet]] {
-        if { [lindex $gap 0] <= [lindex $gap 1] } {
+        if { [offset_short $gap $offset] <= 0 } {
           break
         }
         set moved 0
@@ -219,21 +282,30 @@ foreach { lane macros } [lane_macros] {
       }
       clock_source $clock_iterm {*}$source
       set gap [clock_gap $pin $registers]
+      set levels 0
+      while { $offset > 0 && [offset_short $gap $offset] > 0 && $levels < $::memory_read_delay_levels } {
+        delay_registers $registers
+        incr levels
+        set gap [clock_gap $pin $registers]
+      }
       lappend rows [list [$macro getName]/[[$clock_iterm getMTerm] getName] {*}$start {*}$gap \
-        [expr { [lindex $source 1] ? "[[lindex $source 0] getName] (buffered)" : [[lindex $source 0] getName] }]]
+        [expr { [lindex $source 1] ? "[[lindex $source 0] getName] (buffered)" : [[lindex $source 0] getName] }] \
+        $offset $levels]
     }
   }
 }
 
 set table "late arrival at each memory clock pin before and after, and the earliest early arrival\n"
 append table "at the registers behind its outputs, in ns\n"
-append table [format "%-44s %-23s %-23s %-23s %s" memory_clock_pin "slow: before after" \
-  "fast: before after" "registers: slow fast" net]
+append table [format "%-44s %-23s %-23s %-23s %-19s %s" memory_clock_pin "slow: before after" \
+  "fast: before after" "registers: slow fast" "offset: aim slow" net]
 foreach row $rows {
-  lassign $row name slow - fast - slow_after slow_registers fast_after fast_registers net
-  append table [format "\n%-44s %-23s %-23s %-23s %s" $name \
+  lassign $row name slow - fast - slow_after slow_registers fast_after fast_registers net offset levels
+  append table [format "\n%-44s %-23s %-23s %-23s %-19s %s" $name \
     [format "%.3f %.3f" $slow $slow_after] [format "%.3f %.3f" $fast $fast_after] \
-    [format "%.3f %.3f" $slow_registers $fast_registers] $net]
+    [format "%.3f %.3f" $slow_registers $fast_registers] \
+    [format "%.3f %.3f" $offset [expr { $slow_registers - $slow_after }]] \
+    [expr { $levels > 0 ? "$net, registers $levels buffer levels later" : $net }]]
 }
 puts $table
 puts $report $table

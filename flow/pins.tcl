@@ -129,3 +129,8 @@ foreach port [$block getBTerms] {
 if { [llength $unplaced] > 0 } {
   utl::error FLW 913 "ports without a pin: $unplaced"
 }
+
+# a speed grade's core reset synchronizer beside its pin
+if { [env_var_equals RESET_SYNC_AT_PIN 1] } {
+  source [file dirname [info script]]/reset_sync_place.tcl
+}

@@ -184,6 +184,30 @@ foreach macro $macros {
 # spread. The early arrival at the registers is printed beside it, without pessimism removal.
 set early_memories [expr {[info exists ::env(CLOCK_REPORT_EARLY_MEMORIES)] && $::env(CLOCK_REPORT_EARLY_MEMORIES) eq "1"}]
 
+# A speed grade gives each memory master a least offset at the slow corner: the memory's read clock, at its
+# late arrival, must stand that far before the earliest register behind its outputs, at that register's early
+# arrival, so that the derate on both branches counts. The offset is printed at every corner and judged at
+# the slow one.
+set memory_offsets [dict create]
+if {[info exists ::env(CLOCK_REPORT_MEMORY_OFFSETS)]} {
+    if {[llength $::env(CLOCK_REPORT_MEMORY_OFFSETS)] % 2 != 0 || [llength $::env(CLOCK_REPORT_MEMORY_OFFSETS)] == 0} {
+        puts "clock_report: FAIL, CLOCK_REPORT_MEMORY_OFFSETS is not pairs of a master and an offset"
+        exit 1
+    }
+    foreach {master offset} $::env(CLOCK_REPORT_MEMORY_OFFSETS) {
+        if {![string is double -strict $offset]} {
+            puts "clock_report: FAIL, offset '$offset' of $master is not a number"
+            exit 1
+        }
+        dict set memory_offsets $master $offset
+    }
+    if {!$early_memories} {
+        puts "clock_report: FAIL, memory offsets are given for a layout that does not clock its memories early"
+        exit 1
+    }
+}
+set judged_offsets 0
+
 proc early_arrival {pin} {
     set arrival [get_property $pin arrival_min_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -324,7 +348,27 @@ foreach clock [all_clocks] {
         if {$arrival > $earliest} {
             fail [format "%s arrives %.3f ns after the earliest register behind its outputs" $read_clock [expr {$arrival - $earliest}]]
         }
+        if {[dict size $memory_offsets] > 0} {
+            set master [get_property [get_cells -of_objects [get_pins $read_clock]] ref_name]
+            if {![dict exists $memory_offsets $master]} {
+                fail "$read_clock: no least offset is given for $master"
+                continue
+            }
+            set least [dict get $memory_offsets $master]
+            set offset [expr {$earliest_early - $arrival}]
+            set judged [expr {$::corner eq "slow"}]
+            puts [format "clock_report: %s %-50s offset %.3f ns before its registers, least %.3f ns at slow%s" $::corner \
+                $read_clock $offset $least [expr {$judged ? "" : " (not judged at this corner)"}]]
+            incr ::judged_offsets
+            if {$judged && $offset < $least} {
+                fail [format "%s stands only %.3f ns before its registers, under its least offset of %.3f ns" $read_clock $offset $least]
+            }
+        }
     }
+}
+
+if {[dict size $memory_offsets] > 0 && $judged_offsets == 0} {
+    fail "memory offsets were given, but no memory read clock was found to judge"
 }
 
 if {$failures > 0} {

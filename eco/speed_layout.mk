@@ -1,0 +1,36 @@
+# Revision D0's layout: C0's flow and scripts on D0's own netlist and constraints, with the settings that
+# flow/config.mk gives under LAYOUT_REVISION=d0. Each target is C0's, run on D0's folders.
+D0_LAYOUT_HOME ?= build/flow_d0
+D0_RESULTS = $(D0_LAYOUT_HOME)/results/ihp-sg13g2/$(ENC4_TOP)
+D0_FINAL = $(D0_RESULTS)/eco
+D0_DFT_HOME ?= build/dft4_d0
+D0_VIEWS ?= build/views4_d0
+D0_CHECKS_DIR = $(D0_LAYOUT_HOME)/checks
+D0_LAYOUT_ARGS = LAYOUT_HOME=$(D0_LAYOUT_HOME) LAYOUT_DESIGN=$(ENC4_TOP) LAYOUT_NETLIST=$(ENC4_D0_HOME)/synth/$(ENC4_TOP).v \
+	LAYOUT_SDC=constraints/func_d0.sdc LAYOUT_FLOW_ARGS=LAYOUT_REVISION=d0
+# each memory's least clock offset at the slow corner, as flow/config.mk builds it, judged by the clock report
+D0_MEMORY_OFFSETS = RM_IHPSG13_2P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_512x64_c2_bm_bist 0.45
+D0_OVERRIDES = CLOCK_REPORT_MEMORY_OFFSETS='$(D0_MEMORY_OFFSETS)' C0_LAYOUT_HOME=$(D0_LAYOUT_HOME) C0_SOURCE_HOME=$(ENC4_D0_HOME) C0_DFT_HOME=$(D0_DFT_HOME) \
+	C0_VIEWS=$(D0_VIEWS) C0_LAYOUT_ARGS='$(D0_LAYOUT_ARGS)' DFT_CLOCK_SDC=constraints/func_d0.sdc \
+	CHECKS_FUNC_SDC=constraints/func_d0.sdc CHECKS_SHIFT_SDC=constraints/shift_d0.sdc \
+	VIEWS_FUNC_SDC=constraints/func_d0.sdc VIEWS_SHIFT_SDC=constraints/shift_d0.sdc POWER_SDC=constraints/func_d0.sdc
+
+.PHONY: d0-place d0-layout d0-picture d0-views d0-checks d0-equiv-final
+
+d0-place:
+	$(MAKE) c0-place $(D0_OVERRIDES)
+
+d0-layout:
+	$(MAKE) c0-layout $(D0_OVERRIDES)
+
+d0-picture:
+	$(MAKE) c0-picture $(D0_OVERRIDES)
+
+d0-views:
+	$(MAKE) c0-views $(D0_OVERRIDES)
+
+d0-checks:
+	$(MAKE) c0-checks $(D0_OVERRIDES)
+
+d0-equiv-final:
+	$(MAKE) c0-equiv-final $(D0_OVERRIDES)
