@@ -34,3 +34,18 @@ d0-checks:
 
 d0-equiv-final:
 	$(MAKE) c0-equiv-final $(D0_OVERRIDES)
+
+# D0's fill what-if: each lane's paths from the fill scrambler through the kept cells to the tone output
+# register, with the fill enables moved to 1 in memory, on the final layout's extracted parasitics: setup at
+# slow (at least 1 ns), hold at fast and at slow (at least 0). A hold miss here could not be mended in metal.
+.PHONY: d0-fill-path
+
+d0-fill-path:
+	mkdir -p $(D0_CHECKS_DIR)
+	status=0; for run in slow:setup fast:hold slow:hold; do corner=$${run%:*}; check=$${run#*:}; \
+		FILL_DEF=$(D0_FINAL)/6_final.def FILL_SPEF=$(D0_FINAL)/6_final.spef FILL_SDC=constraints/func_d0.sdc \
+		FILL_CORNER=$$corner FILL_CHECK=$$check FILL_REPORT=$(D0_CHECKS_DIR)/fill_path_$${corner}_$$check.rpt \
+		openroad -exit scripts/fill_path_slack.tcl > $(D0_CHECKS_DIR)/fill_path_$${corner}_$$check.log 2>&1 || status=1; \
+		grep -E '^fill path: (lane [0-9]+: worst|fill paths|.*FAIL)' $(D0_CHECKS_DIR)/fill_path_$${corner}_$$check.log \
+			|| { echo "fill path: $$corner $$check FAIL, no verdict"; status=1; }; \
+	done; exit $$status

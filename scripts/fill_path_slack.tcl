@@ -1,7 +1,7 @@
 # run by openroad with FILL_DEF, FILL_SDC and FILL_REPORT set; FILL_SPEF names the layout's
 # parasitics (wires are estimated from the placement without it), FILL_CORNER is slow for
-# setup (the default) or fast for hold, and FILL_LEAST_SLACK the slack wanted in ns (1.0
-# for setup and 0 for hold unless set)
+# setup (the default) or fast for hold, FILL_CHECK names the other check at a corner (hold
+# at slow), and FILL_LEAST_SLACK the slack wanted in ns (1.0 for setup and 0 for hold unless set)
 proc give_up { text } {
   puts "fill path: FAIL, $text"
   exit 1
@@ -43,6 +43,23 @@ switch $corner {
   }
   default {
     give_up "FILL_CORNER is $corner, not slow or fast"
+  }
+}
+if { [info exists ::env(FILL_CHECK)] && $::env(FILL_CHECK) ne "" } {
+  switch $::env(FILL_CHECK) {
+    setup {
+      set delay max
+      set check setup
+      set least_slack 1.0
+    }
+    hold {
+      set delay min
+      set check hold
+      set least_slack 0.0
+    }
+    default {
+      give_up "FILL_CHECK is $::env(FILL_CHECK), not setup or hold"
+    }
   }
 }
 if { [info exists ::env(FILL_LEAST_SLACK)] && $::env(FILL_LEAST_SLACK) ne "" } {
