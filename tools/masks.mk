@@ -157,3 +157,29 @@ c1-masks-record:
 
 c1-masks-compare:
 	python3 scripts/compare_masks.py $(C1_MASKS_RECORD) --home $(C0_MASKS_HOME)=$(C0_LAYOUT_HOME)
+
+# Revision D0, the derivative's speed grade, and D1, its tail-fill stage
+D0_MASKS_RECORD := runs/dtu_enc4_d0_masks.txt
+D1_MASKS_RECORD := runs/dtu_enc4_d1_masks.txt
+D0_MASKS_HOME := build/flow_d0
+D0_MASKS_LAYOUT = $(patsubst $(D0_LAYOUT_HOME)/%,%,$(D0_FINAL)/6_final.def $(D0_FINAL)/6_final.gds)
+D1_MASKS_LAYOUT = $(patsubst $(D0_LAYOUT_HOME)/%,%,$(D1_RESULTS)/6_final.def $(D1_RESULTS)/6_final.gds)
+D1_START_DEF ?= $(D0_LAYOUT_HOME)/d1_start.def
+D1_START_NAME = $(D0_MASKS_HOME)/$(patsubst $(D0_LAYOUT_HOME)/%,%,$(D0_FINAL))/6_final
+
+.PHONY: d0-masks-record d0-masks-compare d1-start d1-masks-record d1-masks-compare
+
+d0-masks-record:
+	$(call masks_record,the final layout of revision D0 of dtu_enc4 and of the kit views that built it,$@,$(D0_MASKS_RECORD),$(D0_MASKS_HOME),$(D0_LAYOUT_HOME),$(D0_MASKS_LAYOUT))
+
+d0-masks-compare:
+	python3 scripts/compare_masks.py $(D0_MASKS_RECORD) --home $(D0_MASKS_HOME)=$(D0_LAYOUT_HOME)
+
+d1-start:
+	$(call masks_start,d0-masks-compare,$(D0_MASKS_RECORD),$(D0_FINAL),$(D1_START_NAME),$(D1_START_DEF))
+
+d1-masks-record:
+	$(call masks_record,the final layout of revision D1 of dtu_enc4 and of the kit views that built it,$@,$(D1_MASKS_RECORD),$(D0_MASKS_HOME),$(D0_LAYOUT_HOME),$(D1_MASKS_LAYOUT))
+
+d1-masks-compare:
+	python3 scripts/compare_masks.py $(D1_MASKS_RECORD) --home $(D0_MASKS_HOME)=$(D0_LAYOUT_HOME)
