@@ -9,7 +9,8 @@ The table gives the failing case, its severity, the fix or the reason for none, 
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
 architecture, and R19 from the change to three lanes after the first synthesis. Rows F1 to F3 come from the review of
 the respin design-in, which closes R16, rows D1 to D3 from the review of the four-lane derivative, rows G1 to
-G4 from the review of the reset-order fix, and rows P1 to P5 from the review of the power-recovery mask set C0.
+G4 from the review of the reset-order fix, rows P1 to P5 from the review of the power-recovery mask set C0, and rows S1
+to S4 from the review of the speed grade D0.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,71 @@ gating spare flops were worked through. Five faults were found.
        the breakdown gives the region gates' share.
      - The power breakdown of C0 against A2's (spare cells and clock gates); the clock report's slew on C0; the
        spare-flop trial stage (``make c0-trial``).
+
+Speed grade
+-----------
+
+The plan for revision D0 (*DTU encoder array: architecture*, section Speed grade) was reviewed in the same way,
+against the requirements, the plan and the locked limits, with its budgets worked again from the kit's Liberty files
+at slow and fast. The port budgets at 7.142 ns, the core reset's bound with the synchronizer at its pin, the bridge's
+crossing bounds and power at 140 MHz held. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A memory clock offset of 0.4 ns leaves the DFB read at about zero. The register behind each ``DOUT`` bit is a
+       scan flop with reset, whose setup at slow is about 0.30 ns, and ``B_DOUT`` at 0.19 ns of clock slew and 5 fF
+       takes 6.62 ns, so a read with balanced clocks needs 6.62 x 1.05 + 0.30 + 0.26 = 7.51 ns against 7.142 ns.
+       An offset of 0.4 ns leaves about +0.03 ns, before the derate on the clock branches below their split takes
+       0.02 to 0.04 ns of it. A table read (6.48 ns) keeps about +0.13 ns. The clock report failed only on a memory
+       clocked later than its registers, so too small an offset passed it.
+     - serious
+     - The least offsets are sized from the Liberty files with the real capture flop and load: 0.6 ns at slow for
+       each DFB and 0.45 ns for each table, built 0.1 ns further. The clock report fails on a memory under its
+       least. The memory inputs keep more than 5 ns (the enables' setup is about 0.46 ns), and the reads more than
+       1 ns of hold at fast.
+     - The clock report in ``make d0-checks``, with each memory's offset at slow and fast. It failed once with a
+       least of 0.7 ns for the DFBs, on three DFBs at 0.647 to 0.690 ns. On D0's layout the offsets at slow are
+       0.647 to 0.722 ns for the DFBs and 0.534 to 1.686 ns for the tables (record 30). Sign-off's setup at slow on
+       the memory reads, TBD-D0 ns at worst (record 30).
+   * - S2
+     - The die goal and the 52% rule could conflict with no budget. C0's die leaves about 97,000 um2 under the
+       locked 5,170,000 um2. A synthesis at 7.142 ns that upsizes widely and comes out more than about 45,000 um2 of
+       standard cells above C0's gives a die by the rule that exceeds the slot, and the plan did not say which gives
+       way.
+     - moderate
+     - Synthesis upsizes only the critical paths, and its first run is checked against the figure. The 52% rule
+       is kept, and a die over the slot is a listed miss with its figure and cause.
+     - D0's first synthesis, 540,324 um2 of standard cells against C0's 536,168 um2 (+4,156 um2), whose rule gives
+       a die of 1,781.28 x 2,850.12 um (5,076,862 um2, 93,138 um2 under the slot, record 30). The floorplan check
+       in ``make d0-checks`` (TBD-D0% planned over the core less the keep-out) and sign-off's die-area goal
+       (TBD-D0, record 30).
+   * - S3
+     - Only D1 read the fill paths in the new way. D0's fill what-if, kept as on C0, bounds them by the worst slack
+       at the tone register's D pins, which other paths bring under 1 ns at 7.142 ns. Dropping it instead leaves
+       a hold miss on a fill path to be found first on D1, where spares cannot mend it.
+     - moderate
+     - D0's flow times the paths from each lane's fill scrambler through the kept cells to the tone register with
+       the fill enables at 1, on extracted parasitics, to at least 1 ns of setup at slow and 0 of hold at fast and
+       at slow, and a miss is repaired in D0's flow. D1 reads the same paths on its own layout.
+     - ``make d0-fill-path`` per lane at both corners. On D0's final layout every lane keeps at least +2.823 ns of
+       setup at slow, +0.537 ns of hold at fast and +1.387 ns at slow (record 30). D1's fill paths on its sign-off
+       parasitics, to be read once D1 is built (not yet run).
+   * - S4
+     - "Hold is closed at fast" leaves out the memory inputs, whose hold is largest at slow (1.04 to 1.05 ns on the
+       data inputs, up to 0.97 ns on the address, against 0.39 to 0.41 ns at fast). With the early clock and about
+       0.34 ns of clock-to-output, the data inputs are about 0.4 ns short at slow and 0.17 ns at fast. A repair
+       sized at fast gives about 0.4 ns at slow, since delay cells are about 2.4 times slower there, and leaves
+       about 800 memory input pins at or just below zero at slow.
+     - minor
+     - Hold repair works on the slow and fast corners together. The larger offset of S1 cuts the shortfall at slow
+       to about 0.2 ns.
+     - Sign-off's hold at slow and fast in both modes. The memory input pins' worst hold is listed in D0's record,
+       TBD-D0 ns at slow and TBD-D0 ns at fast (record 30).

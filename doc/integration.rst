@@ -262,7 +262,7 @@ Revisions C0 and C1
 
 Revision C0 is a new mask set of ``dtu_enc4`` that takes A0's place in the chip: the same top cell, ports, clocks,
 modes, port budgets and test ports, the function of A2 at every port and register and in every cycle (*Interface*,
-section Revisions B2, B3, A2, A3, C0 and C1), and less power on the workload (the README gives the figure and the run
+section Revisions B2, B3, A2, A3, C0, C1, D0 and D1), and less power on the workload (the README gives the figure and the run
 that made it). It gates the clocks of register banks that load rarely and of the spare flops. Revision C1 is the
 tail-fill stage made on C0 in metal alone, built, signed off and held as A3 is. ``make c0-layout`` builds C0 from
 its own copy of the sources (after ``make c0-synth``), and ``make layout-c1`` first compares the rebuilt C0 with its
@@ -306,3 +306,62 @@ cycles. ``scan_en`` is timed at the scan enable of 6,048 scan flops and the test
 pins), and may change from 0.814 ns to 37.868 ns after a rising edge of the shift clocks at the slow and fast
 corners, within the base's tester window. The spare flops behind their region gates shift as every other flop.
 
+Revisions D0 and D1
+~~~~~~~~~~~~~~~~~~~
+
+Revision D0 is a mask set of ``dtu_enc4`` for a chip that runs ``core_clk`` at 140 MHz (7.142 ns). Its function is
+C0's at every port and register and in every cycle (*Interface*, section Revisions B2, B3, A2, A3, C0, C1, D0 and
+D1), and its top cell, ports, modes, port delays, test ports, ``ahb_hclk`` at 50 MHz and scan shift at 25 MHz are
+C0's. Revision D1 is the tail-fill stage made on D0 in metal alone, built, signed off and held as C1 is. ``make
+d0-layout`` builds D0 from its own copy of the sources (after ``make d0-synth``). ``make d1-start`` compares the
+rebuilt D0 with its record (``runs/dtu_enc4_d0_masks.txt``) and stops on a difference before D1's stage, which
+writes the flow variant ``d1``.
+
+C0 and C1 stay the masks for a chip at 115 MHz. They are not closed at 140 MHz, since at 7.142 ns C0's layout misses
+the core reset's bound by 1.160 ns and three DFB reads by under 1 ps (record 28). The masks to take are:
+
+===================  ==========================  ==========================
+tail-fill amendment  chip at 115 MHz             chip at 140 MHz
+===================  ==========================  ==========================
+approved             C1 (flow variant c1)        D1 (flow variant d1)
+not approved         C0                          D0
+===================  ==========================  ==========================
+
+D0's abstract has the pins of A0 and C0 on the same sides and in the same order. ``make d0-abstract-check``
+compares D0's LEF with A0's and with C0's, and fails on a pin that one lacks, changes side or changes its order along
+a side. D1 has D0's abstract. D0 differs from C0 in its outline and in where the pins and straps fall:
+
+=================  ==================================  ==================================
+item               C0 and C1                           D0 and D1
+=================  ==================================  ==================================
+die                1,779.84 x 2,850.12 um              1,781.28 x 2,850.12 um
+keep-out           362.40 x 718.20 um, south-east      TBD-D0, south-east
+DTU pins (west)    44                                  the same, moved by TBD-D0
+tone pins (east)   120                                 the same, moved by TBD-D0
+north pins         118                                 the same, moved by TBD-D0
+TopMetal1 straps   pitch 75.6 um, the last VDD strap   pitch 75.6 um, the last VDD strap
+                   at x = 1,754.78 um                  at x = TBD-D0
+feed points        416 VDD, 431 VSS                    TBD-D0
+=================  ==================================  ==================================
+
+``make d0-views`` writes D0's views into ``build/views4_d0`` with the same names as A0's, from D0's final layout
+and from ``constraints/func_d0.sdc`` and ``constraints/shift_d0.sdc``, one timer session a corner, and runs the
+views check on them. Their constraint views therefore hold ``core_clk`` and the bridge's crossing bounds at
+7.142 ns. D1's views are written in the same way from D1's layout once it is built. A chip at 140 MHz takes every
+view of the revision that it builds.
+
+Nothing changes at ``core_rst_n`` for the chip. It may be asserted at any time, is synchronized inside, and has the
+minimum length that *Interface* gives. Inside the block the synchronizer's two flops and its test-mode bypass now
+stand in the core's top row beside the ``core_rst_n`` pin, so that the port's one-period bound covers a short wire,
+and the reset tree starts at the bypass. On D0 that bound keeps TBD-D0 ns at slow (record 30).
+
+Each memory is clocked early inside the block. Its clock pin is taken from higher up the tree, so that at slow it is
+clocked at least 0.6 ns (a DFB) or 0.45 ns (a table) before the registers behind its outputs. Where a clock gate
+stops that, those registers are clocked later instead. These offsets lie inside the block, and the views carry them,
+since the netlist and the parasitics hold the tree as built and the timing models and constraint views were written
+from it. The chip's clock needs no latency or exception for them, and port budgets count from the block's registers
+as for every revision.
+
+D0's chains are 8 on ``core_clk`` of TBD-D0 flops and 1 on ``ahb_hclk`` of TBD-D0, and ``scan_en`` may change from
+TBD-D0 ns to TBD-D0 ns after a rising edge of the shift clocks at the slow and fast corners (record 30). D0's power on
+the workload is in the README, from the run that made it.

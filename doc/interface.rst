@@ -412,8 +412,8 @@ happens at the first strobe.
 reset. As for every status bit, a set and a clear in the same cycle leave it set. Both come from register writes,
 which the lane performs one at a time, so they never fall in the same cycle.
 
-Revisions B2, B3, A2, A3, C0 and C1
------------------------------------
+Revisions B2, B3, A2, A3, C0, C1, D0 and D1
+-------------------------------------------
 
 Revisions B2 of ``dtu_enc`` and A2 of ``dtu_enc4`` are made by a change of metal alone. B2 is made from the first
 stage of revision B1, which has the swap-late flag and fill bits of 0, and A2 from A0. Both differ from the layouts
@@ -426,20 +426,30 @@ it carries the swap-late flag and the reset order below in its RTL, and gates th
 rarely, which is not seen at the ports. Revision C1 is the tail fill made on C0 in metal alone, and is held as B3 and
 A3 are.
 
-========  ============  =====================================  ==============  ===============  ===========  ======
-revision  block         made from                              ``SWAP_LATE``   fill bits        reset order  status
-========  ============  =====================================  ==============  ===============  ===========  ======
-base      ``dtu_enc``   ..                                     no              0                first        issued
-B1        ``dtu_enc``   base, in two stages of metal           yes             s(12k + n)       first        issued
-B2        ``dtu_enc``   B1's first stage (swap-late flag)      yes             0                fixed        issued
-B3        ``dtu_enc``   B2                                     yes             s(12k + n)       fixed        held
-A0        ``dtu_enc4``  ..                                     yes             0                first        issued
-A1        ``dtu_enc4``  A0                                     yes             s(12k + n)       first        issued
-A2        ``dtu_enc4``  A0                                     yes             0                fixed        issued
-A3        ``dtu_enc4``  A2                                     yes             s(12k + n)       fixed        held
-C0        ``dtu_enc4``  ..                                     yes             0                fixed        issued
-C1        ``dtu_enc4``  C0                                     yes             s(12k + n)       fixed        held
-========  ============  =====================================  ==============  ===============  ===========  ======
+Revisions D0 and D1 of ``dtu_enc4`` have the function of C0 and C1 at every port and register and in every cycle,
+with ``core_clk`` at 140 MHz (7.142 ns). D1 is the tail fill made on D0 in metal alone, and is held as C1 is.
+``ahb_hclk`` stays at 50 MHz and the shift clocks at 25 MHz. Everything that this document gives in cycles holds for
+them unchanged, the minimum reset lengths of `Resets`_ included. At 140 MHz, 9 ``core_clk`` cycles take 64 ns, so the
+4 ``ahb_hclk`` cycles (80 ns) set the length. In the reasoning of `Reset order`_ the core domain's request
+synchronizer then first samples no earlier than ta + 80 ns + 2 x 7.14 ns = ta + 94.3 ns, when the request has been
+low for at least 14.3 ns.
+
+========  ============  ============================  ==============  ===============  ===========  ==========  ======
+revision  block         made from                     ``SWAP_LATE``   fill bits        reset order  core clock  status
+========  ============  ============================  ==============  ===============  ===========  ==========  ======
+base      ``dtu_enc``   ..                            no              0                first        115 MHz     issued
+B1        ``dtu_enc``   base, in two stages of metal  yes             s(12k + n)       first        115 MHz     issued
+B2        ``dtu_enc``   B1's first stage              yes             0                fixed        115 MHz     issued
+B3        ``dtu_enc``   B2                            yes             s(12k + n)       fixed        115 MHz     held
+A0        ``dtu_enc4``  ..                            yes             0                first        115 MHz     issued
+A1        ``dtu_enc4``  A0                            yes             s(12k + n)       first        115 MHz     issued
+A2        ``dtu_enc4``  A0                            yes             0                fixed        115 MHz     issued
+A3        ``dtu_enc4``  A2                            yes             s(12k + n)       fixed        115 MHz     held
+C0        ``dtu_enc4``  ..                            yes             0                fixed        115 MHz     issued
+C1        ``dtu_enc4``  C0                            yes             s(12k + n)       fixed        115 MHz     held
+D0        ``dtu_enc4``  ..                            yes             0                fixed        140 MHz     TBD-D0
+D1        ``dtu_enc4``  D0                            yes             s(12k + n)       fixed        140 MHz     held
+========  ============  ============================  ==============  ===============  ===========  ==========  ======
 
 "First" is the behaviour of `Resets`_ with a transfer in the first cycle after ``ahb_hresetn`` rises passed to the
 core domain at once. "Fixed" is the behaviour below.

@@ -565,3 +565,193 @@ includes the locked ``signoff/dtu_enc4_c0.limits.toml``, which holds the power g
 A2's exactly. C1 is the tail-fill stage (``flow/eco_tail_fill.tcl``) on C0's final database, as the flow variant
 ``c1``, after a comparison of the rebuilt C0 with its mask record, with ``signoff/dtu_enc4_c1.toml`` and a frozen table
 on C0.
+
+Speed grade
+-----------
+
+Revision D0 of ``dtu_enc4`` is a mask set with C0's function, closed with ``core_clk`` at 140 MHz (7.142 ns) for a
+chip that runs its core from a faster clock. Its top cell, ports, modes, AHB clock, scan shift, uncertainties, port
+delays in nanoseconds, keep-out, layers, IR-drop limit, spare rule and power goal are C0's, and so are the workload's
+figures (symbol 2,049 cycles, first tone 2, no underrun). The bridge's crossings and the core reset's asynchronous
+input are bounded at one core period, 7.142 ns. Revision D1 is the tail-fill stage on D0, built, signed off and held
+as C1 is.
+
+D0's sources are C0's copy, the frozen tree with ``eco/swap_late.patch``, ``eco/reset_order_fix.patch`` and
+``eco/power.patch`` applied in that order (``make d0-tree``, in ``build/enc4_d0``), with ``core_clk`` at 7.142 ns in
+the copy's description and ``+period_ns=7.142`` on every bench run. D0 has no speed patch. On C0's layout at
+7.142 ns the packing loop keeps +0.411 ns and the RS feedback +0.383 ns of setup at slow (record 28), so neither loop
+needs restructuring, and D0's RTL is C0's file for file. D1's copy adds ``eco/tail_fill.patch``. The constraints
+``constraints/func_d0.sdc`` and ``constraints/shift_d0.sdc`` are generated from the modes' own files by
+``scripts/speed_sdc.py``, which sets the period and the one-period crossing bounds to 7.142 ns, and are committed with
+it. ``make d0-constraints-check`` fails when a committed copy differs from what its source gives.
+
+Memory reads
+~~~~~~~~~~~~
+
+The memories set the limit. At the slow corner, at the clock slew and load that they see, the DFB's clock-to-output
+is about 6.62 ns and the tables' about 6.48 ns. The register behind each ``DOUT`` bit is a scan flop with reset,
+whose setup at slow is about 0.30 ns. With the 5% late derate on the memory's delay and 260 ps of uncertainty, a read
+needs:
+
+======  ===============  ============  ====================  ==========  ============
+memory  clock-to-output  with derate   with setup and        short of    least offset
+        at slow (ns)     (ns)          uncertainty (ns)      7.142 ns    at slow (ns)
+======  ===============  ============  ====================  ==========  ============
+DFB     6.62             6.95          7.51                  0.37        0.6
+table   6.48             6.80          7.36                  0.22        0.45
+======  ===============  ============  ====================  ==========  ============
+
+Neither read closes with balanced clocks, so each memory is clocked early. The late arrival at its clock pin must
+stand at least its least offset before the early arrival at the registers behind its outputs, both at slow. Taking
+late against early counts the derate on both clock branches below their split, 0.02 to 0.04 ns. The least offsets
+leave about 0.2 ns above each shortfall for that derate, the wire from each ``DOUT`` pin to its register and the
+growth of the clock-to-output with load. Every ``DOUT`` bit stays registered with no logic in front, in the memory's
+pin channel.
+
+The offset is made by the built tree, not by a clock latency in the SDC, so every timer that reads the layout sees
+it. It is paid for on the memory's own inputs, which have the period less the offset. The largest input setup is that
+of the memory and write enables, about 0.46 ns, so at the least offsets a path into a DFB has 7.142 - 0.6 - 0.26 -
+0.46 = 5.82 ns and a path into a table 5.97 ns before the derate, and both keep more than 5 ns. On C0's layout the
+tables' memory enables had the least setup slack of the memory inputs, +0.329 ns at slow (record 28), and an earlier
+memory clock takes from it one for one. The read data's hold at fast loses the offset at fast. It was about +2.0 ns
+on C0 (record 28), and D0's offsets at fast are at most 0.72 ns, so the reads keep more than 1 ns.
+
+Memory clock offsets
+~~~~~~~~~~~~~~~~~~~~
+
+After clock-tree synthesis, ``flow/memory_clock.tcl`` moves each memory's clock pin up the built tree a net at a
+time, through buffers and inverters of the same polarity, until the pin's late arrival at slow stands its least
+offset plus 0.1 ns before the earliest early arrival at the registers behind its outputs. Every tree net keeps its
+fanout of 8 and its slew. The 0.1 ns is kept because routing took up to 0.04 ns back from a first layout built
+0.05 ns further. ``flow/config.mk`` sets the offsets and the margin under ``LAYOUT_REVISION=d0``.
+
+A clock gate stops the climb, so that a memory stays behind its gate. The DFBs sit below each lane's clock gate, and
+where the climb ends there short of the offset, the registers behind the outputs take their clock later instead,
+through up to six buffer levels below their leaf. Those registers are the prefetch queue's ``fetched`` word, which
+goes on with no logic to the queue's entries, so the paths that it launches have the time to give.
+
+The clock report (``scripts/clock_report.tcl`` with ``CLOCK_REPORT_MEMORY_OFFSETS``, run by ``make d0-checks``)
+prints each memory's offset at slow and at fast, and fails on a memory whose offset at slow is under its least. With
+a least of 0.7 ns for the DFBs it failed on three of them (0.670, 0.647 and 0.690 ns). On D0's final layout (record
+30):
+
+=======  ==================  =============
+memory   offset at slow      least at slow
+=======  ==================  =============
+DFBs     0.647 to 0.722 ns   0.6 ns
+tables   0.534 to 1.686 ns   0.45 ns
+=======  ==================  =============
+
+At fast the offsets of both kinds are 0.21 to 0.72 ns, reported and not judged. Lane 3's tables hang on the root
+through a buffer (1.671 and 1.686 ns), which leaves their input paths about 4.7 ns. D0's worst setup at slow is
+TBD-D0 ns on the memory reads and TBD-D0 ns on the memory inputs (record 30).
+
+Memory hold
+~~~~~~~~~~~
+
+The memories' input hold is largest at slow: about 1.05 ns for the data inputs and up to 0.97 ns for the address,
+against about 0.4 ns at fast. The early clock covers only part of it. Delay cells are about 2.4 times slower at slow
+than at fast, so a repair sized at fast alone would leave the memory inputs short at slow (review row S4). The flow
+times and repairs hold at the slow and fast corners together, and sign-off judges both. On D0's final layout the
+memory inputs keep TBD-D0 ns of hold at slow and TBD-D0 ns at fast, the worst hold over both corners is TBD-D0 ns,
+and the layout holds TBD-D0 hold buffers (record 30).
+
+Ports, loops and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays are C0's, so the shorter period leaves less time inside the block:
+
+==============  ==========  ==================  ==================
+interface       port delay  inside at 7.142 ns  inside at 8.695 ns
+==============  ==========  ==================  ==================
+DTU links       3.9 ns      3.24 ns             4.80 ns
+tone links      4.3 ns      2.84 ns             4.40 ns
+symbol strobes  3.9 ns      3.24 ns             4.80 ns
+==============  ==========  ==================  ==================
+
+The AHB side is unchanged. Every port stays registered at the block edge, with the two exceptions of section Port
+budgets. ``tone_ready`` still drives the hold enable of its lane's tone output register (29 flops). On C0's layout at
+7.142 ns that enable had the least slack of the input ports, +0.105 ns (record 28).
+
+The packing loop and the RS feedback must each fit 7.142 ns less the uncertainty and the derates. Both met on C0's
+layout at that period (see above), and sign-off's setup at slow covers them on D0's layout. The bridge's crossing
+paths keep their one-period bound, so both halves of the bridge stay together in the north strip. On C0's layout the
+crossings kept +2.914 ns under 7.142 ns (record 28). D0's worst setup at slow is TBD-D0 ns (record 30).
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` is bounded at one period from its port budget to the reset synchronizer. On C0 the port reaches the
+synchronizer through its input buffer and 16 repair buffers strung from the north edge, and the bound, +0.393 ns at
+8.695 ns, misses by 1.160 ns at 7.142 ns (record 28). In D0, ``flow/reset_sync_place.tcl`` (``RESET_SYNC_AT_PIN=1``)
+fixes the synchronizer's two flops, the tie cell on the first one's input and the test-mode bypass multiplexer in the
+core's top row beside the ``core_rst_n`` pin, before global placement. The bound then covers a short wire, and the
+reset tree starts at the bypass's output, where recovery and removal are timed at every sink. On D0's final layout
+the bound keeps TBD-D0 ns at slow (record 30).
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+D0's outline follows the derivative's rule on its own synthesized netlist, 1.6 times as tall as wide at 52% starting
+utilization, and must fit the chip's slot for the derivative, A0's die of at most 5,170,000 um2. C0's die,
+1,779.84 x 2,850.12 um (5,072,758 um2), leaves about 97,000 um2 under the slot, which at 52% of the core less the
+keep-out is about 45,000 um2 of standard cells above C0's. Synthesis at 7.142 ns is meant to upsize only the critical
+paths, and its first run is checked against that figure:
+
+===================================  ======================  ======================
+figure                               C0                      D0
+===================================  ======================  ======================
+synthesized standard-cell area       536,168 um2             540,324 um2 (+4,156)
+die                                  1,779.84 x 2,850.12 um  1,781.28 x 2,850.12 um
+die area                             5,072,758 um2           5,076,862 um2
+under the slot                       97,242 um2              93,138 um2
+planned utilization                  51.9%                   TBD-D0%
+===================================  ======================  ======================
+
+Utilization is taken over the core less the keep-out. D0's figures are those of record 30, where the first synthesis
+gave 32,144 cells. The outline is frozen under the key ``dtu_enc4_d0`` in ``flow/outline.tcl``. The 52% rule is not
+bent to fit the slot, and a die over it would be a listed miss with its figure and cause. Pins keep A0's sides, order
+and grouping by interface and lane.
+
+Fill paths
+~~~~~~~~~~
+
+The fill paths are judged on D0 itself, because a hold miss found first on D1 could not be mended in metal. On C1 the
+worst slack at the tone output register's D pins bounded them from below. At 7.142 ns other paths bring that slack
+under 1 ns, so it no longer serves (review row S3). ``make d0-fill-path`` (``scripts/fill_path_slack.tcl``) reads
+D0's final layout with its extracted parasitics, moves each lane's fill enables to 1 in memory, and times the paths
+from the fill scrambler through the kept cells to the tone output register. They must keep at least 1 ns of setup at
+slow and 0 of hold at fast and at slow, and a miss would be repaired in D0's own flow. Every lane meets on D0's final
+layout (record 30):
+
+=====  ======  ===========
+check  corner  least slack
+=====  ======  ===========
+setup  slow    +2.823 ns
+hold   fast    +0.537 ns
+hold   slow    +1.387 ns
+=====  ======  ===========
+
+Power at 140 MHz
+~~~~~~~~~~~~~~~~
+
+Power scales with the clock. C0's 23.889 mW on the workload at 115 MHz (record 25) becomes about 29 mW at 140 MHz
+(23.889 x 140 / 115 = 29.1 mW) before the larger drive strengths of the faster synthesis, within the goal of 36.0 mW.
+It is measured as for C0, by sign-off's power check on the workload run at the typical corner, with the core clock at
+7.142 ns (``+period_ns=7.142``). D0's layout keeps every setting of C0's under ``LAYOUT_REVISION=d0``: the clock
+gates, the spare-flop region gates, the tree rules, the spacing of the reset and ``scan_en`` tree nets, the spare
+reach on ``ahb_clk`` and the reset and ``scan_en`` trees of the fewest levels. D0 takes TBD-D0 mW (record 30).
+
+Revision D1 and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+D0 and D1 are configured by ``signoff/dtu_enc4_d0.toml`` and ``signoff/dtu_enc4_d1.toml``. Both include the locked
+``signoff/dtu_enc4_d0.limits.toml``, which holds C0's limits with ``core_clk`` at 7.142 ns in ``func``, the crossing
+bound at 7.142 ns, power on the workload at 7.142 ns and the workload's figures at C0's. D0's own checks are ``make
+d0-checks`` (floorplan, scan, spare reach, scan-shift and four-state simulations, the clock report with the memory
+offsets, ``scan_en`` timing, tree and crosstalk reports) and ``make d0-fill-path``.
+
+D1 is the tail-fill stage (``flow/eco_tail_fill.tcl``) on D0's final database, as the flow variant ``d1``, with a
+frozen table on D0. ``make d1-start`` first compares the rebuilt D0 with its mask record
+(``runs/dtu_enc4_d0_masks.txt``) and stops on a difference. D1's targets are C1's, and its fill paths are read in the
+same way on its own layout with its sign-off parasitics. D1 is held until the tail-fill amendment is approved.
