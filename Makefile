@@ -20,6 +20,7 @@ include eco/power_c1.mk
 include eco/spare_trial.mk
 include eco/speed.mk
 include eco/speed_layout.mk
+include eco/speed_d1.mk
 include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk

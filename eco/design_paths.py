@@ -62,6 +62,7 @@ def main():
     period_command.add_argument("design")
     period_command.add_argument("port")
     period_command.add_argument("period_ns")
+    period_command.add_argument("--sdc", nargs="+", help="the grade's constraints, in place of the flow's")
     arguments = parser.parse_args()
 
     path = pathlib.Path(arguments.design)
@@ -73,7 +74,10 @@ def main():
         return
 
     if arguments.command == "period":
-        path.write_text(json.dumps(set_period(design, arguments.port, arguments.period_ns), indent=2) + "\n")
+        design = set_period(design, arguments.port, arguments.period_ns)
+        if arguments.sdc:
+            design["flow"]["sdc"] = arguments.sdc
+        path.write_text(json.dumps(design, indent=2) + "\n")
         return
 
     folder = str(path.parent)

@@ -7,6 +7,7 @@ ENC4_TOP := dtu_enc4
 ENC4_PATCHES := eco/swap_late.patch
 # a speed grade's core clock period, in the copy's description and on its bench runs; none keeps the RTL's
 ENC4_PERIOD ?=
+ENC4_SDC ?=
 ENC4_LANE_FILES := rtl/dtu_enc.sv tb/dtu_model_pkg.sv tests/reset_state_tb.sv tests/scan_shift_tb.sv
 ENC4_SIGNOFF_OUT := build/signoff
 
@@ -22,7 +23,8 @@ enc4-tree:
 		patch -d $(ENC4_STAGE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch_file; \
 	done
 	python3 eco/derive.py $(ENC4_STAGE) --top $(ENC4_TOP) --prefix $(ENC4_TOP)_ --lanes 4 --lane-files $(ENC4_LANE_FILES)
-	$(if $(ENC4_PERIOD),python3 eco/design_paths.py period $(ENC4_STAGE)/design.json core_clk $(ENC4_PERIOD))
+	$(if $(ENC4_PERIOD),python3 eco/design_paths.py period $(ENC4_STAGE)/design.json core_clk $(ENC4_PERIOD) \
+		$(if $(ENC4_SDC),--sdc $(ENC4_SDC)))
 	python3 eco/design_paths.py rebase $(ENC4_STAGE)/design.json $(ENC4_HOME)
 	rsync -rlpc --delete --exclude /synth/ --exclude /sim/ $(ENC4_STAGE)/ $(ENC4_HOME)/
 	rm -rf $(ENC4_STAGE)

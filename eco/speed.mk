@@ -5,11 +5,11 @@ D0_PERIOD := 7.142
 ENC4_D0_HOME ?= build/enc4_d0
 ENC4_D0_PATCHES := $(ENC4_C0_PATCHES)
 ENC4_D0_ARGS = ENC4_HOME=$(ENC4_D0_HOME) ENC4_STAGE=$(ENC4_D0_HOME).stage ENC4_PATCHES="$(ENC4_D0_PATCHES)" \
-	ENC4_PERIOD=$(D0_PERIOD) CORE_PERIOD_NS=$(D0_PERIOD) SYNTH_SDC=constraints/func_d0.sdc
+	ENC4_PERIOD=$(D0_PERIOD) ENC4_SDC=constraints/func_d0.sdc CORE_PERIOD_NS=$(D0_PERIOD) SYNTH_SDC=constraints/func_d0.sdc
 ENC4_D1_HOME ?= build/enc4_d1
 ENC4_D1_PATCHES := $(ENC4_D0_PATCHES) eco/tail_fill.patch
 ENC4_D1_ARGS = ENC4_HOME=$(ENC4_D1_HOME) ENC4_STAGE=$(ENC4_D1_HOME).stage ENC4_PATCHES="$(ENC4_D1_PATCHES)" \
-	ENC4_PERIOD=$(D0_PERIOD) CORE_PERIOD_NS=$(D0_PERIOD) SYNTH_SDC=constraints/func_d0.sdc
+	ENC4_PERIOD=$(D0_PERIOD) ENC4_SDC=constraints/func_d0.sdc CORE_PERIOD_NS=$(D0_PERIOD) SYNTH_SDC=constraints/func_d0.sdc
 
 # The grade's constraints are C0's with the core period and the one-period crossing bounds at 7.142 ns. They
 # are generated and committed; the check fails when a committed copy differs from what its source gives.
@@ -54,3 +54,11 @@ d1-synth:
 
 d1-check-sources: d1-tree
 	signoff run signoff/dtu_enc4_d1.toml --only lock,design,bench --out $(ENC4_SIGNOFF_OUT)/d1-sources
+
+# D0's copy against C0's: with no speed patch the two copies' RTL is the same text, and D0's synthesized
+# netlist is proved equal to C0's copy with registers one to one (exit 0 alone passes)
+.PHONY: d0-equiv-c0
+
+d0-equiv-c0:
+	diff -r $(ENC4_C0_HOME)/rtl $(ENC4_D0_HOME)/rtl && echo "d0-equiv-c0: D0's RTL is C0's, file for file"
+	$(MAKE) c0-equiv C0_EQ_NETLIST=$(ENC4_D0_HOME)/synth/$(ENC4_TOP).v C0_EQ_DIR=build/eq4_d0_c0

@@ -49,3 +49,12 @@ d0-fill-path:
 		grep -E '^fill path: (lane [0-9]+: worst|fill paths|.*FAIL)' $(D0_CHECKS_DIR)/fill_path_$${corner}_$$check.log \
 			|| { echo "fill path: $$corner $$check FAIL, no verdict"; status=1; }; \
 	done; exit $$status
+
+# D0's abstract against A0's and C0's: the same pins on the same sides in the same order
+.PHONY: d0-abstract-check
+
+d0-abstract-check:
+	status=0; \
+	python3 scripts/compare_abstracts.py build/views4/$(ENC4_TOP).lef $(D0_VIEWS)/$(ENC4_TOP).lef || status=1; \
+	python3 scripts/compare_abstracts.py $(C0_VIEWS)/$(ENC4_TOP).lef $(D0_VIEWS)/$(ENC4_TOP).lef || status=1; \
+	exit $$status

@@ -121,4 +121,9 @@ ifeq ($(LAYOUT_REVISION),d0)
 export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_2P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_512x64_c2_bm_bist 0.45
 export MEMORY_CLOCK_MARGIN = 0.1
 export RESET_SYNC_AT_PIN = 1
+# With the root beside the pin, the core reset tree's root net crossed half the die, and the router's
+# crosstalk check flagged it on the first routed layout with and without the couplings, at six times the
+# spacing on Metal3 to Metal5 and at three times the width alike. The root then stands halfway between the
+# bypass and its children, at the same depth.
+export FANOUT_TREE_ROOT_MIDWAY = 1
 endif

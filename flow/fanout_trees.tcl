@@ -224,6 +224,12 @@ proc level_groups { points level depth } {
 # The root stands beside the source, where the source would drive a long wire, or at its
 # group's centroid with a feed from the source, whichever puts fewer repeaters in series.
 proc root_point { start group } {
+  # A source at the die's edge (D0's core reset, beside its pin) would give the root one net across half
+  # the die; the root then stands halfway, so that the source's net and the root's own share the distance.
+  if { [env_var_equals FANOUT_TREE_ROOT_MIDWAY 1] } {
+    lassign [centroid $group] x y
+    return [list [expr { round(([lindex $start 0] + $x) / 2.0) }] [expr { round(([lindex $start 1] + $y) / 2.0) }]]
+  }
   set best ""
   foreach candidate [list $start [centroid $group]] {
     lassign $candidate x y
