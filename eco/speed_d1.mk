@@ -13,7 +13,7 @@ layout-d1: d1-start
 	$(MAKE) d1-stage
 
 d1-stage:
-	$(MAKE) c1-stage $(D1_OVERRIDES)
+	$(MAKE) c1-stage $(D1_OVERRIDES) $(D0_LAYOUT_ARGS)
 
 # front-end layers of D1's GDS against D0's
 d1-xor:
