@@ -57,7 +57,11 @@ help:
 	@echo "make c0-layout      the derivative's power-recovery mask set C0 on its own netlist (after make c0-synth)"
 	@echo "make layout-c1      revision C1, held: the tail fill on C0, after the start check"
 	@echo "make c0-trial       the spare-flop trial stage on C0, in a folder of its own"
-	@echo "make signoff        everything from a clean build to GDS and views of every revision, then sign-off and the own checks"
+	@echo "make d0-layout      the derivative's speed grade D0 at 140 MHz on its own netlist (after make d0-synth)"
+	@echo "make d0-checks      D0's own checks; d0-fill-path its fill what-if, d0-equiv-c0 its copy against C0's"
+	@echo "make layout-d1      revision D1, held: the tail fill on D0, after the start check"
+	@echo "make signoff        everything from a clean build to GDS and views of every revision, then sign-off and the own checks,"
+	@echo "                    in three streams side by side (logs in build/release)"
 
 # sign-off of the sources: lock, design description, testbench and mutants
 check-sources:
@@ -84,24 +88,35 @@ early: $(LAYOUT_HOME)/placed.def
 ci:
 	scripts/ci.sh
 
-# A release build starts empty, so every stage is redone from the committed files: the base,
-# then revision B1's two metal-only stages on it, B2's fix on B1's first stage and B3's tail fill on
-# B2, the synthesis of each patched copy, then the four-lane derivative from its own copy and its
-# revisions A1, A2 and A3 on it, and last the derivative's mask set C0 from its own copy with C1's
-# tail fill on it. The B2, B3, A1, A2, A3 and C1 stages stop where their rebuilt start
-# differs from its record, and the run goes on so that the sign-off judges the rest.
+# A release build starts empty, so every stage is redone from the committed files. scripts/signoff.sh runs
+# three streams side by side, each with its layouts at 8 threads as their records were built: the base with
+# revision B1's two metal-only stages, B2's fix on B1's first stage and B3's tail fill on B2; the four-lane
+# derivative from its own copy with its revisions A1, A2 and A3; and the derivative's mask set C0 from its own
+# copy with C1's tail fill on it, then the speed grade D0 with D1's tail fill on it. Each stream builds, then
+# signs off and runs its own checks; the checks that read another stream's results run once all have ended.
+# The metal stages stop where their rebuilt start differs from its record, and the run goes on so that the
+# sign-off judges the rest.
+RELEASE_FOLDERS = build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/dft_b2 build/views \
+	build/b1 build/signoff/full build/signoff/b1_swap build/signoff/b1 build/signoff/b2 \
+	build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks \
+	build/enc4_a1 build/dft4_a1 build/eq4_a1 build/views4_a1 build/signoff/enc4_a1 \
+	build/enc4_a2 build/dft4_a2 build/eq4_a2 build/eq4_a2_unpatched build/eq4_a2_unpatched.log build/views4_a2 \
+	build/signoff/enc4_a2 build/dft_b3 build/signoff/b3 \
+	build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3 \
+	build/enc4_c0 build/flow_c0 build/dft4_c0 build/eq4_c0 build/eq4_c0_a2 build/views4_c0 build/c0_trial \
+	build/signoff/enc4_c0 build/enc4_c1 build/dft4_c1 build/eq4_c1 build/eq4_c1_c0 build/eq4_c1_c0.log build/views4_c1 \
+	build/signoff/enc4_c1 build/enc4_d0 build/flow_d0 build/dft4_d0 build/eq4_d0_c0 build/eq4_d0_c0_registers \
+	build/views4_d0 build/signoff/enc4_d0 build/enc4_d1 build/dft4_d1 build/eq4_d1 build/eq4_d1_c0 build/eq4_d1_c0.log \
+	build/views4_d1 build/signoff/enc4_d1 build/release
+
+.PHONY: signoff release-build-base release-build-enc4 release-build-c
+
 signoff:
-	rm -rf build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/dft_b2 build/views build/b1 \
-		build/signoff/full build/signoff/b1_swap build/signoff/b1 build/signoff/b2 \
-		build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks \
-		build/enc4_a1 build/dft4_a1 build/eq4_a1 build/views4_a1 build/signoff/enc4_a1 \
-		build/enc4_a2 build/dft4_a2 build/eq4_a2 build/eq4_a2_unpatched build/eq4_a2_unpatched.log build/views4_a2 \
-		build/signoff/enc4_a2 build/dft_b3 build/signoff/b3 \
-		build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3 \
-		build/enc4_c0 build/flow_c0 build/dft4_c0 build/eq4_c0 build/eq4_c0_a2 build/views4_c0 build/c0_trial \
-		build/signoff/enc4_c0 build/enc4_c1 build/dft4_c1 build/eq4_c1 build/eq4_c1_c0 build/eq4_c1_c0.log build/views4_c1 \
-		build/signoff/enc4_c1
-	mkdir -p build/signoff
+	rm -rf $(RELEASE_FOLDERS)
+	mkdir -p build/signoff build/release
+	scripts/signoff.sh
+
+release-build-base:
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
 	$(MAKE) layout-b1 LAYOUT_CORES=8
@@ -111,6 +126,8 @@ signoff:
 	$(MAKE) views
 	-$(MAKE) b2-views
 	-$(MAKE) b3-views
+
+release-build-enc4:
 	$(MAKE) enc4-synth
 	$(MAKE) enc4-layout LAYOUT_CORES=8
 	$(MAKE) enc4-views
@@ -123,13 +140,20 @@ signoff:
 	$(MAKE) enc4-a3-synth
 	-$(MAKE) enc4-layout-a3 LAYOUT_CORES=8
 	-$(MAKE) enc4-a3-views
+
+release-build-c:
 	$(MAKE) c0-synth
 	$(MAKE) c0-layout LAYOUT_CORES=8
 	$(MAKE) c0-views
 	$(MAKE) c1-synth
 	-$(MAKE) layout-c1 LAYOUT_CORES=8
 	-$(MAKE) c1-views
-	scripts/signoff.sh
+	$(MAKE) d0-synth
+	$(MAKE) d0-layout LAYOUT_CORES=8
+	$(MAKE) d0-views
+	$(MAKE) d1-synth
+	-$(MAKE) layout-d1 LAYOUT_CORES=8
+	-$(MAKE) d1-views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
@@ -138,7 +162,7 @@ signoff-run:
 # the picture's dates so that an equal layout gives an equal file.
 .PHONY: pictures
 
-pictures: runs/layout.png runs/layout_dtu_enc4.png runs/layout_dtu_enc4_c0.png
+pictures: runs/layout.png runs/layout_dtu_enc4.png runs/layout_dtu_enc4_c0.png runs/layout_dtu_enc4_d0.png
 
 runs/layout.png: $(LAYOUT_HOME)/eco.png
 	convert $< -resize 360x557 -strip $@
@@ -148,3 +172,6 @@ runs/layout_dtu_enc4.png: enc4-picture
 
 runs/layout_dtu_enc4_c0.png: c0-picture
 	convert $(C0_LAYOUT_HOME)/eco.png -resize 400x640 -strip $@
+
+runs/layout_dtu_enc4_d0.png: d0-picture
+	convert $(D0_LAYOUT_HOME)/eco.png -resize 400x640 -strip $@

@@ -57,6 +57,12 @@ step enc4-a3-sources make enc4-a3-check-sources
 step c0-sources make c0-check-sources
 step c1-sources make c1-check-sources
 
+# revision D0, the speed grade at 140 MHz: C0's sources with the core clock at 7.142 ns in the copy and on every bench
+# run, its generated constraints, and D1, which adds the tail fill
+step d0-constraints make d0-constraints-check
+step d0-sources make d0-check-sources
+step d1-sources make d1-check-sources
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
