@@ -5,7 +5,8 @@ D1_VARIANT = d1
 D1_RESULTS = $(D0_RESULTS)/$(D1_VARIANT)
 D1_SIGNOFF ?= build/signoff/enc4_d1
 D1_OVERRIDES = $(D0_OVERRIDES) C1_VARIANT=$(D1_VARIANT) ENC4_C0_HOME=$(ENC4_D0_HOME) ENC4_C1_HOME=$(ENC4_D1_HOME) \
-	C1_DFT_HOME=build/dft4_d1 C1_EQ_DIR=build/eq4_d1 C1_VIEWS=build/views4_d1 C1_SIGNOFF=$(D1_SIGNOFF)
+	C1_DFT_HOME=build/dft4_d1 C1_EQ_DIR=build/eq4_d1 C1_VIEWS=build/views4_d1 C1_SIGNOFF=$(D1_SIGNOFF) \
+	C1_CROSSTALK=$(D0_CHECKS_DIR)/d1_crosstalk.txt
 
 .PHONY: layout-d1 d1-stage d1-xor d1-equiv d1-equiv-d0 d1-views d1-fill-path d1-checks
 
