@@ -35,6 +35,7 @@ run  record                                     stage reached  WNS       TNS    
 27   Release 1.4 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 28   D0 start point: C0 at 7.142 ns             timing         -1.160    -3.419  +0.019  ..        ..     743,423
 29   Flow power report against sign-off         power          ..        ..      ..      ..        ..     ..
+30   D0: speed grade at 140 MHz                 sign-off       +0.408    0       +0.066  0 (1)     0      750,913
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -43,6 +44,7 @@ parentheses; run 10 gave a range over its global routes, and run 11's figure is 
 Detailed routing was clean in each. Runs 10 to 12, 15, 18 and 20 give the derivative's figures, run 18 A2's and run 20 A3's, B2's and B3's being those of run 9 (+1.163, +0.034); runs 11, 16, 19 and 23 also rebuilt
 the base and B1, with the figures of run 9, and runs 16, 19 and 23 give A0's figures, A1's, A2's and A3's being equal. Runs 25 to 27 give C0's and C1's figures, run 27 rebuilding all the others as run 23 did, whose worst setup group is the path-delay
 bound on ``core_rst_n`` (+1.552 ns on ``core_clk``). Run 28 times C0's final layout at D0's period of 7.142 ns with
-sign-off's slack and electrical checks alone, and its TNS adds the recovery misses to the setup misses. Run 2's figure is
+sign-off's slack and electrical checks alone, and its TNS adds the recovery misses to the setup misses. Run 30 gives
+D0's figures at its own period of 7.142 ns. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
