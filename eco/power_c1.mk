@@ -46,6 +46,8 @@ c1-fill-path:
 # tie-high cells freed, the scan check counts the spares of C1's stage, and the router's crosstalk warnings
 # may name no net of the reset or scan_en trees.
 C1_CROSSTALK = $(C0_CHECKS_DIR)/c1_crosstalk.txt
+# the check of the fill paths: C1's reads them from its sign-off's timing
+C1_FILL_PATH ?= c1-fill-path
 
 c1-checks:
 	status=0; \
@@ -53,7 +55,7 @@ c1-checks:
 		$(MAKE) layout-check $(C0_LAYOUT_ARGS) LAYOUT_CHECK_DEF=$(C1_RESULTS)/6_final.def || status=1; \
 	$(MAKE) scan-check-final FINAL_DEF=$(C1_RESULTS)/6_final.def SCAN_CHECK_STAGE_REPORT="$(C1_REPORT)" || status=1; \
 	$(MAKE) c0-spare-reach C0_SPARE_REACH_DEF=$(C1_RESULTS)/6_final.def || status=1; \
-	$(MAKE) c1-fill-path || status=1; \
+	$(MAKE) $(C1_FILL_PATH) || status=1; \
 	$(MAKE) scan-sim DFT_STAGE=final $(C1_DFT_ARGS) || status=1; \
 	$(MAKE) four-state DFT_STAGE=final $(C1_DFT_ARGS) || status=1; \
 	CLOCK_REPORT_EARLY_MEMORIES=1 $(MAKE) clock-report DFT_CLOCK_STAGE=final $(C1_DFT_ARGS) || status=1; \

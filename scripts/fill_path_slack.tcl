@@ -1,7 +1,8 @@
 # run by openroad with FILL_DEF, FILL_SDC and FILL_REPORT set; FILL_SPEF names the layout's
 # parasitics (wires are estimated from the placement without it), FILL_CORNER is slow for
 # setup (the default) or fast for hold, FILL_CHECK names the other check at a corner (hold
-# at slow), and FILL_LEAST_SLACK the slack wanted in ns (1.0 for setup and 0 for hold unless set)
+# at slow), FILL_LEAST_SLACK the slack wanted in ns (1.0 for setup and 0 for hold unless set), and
+# FILL_LIVE=1 a layout whose tail-fill stage has put the enables at 1 already
 proc give_up { text } {
   puts "fill path: FAIL, $text"
   exit 1
@@ -156,8 +157,16 @@ if { [info exists ::env(FILL_SPEF)] && $::env(FILL_SPEF) ne "" } {
 }
 say "$check at the $corner corner of $::env(FILL_DEF), $wires"
 
-# base: the enable inverters sit on tie-high nets, so the timer holds every fill path constant
+# A layout with the tail-fill stage in it (FILL_LIVE=1) has its enables at 1 in metal already, so its fill
+# paths are timed as they stand, and a path that the timer does not see fails. Otherwise the base must
+# hold every fill path constant, and the what-if moves the enables.
+set live_layout [expr { [info exists ::env(FILL_LIVE)] && $::env(FILL_LIVE) eq "1" }]
 set failures 0
+if { $live_layout } {
+  say "stage: the fill enables are live in this layout's metal, so no enable is moved"
+} else {
+
+# base: the enable inverters sit on tie-high nets, so the timer holds every fill path constant
 set live 0
 foreach lane [lsort -integer [dict keys $lanes]] {
   for { set bit 0 } { $bit < $fill_bits } { incr bit } {
@@ -202,6 +211,8 @@ dict for { lane parts } $lanes {
     say [format "lane %d: enable %d inverter input moved from %s to %s, %.1f um away" $lane $index \
       $old [$net getName] [expr { double($best) / [$block getDbUnitsPerMicron] }]]
   }
+}
+
 }
 
 set worst_of_all ""
