@@ -364,9 +364,10 @@ Checks on D0
   ``scan_en`` may change from 0.786 to 37.576 ns after a shift clock edge), reset and ``scan_en`` tree report, and
   crosstalk (no net flagged, 46 with the couplings taken ten times, the worst ``reset_tree_0_591_net`` at 0.74).
 - Views: ``make d0-views`` into ``build/views4_d0`` with ``views check: all passed``. ``make d0-abstract-check``
-  passed against A0's and C0's LEF: the same 282 pins on the same sides in the same order, moved against C0 by 0 on
-  the west and east sides and by 0 to 1.92 um east on the north side, and against A0 by up to 26.88, 28.56 and
-  13.44 um on the west, east and north sides.
+  passed against A0's and C0's LEF: the same 282 pins on the same sides in the same order. Against C0 no pin moves
+  along the west or east side, the east pins stand 1.44 um further east with the wider die, and 98 of the 118 north
+  pins move 1.92 um east. Against A0 the pins move by up to 26.88, 28.56 and 13.44 um on the west, east and north
+  sides.
 - Power sources: ``scripts/power_sources.py`` on the final DEF gives the 416 VDD and 431 VSS feed points of
   ``signoff/dtu_enc4_d0.toml``, C0's points.
 
