@@ -429,9 +429,11 @@ crossing bounds and power at 140 MHz held. Four faults were found.
        least. The memory inputs keep more than 5 ns (the enables' setup is about 0.46 ns), and the reads more than
        1 ns of hold at fast.
      - The clock report in ``make d0-checks``, with each memory's offset at slow and fast. It failed once with a
-       least of 0.7 ns for the DFBs, on three DFBs at 0.647 to 0.690 ns. On D0's layout the offsets at slow are
-       0.647 to 0.722 ns for the DFBs and 0.534 to 1.686 ns for the tables (record 30). Sign-off's setup at slow on
-       the memory reads, TBD-D0 ns at worst (record 30).
+       least of 0.7 ns for the DFBs, on three DFBs of an earlier layout at 0.647 to 0.690 ns. On D0's final layout
+       the offsets at slow are 0.658 to 0.768 ns for the DFBs and 0.536 to 0.784 ns for the tables (record 30).
+       Sign-off's setup at slow on the memory reads, +0.408 ns at worst on a table and +0.474 ns on a DFB (record
+       30). The memory inputs keep +0.829 ns, not more than 5 ns, since the least is a memory enable decoded in the
+       cycle (record 30).
    * - S2
      - The die goal and the 52% rule could conflict with no budget. C0's die leaves about 97,000 um2 under the
        locked 5,170,000 um2. A synthesis at 7.142 ns that upsizes widely and comes out more than about 45,000 um2 of
@@ -442,8 +444,8 @@ crossing bounds and power at 140 MHz held. Four faults were found.
        is kept, and a die over the slot is a listed miss with its figure and cause.
      - D0's first synthesis, 540,324 um2 of standard cells against C0's 536,168 um2 (+4,156 um2), whose rule gives
        a die of 1,781.28 x 2,850.12 um (5,076,862 um2, 93,138 um2 under the slot, record 30). The floorplan check
-       in ``make d0-checks`` (TBD-D0% planned over the core less the keep-out) and sign-off's die-area goal
-       (TBD-D0, record 30).
+       in ``make d0-checks`` (52.0% planned and 54.0% placed over the core less the keep-out) and sign-off's
+       die-area goal (5,076,862 um2 against at most 5,170,000 um2, passed, record 30).
    * - S3
      - Only D1 read the fill paths in the new way. D0's fill what-if, kept as on C0, bounds them by the worst slack
        at the tone register's D pins, which other paths bring under 1 ns at 7.142 ns. Dropping it instead leaves
@@ -452,8 +454,8 @@ crossing bounds and power at 140 MHz held. Four faults were found.
      - D0's flow times the paths from each lane's fill scrambler through the kept cells to the tone register with
        the fill enables at 1, on extracted parasitics, to at least 1 ns of setup at slow and 0 of hold at fast and
        at slow, and a miss is repaired in D0's flow. D1 reads the same paths on its own layout.
-     - ``make d0-fill-path`` per lane at both corners. On D0's final layout every lane keeps at least +2.823 ns of
-       setup at slow, +0.537 ns of hold at fast and +1.387 ns at slow (record 30). D1's fill paths on its sign-off
+     - ``make d0-fill-path`` per lane at both corners. On D0's final layout every lane keeps at least +2.675 ns of
+       setup at slow, +0.575 ns of hold at fast and +1.485 ns at slow (record 30). D1's fill paths on its sign-off
        parasitics, to be read once D1 is built (not yet run).
    * - S4
      - "Hold is closed at fast" leaves out the memory inputs, whose hold is largest at slow (1.04 to 1.05 ns on the
@@ -465,4 +467,4 @@ crossing bounds and power at 140 MHz held. Four faults were found.
      - Hold repair works on the slow and fast corners together. The larger offset of S1 cuts the shortfall at slow
        to about 0.2 ns.
      - Sign-off's hold at slow and fast in both modes. The memory input pins' worst hold is listed in D0's record,
-       TBD-D0 ns at slow and TBD-D0 ns at fast (record 30).
+       +0.229 ns at slow and +0.066 ns at fast, both on DFB inputs (record 30).

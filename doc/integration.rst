@@ -329,20 +329,27 @@ not approved         C0                          D0
 
 D0's abstract has the pins of A0 and C0 on the same sides and in the same order. ``make d0-abstract-check``
 compares D0's LEF with A0's and with C0's, and fails on a pin that one lacks, changes side or changes its order along
-a side. D1 has D0's abstract. D0 differs from C0 in its outline and in where the pins and straps fall:
+a side. D1 has D0's abstract. D0 is 1.44 um wider than C0, and otherwise differs from it only in where 98 north pins
+fall:
 
 =================  ==================================  ==================================
 item               C0 and C1                           D0 and D1
 =================  ==================================  ==================================
 die                1,779.84 x 2,850.12 um              1,781.28 x 2,850.12 um
-keep-out           362.40 x 718.20 um, south-east      TBD-D0, south-east
-DTU pins (west)    44                                  the same, moved by TBD-D0
-tone pins (east)   120                                 the same, moved by TBD-D0
-north pins         118                                 the same, moved by TBD-D0
-TopMetal1 straps   pitch 75.6 um, the last VDD strap   pitch 75.6 um, the last VDD strap
-                   at x = 1,754.78 um                  at x = TBD-D0
-feed points        416 VDD, 431 VSS                    TBD-D0
+keep-out           362.40 x 718.20 um, south-east      362.40 x 718.20 um, south-east
+DTU pins (west)    44                                  the same, where C0 has them
+tone pins (east)   120                                 the same, at C0's heights on the
+                                                       east edge
+north pins         118                                 the same, 98 of them moved east by
+                                                       1.92 um
+TopMetal1 straps   pitch 75.6 um, the last VDD strap   pitch 75.6 um, C0's straps, the
+                   at x = 1,754.78 um                  last VDD strap at x = 1,754.78 um
+feed points        416 VDD, 431 VSS                    416 VDD, 431 VSS, C0's points
 =================  ==================================  ==================================
+
+The keep-out and straps are read from D0's final DEF, and the feed points are those that ``scripts/power_sources.py``
+gives on it, the list in ``signoff/dtu_enc4_d0.toml`` (record 30). Against A0, D0's pins move along their sides by up
+to 26.88 um on the west, 28.56 um on the east and 13.44 um on the north side.
 
 ``make d0-views`` writes D0's views into ``build/views4_d0`` with the same names as A0's, from D0's final layout
 and from ``constraints/func_d0.sdc`` and ``constraints/shift_d0.sdc``, one timer session a corner, and runs the
@@ -353,7 +360,7 @@ view of the revision that it builds.
 Nothing changes at ``core_rst_n`` for the chip. It may be asserted at any time, is synchronized inside, and has the
 minimum length that *Interface* gives. Inside the block the synchronizer's two flops and its test-mode bypass now
 stand in the core's top row beside the ``core_rst_n`` pin, so that the port's one-period bound covers a short wire,
-and the reset tree starts at the bypass. On D0 that bound keeps TBD-D0 ns at slow (record 30).
+and the reset tree starts at the bypass. On D0 that bound keeps +0.620 ns at slow (record 30).
 
 Each memory is clocked early inside the block. Its clock pin is taken from higher up the tree, so that at slow it is
 clocked at least 0.6 ns (a DFB) or 0.45 ns (a table) before the registers behind its outputs. Where a clock gate
@@ -362,6 +369,7 @@ since the netlist and the parasitics hold the tree as built and the timing model
 from it. The chip's clock needs no latency or exception for them, and port budgets count from the block's registers
 as for every revision.
 
-D0's chains are 8 on ``core_clk`` of TBD-D0 flops and 1 on ``ahb_hclk`` of TBD-D0, and ``scan_en`` may change from
-TBD-D0 ns to TBD-D0 ns after a rising edge of the shift clocks at the slow and fast corners (record 30). D0's power on
+D0's chains are 8 on ``core_clk``, seven of 742 flops and one of 741, and 1 on ``ahb_hclk`` of 112, so a shift still
+takes 742 cycles. ``scan_en`` is timed at 6,209 pins (6,047 scan flops and 162 clock gates) and may change from
+0.786 ns to 37.576 ns after a rising edge of the shift clocks at the slow and fast corners (record 30). D0's power on
 the workload is in the README, from the run that made it.

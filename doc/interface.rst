@@ -434,9 +434,9 @@ them unchanged, the minimum reset lengths of `Resets`_ included. At 140 MHz, 9 `
 synchronizer then first samples no earlier than ta + 80 ns + 2 x 7.14 ns = ta + 94.3 ns, when the request has been
 low for at least 14.3 ns.
 
-========  ============  ============================  ==============  ===============  ===========  ==========  ======
+========  ============  ============================  ==============  ===============  ===========  ==========  ==========
 revision  block         made from                     ``SWAP_LATE``   fill bits        reset order  core clock  status
-========  ============  ============================  ==============  ===============  ===========  ==========  ======
+========  ============  ============================  ==============  ===============  ===========  ==========  ==========
 base      ``dtu_enc``   ..                            no              0                first        115 MHz     issued
 B1        ``dtu_enc``   base, in two stages of metal  yes             s(12k + n)       first        115 MHz     issued
 B2        ``dtu_enc``   B1's first stage              yes             0                fixed        115 MHz     issued
@@ -447,9 +447,9 @@ A2        ``dtu_enc4``  A0                            yes             0         
 A3        ``dtu_enc4``  A2                            yes             s(12k + n)       fixed        115 MHz     held
 C0        ``dtu_enc4``  ..                            yes             0                fixed        115 MHz     issued
 C1        ``dtu_enc4``  C0                            yes             s(12k + n)       fixed        115 MHz     held
-D0        ``dtu_enc4``  ..                            yes             0                fixed        140 MHz     TBD-D0
+D0        ``dtu_enc4``  ..                            yes             0                fixed        140 MHz     signed off
 D1        ``dtu_enc4``  D0                            yes             s(12k + n)       fixed        140 MHz     held
-========  ============  ============================  ==============  ===============  ===========  ==========  ======
+========  ============  ============================  ==============  ===============  ===========  ==========  ==========
 
 "First" is the behaviour of `Resets`_ with a transfer in the first cycle after ``ahb_hresetn`` rises passed to the
 core domain at once. "Fixed" is the behaviour below.

@@ -614,7 +614,8 @@ of the memory and write enables, about 0.46 ns, so at the least offsets a path i
 0.46 = 5.82 ns and a path into a table 5.97 ns before the derate, and both keep more than 5 ns. On C0's layout the
 tables' memory enables had the least setup slack of the memory inputs, +0.329 ns at slow (record 28), and an earlier
 memory clock takes from it one for one. The read data's hold at fast loses the offset at fast. It was about +2.0 ns
-on C0 (record 28), and D0's offsets at fast are at most 0.72 ns, so the reads keep more than 1 ns.
+on C0 (record 28). D0's offsets at fast are at most 0.33 ns, and its reads keep +1.764 ns of hold at fast (record
+30).
 
 Memory clock offsets
 ~~~~~~~~~~~~~~~~~~~~
@@ -632,19 +633,20 @@ goes on with no logic to the queue's entries, so the paths that it launches have
 
 The clock report (``scripts/clock_report.tcl`` with ``CLOCK_REPORT_MEMORY_OFFSETS``, run by ``make d0-checks``)
 prints each memory's offset at slow and at fast, and fails on a memory whose offset at slow is under its least. With
-a least of 0.7 ns for the DFBs it failed on three of them (0.670, 0.647 and 0.690 ns). On D0's final layout (record
-30):
+a least of 0.7 ns for the DFBs it failed on three of them on an earlier layout of D0 (0.670, 0.647 and 0.690 ns). On
+D0's final layout (record 30):
 
 =======  ==================  =============
 memory   offset at slow      least at slow
 =======  ==================  =============
-DFBs     0.647 to 0.722 ns   0.6 ns
-tables   0.534 to 1.686 ns   0.45 ns
+DFBs     0.658 to 0.768 ns   0.6 ns
+tables   0.536 to 0.784 ns   0.45 ns
 =======  ==================  =============
 
-At fast the offsets of both kinds are 0.21 to 0.72 ns, reported and not judged. Lane 3's tables hang on the root
-through a buffer (1.671 and 1.686 ns), which leaves their input paths about 4.7 ns. D0's worst setup at slow is
-TBD-D0 ns on the memory reads and TBD-D0 ns on the memory inputs (record 30).
+At fast the offsets of both kinds are 0.19 to 0.33 ns, reported and not judged. D0's worst setup at slow is
++0.408 ns on the memory reads (lane 2's table 1) and +0.829 ns on the memory inputs (lane 2's table 0, ``A_MEN``), as
+record 30 gives. The least input slack is that of a memory enable that the mapper decodes in the cycle, so the 5 ns
+above, which counts from a register alone, does not hold for the enables.
 
 Memory hold
 ~~~~~~~~~~~
@@ -653,8 +655,8 @@ The memories' input hold is largest at slow: about 1.05 ns for the data inputs a
 against about 0.4 ns at fast. The early clock covers only part of it. Delay cells are about 2.4 times slower at slow
 than at fast, so a repair sized at fast alone would leave the memory inputs short at slow (review row S4). The flow
 times and repairs hold at the slow and fast corners together, and sign-off judges both. On D0's final layout the
-memory inputs keep TBD-D0 ns of hold at slow and TBD-D0 ns at fast, the worst hold over both corners is TBD-D0 ns,
-and the layout holds TBD-D0 hold buffers (record 30).
+memory inputs keep +0.229 ns of hold at slow and +0.066 ns at fast, the worst hold over both corners is +0.066 ns,
+on a DFB address input at fast, and the layout holds 474 hold buffers, against C0's 350 (record 30).
 
 Ports, loops and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +678,9 @@ budgets. ``tone_ready`` still drives the hold enable of its lane's tone output r
 The packing loop and the RS feedback must each fit 7.142 ns less the uncertainty and the derates. Both met on C0's
 layout at that period (see above), and sign-off's setup at slow covers them on D0's layout. The bridge's crossing
 paths keep their one-period bound, so both halves of the bridge stay together in the north strip. On C0's layout the
-crossings kept +2.914 ns under 7.142 ns (record 28). D0's worst setup at slow is TBD-D0 ns (record 30).
+crossings kept +2.914 ns under 7.142 ns (record 28). On D0's final layout the crossings keep +3.055 ns, the packing
+loop +0.954 ns (+0.080 ns at placement), the RS feedback +1.545 ns (+2.443 ns at placement) and ``tone_ready``
++0.608 ns. D0's worst setup at slow is +0.408 ns, on a table read (record 30).
 
 Core reset
 ~~~~~~~~~~
@@ -687,7 +691,7 @@ synchronizer through its input buffer and 16 repair buffers strung from the nort
 fixes the synchronizer's two flops, the tie cell on the first one's input and the test-mode bypass multiplexer in the
 core's top row beside the ``core_rst_n`` pin, before global placement. The bound then covers a short wire, and the
 reset tree starts at the bypass's output, where recovery and removal are timed at every sink. On D0's final layout
-the bound keeps TBD-D0 ns at slow (record 30).
+the bound keeps +0.620 ns at slow, through the port's input buffer alone (record 30).
 
 Outline and area
 ~~~~~~~~~~~~~~~~
@@ -705,7 +709,7 @@ synthesized standard-cell area       536,168 um2             540,324 um2 (+4,156
 die                                  1,779.84 x 2,850.12 um  1,781.28 x 2,850.12 um
 die area                             5,072,758 um2           5,076,862 um2
 under the slot                       97,242 um2              93,138 um2
-planned utilization                  51.9%                   TBD-D0%
+planned utilization                  51.9%                   52.0% (54.0% placed)
 ===================================  ======================  ======================
 
 Utilization is taken over the core less the keep-out. D0's figures are those of record 30, where the first synthesis
@@ -727,9 +731,9 @@ layout (record 30):
 =====  ======  ===========
 check  corner  least slack
 =====  ======  ===========
-setup  slow    +2.823 ns
-hold   fast    +0.537 ns
-hold   slow    +1.387 ns
+setup  slow    +2.675 ns
+hold   fast    +0.575 ns
+hold   slow    +1.485 ns
 =====  ======  ===========
 
 Power at 140 MHz
@@ -740,7 +744,8 @@ Power scales with the clock. C0's 23.889 mW on the workload at 115 MHz (record 2
 It is measured as for C0, by sign-off's power check on the workload run at the typical corner, with the core clock at
 7.142 ns (``+period_ns=7.142``). D0's layout keeps every setting of C0's under ``LAYOUT_REVISION=d0``: the clock
 gates, the spare-flop region gates, the tree rules, the spacing of the reset and ``scan_en`` tree nets, the spare
-reach on ``ahb_clk`` and the reset and ``scan_en`` trees of the fewest levels. D0 takes TBD-D0 mW (record 30).
+reach on ``ahb_clk`` and the reset and ``scan_en`` trees of the fewest levels. D0 takes 28.661 mW on the workload,
+under the estimate and the goal (record 30).
 
 Revision D1 and checks
 ~~~~~~~~~~~~~~~~~~~~~~
