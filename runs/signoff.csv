@@ -111,6 +111,38 @@ dtu_enc4_c1,setup_slack_ns,0.392761
 dtu_enc4_c1,synth_cells,31304
 dtu_enc4_c1,timed_endpoints,32843
 dtu_enc4_c1,wire_length_um,2.95925e+06
+dtu_enc4_d0,bench_first_tone_cycles,2
+dtu_enc4_d0,bench_symbol_cycles,2049
+dtu_enc4_d0,bench_underruns,0
+dtu_enc4_d0,cell_area_um2,750913
+dtu_enc4_d0,core_area_um2,4.97946e+06
+dtu_enc4_d0,die_area_um2,5.07686e+06
+dtu_enc4_d0,excepted_endpoints,498
+dtu_enc4_d0,exceptions,11
+dtu_enc4_d0,hold_slack_ns,0.065583
+dtu_enc4_d0,max_delays_ns,7.142
+dtu_enc4_d0,period_ns,7.142
+dtu_enc4_d0,power_mw,28.6608
+dtu_enc4_d0,setup_slack_ns,0.407593
+dtu_enc4_d0,synth_cells,32132
+dtu_enc4_d0,timed_endpoints,32840
+dtu_enc4_d0,wire_length_um,2.98763e+06
+dtu_enc4_d1,bench_first_tone_cycles,2
+dtu_enc4_d1,bench_symbol_cycles,2049
+dtu_enc4_d1,bench_underruns,0
+dtu_enc4_d1,cell_area_um2,750913
+dtu_enc4_d1,core_area_um2,4.97946e+06
+dtu_enc4_d1,die_area_um2,5.07686e+06
+dtu_enc4_d1,excepted_endpoints,498
+dtu_enc4_d1,exceptions,11
+dtu_enc4_d1,hold_slack_ns,0.065583
+dtu_enc4_d1,max_delays_ns,7.142
+dtu_enc4_d1,period_ns,7.142
+dtu_enc4_d1,power_mw,28.7633
+dtu_enc4_d1,setup_slack_ns,0.407588
+dtu_enc4_d1,synth_cells,32142
+dtu_enc4_d1,timed_endpoints,32840
+dtu_enc4_d1,wire_length_um,2.98795e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
