@@ -105,7 +105,7 @@ RELEASE_FOLDERS = build/synth build/flow build/eq build/dft build/dft_b1_swap bu
 	build/enc4_a3 build/dft4_a3 build/eq4_a3 build/eq4_a3_a2 build/eq4_a3_a2.log build/views4_a3 build/signoff/enc4_a3 \
 	build/enc4_c0 build/flow_c0 build/dft4_c0 build/eq4_c0 build/eq4_c0_a2 build/views4_c0 build/c0_trial \
 	build/signoff/enc4_c0 build/enc4_c1 build/dft4_c1 build/eq4_c1 build/eq4_c1_c0 build/eq4_c1_c0.log build/views4_c1 \
-	build/signoff/enc4_c1 build/enc4_d0 build/flow_d0 build/dft4_d0 build/eq4_d0_c0 build/eq4_d0_c0_registers \
+	build/signoff/enc4_c1 build/enc4_d0 build/flow_d0 build/dft4_d0 build/eq4_d0 build/eq4_d0_c0 build/eq4_d0_c0_registers \
 	build/views4_d0 build/signoff/enc4_d0 build/enc4_d1 build/dft4_d1 build/eq4_d1 build/eq4_d1_c0 build/eq4_d1_c0.log \
 	build/views4_d1 build/signoff/enc4_d1 build/release
 

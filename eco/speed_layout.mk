@@ -32,8 +32,9 @@ d0-views:
 d0-checks:
 	$(MAKE) c0-checks $(D0_OVERRIDES)
 
+# D0's final netlist against its own copy
 d0-equiv-final:
-	$(MAKE) c0-equiv-final $(D0_OVERRIDES)
+	$(MAKE) c0-equiv-final $(D0_OVERRIDES) ENC4_C0_HOME=$(ENC4_D0_HOME) C0_EQ_DIR=build/eq4_d0
 
 # D0's fill what-if: each lane's paths from the fill scrambler through the kept cells to the tone output
 # register, with the fill enables moved to 1 in memory, on the final layout's extracted parasitics: setup at
