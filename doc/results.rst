@@ -32,6 +32,7 @@ A2          A0          as A0, reset-order fix       ``signoff/dtu_enc4_a2.toml`
 A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml``      ``runs/dtu_enc4_a3_masks.txt``
 C0          synthesis   as A2, power                 ``signoff/dtu_enc4_c0.toml``      ``runs/dtu_enc4_c0_masks.txt``
 C1          C0          as C0, tail fill             ``signoff/dtu_enc4_c1.toml``      ``runs/dtu_enc4_c1_masks.txt``
+D0          synthesis   as C0, at 140 MHz            ``signoff/dtu_enc4_d0.toml``      ``runs/dtu_enc4_d0_masks.txt``
 ==========  ==========  ===========================  ================================  ==============================
 
 The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
@@ -44,8 +45,10 @@ A2's function and less power, from its own copy (``make c0-tree``: A2's patches 
 floorplanned and laid out anew, with ``signoff/dtu_enc4_c0.limits.toml`` as its locked limits: the derivative's, the
 power goal of 36.0 mW on the workload and the workload's figures held to A2's. C0 draws 41.6% less power than A2 on
 the workload, from clock gates on register banks that load rarely and on the spare flops. C1 is the tail fill on C0,
-held as A3 is. D0, a speed grade of ``dtu_enc4`` with C0's function and ``core_clk`` at 140 MHz (7.142 ns), and D1,
-its tail fill, to be held as C1 is, are being built and have no figures here yet.
+held as A3 is. D0 is a speed grade of ``dtu_enc4`` with C0's function and ``core_clk`` at 140 MHz (7.142 ns), from
+its own copy (``make d0-tree``: C0's copy with the period at 7.142 ns), with ``signoff/dtu_enc4_d0.limits.toml`` as
+its locked limits, which are C0's with the core clock, the crossing bound and the power run at 7.142 ns. D1, its
+tail fill, to be held as C1 is, is to come and has no figures here yet.
 
 ``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
 prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
@@ -93,6 +96,7 @@ A2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
 A3          PASS, 31 passed             run 20, PASS, 30 passed   configuration 7959e18, sources 4abb997
 C0          PASS, 30 passed             run 25, PASS, 29 passed   configuration 504389e, layout 59fe973
 C1          PASS, 31 passed             run 26, PASS, 30 passed   configuration 4b2509b
+D0          not in the release          run 30, PASS, 29 passed   layout scripts ff7c911
 ==========  ==========================  ========================  ========================================
 
 Figures by revision
@@ -102,13 +106,14 @@ The sign-off figures of ``dtu_enc`` in the README and below come from run 27, wh
 runs 6 to 8 byte for byte, whose B2 is that of run 18 and whose B3 is that of run 20. Those of ``dtu_enc4`` come from
 runs 12, 15, 18, 20, 25 and 26 (in the folders ``build/signoff/enc4-record``, ``build/signoff/enc4_a1-record``,
 ``build/signoff/enc4_a3-record``, ``build/signoff/enc4_c0_record`` and ``build/signoff/enc4_c1_record`` among them),
-on the layouts that run 27 rebuilt byte for byte, and from the own checks on them.
+on the layouts that run 27 rebuilt byte for byte, and from the own checks on them. D0's come from run 30
+(``build/signoff/dtu_enc4_d0``), on a layout that no release has rebuilt yet.
 
-Every revision gave SIGNOFF PASS in run 27, met the port budgets, had no DRC violation and a clean LVS, passed the
-floorplan check (keep-out, pin sides and layers), and gave the workload's figures 2,049, 2 and 0 (symbol cycles,
-first tone cycles and underruns) and coverage of 100% of lines and 99.7% of branches. A metal revision keeps its
-mask set's die and placed cells. Synthesized cells of a metal revision are its patched copy's. Setup is at slow and
-hold at fast, power is on the workload at the typical corner, and mutants are all and control.
+Every revision gave SIGNOFF PASS in run 27 (D0 in run 30), met the port budgets, had no DRC violation and a clean
+LVS, passed the floorplan check (keep-out, pin sides and layers), and gave the workload's figures 2,049, 2 and 0
+(symbol cycles, first tone cycles and underruns) and coverage of 100% of lines and 99.7% of branches. A metal
+revision keeps its mask set's die and placed cells. Synthesized cells of a metal revision are its patched copy's.
+Setup is at slow and hold at fast, power is on the workload at the typical corner, and mutants are all and control.
 
 ==========  ===  =========  =========  ======  ========  ========  ==================  ==========
 revision    run  setup      hold       skew    IR drop   power     cells, synthesized  mutants
@@ -125,36 +130,41 @@ A2          18   +1.431 ns  +0.044 ns  148 ps  0.065%    40.92 mW  37,129, 48,15
 A3          20   +1.431 ns  +0.044 ns  148 ps  0.065%    41.00 mW  36,910, 48,154      93%, 100%
 C0          25   +0.393 ns  +0.019 ns  152 ps  0.078%    23.89 mW  31,317, 42,714      90%, 100%
 C1          26   +0.393 ns  +0.019 ns  152 ps  0.078%    23.97 mW  31,304, 42,714      93%, 100%
+D0          30   +0.408 ns  +0.066 ns  143 ps  0.102%    28.66 mW  32,132, 43,394      90%, 100%
 ==========  ===  =========  =========  ======  ========  ========  ==================  ==========
 
-C0's worst setup group is the path-delay bound on ``core_rst_n``, and on ``core_clk`` it has +1.552 ns (run 25). The
-spares are 5.97% of cell area on the base, with a cluster in every 100 um square, and 5.70% on A0 and 6.09% on C0,
-with a cluster in every square wide enough. The metal stages, their fill paths, the release-order sweep and the
-crosstalk check are given by revision in Metal stages.
+C0's worst setup group is the path-delay bound on ``core_rst_n``, and on ``core_clk`` it has +1.552 ns (run 25).
+D0's figures are at its period of 7.142 ns. Its worst setup is a table read on ``core_clk``, and the ``core_rst_n``
+bound keeps +0.620 ns (run 30). The spares are 5.97% of cell area on the base, with a cluster in every 100 um square,
+and 5.70% on A0, 6.09% on C0 and 6.02% on D0, with a cluster in every square wide enough. The metal stages, their
+fill paths, the release-order sweep and the crosstalk check are given by revision in Metal stages.
 
 Power
 -----
 
 Sign-off's power on the workload (``+test=workload +seed=1``, typical corner, over the whole run), summed by kind
-with ``make power-breakdown``. A2's run is release 1.3's (record 24), C0's its run with ``--record`` (record 25).
+with ``make power-breakdown``. A2's run is release 1.3's (record 24), C0's and D0's their runs with ``--record``
+(records 25 and 30). D0's workload runs with the core clock at 7.142 ns.
 
-===================  ======  ======
-kind, mW             A2      C0
-===================  ======  ======
-flops                17.182  8.572
-clock buffers        10.280  3.783
-macros               8.100   8.100
-combinational cells  3.444   3.056
-spare cells          1.815   0.029
-spare clock gates    ..      0.076
-clock gates          0.038   0.210
-hold buffers         0.062   0.063
-total                40.922  23.889
-===================  ======  ======
+===================  ======  ======  ======
+kind, mW             A2      C0      D0
+===================  ======  ======  ======
+flops                17.182  8.572   10.147
+clock buffers        10.280  3.783   5.049
+macros               8.100   8.100   9.255
+combinational cells  3.444   3.056   3.761
+spare cells          1.815   0.029   0.035
+spare clock gates    ..      0.076   0.092
+clock gates          0.038   0.210   0.251
+hold buffers         0.062   0.063   0.071
+total                40.922  23.889  28.661
+===================  ======  ======  ======
 
 The register-bank gates take 8.6 mW off the flops and most of the clock tree's 6.5 mW; the spare-region gates take
 1.8 mW off the spare flops. Record 25 gives each measure against its estimate, the figures by unit, and C0's timing,
-area and cells against A2's.
+area and cells against A2's. D0 draws 20.0% more than C0 at a clock 21.7% faster, within the goal of 36.0 mW. Its 98
+memory read delay buffers, which carry the clock to the registers behind the DFB outputs, are counted among the
+combinational cells (0.229 mW), as record 30 gives.
 
 Timing by path group
 --------------------
@@ -364,13 +374,22 @@ Closed items
   sign-off's timing at least +1.790 ns of setup and +0.254 ns of hold, every own check and SIGNOFF PASS with
   ``--record``. The trial takes a gated spare flop on each clock for 4 spare gates and 2 flops, clocked and timed,
   with an empty XOR against C0.
+- Revision D0, the speed grade at 140 MHz (run 30): SIGNOFF PASS with ``--record`` on the locked D0 limits, setup
+  +0.408 ns and hold +0.066 ns at 7.142 ns, 28.661 mW on the workload at that clock against the goal of 36.0 mW, and
+  C0's workload figures (2,049, 2, 0). D0's RTL is C0's file for file, its synthesized netlist is proved equal to
+  C0's copy, its copy equal to C0's register by register, and its final netlist equal to its copy. Each memory is
+  clocked early by the built tree, at least 0.658 ns (DFBs) and 0.536 ns (tables) at slow against the least of 0.6
+  and 0.45 ns, and the clock report fails on a memory under its least (seen with 0.7 ns for the DFBs). Both loops
+  meet without a speed patch. The outline follows the 52% rule on D0's own netlist (1,781.28 x 2,850.12 um, 93,138
+  um2 under the slot) with A0's pins on the same sides in the same order, the fill what-if keeps at least +2.675 ns
+  of setup and +0.575 ns of hold, no reset-tree net is flagged for crosstalk, and every own check passed.
 - Items of earlier releases: A0's trees and channel mouths (run 12), A1's tail fill (run 15), the ``FILL`` read at the
   last tone (run 14), the findings of release 1.0, and the tail-fill rule designed into the base.
 
 Open items
 ----------
 
-- Revisions D0 and D1 are being built, and no figure of theirs is given yet.
+- Revision D1, the tail fill on D0, is to come, and no figure of it is given yet.
 - Erratum of the base, B1, A0 and A1. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises
   can be answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after
   ``ahb_hresetn`` (run 17). *Integration* gives the workaround, and these revisions keep the fault.
@@ -418,9 +437,13 @@ Open items
 - The AHB scan chain is 107 flops (113 in the derivative), about 0.19 (0.15) of a core chain, against about a third
   in the plan.
 - Hold at the fast corner is +0.034 ns on the base, against +0.073 ns before the fill scrambler (run 5).
-- C0's worst setup slack is +0.393 ns, on the path-delay bound of ``core_rst_n`` to the reset synchronizer through 17
-  repair buffers, and its hold slack +0.019 ns, against A2's +1.431 and +0.044 ns (run 25). The tree builder's skew
-  bound of 0.22 ns, which saved buffers, hold buffers and 0.22 mW, costs hold margin at the fast corner.
+- C0's weakness is its core reset bound. ``core_rst_n`` reaches the reset synchronizer through 17 repair buffers strung
+  from the north edge, and keeps +0.393 ns at 8.695 ns, its worst setup slack, which would be -1.160 ns at 7.142 ns
+  (runs 25 and 28). C0's masks are kept as released. D0 removes the cause. Its synchronizer and test-mode bypass stand
+  beside the ``core_rst_n`` pin, the reset tree starts at the bypass, and the bound keeps +0.620 ns of recovery at
+  7.142 ns through the port's input buffer alone (run 30). C0's hold slack is +0.019 ns, against A2's +0.044 ns
+  (run 25). The tree builder's skew bound of 0.22 ns, which saved buffers, hold buffers and 0.22 mW, costs hold margin
+  at the fast corner.
 - C0's clock tree has 1,400 buffers against A2's 1,299 and 230 mm of clock wire at the tree stage: each of its 162
   gates starts a subtree, which leaves part-filled leaves, and the kit's one clock-gate size drives no register
   directly within the slew aimed at. The trees below closed gates are quiet, so the tree's power fell from 10.3 to
@@ -441,5 +464,16 @@ Open items
 - The trial stage has no branch for a second change in a region already enabled. Its layout passed sign-off's timing,
   electrical, frozen, constrained and clock checks, scan shift, four-state reset and equivalence with C0's copy
   (``make c0-trial-checks``), but no whole sign-off (run 26).
+- D0's memory inputs keep +0.829 ns of setup at slow, on a table's memory enable that the mapper decodes in the cycle,
+  not the 5 ns that the plan counted from a register alone. An earlier memory clock would take from it one for one. The
+  memory offsets at fast (0.19 to 0.33 ns) are reported and not judged, and the clock report judges those at slow
+  without common-path credit (run 30).
+- D0's 98 memory read delay buffers are clock cells that the power breakdown counts among the combinational cells, and
+  with the memory offsets they widen sign-off's clock skew figure to 0.691 ns (C0 0.279 ns). D0's core reset tree is 7
+  buffers deep, its five levels below two repair buffers on the wire from the bypass to the root, which stands halfway
+  to its children so that the router flags no net for crosstalk (run 30).
+- The flow's power report on D0 reads 25.397 mW at placement and 30.323 mW on the final layout, against sign-off's
+  28.661 mW. Its correction for the flops' clock pins at 140 MHz, about 4.0 mW, is scaled from C0's and not measured
+  (run 30).
 - The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
   It is not a standing check.

@@ -14,8 +14,8 @@ The picture is the final layout of `dtu_enc` (`make pictures`).
 
 The base is the mask set of `dtu_enc` and A0 that of `dtu_enc4`. C0 is a new mask set of `dtu_enc4` with A2's
 function at every port and in every cycle and 41.6% less power on the workload, from clock gates on register banks
-that load rarely and on the spare flops. D0, now being built, is a speed grade of `dtu_enc4` with C0's function and
-`core_clk` at 140 MHz (7.142 ns). Every later revision changes metal alone on one of these mask sets.
+that load rarely and on the spare flops. D0 is a speed grade of `dtu_enc4` with C0's function and `core_clk` at
+140 MHz (7.142 ns). Every later revision changes metal alone on one of these mask sets.
 
 ## Release
 
@@ -27,29 +27,30 @@ the detail and what later commits change.
 ## Mask sets
 
 The figures are those of release 1.4, commit 1af10fa. Those of `dtu_enc` come from its build (run 27), and those of
-`dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. The last row names each
-run. *Results*, section Figures by revision, gives the figures of every revision.
+`dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. D0, not yet released, is
+given from its own run with `--record`. The last row names each run. *Results*, section Figures by revision, gives
+the figures of every revision.
 
 | target | specification | base | A0 | C0 | D0 |
 | --- | --- | --- | --- | --- | --- |
 | block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade |
 | core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz |
-| sign-off | SIGNOFF PASS | PASS | PASS | PASS | in progress |
-| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.162 ns | +1.431 ns | +0.393 ns | in progress |
-| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.044 ns | +0.019 ns | in progress |
-| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | in progress |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 148 ps | 152 ps | in progress |
-| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4` | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | in progress |
-| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | 52.0% planned | 51.9% planned, 53.9% placed | in progress |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.065% | 0.078% | in progress |
-| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | in progress |
-| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | in progress |
-| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | in progress |
-| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | in progress |
-| power, workload at typical | at most 36.0 mW from C0 on | 30.98 mW | 40.92 mW | 23.89 mW | in progress |
-| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 36,927, 48,154 | 31,317, 42,714 | in progress |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 5.70%, every square wide enough | 6.09%, every square wide enough | in progress |
-| record | | run 27 | run 12 | run 25 | in progress |
+| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.162 ns | +1.431 ns | +0.393 ns | +0.408 ns |
+| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.044 ns | +0.019 ns | +0.066 ns |
+| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 148 ps | 152 ps | 143 ps |
+| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4` | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um |
+| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | 52.0% planned | 51.9% planned, 53.9% placed | 52.0% planned, 54.0% placed |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.065% | 0.078% | 0.102% |
+| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean |
+| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
+| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% |
+| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 100% |
+| power, workload at typical | at most 36.0 mW from C0 on | 30.98 mW | 40.92 mW | 23.89 mW | 28.66 mW |
+| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 36,927, 48,154 | 31,317, 42,714 | 32,132, 43,394 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 5.70%, every square wide enough | 6.09%, every square wide enough | 6.02%, every square wide enough |
+| record | | run 27 | run 12 | run 25 | run 30 |
 
 ## Metal revisions
 
@@ -78,16 +79,19 @@ Closed, each given in full in *Results*, section Closed items:
 - B3, A3 and C1, the tail fill after the fix, with start checks, no spare cell used and empty XORs (runs 20 and 26).
 - C0 at 23.89 mW against the goal of 36.0 mW, its copy proved equal to A2's with each clock gate taken as its
   registers' enable (run 25).
+- D0 at 140 MHz, its copy proved equal to C0's register by register, with the memories clocked early and the core
+  reset's synchronizer beside its pin (run 30).
 - Fill paths from sign-off's timing, no reset-tree net flagged for crosstalk, seed 4's survivors 10, 12 and 106
   proved equal (run 22), and every own check.
 
 Open, listed in full in *Results*, section Open items:
-- D0 and D1 are being built.
+- D1 is being built.
 - The base, B1, A0 and A1 keep an erratum, in which a transfer answered ERROR can still be performed when the two
   resets are released close together (*Integration*, section Clocks and resets).
 - B3, A3 and C1 are held. B3's and A3's netlists against the copies without the tail fill end undecided.
-- C0's slack is +0.393 ns on the `core_rst_n` path-delay bound and +0.019 ns in hold. Its clock tree is larger than
-  A0's, and the flow's power report reads a quiet flop's clock pin at half sign-off's energy.
+- C0's slack is +0.393 ns on the `core_rst_n` path-delay bound, through 17 repair buffers and kept as released (D0
+  has its synchronizer at the pin), and +0.019 ns in hold. Its clock tree is larger than A0's, and the flow's power
+  report reads a quiet flop's clock pin at half sign-off's energy.
 - A2's flag flop stands 788 um from its request. Crosstalk is not checked on `scan_en` nets.
 - The reset tests model no metastability. The draws of mutant seed 4 fall short of the bar on the base and B2, with
   six survivors settled neither by proof nor by test.
