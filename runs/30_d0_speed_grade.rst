@@ -353,7 +353,9 @@ Checks on D0
 - Equivalence: D0's RTL is C0's file for file, D0's synthesized netlist is proved equal to C0's copy with the
   registers free (``build/d0_equiv_c0.log``), and D0's copy is proved equal to C0's copy register by register in both
   jobs (``make d0-equiv-c0-registers``). D0's final netlist is proved equal to the copy's RTL (``make
-  d0-equiv-final``), all with exit 0. Sign-off's own checks proved 5,693 next states, 5,689 clocks and resets and
+  d0-equiv-final``), all with exit 0. That target first ran in C0's copy, whose RTL is D0's file for file
+  (``build/d0_d0-equiv-final.log``). Since commit 5604f41 it reads D0's own copy, and it gave exit 0 again in
+  ``build/eq4_d0``. Sign-off's own checks proved 5,693 next states, 5,689 clocks and resets and
   3,520 macro inputs equal to the synthesized netlist and to the RTL.
 - Mutants: all 27 of 30 (90%) and control 20 of 20 (100%). The survivors are 14, 16 and 19, as on C0. Coverage is
   100% of lines and 99.716% of branches (351 of 352).
