@@ -390,7 +390,15 @@ Not done, and weak points
   slow without common-path credit.
 - The 98 read delay buffers are clock cells that the power breakdown counts as combinational. Sign-off's skew figure
   over the whole clock tree, which they and the memory offsets widen on purpose, is 0.691 ns (C0 0.279 ns).
-- The reset tree's root wire from the north edge keeps two repair buffers, so the tree is 7 deep, not 5.
+- The reset tree's root wire from the north edge keeps two repair buffers, so the tree is 7 deep, not 5: a listed
+  miss against the rule that the reset and ``scan_en`` trees be no deeper than the fanout limit needs. A trial
+  layout after the release build had started (in ``build/flow_d0_try``, not committed) placed each level's buffers a
+  share of the way from their group's centroid to the source (the leaves none, the root all, a quarter more a
+  level): the core reset tree then had its 5 levels with no repair buffer, the AHB reset tree 4 and ``scan_en`` 5,
+  the router's crosstalk check flagged no net (85 with the couplings x10), and sign-off's slack and electrical
+  checks passed (setup +0.551 ns, hold +0.049 ns; ``build/signoff/d0_try8``). The clock report failed it, though:
+  with the registers behind the memories delayed further, the memory output registers' arrivals stood 0.557 ns from
+  their mean at slow, over the report's 0.5 ns. It was not taken, for want of time to close both before the release.
 - The power report's correction at 140 MHz is scaled from C0's and not measured, and the rise of the macros' power
   by 1.14 against the clocks' 1.22 was not looked into.
 - The loops were timed in a session outside the project, which is not kept.
