@@ -47,8 +47,8 @@ power goal of 36.0 mW on the workload and the workload's figures held to A2's. C
 the workload, from clock gates on register banks that load rarely and on the spare flops. C1 is the tail fill on C0,
 held as A3 is. D0 is a speed grade of ``dtu_enc4`` with C0's function and ``core_clk`` at 140 MHz (7.142 ns), from
 its own copy (``make d0-tree``: C0's copy with the period at 7.142 ns), with ``signoff/dtu_enc4_d0.limits.toml`` as
-its locked limits, which are C0's with the core clock, the crossing bound and the power run at 7.142 ns. D1, its
-tail fill, to be held as C1 is, is to come and has no figures here yet.
+its locked limits, which are C0's with the core clock, the crossing bound and the power run at 7.142 ns. D1 is the
+tail fill on D0, held as C1 is (run 31).
 
 ``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
 prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
@@ -257,13 +257,13 @@ growth                                                                        8,
 Metal stages
 ------------
 
-Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18, 20 and 26). Its equivalence is the
+Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18, 20, 26 and 31). Its equivalence is the
 stand-alone proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
-b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``, ``make c1-equiv``), which passes
+b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``, ``make c1-equiv``, ``make d1-equiv``), which passes
 on exit 0 alone. B2's and A2's netlists are also held against the copies without the fix (``make b2-equiv-unpatched``,
-``make enc4-a2-equiv-unpatched``), and B3's, A3's and C1's against the copies without the tail fill (``make
-b3-equiv-b2``, ``make enc4-a3-equiv-a2``, ``make c1-equiv-c0``), which must not prove. The frozen check of B1's two
-stages counts cells added, moved and removed, and that of A1, B2, B3, A2, A3 and C1 resized cells as well. No stage
+``make enc4-a2-equiv-unpatched``), and B3's, A3's, C1's and D1's against the copies without the tail fill (``make
+b3-equiv-b2``, ``make enc4-a3-equiv-a2``, ``make c1-equiv-c0``, ``make d1-equiv-d0``), which must not prove. The frozen check of B1's two
+stages counts cells added, moved and removed, and that of A1, B2, B3, A2, A3, C1 and D1 resized cells as well. No stage
 added, moved, removed or resized a cell. A stage may use at most 30 spare gates. The scan check of B2 counts 11 gates
 and 4 flops used, those of B1 stage 1 and B2 together, and that of B3 the same, since B3's stage uses no spare cell.
 
@@ -279,6 +279,7 @@ A1          none              14        A0                  equal, exit 0
 A2          3 gates, 1 flop   37        A0                  equal, exit 0    not proved, exit 1
 A3          none              14        A2 and A0           equal, exit 0    not proved, exit 2
 C1          none              13        C0                  equal, exit 0    not proved, exit 2
+D1          none              14        D0                  equal, exit 0    not proved, exit 2
 ==========  ================  ========  ==================  ===============  ===================
 
 The fill paths run from each lane's fill scrambler to the tone output register, and must keep at least 1 ns of setup
@@ -290,7 +291,12 @@ and +5.683 ns and +0.478 ns for A3 (run 20), and +5.123 to +6.050 ns and +0.682 
 Sign-off's own timing bounds them from below by the least slack at the tone register's D pins
 (``scripts/fill_path_signoff.py``): +1.936 ns and +0.212 ns on B1 and B3, +1.889 ns and +0.260 ns on A1 and A3 (runs
 19 and 20), and +1.790 ns and +0.254 ns on C1 (run 26). B1 stage 1, B2, A2 and C0 keep them constant, and the what-if
-was not run on A2.
+was not run on A2. At 7.142 ns that bound reads +0.656 to +0.822 ns at slow on D1, every worst path from
+``tone_ready``, so it says nothing of the fill paths; D0's what-if (``make d0-fill-path``, enables moved to 1) and
+D1's check (``make d1-fill-path``, enables live in D1's metal, on D1's sign-off parasitics) time the paths through the
+kept cells themselves at slow for setup and at fast and slow for hold: D0 at least +2.675 ns, +0.575 ns and +1.485 ns
+(run 30), D1 at least +2.486 ns, +0.556 ns and +1.512 ns (run 31). D1's check failed on D0's layout, whose fill paths
+are constant.
 
 The release-order sweep moves the release of ``ahb_hresetn`` across that of ``core_rst_n`` from 60 ns before to 60 ns
 after, in steps of 1 ns (121 offsets), and must fail at none. Without the fix it fails at 41 offsets on B1 stage 1
@@ -389,7 +395,12 @@ Closed items
 Open items
 ----------
 
-- Revision D1, the tail fill on D0, is to come, and no figure of it is given yet.
+- D1, the tail fill on D0, is held until the amendment is approved, as C1 is (run 31).
+- D0's core reset tree is 7 buffers deep where the fanout limit needs 5: the wire from the bypass at the
+  ``core_rst_n`` pin to the root, halfway to its children, keeps two repair buffers. The root beside the pin left a
+  net across half the die that the router's crosstalk check flagged; a layout that placed each level a share of the
+  way to the source had 5 levels and no flag, but its memory output registers' clock arrivals stood 0.557 ns from
+  their mean, over the clock report's 0.5 ns, and was not taken (run 30).
 - Erratum of the base, B1, A0 and A1. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises
   can be answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after
   ``ahb_hresetn`` (run 17). *Integration* gives the workaround, and these revisions keep the fault.

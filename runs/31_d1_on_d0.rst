@@ -14,7 +14,8 @@ scripts of commit f7ef62b, the fill-path check with those of commit 5a22a1f.
   the GDS merge stopped; that variant was removed and the target given D0's settings (commit f7ef62b's message
   names the fix). It changed no recorded layout.
 - Stage report (``reports/ihp-sg13g2/dtu_enc4/d1/6_0_tail_fill.rpt``): each lane's two fill-enable inputs moved onto
-  spare tie-low nets 43 to 55 um away; ``spares used: 0 gates and 0 flops over 4 lanes, at most 30 gates allowed``.
+  spare tie-low nets 34 to 79 um away; ``spares used: 0 gates and 0 flops over 4 lanes, at most 30 gates allowed``;
+  14 nets rerouted, none of them untouched by the change.
   The stage's own fill-path slack per lane: setup +2.675 to +4.451 ns at slow, hold +0.646 to +1.095 ns at fast.
   Worst slack after the stage: setup +0.425 ns and hold +0.079 ns at slow, setup +1.809 ns and hold +0.036 ns at
   fast (the flow's own figures).
