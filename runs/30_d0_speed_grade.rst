@@ -63,6 +63,9 @@ clock report is ``build/d0_probe/clock_fail.log``:
    clock_report: slow FAIL g_lane[3].u_lane.u_dfb.u_sram/B_CLK stands only 0.690 ns before its registers, under its least offset of 0.700 ns
    clock_report: slow FAIL, 3 findings
 
+On the final layout the same probe with a least of 0.75 ns for the DFBs (``build/d0_probe/clock_fail_final.log``)
+failed on lanes 0, 2 and 3 (0.742, 0.701 and 0.658 ns) and passed lane 1 (0.768 ns), with exit 2.
+
 The net that the crosstalk check flagged is the core reset tree's root net. On layout 2 the root buffer stood beside
 the bypass at the north edge, and its net crossed half the die to the root's two children. The router flagged it
 with the couplings taken at zero as well, so its neighbours were not the cause. Layouts 3 to 5, in the trial folder
