@@ -64,7 +64,14 @@ straps and the keep-out. Pins are not drawn. The derivative's picture shows lane
 Releases
 --------
 
-Release 1.4 is commit 1af10fa (run 27). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+Release 1.5 is commit 5604f41 (run 32). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+B2, B3, A0, A1, A2, A3, C0, C1, D0 and D1 to GDS and views in three streams side by side (the base and its revisions;
+A0 to A3; C0, C1, D0 and D1), and gave SIGNOFF PASS on all thirteen configurations with the release bars. Every own
+check passed, the twelve XORs were empty (D1 against D0 among them), and every rebuild equalled its record byte for
+byte, D0's before D1's stage and after sign-off, and D1's. The run took 81 minutes 9 seconds. Later commits change
+documents, run records and the README.
+
+Release 1.4 was commit 1af10fa (run 27). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
 B2, B3, A0, A1, A2, A3, C0 and C1 to GDS and views, and gave SIGNOFF PASS on all eleven configurations with the
 release bars. Every own check passed, every XOR was empty (C1 against C0 and the trial against C0 among them), and the
 rebuilds equalled their records byte for byte, C0's and C1's included. The run took 178 minutes 44 seconds. Later
@@ -83,7 +90,7 @@ Each revision was also signed off alone with ``--record``. Those runs include th
 release run leaves out above 10,000 cells.
 
 ==========  ==========================  ========================  ========================================
-revision    release 1.4 build (run 27)  run with ``--record``     commit of that run
+revision    release 1.5 build (run 32)  run with ``--record``     commit of that run
 ==========  ==========================  ========================  ========================================
 base        PASS, 30 passed             run 6, PASS, 29 passed    RTL 1ac4849, layout scripts ae65e1f
 B1 stage 1  PASS, 31 passed             run 7, PASS, 30 passed    stage scripts 82d660b, patch 1186406
@@ -96,7 +103,8 @@ A2          PASS, 31 passed             run 18, PASS, 30 passed   layout 643dd35
 A3          PASS, 31 passed             run 20, PASS, 30 passed   configuration 7959e18, sources 4abb997
 C0          PASS, 30 passed             run 25, PASS, 29 passed   configuration 504389e, layout 59fe973
 C1          PASS, 31 passed             run 26, PASS, 30 passed   configuration 4b2509b
-D0          not in the release          run 30, PASS, 29 passed   layout scripts ff7c911
+D0          PASS, 30 passed             run 30, PASS, 29 passed   layout scripts ff7c911
+D1          PASS, 31 passed             run 31, PASS, 30 passed   stage f7ef62b, fill-path check 5a22a1f
 ==========  ==========================  ========================  ========================================
 
 Figures by revision
@@ -322,8 +330,11 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
 - For the derivative, sign-off's lock, design and bench on its sources, the module-name check, synthesis, placement
   with the floorplan and scan checks, the equivalence of the placed netlist and the early sign-off.
 - For A1, B2, B3, A2, A3, C0 and C1, sign-off's lock, design and bench on each patched copy.
+- For D0, its constraints against the files they are generated from, and for D0 and D1 sign-off's lock, design and
+  bench on each copy, every bench run at 7.142 ns.
 
-It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
+It passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit daca4e4 with an empty home folder, while a
+first start of the release 1.5 build and a sign-off of D1 loaded the machine (run 32). It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
 the release 1.4 build. It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
 the release build (run 23), and in 16 minutes 33 seconds at commit da6c99e. Release 1.2's commit 0d457cd passed its 23
 steps in 11 minutes 22 seconds (run 19).
@@ -331,9 +342,9 @@ steps in 11 minutes 22 seconds (run 19).
 Closed items
 ------------
 
-- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2, A3, C0 and C1, with the
-  release bars, in one ``make signoff`` from a clean clone (run 27), and the sign-off of every revision with
-  ``--record`` (runs 6 to 8, 12, 15, 18, 20, 25 and 26). ``signoff lock`` passes with both blocks' locked limits.
+- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2, A3, C0, C1, D0 and D1, with
+  the release bars, in one ``make signoff`` from a clean clone (run 32), and the sign-off of every revision with
+  ``--record`` (runs 6 to 8, 12, 15, 18, 20, 25, 26, 30 and 31). ``signoff lock`` passes with both blocks' locked limits.
 - The reset-order fix (runs 17 and 18). *Interface*, section Reset order, states the rule, the response and wait of a
   transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
   release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and the

@@ -37,6 +37,7 @@ run  record                                     stage reached  WNS       TNS    
 29   Flow power report against sign-off         power          ..        ..      ..      ..        ..     ..
 30   D0: speed grade at 140 MHz                 sign-off       +0.408    0       +0.066  0 (1)     0      750,913
 31   D1 on D0: tail-fill stage                  sign-off       +0.408    0       +0.066  0         0      750,913
+32   Release 1.5 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -46,7 +47,8 @@ Detailed routing was clean in each. Runs 10 to 12, 15, 18 and 20 give the deriva
 the base and B1, with the figures of run 9, and runs 16, 19 and 23 give A0's figures, A1's, A2's and A3's being equal. Runs 25 to 27 give C0's and C1's figures, run 27 rebuilding all the others as run 23 did, whose worst setup group is the path-delay
 bound on ``core_rst_n`` (+1.552 ns on ``core_clk``). Run 28 times C0's final layout at D0's period of 7.142 ns with
 sign-off's slack and electrical checks alone, and its TNS adds the recovery misses to the setup misses. Run 30 gives
-D0's figures at its own period of 7.142 ns, and run 31 D1's, whose worst setup and hold are D0's, the fill paths
+D0's figures at its own period of 7.142 ns, and run 31 D1's (run 32 rebuilding all thirteen with the figures of
+runs 27, 30 and 31), whose worst setup and hold are D0's, the fill paths
 being well clear of them. Run 30's overflow in parentheses is one gcell edge one track over the adjusted capacity
 after the repairs at global route, with free tracks. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and

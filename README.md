@@ -19,16 +19,15 @@ that load rarely and on the spare flops. D0 is a speed grade of `dtu_enc4` with 
 
 ## Release
 
-**Release 1.4** is commit 1af10fa (run 27 of *Runs*). `make signoff` from a clean clone of it rebuilt all eleven
-revisions to GDS and views and gave SIGNOFF PASS on each with the release bars, every own check, empty XORs and
-rebuilds equal to their checksum records. Release 1.3 was commit 09a805f (run 23). *Results*, section Releases, gives
+**Release 1.5** is commit 5604f41 (run 32 of *Runs*). `make signoff` from a clean clone of it rebuilt all thirteen
+revisions, D0 and D1 among them, to GDS and views in 81 minutes and gave SIGNOFF PASS on each with the release bars,
+every own check, empty XORs and rebuilds equal to their checksum records. Release 1.4 was commit 1af10fa (run 27). *Results*, section Releases, gives
 the detail and what later commits change.
 
 ## Mask sets
 
-The figures are those of release 1.4, commit 1af10fa. Those of `dtu_enc` come from its build (run 27), and those of
-`dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. D0, not yet released, is
-given from its own run with `--record`. The last row names each run. *Results*, section Figures by revision, gives
+The figures are those of release 1.5, commit 5604f41. Those of `dtu_enc` come from its build (run 32), and those of
+`dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. The last row names each run. *Results*, section Figures by revision, gives
 the figures of every revision.
 
 | target | specification | base | A0 | C0 | D0 |
@@ -50,14 +49,14 @@ the figures of every revision.
 | power, workload at typical | at most 36.0 mW from C0 on | 30.98 mW | 40.92 mW | 23.89 mW | 28.66 mW |
 | cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 36,927, 48,154 | 31,317, 42,714 | 32,132, 43,394 |
 | spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 5.70%, every square wide enough | 6.09%, every square wide enough | 6.02%, every square wide enough |
-| record | | run 27 | run 12 | run 25 | run 30 |
+| record | | run 32 | run 12 | run 25 | run 30 |
 
 ## Metal revisions
 
-Each revision below keeps its mask set's layers below Metal1, with an empty XOR. All but D1 gave SIGNOFF PASS in the
-release 1.4 build and in the run named. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to
+Each revision below keeps its mask set's layers below Metal1, with an empty XOR. All gave SIGNOFF PASS in the
+release 1.5 build and in the run named. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to
 take and C0 replaces A2, and the held revisions wait for it (*Integration*, sections Revisions B3 and A3, Revisions C0
-and C1).
+and C1, Revisions D0 and D1).
 
 | revision | mask set | change | verdict | record |
 | --- | --- | --- | --- | --- |
@@ -69,14 +68,15 @@ and C1).
 | A2 | A0 | the reset-order fix | signed off | run 18 |
 | A3 | A0 | A2 and the tail fill | held | run 20 |
 | C1 | C0 | the tail fill | held | run 26 |
-| D1 | D0 | the tail fill | to be held as C1 | in progress |
+| D1 | D0 | the tail fill | held | run 31 |
 
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS on all eleven revisions in one `make signoff` (run 27) and on each with `--record`.
+- SIGNOFF PASS on all thirteen revisions in one `make signoff` (run 32) and on each with `--record`.
 - The reset-order fix on B2, A2, B3 and A3, with the rule in *Interface*, section Reset order (runs 17, 18 and 21).
-- B3, A3 and C1, the tail fill after the fix, with start checks, no spare cell used and empty XORs (runs 20 and 26).
+- B3, A3, C1 and D1, the tail fill after the fix, with start checks, no spare cell used and empty XORs (runs 20, 26
+  and 31).
 - C0 at 23.89 mW against the goal of 36.0 mW, its copy proved equal to A2's with each clock gate taken as its
   registers' enable (run 25).
 - D0 at 140 MHz, its copy proved equal to C0's register by register, with the memories clocked early and the core
@@ -85,13 +85,14 @@ Closed, each given in full in *Results*, section Closed items:
   proved equal (run 22), and every own check.
 
 Open, listed in full in *Results*, section Open items:
-- D1 is being built.
 - The base, B1, A0 and A1 keep an erratum, in which a transfer answered ERROR can still be performed when the two
   resets are released close together (*Integration*, section Clocks and resets).
-- B3, A3 and C1 are held. B3's and A3's netlists against the copies without the tail fill end undecided.
+- B3, A3, C1 and D1 are held. B3's and A3's netlists against the copies without the tail fill end undecided.
+- D0's core reset tree is 7 buffers deep where the fanout limit needs 5, and its table enables keep +0.829 ns at
+  slow; a layout with 5 levels failed the clock report's bound on the memory output registers (run 30).
 - C0's slack is +0.393 ns on the `core_rst_n` path-delay bound, through 17 repair buffers and kept as released (D0
   has its synchronizer at the pin), and +0.019 ns in hold. Its clock tree is larger than A0's, and the flow's power
-  report reads a quiet flop's clock pin at half sign-off's energy.
+  report reads a quiet flop's clock pin at half sign-off's energy, by the router's reading of the Liberty (run 29).
 - A2's flag flop stands 788 um from its request. Crosstalk is not checked on `scan_en` nets.
 - The reset tests model no metastability. The draws of mutant seed 4 fall short of the bar on the base and B2, with
   six survivors settled neither by proof nor by test.
@@ -113,6 +114,8 @@ Open, listed in full in *Results*, section Open items:
 | `make base-masks-compare enc4-masks-compare b2-start a2-start b3-start a3-start` | rebuilds against their records, and start checks |
 | `make c0-synth c0-layout layout-c1 c0-trial` | C0 from its own copy, C1 on it, and the spare-flop trial |
 | `make c0-equiv-a2 c0-equiv-final c0-checks c1-checks` | C0's copy against A2's, C0's netlist against its copy, own checks |
+| `make d0-synth d0-layout layout-d1` | D0 at 140 MHz from its own copy, and D1 on it |
+| `make d0-equiv-c0-registers d0-checks d0-fill-path d1-checks` | D0's copy against C0's, own checks, fill what-if; D1's checks |
 | `make power-activity power-report POWER_ODB=... power-breakdown` | the flow's power report of a layout, and sign-off's power by kind and unit |
 | `make mutant-proofs` | seed 4's survivors 10, 12 and 106 proved at their modules' ports |
 | `make reset-order-sweep reset-order-workaround` | the release-order sweep, which must fail, and the erratum's workaround |
