@@ -334,7 +334,8 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
   bench on each copy, every bench run at 7.142 ns.
 
 It passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit daca4e4 with an empty home folder, while a
-first start of the release 1.5 build and a sign-off of D1 loaded the machine (run 32). It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
+first start of the release 1.5 build and a sign-off of D1 loaded the machine (run 32), and 30 of 30 in 14 minutes 30 seconds in a fresh clone of commit 64e6d32 after the release
+build had ended. It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
 the release 1.4 build. It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
 the release build (run 23), and in 16 minutes 33 seconds at commit da6c99e. Release 1.2's commit 0d457cd passed its 23
 steps in 11 minutes 22 seconds (run 19).

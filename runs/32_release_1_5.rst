@@ -83,8 +83,9 @@ CI
 
 ``.ci/run`` with an empty home folder passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit
 daca4e4, while the first start of this run and a sign-off of D1 loaded the machine; the steps it adds for D0 and D1
-(the generated constraints, and sign-off's lock, design and bench on D0's and D1's copies) passed. Its run at the
-release's documents commit is given in *Results*, section CI.
+(the generated constraints, and sign-off's lock, design and bench on D0's and D1's copies) passed. At commit 64e6d32,
+whose sources and scripts are the release's, it passed 30 of 30 steps in 14 minutes 30 seconds in a fresh clone with an
+empty home folder, after this run had ended.
 
 Not run
 -------
