@@ -354,7 +354,7 @@ to 26.88 um on the west, 28.56 um on the east and 13.44 um on the north side.
 ``make d0-views`` writes D0's views into ``build/views4_d0`` with the same names as A0's, from D0's final layout
 and from ``constraints/func_d0.sdc`` and ``constraints/shift_d0.sdc``, one timer session a corner, and runs the
 views check on them. Their constraint views therefore hold ``core_clk`` and the bridge's crossing bounds at
-7.142 ns. D1's views are written in the same way from D1's layout once it is built. A chip at 140 MHz takes every
+7.142 ns. D1's views are written in the same way into ``build/views4_d1`` by ``make d1-views`` (record 31). A chip at 140 MHz takes every
 view of the revision that it builds.
 
 Nothing changes at ``core_rst_n`` for the chip. It may be asserted at any time, is synchronized inside, and has the
