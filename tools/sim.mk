@@ -12,10 +12,11 @@ TB_FILES := tb/dtu_model_pkg.sv tb/ahb_master.sv tb/dtu_enc_tb.sv
 # kit models: FUNCTIONAL selects the SRAMs' behavioral core without timing checks
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+# the design's memories (a revision on other macros names its own)
+SRAM_MODELS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 KIT_MODELS := \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(foreach macro,$(SRAM_MODELS),$(SRAM_MODEL_DIR)/$(macro).v) \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(CELL_MODEL_DIR)/sg13g2_stdcell.v \
 	$(CELL_MODEL_DIR)/sg13g2_udp.v
