@@ -2,6 +2,9 @@ set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(MACRO_CELLS)] && $::env(MACRO_CELLS) ne ""} {
+    set macros $::env(MACRO_CELLS)
+}
 set top dtu_enc
 if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
     set top $::env(SYNTH_TOP)

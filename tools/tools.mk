@@ -22,7 +22,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).kinds.txt
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_SOURCES)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $@
-	LANES=$(LANES) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) gatesyn --run-record $(SYNTH_DIR)/$(SYNTH_TOP).run.json tools/synth.tcl \
+	LANES=$(LANES) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) MACRO_CELLS="$(MACRO_CELLS)" gatesyn --run-record $(SYNTH_DIR)/$(SYNTH_TOP).run.json tools/synth.tcl \
 		$(SYNTH_DIR) $(SYNTH_SOURCES) > $(SYNTH_DIR)/$(SYNTH_TOP).log 2>&1 || { tail -n 20 $(SYNTH_DIR)/$(SYNTH_TOP).log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/$(SYNTH_TOP).log
 

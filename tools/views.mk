@@ -9,7 +9,7 @@ VIEWS_ROOT ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_PNR = /usr/local/bin/laypnr
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_MEMORIES ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
 
 VIEWS_SDC = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.sdc _shift.sdc)
