@@ -21,6 +21,7 @@ include eco/spare_trial.mk
 include eco/speed.mk
 include eco/speed_layout.mk
 include eco/speed_d1.mk
+include eco/memories.mk
 include scripts/checks.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk

@@ -63,6 +63,9 @@ def main():
     period_command.add_argument("port")
     period_command.add_argument("period_ns")
     period_command.add_argument("--sdc", nargs="+", help="the grade's constraints, in place of the flow's")
+    macros_command = commands.add_parser("macros", help="name the copy's memories, for a revision on other macros")
+    macros_command.add_argument("design")
+    macros_command.add_argument("names", nargs="+")
     arguments = parser.parse_args()
 
     path = pathlib.Path(arguments.design)
@@ -77,6 +80,13 @@ def main():
         design = set_period(design, arguments.port, arguments.period_ns)
         if arguments.sdc:
             design["flow"]["sdc"] = arguments.sdc
+        path.write_text(json.dumps(design, indent=2) + "\n")
+        return
+
+    if arguments.command == "macros":
+        if not design.get("macros"):
+            sys.exit(f"{path} names no memories")
+        design["macros"] = arguments.names
         path.write_text(json.dumps(design, indent=2) + "\n")
         return
 

@@ -8,6 +8,8 @@ ENC4_PATCHES := eco/swap_late.patch
 # a speed grade's core clock period, in the copy's description and on its bench runs; none keeps the RTL's
 ENC4_PERIOD ?=
 ENC4_SDC ?=
+# a revision on other memories names them in its copy's description
+ENC4_MACROS ?=
 ENC4_LANE_FILES := rtl/dtu_enc.sv tb/dtu_model_pkg.sv tests/reset_state_tb.sv tests/scan_shift_tb.sv
 ENC4_SIGNOFF_OUT := build/signoff
 
@@ -25,17 +27,18 @@ enc4-tree:
 	python3 eco/derive.py $(ENC4_STAGE) --top $(ENC4_TOP) --prefix $(ENC4_TOP)_ --lanes 4 --lane-files $(ENC4_LANE_FILES)
 	$(if $(ENC4_PERIOD),python3 eco/design_paths.py period $(ENC4_STAGE)/design.json core_clk $(ENC4_PERIOD) \
 		$(if $(ENC4_SDC),--sdc $(ENC4_SDC)))
+	$(if $(ENC4_MACROS),python3 eco/design_paths.py macros $(ENC4_STAGE)/design.json $(ENC4_MACROS))
 	python3 eco/design_paths.py rebase $(ENC4_STAGE)/design.json $(ENC4_HOME)
 	rsync -rlpc --delete --exclude /synth/ --exclude /sim/ $(ENC4_STAGE)/ $(ENC4_HOME)/
 	rm -rf $(ENC4_STAGE)
 
 enc4-bench: enc4-tree
-	$(MAKE) -C $(ENC4_HOME) -f tools/sim.mk bench SIM_DIR=sim \
+	$(MAKE) -C $(ENC4_HOME) -f tools/sim.mk bench SIM_DIR=sim $(if $(ENC4_MACROS),SRAM_MODELS="$(ENC4_MACROS)") \
 		RTL_FILES="$$(python3 eco/design_paths.py list $(ENC4_HOME)/design.json files)" \
 		BENCH_RUNS="$$(python3 eco/design_paths.py list $(ENC4_HOME)/design.json runs)"
 
 enc4-synth: enc4-tree
-	$(MAKE) -C $(ENC4_HOME) -f tools/tools.mk synth SYNTH_DIR=synth SYNTH_TOP=$(ENC4_TOP) \
+	$(MAKE) -C $(ENC4_HOME) -f tools/tools.mk synth SYNTH_DIR=synth SYNTH_TOP=$(ENC4_TOP) $(if $(ENC4_MACROS),MACRO_CELLS="$(ENC4_MACROS)") \
 		SYNTH_SOURCES="$$(python3 eco/design_paths.py list $(ENC4_HOME)/design.json files)"
 
 # no module name may be defined by both blocks
