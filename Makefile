@@ -23,6 +23,7 @@ include eco/speed_layout.mk
 include eco/speed_d1.mk
 include eco/memories.mk
 include scripts/checks.mk
+include scripts/loops.mk
 include tools/masks.mk
 include tools/mutant_proofs.mk
 include tools/power.mk
