@@ -28,6 +28,7 @@ include tools/masks.mk
 include tools/mutant_proofs.mk
 include tools/power.mk
 include tools/power_equiv.mk
+include tools/fill_sim.mk
 
 SIGNOFF_CONFIG := signoff/dtu_enc.toml
 FINAL_DEF := $(LAYOUT_ECO_RESULTS)/6_final.def
