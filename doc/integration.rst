@@ -262,8 +262,8 @@ Revisions C0 and C1
 
 Revision C0 is a new mask set of ``dtu_enc4`` that takes A0's place in the chip: the same top cell, ports, clocks,
 modes, port budgets and test ports, the function of A2 at every port and register and in every cycle (*Interface*,
-section Revisions B2, B3, A2, A3, C0, C1, D0 and D1), and less power on the workload (the README gives the figure and the run
-that made it). It gates the clocks of register banks that load rarely and of the spare flops. Revision C1 is the
+section Revisions B2, B3, A2, A3, C0, C1, D0, D1, E0 and E1), and less power on the workload (the README gives the
+figure and the run that made it). It gates the clocks of register banks that load rarely and of the spare flops. Revision C1 is the
 tail-fill stage made on C0 in metal alone, built, signed off and held as A3 is. ``make c0-layout`` builds C0 from
 its own copy of the sources (after ``make c0-synth``), and ``make layout-c1`` first compares the rebuilt C0 with its
 record (``runs/dtu_enc4_c0_masks.txt``), then writes the flow variant ``c1``; C1's checksums are kept in
@@ -310,8 +310,8 @@ Revisions D0 and D1
 ~~~~~~~~~~~~~~~~~~~
 
 Revision D0 is a mask set of ``dtu_enc4`` for a chip that runs ``core_clk`` at 140 MHz (7.142 ns). Its function is
-C0's at every port and register and in every cycle (*Interface*, section Revisions B2, B3, A2, A3, C0, C1, D0 and
-D1), and its top cell, ports, modes, port delays, test ports, ``ahb_hclk`` at 50 MHz and scan shift at 25 MHz are
+C0's at every port and register and in every cycle (*Interface*, section Revisions B2, B3, A2, A3, C0, C1, D0,
+D1, E0 and E1), and its top cell, ports, modes, port delays, test ports, ``ahb_hclk`` at 50 MHz and scan shift at 25 MHz are
 C0's. Revision D1 is the tail-fill stage made on D0 in metal alone, built, signed off and held as C1 is. ``make
 d0-layout`` builds D0 from its own copy of the sources (after ``make d0-synth``). ``make d1-start`` compares the
 rebuilt D0 with its record (``runs/dtu_enc4_d0_masks.txt``) and stops on a difference before D1's stage, which

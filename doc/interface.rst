@@ -412,8 +412,8 @@ happens at the first strobe.
 reset. As for every status bit, a set and a clear in the same cycle leave it set. Both come from register writes,
 which the lane performs one at a time, so they never fall in the same cycle.
 
-Revisions B2, B3, A2, A3, C0, C1, D0 and D1
--------------------------------------------
+Revisions B2, B3, A2, A3, C0, C1, D0, D1, E0 and E1
+---------------------------------------------------
 
 Revisions B2 of ``dtu_enc`` and A2 of ``dtu_enc4`` are made by a change of metal alone. B2 is made from the first
 stage of revision B1, which has the swap-late flag and fill bits of 0, and A2 from A0. Both differ from the layouts
@@ -434,22 +434,30 @@ them unchanged, the minimum reset lengths of `Resets`_ included. At 140 MHz, 9 `
 synchronizer then first samples no earlier than ta + 80 ns + 2 x 7.14 ns = ta + 94.3 ns, when the request has been
 low for at least 14.3 ns.
 
-========  ============  ============================  ==============  ===============  ===========  ==========  ==========
-revision  block         made from                     ``SWAP_LATE``   fill bits        reset order  core clock  status
-========  ============  ============================  ==============  ===============  ===========  ==========  ==========
-base      ``dtu_enc``   ..                            no              0                first        115 MHz     issued
-B1        ``dtu_enc``   base, in two stages of metal  yes             s(12k + n)       first        115 MHz     issued
-B2        ``dtu_enc``   B1's first stage              yes             0                fixed        115 MHz     issued
-B3        ``dtu_enc``   B2                            yes             s(12k + n)       fixed        115 MHz     held
-A0        ``dtu_enc4``  ..                            yes             0                first        115 MHz     issued
-A1        ``dtu_enc4``  A0                            yes             s(12k + n)       first        115 MHz     issued
-A2        ``dtu_enc4``  A0                            yes             0                fixed        115 MHz     issued
-A3        ``dtu_enc4``  A2                            yes             s(12k + n)       fixed        115 MHz     held
-C0        ``dtu_enc4``  ..                            yes             0                fixed        115 MHz     issued
-C1        ``dtu_enc4``  C0                            yes             s(12k + n)       fixed        115 MHz     held
-D0        ``dtu_enc4``  ..                            yes             0                fixed        140 MHz     signed off
-D1        ``dtu_enc4``  D0                            yes             s(12k + n)       fixed        140 MHz     held
-========  ============  ============================  ==============  ===============  ===========  ==========  ==========
+Revision E0 of ``dtu_enc4`` is a mask set with the function of C0 at every port and register, with ``core_clk`` at
+115 MHz, on single-port memories: one macro for both bit tables of a lane and one for its DFB. The DTU and tone links
+behave as C0's in every cycle, and only a transfer to a table window can take longer. `Single-port memories`_ gives
+the rules where the two users of a macro meet and the two points in which E0 differs from C0 in this document. E1 is
+the tail fill made on E0 in metal alone, and is held as D1 is.
+
+========  ============  ============================================  ==============  ===============  ===========  ==========  ==========
+revision  block         made from                                     ``SWAP_LATE``   fill bits        reset order  core clock  status
+========  ============  ============================================  ==============  ===============  ===========  ==========  ==========
+base      ``dtu_enc``   ..                                            no              0                first        115 MHz     issued
+B1        ``dtu_enc``   base, in two stages of metal                  yes             s(12k + n)       first        115 MHz     issued
+B2        ``dtu_enc``   B1's first stage                              yes             0                fixed        115 MHz     issued
+B3        ``dtu_enc``   B2                                            yes             s(12k + n)       fixed        115 MHz     held
+A0        ``dtu_enc4``  ..                                            yes             0                first        115 MHz     issued
+A1        ``dtu_enc4``  A0                                            yes             s(12k + n)       first        115 MHz     issued
+A2        ``dtu_enc4``  A0                                            yes             0                fixed        115 MHz     issued
+A3        ``dtu_enc4``  A2                                            yes             s(12k + n)       fixed        115 MHz     held
+C0        ``dtu_enc4``  ..                                            yes             0                fixed        115 MHz     issued
+C1        ``dtu_enc4``  C0                                            yes             s(12k + n)       fixed        115 MHz     held
+D0        ``dtu_enc4``  ..                                            yes             0                fixed        140 MHz     signed off
+D1        ``dtu_enc4``  D0                                            yes             s(12k + n)       fixed        140 MHz     held
+E0        ``dtu_enc4``  frozen tree, C0's patches and memory patch    yes             0                fixed        115 MHz     in design
+E1        ``dtu_enc4``  E0                                            yes             s(12k + n)       fixed        115 MHz     held
+========  ============  ============================================  ==============  ===============  ===========  ==========  ==========
 
 "First" is the behaviour of `Resets`_ with a transfer in the first cycle after ``ahb_hresetn`` rises passed to the
 core domain at once. "Fixed" is the behaviour below.
@@ -510,3 +518,52 @@ A request that the AHB half has dropped after ERROR was therefore taken by the c
 and the core reset has cleared its effect on the registers. Because the AHB half raises a request only while its
 synchronized acknowledge is low, and takes an acknowledge only while its own request is high, every acknowledge
 completes the request that raised it, and every read returns the value of its own register.
+
+Single-port memories
+~~~~~~~~~~~~~~~~~~~~
+
+In E0 each lane keeps both of its bit tables in one single-port macro and its DFB in another. Each macro has two
+users, and one of them always has the port first. The DTU and tone links behave as C0's in every cycle for the same
+stimulus and register contents, and every register and table reads as on C0.
+
+Table 0 is the lower half of the lane's table macro and table 1 the upper half, so the table select picks the half.
+The mapper reads only the active half, and the bridge writes and reads only the shadow half. The mapper has the port
+first. A bridge access that meets a mapper read is performed in the next cycle, which never holds a mapper read,
+because the mapper's reads are at least 2 cycles apart. The lane still holds bridge accesses at the first and second
+edges after the edge that samples the strobe (see `Requests that meet`_), but an access that a mapper read has
+deferred is performed at the next edge even when that is the first of them, the edge at which a swap acts. The access
+uses the half that was shadow before that edge, the half in which C0 performed it, so a table write lands in the table
+that was shadow when the bridge requested it. This is the one case in which a table access and a swap act at the same
+edge. A bridge access thus waits at most 1 ``core_clk`` cycle for the mapper. The word-0 copies are written when the
+bridge requests a write, as on C0. The mapper keeps its table word in registers of its own from the cycle after its
+read, so bridge reads while the tone link stalls leave its tones unchanged.
+
+The reader of the DFB has the port whenever it reads, so it reads in the same cycles as on C0. Unlike C0, which writes
+each byte as soon as it is encoded, E0's writer assembles the encoded bytes into words and writes each word once, when
+its fourth byte is in, in a cycle without a read. A completed word that meets a read waits in the writer, which holds
+two waiting words besides the word it assembles, and waiting words are written oldest first, one in each cycle without
+a read. The reader's longest run of reads is 7 consecutive cycles, after a restart (the refill of the window at a
+symbol's end or at a strobe that cuts a symbol short), and at most 2 words complete in that time, since the writer
+takes at most one byte a cycle. Bytes that the writer has not yet written are forwarded: for each read, the bytes of
+the read word that were encoded before the read's edge and are still in the writer are taken in the cycle after the
+read and replace the macro's bytes. Every word that the reader takes therefore holds the bytes that C0's reader takes
+in the same cycle, a partly filled word included. ``dtu_ready`` is judged on the accepted bytes, as on C0. A stop
+clears the writer's words with the rest of the DFB.
+
+===========================================  =================================================================
+the two users meet                           outcome
+===========================================  =================================================================
+mapper read and bridge access                the mapper reads, and the access is performed at the next edge
+deferred access and swap                     performed at the swap's edge, in the half that was shadow before
+bridge access and strobe hold                held as on C0, then performed, or deferred by a mapper read
+mapper read and bridge read in a tone stall  the mapper's word and tones are unchanged
+DFB read and completed word                  the reader reads, and the word waits for a cycle without a read
+DFB read of a word still in the writer       the writer's bytes encoded before the read's edge are forwarded
+===========================================  =================================================================
+
+A table access is performed at most 1 ``core_clk`` cycle later than on C0, and its AHB-Lite transfer can therefore
+hold ``ahb_hreadyout`` low for at most one ``ahb_hclk`` cycle more than the same transfer on C0. The bound of
+`AHB-Lite slave`_ holds unchanged: at most 12 ``ahb_hclk`` cycles while the lane's strobes come at least 3
+``core_clk`` cycles apart, because the core domain's share of the longest transfer grows from 10 to 11 ``core_clk``
+cycles (95.7 ns), which is still within 5 ``ahb_hclk`` cycles. Register transfers take as long as on C0. *DTU encoder
+array*, section Single-port memories, derives these figures.
