@@ -9,8 +9,8 @@ The table gives the failing case, its severity, the fix or the reason for none, 
 runs are named by their plusarg (``+test=NAME``). Rows R14 to R18 come from a second reading of the fixed
 architecture, and R19 from the change to three lanes after the first synthesis. Rows F1 to F3 come from the review of
 the respin design-in, which closes R16, rows D1 to D3 from the review of the four-lane derivative, rows G1 to
-G4 from the review of the reset-order fix, rows P1 to P5 from the review of the power-recovery mask set C0, and rows S1
-to S4 from the review of the speed grade D0.
+G4 from the review of the reset-order fix, rows P1 to P5 from the review of the power-recovery mask set C0, rows S1
+to S4 from the review of the speed grade D0, and rows M1 to M5 from the review of the single-port memories of E0.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +468,80 @@ crossing bounds and power at 140 MHz held. Four faults were found.
        to about 0.2 ns.
      - Sign-off's hold at slow and fast in both modes. The memory input pins' worst hold is listed in D0's record,
        +0.229 ns at slow and +0.066 ns at fast, both on DFB inputs (record 30).
+
+Single-port memories
+--------------------
+
+The plan for revision E0 (*DTU encoder array: architecture*, section Single-port memories) was reviewed in the same
+way, against the requirements, the plan, the locked limits and C0's mapper, table port, DFB writer and prefetch
+queue, with its budgets worked again from the kit's Liberty and LEF files and the outline rule. The die by the rule
+(about 1,618 x 2,589 um before E0's own additions), lane 0's macro row (1,241 um against about 1,278 um beside the
+keep-out), the table read at balanced clocks (+0.18 to +0.50 ns at slow before the offset), the macro inputs' setup
+(at most 0.97 ns) and power (about 20.9 mW, of which the macros take about 5.2 mW) held. Five faults were found. The
+review did not check the AHB-Lite access bound with the added wait, which the plan derives since, E1's fill paths,
+lane 0's logic area or scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The mapper reads a table word while it fetches entry 4w + 2 and takes it at the fetch of entry 4w + 3, which
+       a stalled tone link can delay. C0's active macro is used by nobody in between, so its output holds. On E0,
+       with ``tone_ready`` low one cycle after word 2's read, a bridge read-back of the shadow half in the gap
+       replaces the macro's output, and tones 8 to 11 take their index and load from the shadow table. Loading the
+       mapper's word in the cycle after the read instead gives tone 7 the entry of tone 11 under the locked
+       back-pressure test.
+     - serious
+     - The macro's output is loaded into a holding register in the cycle after each mapper read, and moves to the
+       mapper's word when the mapper takes it, as C0's word register is loaded from the macro. The bridge's read
+       data have a register of their own.
+     - ``+test=backpressure`` (locked) on E0's copy. ``make e0-directed``, run M1: a bridge read-back of the
+       shadow half while the tone link stalls between word 2's read and its capture, seen to fail with the fault
+       planted. ``make e0-compare``: every locked bench run on C0's and E0's RTL, with the DTU and tone link ports
+       compared in every core cycle.
+   * - M2
+     - Forwarding after the ``DOUT`` register misses a word written in the cycle after its read. With the reader
+       just behind the writer and a frame ending at byte 402, word 100 completes at a + 1, meets the reader's read
+       at a + 2 and waits, and is written at a + 3, so at the merge in a + 4 nothing of word 100 is still in the
+       writer, and the frame's last 24 bits leave from the old word. A full word fails in the same way after a
+       restart burst.
+     - serious
+     - The writer's bytes and byte mask for the read address are captured beside the word as ``DOUT`` enters the
+       read register, and merged at that register's output (about 36 flops a lane).
+     - ``make e0-directed``, run M2: bytes that join their word in the cycle of its read and in the cycle after it,
+       frames that end in mid-word, and a full word after a restart burst, seen to fail with the fault planted.
+       ``make e0-compare``.
+   * - M3
+     - A table write deferred by a mapper read can cross a swap. With an overrun, the mapper reads at s - 1, and a
+       write requested then waits, meets the swap hold at s and s + 1, and is performed at s + 2 in the new shadow
+       half, where C0 performed it at s - 1 in the half that becomes active. The new symbol's tones then differ
+       from C0's.
+     - moderate
+     - An access that a mapper read defers is performed in the next cycle even if that is the strobe cycle, since
+       the select changes only at its end.
+     - ``make e0-directed``, run M3: a table write deferred into the strobe cycle of an overrun, seen to fail with
+       the fault planted. ``make e0-compare``.
+   * - M4
+     - The die slot left about 56,000 um2 of standard cells over C0's, and E0's own additions (the assembly
+       register, a waiting word, the forwarding capture and the table's holding register, about 140 scan flops a
+       lane at 63.5 um2 each with their multiplexers) take about 45,000 um2 of it before any upsizing.
+     - minor
+     - The slot is at least 14% under C0's die, at most 4,360,000 um2, which leaves about 80,000 um2 of standard
+       cells over C0's. The first synthesis is checked against the estimate of 45,000 um2, and the 52% rule is
+       kept.
+     - E0's first synthesis (``make e0-synth``), its standard-cell area against C0's. Sign-off's die-area goal of
+       at most 4,360,000 um2.
+   * - M5
+     - The power goal of 24.0 mW was described as no more than C0's 23.89 mW. The memory patch's file list left out
+       the lane, which must carry the reader's enable to the writer and the forwarded bytes to the queue, so the
+       file-for-file check would have failed on it.
+     - minor
+     - The goal is described as C0's figure rounded up, and the patch's list includes the lane.
+     - Sign-off's power goal on the workload, at most 24.0 mW. ``make e0-same-modules``, which holds every module
+       that the memory patch leaves to C0's file for file.

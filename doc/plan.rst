@@ -760,3 +760,115 @@ D1 is the tail-fill stage (``flow/eco_tail_fill.tcl``) on D0's final database, a
 frozen table on D0. ``make d1-start`` first compares the rebuilt D0 with its mask record
 (``runs/dtu_enc4_d0_masks.txt``) and stops on a difference. D1's targets are C1's, and its fill paths are read in the
 same way on its own layout with its sign-off parasitics. D1 is held until the tail-fill amendment is approved.
+
+Single-port memories
+--------------------
+
+Revision E0 of ``dtu_enc4`` is a mask set with C0's function at 115 MHz on single-port memories. Each lane holds one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` for both bit tables, table 0 in the lower half, and one
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` as its DFB. Its sources are C0's copy with the memory patch ``eco/memories.patch``
+applied last (``make e0-tree``, in ``build/enc4_e0``), which changes the memory wrappers, the table port, the DFB
+writer, the reader and the lane. Revision E1 is the tail-fill stage on E0, built, signed off and held as D1 is, and
+its copy adds ``eco/tail_fill.patch`` (``make e1-tree``). The figures below are derived from the RTL of C0's and E0's
+copies. *Interface*, section Single-port memories, gives the outcome at the ports.
+
+Table port
+~~~~~~~~~~
+
+The mapper has the port in every cycle in which it reads, and a bridge access that meets a mapper read is performed
+in the next cycle. The wait therefore depends on how close two mapper reads can be.
+
+- Within a symbol the mapper reads word w + 1 while it fetches entry 4w + 2, and it fetches at most one entry a
+  cycle, so two reads of one symbol are at least 4 cycles apart.
+- The mapper starts a symbol in the cycle after the strobe cycle, and fetches nothing in a start cycle. A start that
+  finds the previous symbol ended and the window filled sends tone 0 at once and reads word 1 in the start cycle
+  (T > 2). Its next read is at the fetch of entry 6, at least 4 cycles later. The previous symbol's last read was at
+  least 10 cycles earlier, since its last tone is sent at least 2 cycles after that read, the refill follows a cycle
+  later, and the window takes 7 cycles to fill again.
+- A start that cuts a symbol short, or finds the window not yet filled, reads nothing in its start cycle. It fetches
+  entry 2 and reads word 1 in the next cycle at the earliest, while the symbol it cut short may have read in the
+  strobe cycle. These two reads are 2 cycles apart, the closest that the mapper's reads can be. Strobes in consecutive
+  cycles bring them no closer.
+
+No two mapper reads fall in consecutive cycles, so a deferred access is always performed in the next cycle, and a
+bridge access waits at most 1 core cycle. ``table_done`` follows the performed access by two cycles, as it follows
+the request on C0, so a table access is done at most 1 core cycle later than on C0. The strobe hold comes first and
+is C0's: a request in the strobe cycle or the next waits up to 2 cycles, and can then meet a mapper read, so a table
+access can be held 3 core cycles in all against C0's 2. A request in the cycle before the strobe cycle that meets a
+mapper read is performed in the strobe cycle, before the select changes at its end, so it reaches the half that was
+shadow when it was requested, where C0 performed it (review row M3).
+
+The mapper loads ``DOUT`` into its holding register in the cycle after each read and takes the word at the fetch of
+entry 4w + 3, which a stalled tone link can delay while the bridge uses the port. The bridge's read data have a
+register of their own, so a bridge read in that gap does not reach the mapper's word (review row M1).
+
+Data-frame buffer
+~~~~~~~~~~~~~~~~~
+
+The reader is C0's prefetch queue, and it has the port in every cycle in which it reads, so its reads are C0's. It
+has four entries and issues a read only while its entries and the reads in flight number fewer than four. A read's
+data reach the read register in the next cycle and the queue in the cycle after, and the head can be taken from the
+third cycle after the read.
+
+- At a restart (the refill of the window in cycle r) the queue empties. A read issued in cycle r is dropped by its
+  valid bit but still uses the port, and the reads are held in cycle r + 1. A run of reads therefore starts at
+  r + 2 at the earliest, with nothing outstanding.
+- Reads in r + 2 to r + 5 fill the four places. The window is empty after the refill, so the mapper takes the first
+  two words in r + 5 and r + 6, which allow reads in r + 6 and r + 7.
+- After that a word is taken only when a tone crosses a word boundary. A tone takes at most 12 bits of a 32-bit
+  word, so no two consecutive tones both cross, and the first tone is sent in r + 6 at the earliest. At most one
+  crossing by r + 7 allows a third take in r + 7 and a read in r + 8. In r + 9 seven reads stand against three takes,
+  and the run ends.
+- Within a frame, with the queue full, each read follows a take and takes follow crossings, so the runs are shorter.
+
+The reader's longest run is therefore 7 consecutive reads, r + 2 to r + 8. A word completes in the cycle after its
+fourth byte joins it, and at most one byte joins a cycle, so completions are at least 4 cycles apart, and at most 2
+fall in a run of 7 reads. The writer writes one word in each cycle without a read, oldest first. Cycle r + 1 has no
+read, so a word that waited before the run is written then. If a word completes in r + 1 it waits instead, and the
+next completes no earlier than r + 5, so at most 2 words wait at the end of a run, and r + 9 has no read. Two
+waiting words, besides the word being assembled, are enough for a run that starts with at most one word waiting.
+
+They are not enough when restarts follow each other closely. While strobes cut symbols short every 8 cycles and the
+writer is ahead of the frames, a run can fill r + 2 to r + 8, and r + 8 is the next restart, whose dropped read takes
+the port. Only one cycle in 8 is then without a read, while two words complete in every 8 cycles, and the waiting
+words grow by one at each strobe for as long as the writer stays ahead. From a full DFB that is up to about 130 words
+with frames of 24 bytes, so no fixed number of waiting words is enough, and once the two are overrun a word is lost
+and the tones differ from C0's. Strobes every 5, 6, 7 or 9 cycles also leave fewer cycles without a read than words
+complete, and do the same more slowly. This case is open in E0's RTL.
+
+C0's two-port DFB returns, for a read at an edge, the bytes written at earlier edges, and C0 writes each byte at the
+edge at which E0's byte joins the assembled word. In the cycle after a read, while ``DOUT`` goes into the read
+register, E0's writer captures the assembled word's bytes for the read address, less those that joined at the read's
+own edge, and any waiting word of that address. The reader merges them at the read register's output. A byte that
+the macro does not yet hold is thus still in the writer in the cycle after the read, a word written at the edge after
+its read included, and every entry of the queue equals C0's (review row M2). The writer's room, and with it
+``dtu_ready``, is judged on the accepted bytes by C0's logic.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+==============================================  ===================  ===================
+figure                                          E0                   C0
+==============================================  ===================  ===================
+closest mapper reads                            2 core cycles        2 core cycles
+largest wait of a bridge table access           1 core cycle         none
+longest hold of a table access                  3 core cycles        2 core cycles
+longest run of consecutive DFB reads            7 cycles             7 cycles
+words that complete in a run                    2                    ..
+waiting words                                   2                    ..
+``ahb_hreadyout`` low, one table transfer       at most 12 cycles    at most 12 cycles
+==============================================  ===================  ===================
+
+The bound on ``ahb_hreadyout`` is reached by a table transfer whose address phase is sampled at the edge that ends the
+previous transfer, with both synchronizers metastable and the lane's strobe hold in the way. Its request waits for the
+previous acknowledge to fall. The previous request fell one ``ahb_hclk`` cycle earlier, the core domain sees that
+within 3 core edges and drops its acknowledge at the next (4 core cycles, 34.8 ns, less than 2 ``ahb_hclk`` cycles),
+and the AHB half sees the fall within 3 of its edges and raises the request at the next, 4 ``ahb_hclk`` cycles after
+the address phase. From there the core domain sees the request within 3 core edges, passes the access to the lane at
+the next, the strobe hold adds up to 2 cycles, E0's deferral 1 more, and the acknowledge rises 4 edges after the
+access begins. That is 10 core cycles (86.96 ns) on C0 and 11 (95.65 ns) on E0, both within 5 ``ahb_hclk`` cycles
+(100 ns), so the AHB half first samples the acknowledge at most 5 cycles after the request rose. It takes it at that sample
+or the next, sees it one edge later and raises ``ahb_hreadyout`` at the edge after, so ``ahb_hreadyout`` is low for at
+most 4 + 5 + 3 = 12 cycles on both, and 9 with the handshake idle. E0's extra core cycle leaves 4.35 ns of the fifth
+``ahb_hclk`` cycle, so the bound of 12 holds for ``ahb_hclk`` up to 52.3 MHz (C0's up to 57.5 MHz). It holds while the
+lane's strobes come at least 3 core cycles apart, as on C0.
