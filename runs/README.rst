@@ -38,6 +38,7 @@ run  record                                     stage reached  WNS       TNS    
 30   D0: speed grade at 140 MHz                 sign-off       +0.408    0       +0.066  0 (1)     0      750,913
 31   D1 on D0: tail-fill stage                  sign-off       +0.408    0       +0.066  0         0      750,913
 32   Release 1.5 build                          sign-off       +0.393    0       +0.019  0         0      743,423
+33   Loop paths from the committed script, D0   timing         ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
