@@ -99,8 +99,8 @@ endif
 # The tree nets above the leaves are routed at six times the spacing on Metal4 and Metal5,
 # which clears them from the router's crosstalk warnings with the couplings taken twice. The
 # rule on Metal2 and Metal3 as well overflowed the global routes.
-# Revision D0, the speed grade, keeps every one of these settings.
-ifneq ($(filter c0 d0,$(LAYOUT_REVISION)),)
+# Revisions D0, the speed grade, and E0, on single-port memories, keep every one of these settings.
+ifneq ($(filter c0 d0 e0,$(LAYOUT_REVISION)),)
 export LAYOUT_REVISION
 export SPARE_CLOCK_GATES = 1
 export AHB_FENCE = 1
@@ -126,4 +126,18 @@ export RESET_SYNC_AT_PIN = 1
 # spacing on Metal3 to Metal5 and at three times the width alike. The root then stands halfway between the
 # bypass and its children, at the same depth.
 export FANOUT_TREE_ROOT_MIDWAY = 1
+endif
+
+# revision E0 of the derivative, on single-port memories
+# Each lane has one table macro for both tables and a single-port DFB, in a row at the bottom of its strip.
+# The table's clock-to-output at slow leaves about 0.2 to 0.5 ns for the capture at balanced clocks, so its
+# clock arrives before the registers behind its outputs by at least 0.3 ns at the slow corner, sized from the
+# Liberty files with the capture flop and its load, and built 0.1 ns further as on D0. The DFB is clocked no
+# later than its registers, as on C0. The core reset's synchronizer and bypass stand beside the pin, as on D0.
+ifeq ($(LAYOUT_REVISION),e0)
+MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+export LANE_MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist 1
+export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_1P_1024x64_c2_bm_bist 0.3
+export MEMORY_CLOCK_MARGIN = 0.1
+export RESET_SYNC_AT_PIN = 1
 endif

@@ -15,11 +15,30 @@ set spare [expr { $core_height - [least_core_height $kinds] }]
 set banded [llength [lsearch -all $kinds side_by_side]]
 set sharing [expr { $banded > 0 ? $banded : [llength $kinds] }]
 set row_height [microns [[core_site] getHeight]]
+set site_width [microns [[core_site] getWidth]]
 set extra [expr { floor($spare / $sharing / $row_height) * $row_height }]
+
+# In a lane of one row, lane 0's tone pins go on the east edge above the keep-out, so its strip
+# first grows to reach past the keep-out by two halos and the pin group (lane 1's halo being one of
+# them), and the rest is shared.
+set lane_0_growth 0.0
+if { [lindex $kinds 0] == "row" } {
+  set keepout_height [expr { ceil($core_height / 4 / $row_height) * $row_height }]
+  set tone_span [expr { 4 * 0.42 * 30 }]
+  set lane_0_least [expr { $keepout_height + $::macro_halo + $tone_span }]
+  set lane_0_growth [rows_of [expr { max(0.0, $lane_0_least - [dict get [strip_plan row 0] height]) }]]
+  if { $lane_0_growth > $spare } {
+    utl::error FLW 950 "the core is too low for lane 0's tone pins above the keep-out"
+  }
+  set extra [expr { floor(($spare - $lane_0_growth) / $sharing / $row_height) * $row_height }]
+  set row_fits [expr { [row_width] + $::macro_halo <= $core_width - ceil($core_width / 5 / $site_width) * $site_width }]
+  if { !$row_fits } {
+    utl::error FLW 951 "lane 0's row of macros does not fit beside the keep-out"
+  }
+}
 
 # Table B keeps the east channel at its least, since the register buses come down
 # through the channel between the tables, where the bridge is placed.
-set site_width [microns [[core_site] getWidth]]
 lassign [master_size $::table_master] table_width
 set table_1_x [expr { floor(($core_width - $::east_channel - $table_width) / $site_width) * $site_width }]
 
@@ -28,8 +47,16 @@ set strip_bottom 0.0
 foreach { lane macros } $lanes {
   set kind [lindex $kinds $lane]
   set grow [expr { ($kind == "side_by_side" || $banded == 0) ? $extra : 0.0 }]
+  if { $lane == 0 } {
+    set grow [expr { $grow + $lane_0_growth }]
+  }
   set plan [strip_plan $kind $lane $grow]
-  if { $kind == "stacked" } {
+  if { $kind == "row" } {
+    lassign [master_size $::dfb_master] dfb_width
+    set dfb_x [expr { ceil($::row_west_gap / $site_width) * $site_width }]
+    set table_x [expr { ceil(($::row_west_gap + $dfb_width + $::row_middle_gap) / $site_width) * $site_width }]
+    set places [list dfb $dfb_x MX table $table_x MX]
+  } elseif { $kind == "stacked" } {
     set places [list table_0 0.0 MX table_1 0.0 R0 dfb 0.0 MX]
   } else {
     set places [list dfb 0.0 MX table_0 0.0 R0 table_1 $table_1_x R0]
@@ -45,6 +72,7 @@ foreach { lane macros } $lanes {
     [expr { $strip_bottom + [dict get $plan height] }]]
   set strip_bottom [expr { $strip_bottom + [dict get $plan height] }]
 }
+
 
 # The channels beside side-by-side tables carry the register buses. Soft blockages keep
 # the placer out of them, since it fills them with logic otherwise. Below the channel
@@ -176,6 +204,42 @@ foreach row [$block getRows] {
   if { $sites > 0 } {
     odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]
   }
+}
+
+# In lanes of one row, the registers at the lane links' ports are put at their lane's pin groups
+# before the first global placement, which has no pins. Without them the placer drew lane 0's
+# receiver and encoder across lane 1's row, and their nets overflowed the gaps beside its DFB. The
+# pin script moves them to their pins.
+if { [lindex $kinds 0] == "row" } {
+  set lane_count [dict size $lanes]
+  set moved 0
+  foreach pair [port_registers] {
+    lassign $pair register bterm
+    regexp {^([a-z_]+)\[(\d+)\]$} [$bterm getName] -> bus bit
+    set bus_width 0
+    foreach other [$block getBTerms] {
+      if { [regexp "^$bus\\\[\[0-9\]+\\\]$" [$other getName]] } {
+        incr bus_width
+      }
+    }
+    set lane [expr { $bit / ($bus_width / $lane_count) }]
+    set table [dict get $lanes $lane table]
+    set y [expr { [microns [[$table getBBox] yMax]] + $::pin_channel }]
+    if { [string match tone_* $bus] } {
+      set y [expr { max($y, $keepout_top + 2 * $::macro_halo + 25.0) }]
+      set x [expr { $core_left + $core_width - 5.0 - [microns [[$register getMaster] getWidth]] }]
+    } else {
+      set x [expr { $core_left + 5.0 }]
+    }
+    lassign [row_point [dbu $x] [dbu $y]] x y
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    incr moved
+  }
+  if { $moved == 0 } {
+    utl::error FLW 954 "no register found on the lane links' ports"
+  }
+  puts "floorplan: $moved port registers at their lanes' pin groups"
 }
 
 # Each DOUT register sits in its macro's pin channel, in the rows nearest the pins and

@@ -2,6 +2,12 @@
 
 set ::dfb_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set ::table_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::lane_tables 2
+
+# a revision on single-port memories: one macro holds both tables of a lane
+if { [info exists ::env(LANE_MEMORIES)] && $::env(LANE_MEMORIES) ne "" } {
+  lassign $::env(LANE_MEMORIES) ::dfb_master ::table_master ::lane_tables
+}
 
 # margins around the macros, in microns
 set ::macro_halo 10.0
@@ -31,6 +37,8 @@ proc lane_macros { } {
     }
     if { $master == $::dfb_master } {
       dict set lanes $lane dfb $inst
+    } elseif { $master == $::table_master && $::lane_tables == 1 } {
+      dict set lanes $lane table $inst
     } elseif { $master == $::table_master } {
       if { ![regexp {.*table\D*(\d+)} $name -> table] } {
         utl::error FLW 901 "table macro $name carries no table index"
@@ -41,8 +49,9 @@ proc lane_macros { } {
   if { [dict size $lanes] == 0 } {
     utl::error FLW 902 "no lane macros of $::dfb_master or $::table_master found"
   }
+  set roles [expr { $::lane_tables == 1 ? {dfb table} : {dfb table_0 table_1} }]
   foreach lane [dict keys $lanes] {
-    foreach role {dfb table_0 table_1} {
+    foreach role $roles {
       if { ![dict exists $lanes $lane $role] } {
         utl::error FLW 903 "lane $lane has no $role macro"
       }
@@ -79,9 +88,26 @@ proc side_by_side_fits { core_width } {
   return [expr { $core_width >= 2 * $table_width + 2 * $::macro_halo + $::east_channel }]
 }
 
+# A lane with one table macro has its macros in a row at the bottom of its strip, the DFB
+# west of the table, each with its pin channel above. Wires between the lanes cross a row only
+# beside its macros, so the row keeps a gap from the core's west edge and a wider one between the
+# macros: with no gap to the west and two halos between, the first global routes of one row
+# overflowed by a track on 27 gcell edges there.
+set ::row_west_gap 20.0
+set ::row_middle_gap 40.0
+
+proc row_width { } {
+  lassign [master_size $::dfb_master] dfb_width
+  lassign [master_size $::table_master] table_width
+  return [expr { $::row_west_gap + $dfb_width + $::row_middle_gap + $table_width + $::macro_halo }]
+}
+
 # Lane 0 lies beside the keep-out and is always stacked. The others are stacked only
 # where the core is too narrow for the tables side by side.
 proc strip_kinds { lane_count core_width } {
+  if { $::lane_tables == 1 } {
+    return [lrepeat $lane_count row]
+  }
   set kinds {stacked}
   for { set lane 1 } { $lane < $lane_count } { incr lane } {
     lappend kinds [expr { [side_by_side_fits $core_width] ? "side_by_side" : "stacked" }]
@@ -96,6 +122,10 @@ proc strip_plan { kind lane { extra 0.0 } } {
   set table_height [rows_of [lindex [master_size $::table_master] 1]]
   set halo [rows_of $::macro_halo]
   set lead [expr { $lane == 0 ? 0.0 : $halo }]
+  if { $kind == "row" } {
+    set height [expr { $lead + $table_height + [rows_of $::pin_channel] + [rows_of $::logic_band] + $extra }]
+    return [dict create dfb $lead table $lead height $height]
+  }
   if { $kind == "stacked" } {
     set table_1 [expr { $lead + $table_height + [rows_of $::shared_channel] }]
     set dfb [expr { $table_1 + $table_height + $halo }]
@@ -126,6 +156,9 @@ proc least_core_height { kinds } {
 
 # west edge of the logic beside a lane's stack, or nothing where its tables lie side by side
 proc stack_east_edge { macros } {
+  if { ![dict exists $macros table_1] } {
+    return ""
+  }
   set table_0 [[dict get $macros table_0] getBBox]
   set table_1 [[dict get $macros table_1] getBBox]
   if { [$table_1 yMin] < [$table_0 yMax] } {
@@ -174,4 +207,33 @@ proc row_point { x y } {
     }
   }
   return [lrange $best 1 2]
+}
+
+# the register on each lane link's port, through at most one buffer, with its port
+proc port_registers { } {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![regexp {^(dtu|tone)_} [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    for { set hop 0 } { $hop < 2 && $net != "NULL" } { incr hop } {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master findMTerm CLK] != "NULL" && [[$iterm getMTerm] getName] in {D Q} } {
+          lappend found [list $inst $bterm]
+          set next "NULL"
+          break
+        }
+        if { [string match sg13g2_buf_* [$master getName]] } {
+          set other [expr { [[$iterm getMTerm] getName] == "A" ? "X" : "A" }]
+          set next [[$inst findITerm $other] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $found
 }

@@ -76,13 +76,19 @@ if { $keepout_top == 0.0 } {
 # DTU link west and tone link east, at each lane's logic
 foreach { lane macros } $lanes {
   set dfb [dict get $macros dfb]
-  set table [dict get $macros table_0]
+  set table [dict get $macros [expr { [dict exists $macros table] ? "table" : "table_0" }]]
   set dtu [concat [lane_bits dtu_valid $lane $lane_count] [lane_bits dtu_first $lane $lane_count] \
     [lane_bits dtu_data $lane $lane_count] [lane_bits dtu_ready $lane $lane_count]]
   set tone [concat [lane_bits tone_ready $lane $lane_count] [lane_bits tone_valid $lane $lane_count] \
     [lane_bits tone_first $lane $lane_count] [lane_bits tone_load $lane $lane_count] \
     [lane_bits tone_index $lane $lane_count] [lane_bits tone_bits $lane $lane_count]]
-  if { [macro_bottom $table] > [macro_top $dfb] } {
+  if { [dict exists $macros table] } {
+    # row: both links at the logic band above the table's pin channel, tone pins clear of the keep-out
+    set band_low [expr { [macro_top $table] + $::pin_channel }]
+    place_group $dtu west $band_low
+    set tone_low [expr { $keepout_top + 2 * $::macro_halo + 4 * 0.42 * ([llength $tone] - 1) / 2 }]
+    place_group $tone east [expr { max($band_low, $tone_low) }]
+  } elseif { [macro_bottom $table] > [macro_top $dfb] } {
     set band_middle [expr { ([macro_top $dfb] + [macro_bottom $table]) / 2 }]
     place_group $dtu west $band_middle
     place_group $tone east $band_middle
@@ -128,6 +134,30 @@ foreach port [$block getBTerms] {
 }
 if { [llength $unplaced] > 0 } {
   utl::error FLW 913 "ports without a pin: $unplaced"
+}
+
+# In lanes of one row, the registers at the lane links' ports stand beside their pins during
+# global placement, since the placer otherwise drew lane 0's receiver and encoder across lane 1's
+# row, and their nets overflowed the gaps beside its DFB.
+if { $::lane_tables == 1 } {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach pair [port_registers] {
+    lassign $pair register bterm
+    set pin [$bterm getBBox]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set width [[$register getMaster] getWidth]
+    set x [expr { [$pin xMin] <= [$core xMin] ? [$core xMin] + [dbu 5.0] : [$core xMax] - [dbu 5.0] - $width }]
+    lassign [row_point $x $y] x y
+    $register setPlacementStatus PLACED
+    $register setLocation [expr { min($x, [$core xMax] - $width) }] $y
+    $register setPlacementStatus FIRM
+    incr moved
+  }
+  if { $moved == 0 } {
+    utl::error FLW 953 "no register found on the lane links' ports"
+  }
+  puts "pins: $moved port registers beside their pins"
 }
 
 # a speed grade's core reset synchronizer beside its pin

@@ -53,6 +53,8 @@ if { [catch {
   read_lef $platform/lef/sg13g2_stdcell.lef
   read_lef $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
   read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_lef $memories/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+  read_lef $memories/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
   read_def $::env(CHECK_DEF)
 } message] } {
   fail_and_exit $message
@@ -200,10 +202,12 @@ foreach inst [$block getInsts] {
     verdict macro_name 0 "$name names no lane"
     continue
   }
-  if { [string match RM_IHPSG13_2P_* $master] } {
+  if { [string match RM_IHPSG13_2P_* $master] || [string match RM_IHPSG13_1P_512x32_* $master] } {
     dict set lanes $lane dfb $inst
   } elseif { [regexp {.*table\D*(\d+)} $name -> table] } {
     dict set lanes $lane table_$table $inst
+  } elseif { [string match RM_IHPSG13_1P_1024x64_* $master] } {
+    dict set lanes $lane table $inst
   } else {
     verdict macro_name 0 "$name is neither a DFB nor a table"
   }
@@ -215,7 +219,8 @@ verdict macros [expr { $lane_count >= 3 && $lane_count <= 4 }] "$lane_count lane
 # pin channel of 60 um there and a halo of 10 um elsewhere, or abuts the core's edge.
 set macros {}
 foreach { lane roles } $lanes {
-  foreach role {dfb table_0 table_1} {
+  set wanted [expr { [dict exists $roles table] ? {dfb table} : {dfb table_0 table_1} }]
+  foreach role $wanted {
     if { ![dict exists $roles $role] } {
       verdict macro_roles 0 "lane $lane has no $role"
       continue
@@ -283,6 +288,19 @@ foreach inst $macros {
     [format "%s %s %s, %s beside" $name \
     [expr { $edge($plain_side) == 0 ? "flush with the core" : [format "halo %.1f um" [um $plain]] }] \
     $plain_side [expr { $beside > 1e8 ? "no macro" : [format "%.1f um" [um $beside]] }]]
+}
+
+# lane arrangement in a row: the DFB west of the table, both at the strip's bottom with pins up
+foreach { lane roles } $lanes {
+  if { [llength [dict keys $roles]] != 2 || ![dict exists $roles table] } {
+    continue
+  }
+  set dfb [dict get $roles dfb]
+  set table [dict get $roles table]
+  set found [list [$dfb getOrient] [$table getOrient]]
+  set in_row [expr { [[$dfb getBBox] yMin] == [[$table getBBox] yMin] && [[$dfb getBBox] xMax] < [[$table getBBox] xMin] }]
+  verdict lane_orientation [expr { $found == {MX MX} && $in_row }] \
+    "lane $lane in a row: DFB, table $found, wanted MX MX, DFB west of the table on one bottom [expr { $in_row ? "yes" : "no" }]"
 }
 
 # lane arrangement: DFB pins up, table B pins down, and table A facing table B where

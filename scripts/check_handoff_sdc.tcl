@@ -26,7 +26,8 @@ foreach path [list $::env(CHECK_NETLIST) $sdc] {
 # The fast corner's Liberty alone, so that constraints that name another corner's library fail here.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
   read_liberty $memories/lib/${macro}_fast_1p32V_m55C.lib

@@ -5,6 +5,8 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $memories/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_lef $memories/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $memories/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $memories/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 
 # cells, macros, blockages and the supply straps

@@ -32,7 +32,8 @@ if { ![string is double -strict $least_registers] } {
 # typical corner views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set libraries [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach macro $macros {
   lappend libraries $memories/lib/${macro}_typ_1p20V_25C.lib

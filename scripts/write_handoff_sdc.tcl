@@ -14,7 +14,8 @@ define_corners slow typ fast
 foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
   fast fast_1p32V_m40C fast_1p32V_m55C} {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     read_liberty -corner $corner $memories/${macro}_$macros.lib
   }
 }
