@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dfb_ram.sv b/rtl/dfb_ram.sv
 --- a/rtl/dfb_ram.sv
-+++ b/rtl/dfb_ram.sv
++++ b/rtl/dfb_ram.sv	2026-12-25 19:41:42.221307019 +0000
 @@ -1,3 +1,5 @@
 +// The data frame buffer in one single-port macro. The reader has the port whenever it reads, and the writer
 +// writes a word only in a cycle without a read, so the two enables never meet.
@@ -62,7 +62,7 @@ diff -ruN a/rtl/dfb_ram.sv b/rtl/dfb_ram.sv
  endmodule
 diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 --- a/rtl/dfb_writer.sv
-+++ b/rtl/dfb_writer.sv
++++ b/rtl/dfb_writer.sv	2026-12-25 20:16:21.267337079 +0000
 @@ -11,16 +11,47 @@
      output logic [31:0] write_data,
      output logic [3:0]  write_bytes,
@@ -331,7 +331,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
  endmodule
 diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 --- a/rtl/dtu_lane.sv
-+++ b/rtl/dtu_lane.sv
++++ b/rtl/dtu_lane.sv	2026-12-25 20:16:21.267505766 +0000
 @@ -64,6 +64,8 @@
      logic        dfb_read_enable;
      logic [8:0]  dfb_read_addr;
@@ -365,7 +365,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .head          (head),
 diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
 --- a/rtl/prefetch_queue.sv
-+++ b/rtl/prefetch_queue.sv
++++ b/rtl/prefetch_queue.sv	2026-12-25 20:16:21.267100011 +0000
 @@ -13,6 +13,8 @@
      output logic        read_enable,
      output logic [8:0]  read_addr,
@@ -375,15 +375,44 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      input  logic        pop,
      output logic        head_valid,
      output logic [31:0] head,
-@@ -23,6 +25,7 @@
+@@ -23,6 +25,8 @@
      logic [9:0]       read_count;
      logic             issued;
      logic [31:0]      fetched;
 +    logic [31:0]      merged;
++    logic             read_request;
      logic             fetched_valid;
      logic [3:0][31:0] entry;
      logic [1:0]       write_slot;
-@@ -100,6 +103,11 @@
+@@ -52,15 +56,18 @@
+     assign outstanding = count + {2'd0, issued} + {2'd0, fetched_valid};
+     assign room = outstanding < 3'd4;
+ 
+-    // a read issued in the restart cycle is dropped by its valid bit, so the restart stays off the memory pins
+-    assign read_enable = run & !beyond & room & available;
++    // A read issued in the restart cycle is dropped by its valid bit. On the single-port DFB it stays off the
++    // macro, so that the writer has the port in every restart cycle: with strobes 5 to 9 cycles apart the
++    // dropped reads left the writer too few free cycles, and its waiting words overflowed.
++    assign read_request = run & !beyond & room & available;
++    assign read_enable = read_request & !restart;
+     assign read_addr = read_word[8:0];
+ 
+     assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
+ 
+     clock_gate u_address_gate (
+         .clk         (clk),
+-        .enable      (!run | restart | read_enable),
++        .enable      (!run | restart | read_request),
+         .test_enable (scan_en),
+         .gated_clk   (address_clk)
+     );
+@@ -95,11 +102,16 @@
+             issued <= 1'b0;
+             fetched_valid <= 1'b0;
+         end else begin
+-            issued <= read_enable & !restart;
++            issued <= read_request & !restart;
+             fetched_valid <= issued & run & !restart;
          end
      end
  
@@ -395,7 +424,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      // four-word queue
      assign push = fetched_valid;
      assign take = pop & head_valid & !restart;
-@@ -138,7 +146,7 @@
+@@ -138,7 +150,7 @@
              if (!rst_n) begin
                  entry[k] <= '0;
              end else begin
@@ -406,7 +435,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      end
 diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
 --- a/rtl/table_port.sv
-+++ b/rtl/table_port.sv
++++ b/rtl/table_port.sv	2026-12-25 19:41:52.034134819 +0000
 @@ -21,22 +21,25 @@
      output logic [1:0][3:0] first_loads
  );
@@ -622,7 +651,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
      always_comb begin
 diff -ruN a/rtl/table_ram.sv b/rtl/table_ram.sv
 --- a/rtl/table_ram.sv
-+++ b/rtl/table_ram.sv
++++ b/rtl/table_ram.sv	2026-12-25 19:41:39.323506338 +0000
 @@ -1,14 +1,16 @@
 +// both bit tables of a lane in one single-port macro: table A in the lower half, table B in the upper, so that
 +// address bit 9 is the table
