@@ -22,6 +22,7 @@ include eco/speed.mk
 include eco/speed_layout.mk
 include eco/speed_d1.mk
 include eco/memories.mk
+include tools/e0_tests.mk
 include scripts/checks.mk
 include scripts/loops.mk
 include tools/masks.mk
