@@ -137,7 +137,11 @@ endif
 ifeq ($(LAYOUT_REVISION),e0)
 MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 export LANE_MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist 1
-export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_1P_1024x64_c2_bm_bist 0.3
 export MEMORY_CLOCK_MARGIN = 0.1
 export RESET_SYNC_AT_PIN = 1
+# The DOUT registers fill much of the squares over each row's pin channels, so the spare squares are judged
+# by their rows less macros, halos and blockages, as the scan check judges them.
+export SPARE_SQUARES_BY_ROWS = 1
+# Routing took the DFBs' clocks up to 0.08 ns behind their registers, so they are built 0.1 ns early too.
+export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.0 RM_IHPSG13_1P_1024x64_c2_bm_bist 0.3
 endif

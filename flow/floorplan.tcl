@@ -224,7 +224,7 @@ if { [lindex $kinds 0] == "row" } {
     }
     set lane [expr { $bit / ($bus_width / $lane_count) }]
     set table [dict get $lanes $lane table]
-    set y [expr { [microns [[$table getBBox] yMax]] + $::pin_channel }]
+    set y [expr { [microns [[$table getBBox] yMax]] + $::pin_channel / 2 }]
     if { [string match tone_* $bus] } {
       set y [expr { max($y, $keepout_top + 2 * $::macro_halo + 25.0) }]
       set x [expr { $core_left + $core_width - 5.0 - [microns [[$register getMaster] getWidth]] }]

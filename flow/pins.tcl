@@ -83,8 +83,8 @@ foreach { lane macros } $lanes {
     [lane_bits tone_first $lane $lane_count] [lane_bits tone_load $lane $lane_count] \
     [lane_bits tone_index $lane $lane_count] [lane_bits tone_bits $lane $lane_count]]
   if { [dict exists $macros table] } {
-    # row: both links at the logic band above the table's pin channel, tone pins clear of the keep-out
-    set band_low [expr { [macro_top $table] + $::pin_channel }]
+    # row: both links level with the table's pin channel, tone pins clear of the keep-out
+    set band_low [expr { [macro_top $table] + $::pin_channel / 2 }]
     place_group $dtu west $band_low
     set tone_low [expr { $keepout_top + 2 * $::macro_halo + 4 * 0.42 * ([llength $tone] - 1) / 2 }]
     place_group $tone east [expr { max($band_low, $tone_low) }]

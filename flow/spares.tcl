@@ -336,6 +336,49 @@ foreach group [lsort [dict keys $groups]] {
     puts "spares: $clusters clusters beside the $kind register of lane $lane ([llength $points] bits) on $clock"
 }
 
+# Where fixed registers fill much of a square, as the DOUT registers of a row of macros do in
+# their pin channels, the square is judged by its rows less the macros, their halos and the
+# blockages, as the scan check judges it, and its cluster goes beside the fixed registers.
+if {[info exists ::env(SPARE_SQUARES_BY_ROWS)] && $::env(SPARE_SQUARES_BY_ROWS) eq "1"} {
+    set layout_blocked {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend layout_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend layout_blocked [list [expr {[$box xMin] - $default_macro_halo}] [expr {[$box yMin] - $default_macro_halo}] \
+                                         [expr {[$box xMax] + $default_macro_halo}] [expr {[$box yMax] + $default_macro_halo}]]
+        }
+    }
+    set placeable {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set intervals [list [$box xMin] [$box xMax]]
+        foreach cut $layout_blocked {
+            lassign $cut bx0 by0 bx1 by1
+            if {$by0 < $y1 && $by1 > $y0} {
+                set intervals [subtract_interval $intervals $bx0 $bx1]
+            }
+        }
+        set square_row [expr {(($y0 + $y1) / 2 - $core_y) / $square_size}]
+        foreach {a b} $intervals {
+            for {set column [expr {($a - $core_x) / $square_size}]} {$column <= ($b - 1 - $core_x) / $square_size} {incr column} {
+                set piece_start [expr {max($a, $core_x + $column * $square_size)}]
+                set piece_end [expr {min($b, $core_x + ($column + 1) * $square_size)}]
+                if {$piece_end > $piece_start} {
+                    dict incr placeable "$column,$square_row" [expr {($piece_end - $piece_start) * ($y1 - $y0)}]
+                }
+            }
+        }
+    }
+}
+
 # one cluster in every placeable square
 # A square whose row pieces are all narrower than the spare flop, such as the strip left
 # between a square's edge and the keep-out's halo, can hold no cluster and counts as a sliver.
@@ -349,7 +392,7 @@ foreach key [lsort -dictionary [dict keys $placeable]] {
         continue
     }
     set widest 0
-    foreach piece [dict get $free $key] {
+    foreach piece [expr {[dict exists $free $key] ? [dict get $free $key] : {}}] {
         set widest [expr {max($widest, [lindex $piece 2] - [lindex $piece 1])}]
     }
     if {$widest < $flop_width} {

@@ -508,7 +508,7 @@ proc rtl_instances { text modules parameters } {
 
 proc rtl_parameters { text overrides } {
   set parameters [dict create]
-  foreach { - name value } [regexp -all -inline {\mparameter\s+(?:int\s+)?(\w+)\s*=\s*(\d+)} $text] {
+  foreach { - name value } [regexp -all -inline {\m(?:parameter|localparam)\s+(?:int\s+)?(\w+)\s*=\s*(\d+)\s*[;,)]} $text] {
     dict set parameters $name $value
   }
   return [dict merge $parameters $overrides]
