@@ -183,3 +183,35 @@ d1-masks-record:
 
 d1-masks-compare:
 	python3 scripts/compare_masks.py $(D1_MASKS_RECORD) --home $(D0_MASKS_HOME)=$(D0_LAYOUT_HOME)
+
+# Revision E0, the derivative on single-port memories, and E1, its tail-fill stage
+E0_MASKS_RECORD := runs/dtu_enc4_e0_masks.txt
+E1_MASKS_RECORD := runs/dtu_enc4_e1_masks.txt
+E0_MASKS_HOME := build/flow_e0
+E0_MASKS_LAYOUT = $(patsubst $(E0_LAYOUT_HOME)/%,%,$(E0_FINAL)/6_final.def $(E0_FINAL)/6_final.gds)
+E1_MASKS_LAYOUT = $(patsubst $(E0_LAYOUT_HOME)/%,%,$(E1_RESULTS)/6_final.def $(E1_RESULTS)/6_final.gds)
+E1_START_DEF ?= $(E0_LAYOUT_HOME)/e1_start.def
+E1_START_NAME = $(E0_MASKS_HOME)/$(patsubst $(E0_LAYOUT_HOME)/%,%,$(E0_FINAL))/6_final
+
+.PHONY: e0-masks-record e0-masks-compare e1-start e1-masks-record e1-masks-compare
+
+e0-masks-record:
+	$(MAKE) e0-masks-record-kit MACRO_CELLS="$(E0_MACROS)"
+
+e0-masks-record-kit:
+	$(call masks_record,the final layout of revision E0 of dtu_enc4 and of the kit views that built it,e0-masks-record,$(E0_MASKS_RECORD),$(E0_MASKS_HOME),$(E0_LAYOUT_HOME),$(E0_MASKS_LAYOUT))
+
+e0-masks-compare:
+	python3 scripts/compare_masks.py $(E0_MASKS_RECORD) --home $(E0_MASKS_HOME)=$(E0_LAYOUT_HOME)
+
+e1-start:
+	$(call masks_start,e0-masks-compare,$(E0_MASKS_RECORD),$(E0_FINAL),$(E1_START_NAME),$(E1_START_DEF))
+
+e1-masks-record:
+	$(MAKE) e1-masks-record-kit MACRO_CELLS="$(E0_MACROS)"
+
+e1-masks-record-kit:
+	$(call masks_record,the final layout of revision E1 of dtu_enc4 and of the kit views that built it,e1-masks-record,$(E1_MASKS_RECORD),$(E0_MASKS_HOME),$(E0_LAYOUT_HOME),$(E1_MASKS_LAYOUT))
+
+e1-masks-compare:
+	python3 scripts/compare_masks.py $(E1_MASKS_RECORD) --home $(E0_MASKS_HOME)=$(E0_LAYOUT_HOME)
