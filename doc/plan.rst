@@ -828,13 +828,18 @@ read, so a word that waited before the run is written then. If a word completes 
 next completes no earlier than r + 5, so at most 2 words wait at the end of a run, and r + 9 has no read. Two
 waiting words, besides the word being assembled, are enough for a run that starts with at most one word waiting.
 
-They are not enough when restarts follow each other closely. While strobes cut symbols short every 8 cycles and the
-writer is ahead of the frames, a run can fill r + 2 to r + 8, and r + 8 is the next restart, whose dropped read takes
-the port. Only one cycle in 8 is then without a read, while two words complete in every 8 cycles, and the waiting
-words grow by one at each strobe for as long as the writer stays ahead. From a full DFB that is up to about 130 words
-with frames of 24 bytes, so no fixed number of waiting words is enough, and once the two are overrun a word is lost
-and the tones differ from C0's. Strobes every 5, 6, 7 or 9 cycles also leave fewer cycles without a read than words
-complete, and do the same more slowly. This case is open in E0's RTL.
+Restarts that follow each other closely need more. While strobes cut symbols short every 8 cycles and the writer
+is ahead of the frames, a run can fill r + 2 to r + 8, and r + 8 is the next restart. Had the read dropped in the
+restart cycle used the port, only one cycle in 8 would be without a read while two words complete, and the waiting
+words would grow at each strobe. A first version of the patch did so, and with strobes 5 to 9 cycles apart after a
+backlog its waiting words overflowed and the tones differed from C0's in 56 to 307 cycles. The reader's read enable
+to the macro is therefore gated by the restart, so the dropped read never reaches the macro and cycles r and r + 1
+are both free at every restart, while the reader's own state sees the read as on C0. With restarts P cycles apart,
+P up to 8, at most 2 words complete between restarts against 2 free cycles, so the waiting words do not grow. For
+longer spacings the runs end as above and r + 9 is free. A sweep of strobe spacings from 3 to 20 cycles after a
+backlog, with frames of 22 to 45 bytes and loads of 4 to 12 bits, matched C0 in every cycle with at most 2 waiting
+words, and ``make e0-monitors`` finds no overflow in any locked or directed run. The bound is derived here for
+spacings up to 8 cycles and measured beyond; it is not proved for every stimulus.
 
 C0's two-port DFB returns, for a read at an edge, the bytes written at earlier edges, and C0 writes each byte at the
 edge at which E0's byte joins the assembled word. In the cycle after a read, while ``DOUT`` goes into the read

@@ -90,3 +90,74 @@ e0-floorplan-check:
 # E0's final netlist against its own copy
 e0-equiv-final:
 	$(MAKE) c0-equiv-final $(E0_OVERRIDES) ENC4_C0_HOME=$(ENC4_E0_HOME) C0_EQ_DIR=build/eq4_e0
+
+# E0's fill what-if: each lane's paths from the fill scrambler through the kept cells to the tone output
+# register, with the fill enables moved to 1 in memory, on the final layout's extracted parasitics: setup at
+# slow (at least 1 ns), hold at fast and at slow (at least 0). A hold miss here could not be mended in metal.
+.PHONY: e0-fill-path e0-abstract-check
+
+e0-fill-path:
+	mkdir -p $(E0_CHECKS_DIR)
+	status=0; for run in slow:setup fast:hold slow:hold; do corner=$${run%:*}; check=$${run#*:}; \
+		FILL_DEF=$(E0_FINAL)/6_final.def FILL_SPEF=$(E0_FINAL)/6_final.spef FILL_SDC=constraints/func.sdc \
+		FILL_CORNER=$$corner FILL_CHECK=$$check FILL_REPORT=$(E0_CHECKS_DIR)/fill_path_$${corner}_$$check.rpt \
+		openroad -exit scripts/fill_path_slack.tcl > $(E0_CHECKS_DIR)/fill_path_$${corner}_$$check.log 2>&1 || status=1; \
+		grep -E '^fill path: (lane [0-9]+: worst|fill paths|.*FAIL)' $(E0_CHECKS_DIR)/fill_path_$${corner}_$$check.log \
+			|| { echo "fill path: $$corner $$check FAIL, no verdict"; status=1; }; \
+	done; exit $$status
+
+# E0's abstract against C0's (and A0's): the same pins on the same sides in the same order
+e0-abstract-check:
+	status=0; \
+	python3 scripts/compare_abstracts.py build/views4/$(ENC4_TOP).lef $(E0_VIEWS)/$(ENC4_TOP).lef || status=1; \
+	python3 scripts/compare_abstracts.py $(C0_VIEWS)/$(ENC4_TOP).lef $(E0_VIEWS)/$(ENC4_TOP).lef || status=1; \
+	exit $$status
+
+# Revision E1: the tail-fill stage on E0's final layout, as flow variant e1 beside it, after the start check
+# against E0's mask record. Each target is C1's, run on E0's and E1's folders. It is held until the tail-fill
+# amendment is approved.
+E1_VARIANT = e1
+E1_RESULTS = $(E0_RESULTS)/$(E1_VARIANT)
+E1_SIGNOFF ?= build/signoff/enc4_e1
+E1_OVERRIDES = $(E0_OVERRIDES) C1_VARIANT=$(E1_VARIANT) ENC4_C0_HOME=$(ENC4_E0_HOME) ENC4_C1_HOME=$(ENC4_E1_HOME) \
+	C1_DFT_HOME=build/dft4_e1 C1_EQ_DIR=build/eq4_e1 C1_VIEWS=build/views4_e1 C1_SIGNOFF=$(E1_SIGNOFF) \
+	C1_CROSSTALK=$(E0_CHECKS_DIR)/e1_crosstalk.txt C1_FILL_PATH=e1-fill-path
+
+.PHONY: layout-e1 e1-stage e1-xor e1-equiv e1-views e1-fill-path e1-checks
+
+layout-e1: e1-start
+	$(MAKE) e1-stage
+
+e1-stage:
+	$(MAKE) c1-stage $(E1_OVERRIDES) $(E0_LAYOUT_ARGS)
+
+# front-end layers of E1's GDS against E0's
+e1-xor:
+	$(MAKE) c1-xor $(E1_OVERRIDES) C1_XOR_DIR=$(E0_LAYOUT_HOME)/e1_xor
+
+e1-equiv:
+	$(MAKE) c1-equiv $(E1_OVERRIDES)
+
+e1-views:
+	$(MAKE) c1-views $(E1_OVERRIDES)
+
+# E1's fill paths through the kept cells, on its own layout with its enables live and on its sign-off's
+# parasitics (after its sign-off run into E1_SIGNOFF): setup at slow (at least 1 ns), hold at fast and at slow
+# (at least 0)
+E1_FILL_SPEF_slow = $(E1_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+E1_FILL_SPEF_fast = $(E1_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+E1_FILL_DEF ?= $(E1_RESULTS)/6_final.def
+
+e1-fill-path:
+	mkdir -p $(E0_CHECKS_DIR)
+	status=0; for run in slow:setup fast:hold slow:hold; do corner=$${run%:*}; check=$${run#*:}; \
+		case $$corner in slow) spef=$(E1_FILL_SPEF_slow);; fast) spef=$(E1_FILL_SPEF_fast);; esac; \
+		FILL_DEF=$(E1_FILL_DEF) FILL_SPEF=$$spef FILL_SDC=constraints/func.sdc FILL_LIVE=1 \
+		FILL_CORNER=$$corner FILL_CHECK=$$check FILL_REPORT=$(E0_CHECKS_DIR)/e1_fill_path_$${corner}_$$check.rpt \
+		openroad -exit scripts/fill_path_slack.tcl > $(E0_CHECKS_DIR)/e1_fill_path_$${corner}_$$check.log 2>&1 || status=1; \
+		grep -E '^fill path: (stage|lane [0-9]+: worst|fill paths|.*FAIL)' $(E0_CHECKS_DIR)/e1_fill_path_$${corner}_$$check.log \
+			|| { echo "fill path: $$corner $$check FAIL, no verdict"; status=1; }; \
+	done; exit $$status
+
+e1-checks:
+	$(MAKE) c1-checks $(E1_OVERRIDES)
