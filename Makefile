@@ -93,10 +93,11 @@ ci:
 	scripts/ci.sh
 
 # A release build starts empty, so every stage is redone from the committed files. scripts/signoff.sh runs
-# three streams side by side, each with its layouts at 8 threads as their records were built: the base with
+# four streams side by side, each with its layouts at 8 threads as their records were built: the base with
 # revision B1's two metal-only stages, B2's fix on B1's first stage and B3's tail fill on B2; the four-lane
 # derivative from its own copy with its revisions A1, A2 and A3; and the derivative's mask set C0 from its own
-# copy with C1's tail fill on it, then the speed grade D0 with D1's tail fill on it. Each stream builds, then
+# copy with C1's tail fill on it, then the speed grade D0 with D1's tail fill on it; and E0 on single-port memories
+# from its own copy with E1's tail fill on it. Each stream builds, then
 # signs off and runs its own checks; the checks that read another stream's results run once all have ended.
 # The metal stages stop where their rebuilt start differs from its record, and the run goes on so that the
 # sign-off judges the rest.
@@ -111,9 +112,11 @@ RELEASE_FOLDERS = build/synth build/flow build/eq build/dft build/dft_b1_swap bu
 	build/signoff/enc4_c0 build/enc4_c1 build/dft4_c1 build/eq4_c1 build/eq4_c1_c0 build/eq4_c1_c0.log build/views4_c1 \
 	build/signoff/enc4_c1 build/enc4_d0 build/flow_d0 build/dft4_d0 build/eq4_d0 build/eq4_d0_c0 build/eq4_d0_c0_registers \
 	build/views4_d0 build/signoff/enc4_d0 build/enc4_d1 build/dft4_d1 build/eq4_d1 build/eq4_d1_c0 build/eq4_d1_c0.log \
-	build/views4_d1 build/signoff/enc4_d1 build/release
+	build/views4_d1 build/signoff/enc4_d1 build/enc4_e0 build/flow_e0 build/dft4_e0 build/eq4_e0 build/views4_e0 \
+	build/signoff/enc4_e0 build/enc4_e1 build/dft4_e1 build/eq4_e1 build/views4_e1 build/signoff/enc4_e1 build/e0_tests \
+	build/release
 
-.PHONY: signoff release-build-base release-build-enc4 release-build-c
+.PHONY: signoff release-build-base release-build-enc4 release-build-c release-build-e
 
 signoff:
 	rm -rf $(RELEASE_FOLDERS)
@@ -159,6 +162,14 @@ release-build-c:
 	-$(MAKE) layout-d1 LAYOUT_CORES=8
 	-$(MAKE) d1-views
 
+release-build-e:
+	$(MAKE) e0-synth
+	$(MAKE) e0-layout LAYOUT_CORES=8
+	$(MAKE) e0-views
+	$(MAKE) e1-synth
+	-$(MAKE) layout-e1 LAYOUT_CORES=8
+	-$(MAKE) e1-views
+
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
@@ -166,7 +177,8 @@ signoff-run:
 # the picture's dates so that an equal layout gives an equal file.
 .PHONY: pictures
 
-pictures: runs/layout.png runs/layout_dtu_enc4.png runs/layout_dtu_enc4_c0.png runs/layout_dtu_enc4_d0.png
+pictures: runs/layout.png runs/layout_dtu_enc4.png runs/layout_dtu_enc4_c0.png runs/layout_dtu_enc4_d0.png \
+	runs/layout_dtu_enc4_e0.png
 
 runs/layout.png: $(LAYOUT_HOME)/eco.png
 	convert $< -resize 360x557 -strip $@
@@ -179,3 +191,6 @@ runs/layout_dtu_enc4_c0.png: c0-picture
 
 runs/layout_dtu_enc4_d0.png: d0-picture
 	convert $(D0_LAYOUT_HOME)/eco.png -resize 400x640 -strip $@
+
+runs/layout_dtu_enc4_e0.png: e0-picture
+	convert $(E0_LAYOUT_HOME)/eco.png -resize 400x640 -strip $@

@@ -161,3 +161,16 @@ e1-fill-path:
 
 e1-checks:
 	$(MAKE) c1-checks $(E1_OVERRIDES)
+
+# both loops' worst paths in each lane, at placement (placement estimate of the wires) and on the final layout
+# with sign-off's slow parasitics (after E0's sign-off run into E0_LOOPS_SIGNOFF)
+E0_LOOPS_SIGNOFF ?= build/signoff/enc4_e0
+.PHONY: e0-loops
+
+e0-loops:
+	$(MAKE) layout-def $(E0_LAYOUT_ARGS)
+	status=0; \
+	$(MAKE) loops LOOPS_NAME=e0_place LOOPS_DEF=$(E0_LAYOUT_HOME)/placed.def LOOPS_SPEF= || status=1; \
+	$(MAKE) loops LOOPS_NAME=e0_final LOOPS_DEF=$(E0_FINAL)/6_final.def \
+		LOOPS_SPEF=$(E0_LOOPS_SIGNOFF)/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status

@@ -63,6 +63,13 @@ step d0-constraints make d0-constraints-check
 step d0-sources make d0-check-sources
 step d1-sources make d1-check-sources
 
+# revision E0 on single-port memories: C0's sources with the memory patch, the modules that the patch leaves against C0's,
+# E0's DTU and tone ports against C0's in every cycle of the workload, and E1, which adds the tail fill
+step e0-sources make e0-check-sources
+step e0-same-modules make e0-same-modules
+step e0-compare-workload make e0-compare-workload
+step e1-sources make e1-check-sources
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

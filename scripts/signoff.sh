@@ -1,8 +1,9 @@
 #!/bin/bash
 # Every sign-off run (with the release bars) and own check runs, so one failure does not hide the next. Only SIGNOFF PASS of
-# every configuration with every own check passed is a pass. Three streams run side by side, each building its layouts
-# and then signing them off: the base and its revisions, the four-lane derivative's A0 to A3, and its mask sets C0 and D0
-# with their tail-fill stages. The checks that read two streams' results run once every stream has ended.
+# every configuration with every own check passed is a pass. Four streams run side by side, each building its layouts
+# and then signing them off: the base and its revisions, the four-lane derivative's A0 to A3, its mask sets C0 and D0
+# with their tail-fill stages, and its mask set E0 on single-port memories with its tail-fill stage. The checks that read
+# two streams' results run once every stream has ended.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -215,8 +216,33 @@ stream_c() {
     make d1-views || failures+=("d1-views")
 }
 
+stream_e() {
+    make release-build-e || failures+=("release-build-e")
+
+    # the derivative's revision E0 on single-port memories, on its own netlist and outline: the rebuild against its mask
+    # record, sign-off with the power and die goals, its power by kind and unit, equivalence with its own copy, the
+    # modules that the memory patch leaves against C0's, and own checks with the table clock offsets, the fill what-if
+    # and the crosstalk warnings
+    make e0-masks-compare || failures+=("e0-masks-compare")
+    signoff_config signoff/dtu_enc4_e0.toml build/signoff/enc4_e0
+    make power-breakdown CHECKS_SIGNOFF=build/signoff/enc4_e0 || failures+=("power-breakdown e0")
+    make e0-equiv-final || failures+=("e0-equiv-final")
+    make e0-same-modules || failures+=("e0-same-modules")
+    make e0-checks || failures+=("e0-checks")
+    make e0-fill-path || failures+=("e0-fill-path")
+    make e0-views || failures+=("e0-views")
+
+    # the derivative's revision E1, held as D1 is: the tail fill on E0
+    signoff_config signoff/dtu_enc4_e1.toml build/signoff/enc4_e1
+    make e1-xor || failures+=("e1-xor")
+    make e1-masks-compare || failures+=("e1-masks-compare")
+    make e1-equiv || failures+=("e1-equiv")
+    make e1-checks || failures+=("e1-checks")
+    make e1-views || failures+=("e1-views")
+}
+
 # Each stream writes its log and its failures to files of its own.
-streams=(base enc4 c)
+streams=(base enc4 c e)
 for name in "${streams[@]}"; do
     ( failures=(); "stream_$name"; printf '%s\n' "${failures[@]}" > "$release/$name.failures" ) > "$release/$name.log" 2>&1 &
     echo "release stream $name: log in $release/$name.log"
@@ -234,10 +260,15 @@ for name in "${streams[@]}"; do
     grep -E '^SIGNOFF ' "$release/$name.log" | sed "s/^/stream $name: /"
 done
 
-# checks across streams: C0's copy against A2's, and the abstracts of C0 and D0 against A0's
+# checks across streams: C0's copy against A2's, the abstracts of C0, D0 and E0 against A0's, and E0's ports against
+# C0's on every locked bench run and in the directed runs, with the memory figures
 make c0-equiv-a2 || failures+=("c0-equiv-a2")
 make c0-abstract-check || failures+=("c0-abstract-check")
 make d0-abstract-check || failures+=("d0-abstract-check")
+make e0-abstract-check || failures+=("e0-abstract-check")
+make e0-compare || failures+=("e0-compare")
+make e0-directed || failures+=("e0-directed")
+make e0-monitors || failures+=("e0-monitors")
 
 for failure in "${failures[@]}"; do
     echo "not signed off: $failure"
