@@ -455,7 +455,7 @@ C0        ``dtu_enc4``  ..                                            yes       
 C1        ``dtu_enc4``  C0                                            yes             s(12k + n)       fixed        115 MHz     held
 D0        ``dtu_enc4``  ..                                            yes             0                fixed        140 MHz     signed off
 D1        ``dtu_enc4``  D0                                            yes             s(12k + n)       fixed        140 MHz     held
-E0        ``dtu_enc4``  frozen tree, C0's patches and memory patch    yes             0                fixed        115 MHz     in design
+E0        ``dtu_enc4``  frozen tree, C0's patches and memory patch    yes             0                fixed        115 MHz     signed off
 E1        ``dtu_enc4``  E0                                            yes             s(12k + n)       fixed        115 MHz     held
 ========  ============  ============================================  ==============  ===============  ===========  ==========  ==========
 

@@ -849,6 +849,36 @@ the macro does not yet hold is thus still in the writer in the cycle after the r
 its read included, and every entry of the queue equals C0's (review row M2). The writer's room, and with it
 ``dtu_ready``, is judged on the accepted bytes by C0's logic.
 
+Floorplan
+~~~~~~~~~
+
+Each lane is a horizontal strip, lane 0 at the south beside the keep-out and the north strip above lane 3, as on C0.
+In each strip the macro row lies at the bottom: the DFB 20 um from the core's west edge, the table 40 um east of it,
+both mirrored so that their pins face up into a pin channel of 60 um, and the logic band above. The gaps west of the
+DFB and between the macros carry the wires that cross a row, since the macros leave no vertical track below Metal5.
+With no west gap and two halos between the macros the first global routes overflowed there by 27 tracks, so the row
+is 20 + 416.64 + 40 + 784.48 + 10 = 1,271 um wide and leaves a corridor of about 356 um east of it in lanes 1 to 3 for
+the mapper's east end, the tone registers and the vertical buses from the north strip. Beside the keep-out, which
+takes the east 326 um of the 1,627 um core, lane 0 has 1,301 um, so its row fits there and no lane is stacked.
+
+The keep-out is a quarter of the core high, in whole rows (658 um), and lane 0's tone pins must lie on the east edge above it, so
+lane 0's strip grows first to the keep-out's height plus a halo and the pin group (722 um), and the other strips share
+what is left (590 um each). The registers at the lane links' ports stand at their lanes' pin groups from the
+floorplan through global placement, which otherwise drew lane 0's encoder across lane 1's row. The DOUT registers sit
+in their macros' pin channels, 124 behind each table (the holding register and the bridge's read data) and 32 behind
+each DFB.
+
+The outline follows the 52% rule on E0's netlist, 1.6 times as tall as wide: 1,647.36 x 2,638.44 um = 4,346,472 um2,
+13,528 um2 under the slot. The plan's estimate of 1,618 x 2,588 um was made with C0's standard-cell area, and E0's
+first synthesis came to 62,763 um2 more.
+
+The table's clock-to-output leaves its read little time at balanced clocks, so each table's clock pin is taken off
+the tree early, aimed at 0.3 + 0.1 ns at slow, and the clock report fails a table under 0.3 ns. The routed offsets are
+0.50 to 0.79 ns at slow and 0.20 to 0.33 ns at fast, and the table reads keep +1.080 ns. The DFBs' clocks are aimed 0.1
+ns early so that routing leaves them no later than their registers, and their reads keep +1.689 ns. The writer's two
+waiting words and forwarding capture are derived above. Power on the workload came to 23.897 mW against the goal of
+24.0 mW: the macros fall by 1.355 mW, and E0's added flops, clock buffers and gates take back almost all of it.
+
 Derived figures
 ~~~~~~~~~~~~~~~
 
