@@ -105,3 +105,81 @@ e0-monitors-planted: e0-trees
 	python3 scripts/e0_plant.py $(E0_TESTS_E0)/rtl $(E0_TESTS_HOME)/planted/defer_late/rtl defer_late
 	$(call e0_directed_runs,$(E0_TESTS_E0),$(E0_TESTS_HOME)/monitors/defer_late,--rtl $(E0_TESTS_HOME)/planted/defer_late/rtl,$(E0_TESTS_SOURCES)/e0_watch.sv,e0_watch,m3)
 	python3 scripts/e0_figures.py --expect-failure $(E0_TESTS_HOME)/monitors/defer_late/m3.log
+
+# Queue pushes of C0 and E0: the directed runs, the stop trials of tests/e0/e0_queue_tb.sv and the locked runs,
+# with the queue trace beside the port trace
+E0_QUEUE_HOME := $(E0_TESTS_HOME)/queue
+E0_QUEUE_DIRECTED := m1:e0_directed_tb m2:e0_directed_tb m2_strobes:e0_directed_tb m3:e0_directed_tb stops:e0_queue_tb
+E0_QUEUE_EXERCISED := stops
+E0_QUEUE_PLANTED := m2 stops
+E0_QUEUE_BENCHES := $(addprefix $(E0_TESTS_SOURCES)/,e0_directed_tb.sv e0_queue_tb.sv)
+E0_QUEUE_TRACES := $(addprefix $(E0_TESTS_SOURCES)/,e0_trace.sv e0_queue_trace.sv)
+
+.PHONY: e0-queue-directed-c0 e0-queue-directed-e0 e0-queue-bench-c0 e0-queue-bench-e0 e0-queue-compare \
+	e0-queue-planted e0-queue-stops-ports
+
+# $(1) output folder holding runs.txt (NAME|TOP|PLUSARGS), $(2) copy, $(3) options of the source list,
+# $(4) simulator options
+define e0_queue_runs
+	python3 scripts/e0_sources.py $(2)/design.json --kit $(E0_TESTS_KIT) $(3) > $(1)/sources.f
+	while IFS='|' read -r name top plusargs; do \
+		echo "$(1): $$name"; \
+		tools/e0_sim.sh $(E0_TESTS_E0) $(CURDIR)/$(1)/$$name.log $(CURDIR)/$(1)/sources.f \
+			$$top$(E0_COMMA)e0_trace$(E0_COMMA)e0_queue_trace -DE0_DUT=$$top.dut $(4) $$plusargs \
+			+e0_trace=$(CURDIR)/$(1)/$$name.trace +e0_queue_trace=$(CURDIR)/$(1)/$$name.queue || true; \
+	done < $(1)/runs.txt
+endef
+
+# $(1) output folder, $(2) runs as TEST:TOP
+define e0_queue_directed_list
+	rm -rf $(1)
+	mkdir -p $(1)
+	for pair in $(2); do echo "$${pair%%:*}|$${pair##*:}|+test=$${pair%%:*}"; done > $(1)/runs.txt
+endef
+
+define e0_queue_bench_list
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/e0_runs.py $(E0_TESTS_E0)/design.json | sed 's/|/|dtu_enc_tb|/' > $(1)/runs.txt
+endef
+
+e0-queue-directed-c0: e0-trees
+	$(call e0_queue_directed_list,$(E0_QUEUE_HOME)/directed/c0,$(E0_QUEUE_DIRECTED))
+	$(call e0_queue_runs,$(E0_QUEUE_HOME)/directed/c0,$(E0_TESTS_C0),--extra $(E0_QUEUE_BENCHES) $(E0_QUEUE_TRACES),)
+
+e0-queue-directed-e0: e0-trees
+	$(call e0_queue_directed_list,$(E0_QUEUE_HOME)/directed/e0,$(E0_QUEUE_DIRECTED))
+	$(call e0_queue_runs,$(E0_QUEUE_HOME)/directed/e0,$(E0_TESTS_E0),--extra $(E0_QUEUE_BENCHES) $(E0_QUEUE_TRACES),-DE0_QUEUE_SINGLE_PORT)
+
+e0-queue-bench-c0: e0-trees
+	$(call e0_queue_bench_list,$(E0_QUEUE_HOME)/bench/c0)
+	$(call e0_queue_runs,$(E0_QUEUE_HOME)/bench/c0,$(E0_TESTS_C0),--bench --extra $(E0_QUEUE_TRACES),)
+
+e0-queue-bench-e0: e0-trees
+	$(call e0_queue_bench_list,$(E0_QUEUE_HOME)/bench/e0)
+	$(call e0_queue_runs,$(E0_QUEUE_HOME)/bench/e0,$(E0_TESTS_E0),--bench --extra $(E0_QUEUE_TRACES),-DE0_QUEUE_SINGLE_PORT)
+
+# the stop trials must read bytes that E0 dropped at a stop
+e0-queue-compare: e0-queue-directed-c0 e0-queue-directed-e0 e0-queue-bench-c0 e0-queue-bench-e0
+	status=0; \
+	python3 scripts/e0_queue_compare.py directed $(E0_QUEUE_HOME)/directed/c0 $(E0_QUEUE_HOME)/directed/e0 \
+		$(foreach pair,$(E0_QUEUE_DIRECTED),$(firstword $(subst :, ,$(pair)))) --exercised $(E0_QUEUE_EXERCISED) || status=1; \
+	python3 scripts/e0_queue_compare.py runs $(E0_QUEUE_HOME)/bench/e0/runs.txt $(E0_QUEUE_HOME)/bench/c0 \
+		$(E0_QUEUE_HOME)/bench/e0 || status=1; \
+	exit $$status
+
+# byte lane 1 stuck at 1 in the writer's word assembly must be seen by each of these runs
+e0-queue-planted: e0-queue-directed-c0
+	python3 scripts/e0_queue_plant.py $(E0_TESTS_E0)/rtl $(E0_QUEUE_HOME)/planted/byte_lane_1/rtl byte_lane_1
+	$(call e0_queue_directed_list,$(E0_QUEUE_HOME)/directed/byte_lane_1,$(filter $(addsuffix :%,$(E0_QUEUE_PLANTED)),$(E0_QUEUE_DIRECTED)))
+	$(call e0_queue_runs,$(E0_QUEUE_HOME)/directed/byte_lane_1,$(E0_TESTS_E0),--rtl $(E0_QUEUE_HOME)/planted/byte_lane_1/rtl \
+		--extra $(E0_QUEUE_BENCHES) $(E0_QUEUE_TRACES),-DE0_QUEUE_SINGLE_PORT)
+	status=0; for test in $(E0_QUEUE_PLANTED); do \
+		python3 scripts/e0_queue_compare.py planted $(E0_QUEUE_HOME)/directed/c0 $(E0_QUEUE_HOME)/directed/byte_lane_1 \
+			$$test --name byte_lane_1 || status=1; \
+	done; exit $$status
+
+# the ports of the stop trials; tone_bits differs while tone_valid is low (see README)
+e0-queue-stops-ports: e0-queue-directed-c0 e0-queue-directed-e0
+	python3 scripts/e0_trace_compare.py pair $(E0_QUEUE_HOME)/directed/c0/stops.trace $(E0_QUEUE_HOME)/directed/e0/stops.trace \
+		--name stops
