@@ -62,8 +62,8 @@ diff -ruN a/rtl/dfb_ram.sv b/rtl/dfb_ram.sv
  endmodule
 diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 --- a/rtl/dfb_writer.sv
-+++ b/rtl/dfb_writer.sv	2026-12-25 20:16:21.267337079 +0000
-@@ -11,16 +11,47 @@
++++ b/rtl/dfb_writer.sv	2026-12-25 21:25:24.626953469 +0000
+@@ -11,16 +11,49 @@
      output logic [31:0] write_data,
      output logic [3:0]  write_bytes,
      output logic [11:0] write_pointer,
@@ -72,7 +72,8 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +    input  logic        read_enable,
 +    input  logic [8:0]  read_addr,
 +    output logic [31:0] forward_data,
-+    output logic [3:0]  forward_bytes
++    output logic [3:0]  forward_bytes,
++    output logic        pending
  );
  
 +    localparam int WAIT_WORDS = 2;
@@ -94,6 +95,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +    logic [3:0]  word_bytes;
 +    logic        word_full;
 +    logic        word_start;
++    logic        word_flush;
 +    logic [3:0]  word_clk;
 +    logic        word_addr_clk;
 +    logic [WAIT_WORDS-1:0][8:0]  wait_addr;
@@ -113,7 +115,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
  
      assign in_ready = room;
      assign taken = in_valid & room;
-@@ -29,44 +60,203 @@
+@@ -29,44 +62,200 @@
      // room is judged on the release pointer of the cycle before, which can only lag
      assign distance = next_byte_after[11:2] - release_pointer;
  
@@ -171,13 +173,17 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 -    assign write_data = {4{byte_data}};
 +    // Word assembly. Bytes arrive in order, so a word that is not yet full takes the next byte; a full word
 +    // leaves at once, written if the port is free and no earlier word waits, else into the waiting words.
++    // After a stop the words still in the writer are written out, a partial word with its byte mask last, so
++    // that the DFB holds every accepted byte as C0's does, and the lane's clock runs until they are.
 +    assign word_full = word_bytes == 4'b1111;
 +    assign word_start = word_full | (word_bytes == 4'd0);
++    assign word_flush = !run & !byte_valid & (wait_count == 2'd0) & (word_bytes != 4'd0) & !word_full;
++    assign pending = byte_valid | (word_bytes != 4'd0) | (wait_count != 2'd0);
 +
 +    for (genvar b = 0; b < 4; b++) begin : g_word
 +        clock_gate u_word_gate (
 +            .clk         (clk),
-+            .enable      (run & byte_valid & byte_lane[b]),
++            .enable      (byte_valid & byte_lane[b]),
 +            .test_enable (scan_en),
 +            .gated_clk   (word_clk[b])
 +        );
@@ -193,7 +199,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +
 +    clock_gate u_word_addr_gate (
 +        .clk         (clk),
-+        .enable      (run & byte_valid & word_start),
++        .enable      (byte_valid & word_start),
 +        .test_enable (scan_en),
 +        .gated_clk   (word_addr_clk)
 +    );
@@ -210,14 +216,11 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +        if (!rst_n) begin
 +            word_bytes <= 4'd0;
 +            joined <= 4'd0;
-+        end else if (!run) begin
-+            word_bytes <= 4'd0;
-+            joined <= 4'd0;
 +        end else begin
-+            joined <= byte_valid ? byte_lane : 4'd0;
++            joined <= (run & byte_valid) ? byte_lane : 4'd0;
 +            if (byte_valid) begin
 +                word_bytes <= (word_start ? 4'd0 : word_bytes) | byte_lane;
-+            end else if (word_full) begin
++            end else if (word_full | word_flush) begin
 +                word_bytes <= 4'd0;
 +            end
 +        end
@@ -252,10 +255,6 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +            wait_count <= 2'd0;
 +            wait_head <= 1'b0;
 +            wait_tail <= 1'b0;
-+        end else if (!run) begin
-+            wait_count <= 2'd0;
-+            wait_head <= 1'b0;
-+            wait_tail <= 1'b0;
 +        end else begin
 +            wait_count <= wait_count + {1'b0, wait_in} - {1'b0, wait_out};
 +            if (wait_in) begin
@@ -268,7 +267,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 +    end
 +
 +    // one word write a cycle, never in a read cycle
-+    assign write_enable = run & !read_enable & ((wait_count != 2'd0) | word_full);
++    assign write_enable = !read_enable & ((wait_count != 2'd0) | word_full | word_flush);
 +    assign write_addr = (wait_count != 2'd0) ? wait_addr[wait_head] : word_addr;
 +    assign write_data = (wait_count != 2'd0) ? wait_data[wait_head] : word_data;
 +    assign write_bytes = (wait_count != 2'd0) ? 4'b1111 : word_bytes;
@@ -331,17 +330,37 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
  endmodule
 diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 --- a/rtl/dtu_lane.sv
-+++ b/rtl/dtu_lane.sv	2026-12-25 20:16:21.267505766 +0000
-@@ -64,6 +64,8 @@
++++ b/rtl/dtu_lane.sv	2026-12-25 21:25:24.627218863 +0000
+@@ -64,6 +64,9 @@
      logic        dfb_read_enable;
      logic [8:0]  dfb_read_addr;
      logic [31:0] dfb_read_data;
 +    logic [31:0] dfb_forward_data;
 +    logic [3:0]  dfb_forward_bytes;
++    logic        dfb_pending;
      logic [11:0] write_pointer;
      logic [9:0]  release_pointer;
  
-@@ -212,7 +214,11 @@
+@@ -135,7 +138,8 @@
+         .fill_state   (fill_state)
+     );
+ 
+-    // the data path clock stops while the lane is stopped, after one edge that clears it
++    // the data path clock stops while the lane is stopped, after one edge that clears it and the edges that
++    // write the DFB writer's last words
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             run_last <= 1'b0;
+@@ -146,7 +150,7 @@
+ 
+     clock_gate u_lane_gate (
+         .clk         (clk),
+-        .enable      (run | run_last),
++        .enable      (run | run_last | dfb_pending),
+         .test_enable (scan_en),
+         .gated_clk   (lane_clk)
+     );
+@@ -212,7 +216,12 @@
          .write_data      (dfb_write_data),
          .write_bytes     (dfb_write_bytes),
          .write_pointer   (write_pointer),
@@ -350,11 +369,12 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 +        .read_enable     (dfb_read_enable),
 +        .read_addr       (dfb_read_addr),
 +        .forward_data    (dfb_forward_data),
-+        .forward_bytes   (dfb_forward_bytes)
++        .forward_bytes   (dfb_forward_bytes),
++        .pending         (dfb_pending)
      );
  
      dfb_ram u_dfb (
-@@ -265,6 +271,8 @@
+@@ -265,6 +274,8 @@
          .read_enable   (dfb_read_enable),
          .read_addr     (dfb_read_addr),
          .read_data     (dfb_read_data),

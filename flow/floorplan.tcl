@@ -106,6 +106,18 @@ foreach { lane macros } $lanes {
     [expr { $edge + $::bus_channel }] [microns [[[dict get $macros dfb] getBBox] yMax]]]
 }
 
+# The register buses come down from the north strip east of each row, and global routing overflowed where they
+# pass the table's east side, so a strip kept free of logic there holds them, as beside a stack.
+foreach { lane macros } $lanes {
+  if { [lindex $kinds $lane] != "row" } {
+    continue
+  }
+  set table [[dict get $macros table] getBBox]
+  set edge [expr { [microns [$table xMax]] + $::macro_halo }]
+  create_blockage -soft -region [list $edge [microns [$table yMin]] \
+    [expr { $edge + $::bus_channel }] [expr { [microns [$table yMax]] + $::pin_channel }]]
+}
+
 # keep-out in the south-east corner, out to the die's edges
 set die [$block getDieArea]
 set keepout_left [expr { $core_left + $core_width
