@@ -547,8 +547,9 @@ symbol's end or at a strobe that cuts a symbol short), and at most 2 words compl
 takes at most one byte a cycle. Bytes that the writer has not yet written are forwarded: for each read, the bytes of
 the read word that were encoded before the read's edge and are still in the writer are taken in the cycle after the
 read and replace the macro's bytes. Every word that the reader takes therefore holds the bytes that C0's reader takes
-in the same cycle, a partly filled word included. ``dtu_ready`` is judged on the accepted bytes, as on C0. A stop
-clears the writer's words with the rest of the DFB.
+in the same cycle, a partly filled word included. ``dtu_ready`` is judged on the accepted bytes, as on C0. When the
+lane stops, the writer writes out the words that it still holds, the waiting words first and a partly filled word
+last with its byte mask, within 4 ``core_clk`` cycles, so that the DFB then holds every accepted byte, as C0's does.
 
 ===========================================  =================================================================
 the two users meet                           outcome

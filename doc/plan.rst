@@ -846,7 +846,12 @@ edge at which E0's byte joins the assembled word. In the cycle after a read, whi
 register, E0's writer captures the assembled word's bytes for the read address, less those that joined at the read's
 own edge, and any waiting word of that address. The reader merges them at the read register's output. A byte that
 the macro does not yet hold is thus still in the writer in the cycle after the read, a word written at the edge after
-its read included, and every entry of the queue equals C0's (review row M2). The writer's room, and with it
+its read included, and every entry of the queue equals C0's (review row M2). When the lane stops, the writer
+writes out the words that it still holds, waiting words first and a partial word last with its byte mask, and the
+lane's clock gate stays open while it does: at most one byte joins at the first stopped edge and three words follow,
+so it takes at most 4 cycles, far less than the AHB-Lite write that restarts the lane. A first version cleared the
+words at the stop, and a lane restarted before the stream rewrote that word then showed other ``tone_bits`` than C0
+while ``tone_valid`` was low (the queue comparison's stop run, ``make e0-queue-stops-ports``). The writer's room, and with it
 ``dtu_ready``, is judged on the accepted bytes by C0's logic.
 
 Floorplan
