@@ -330,8 +330,16 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
  endmodule
 diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 --- a/rtl/dtu_lane.sv
-+++ b/rtl/dtu_lane.sv	2026-12-25 21:25:24.627218863 +0000
-@@ -64,6 +64,9 @@
++++ b/rtl/dtu_lane.sv	2026-12-25 21:40:51.540504801 +0000
+@@ -45,6 +45,7 @@
+ 
+     logic        run_last;
+     logic        lane_clk;
++    logic        writer_clk;
+ 
+     logic        rx_valid;
+     logic [7:0]  rx_data;
+@@ -64,6 +65,9 @@
      logic        dfb_read_enable;
      logic [8:0]  dfb_read_addr;
      logic [31:0] dfb_read_data;
@@ -341,26 +349,32 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
      logic [11:0] write_pointer;
      logic [9:0]  release_pointer;
  
-@@ -135,7 +138,8 @@
-         .fill_state   (fill_state)
-     );
- 
--    // the data path clock stops while the lane is stopped, after one edge that clears it
-+    // the data path clock stops while the lane is stopped, after one edge that clears it and the edges that
-+    // write the DFB writer's last words
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-             run_last <= 1'b0;
-@@ -146,7 +150,7 @@
- 
-     clock_gate u_lane_gate (
-         .clk         (clk),
--        .enable      (run | run_last),
-+        .enable      (run | run_last | dfb_pending),
-         .test_enable (scan_en),
+@@ -151,6 +155,15 @@
          .gated_clk   (lane_clk)
      );
-@@ -212,7 +216,12 @@
+ 
++    // The DFB and its writer keep their clock after a stop until the writer has written its last words, so that
++    // the rest of the lane sees C0's edges.
++    clock_gate u_writer_gate (
++        .clk         (clk),
++        .enable      (run | run_last | dfb_pending),
++        .test_enable (scan_en),
++        .gated_clk   (writer_clk)
++    );
++
+     // input side
+     dtu_rx u_rx (
+         .clk       (lane_clk),
+@@ -200,7 +213,7 @@
+     );
+ 
+     dfb_writer u_writer (
+-        .clk             (lane_clk),
++        .clk             (writer_clk),
+         .rst_n           (rst_n),
+         .scan_en         (scan_en),
+         .run             (run),
+@@ -212,11 +225,16 @@
          .write_data      (dfb_write_data),
          .write_bytes     (dfb_write_bytes),
          .write_pointer   (write_pointer),
@@ -374,7 +388,12 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
      );
  
      dfb_ram u_dfb (
-@@ -265,6 +274,8 @@
+-        .clk          (lane_clk),
++        .clk          (writer_clk),
+         .write_enable (dfb_write_enable),
+         .write_addr   (dfb_write_addr),
+         .write_data   (dfb_write_data),
+@@ -265,6 +283,8 @@
          .read_enable   (dfb_read_enable),
          .read_addr     (dfb_read_addr),
          .read_data     (dfb_read_data),

@@ -67,7 +67,7 @@ set frozen_outlines {
   dtu_enc4 {1797.12 2876.58}
   dtu_enc4_c0 {1779.84 2850.12}
   dtu_enc4_d0 {1781.28 2850.12}
-  dtu_enc4_e0 {1646.88 2638.44}
+  dtu_enc4_e0 {1649.76 2642.22}
 }
 # A new mask set of a block keeps its own outline, under the block and revision.
 set outline_key $::env(DESIGN_NAME)
