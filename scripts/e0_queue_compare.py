@@ -79,7 +79,7 @@ def parse_write(field, cycle, lane):
 
 def compare_queue(reference, candidate, until=None):
     """Compares two queue traces: (outcome, cycles, counts, lines of the report). Pushes are compared bit for
-    bit in four states, byte by byte, except bytes excused by a stop (Lane.excused); until stops the comparison
+    bit in four states, byte by byte, a byte that a stop left unwritten on E0 (Lane.excused) failing; until stops the comparison
     before that cycle."""
     paths = [pathlib.Path(reference), pathlib.Path(candidate)]
     counts = {"pushes": 0, "bytes": 0, "unknown bytes": 0, "excused bytes": 0, "stops": 0, "largest drop": 0}
@@ -161,9 +161,12 @@ def compare_lane(lane, cycle, left, right, counts):
         for byte in range(BYTES):
             left_byte = left_push[32 - 8 * (byte + 1):32 - 8 * byte]
             right_byte = right_push[32 - 8 * (byte + 1):32 - 8 * byte]
+            # E0 writes out the words that it still holds at a stop, so a byte that C0 wrote before a stop and E0
+            # never wrote after it is a difference of its own, whatever the pushed values
             if excused[byte]:
                 counts["excused bytes"] += 1
-                continue
+                raise Differ(f"lane {lane.index} push of word {left_address}, byte {byte}: C0 wrote it before a stop "
+                             f"and E0 did not")
             counts["bytes"] += 1
             if left_byte != right_byte:
                 raise Differ(f"lane {lane.index} push of word {left_address}, byte {byte}: {left_byte} against "
@@ -233,8 +236,8 @@ def command_directed(arguments):
         problems = []
         if outcome != MATCH:
             problems.append(f"queue {outcome}")
-        if test in arguments.exercised and outcome == MATCH and counts["excused bytes"] == 0:
-            problems.append("no byte was excused, so the stop exception went unexercised")
+        if test in arguments.exercised and outcome == MATCH and counts["stops"] == 0:
+            problems.append("no stop came, so the stop case went unexercised")
         if left != "DIRECTED PASS" or right != "DIRECTED PASS":
             problems.append("a run did not pass its own checks")
         print(f"{test}: {'PASS' if not problems else 'FAIL'}: queue {outcome}, {cycles} cycles, {summary(counts)}; "
@@ -321,7 +324,7 @@ def main():
     directed.add_argument("reference")
     directed.add_argument("candidate")
     directed.add_argument("tests", nargs="+")
-    directed.add_argument("--exercised", nargs="*", default=[], help="runs that must read bytes dropped at a stop")
+    directed.add_argument("--exercised", nargs="*", default=[], help="runs that must stop a lane")
     runs = commands.add_parser("runs", help="locked runs of a list, with their port traces")
     runs.add_argument("list")
     runs.add_argument("reference")
