@@ -535,13 +535,14 @@ lane 0's logic area or scan shift.
      - The slot is at least 14% under C0's die, at most 4,360,000 um2, which leaves about 80,000 um2 of standard
        cells over C0's. The first synthesis is checked against the estimate of 45,000 um2, and the 52% rule is
        kept.
-     - E0's first synthesis (``make e0-synth``), its standard-cell area against C0's. Sign-off's die-area goal of
-       at most 4,360,000 um2.
+     - E0's first synthesis (``make e0-synth``): 598,930 um2 of standard cells against C0's 536,168, 62,763 um2
+       more, over the estimate and within the headroom (run 34). Sign-off's die-area goal: 4,346,472 um2 by the
+       rule, PASS (run 34).
    * - M5
      - The power goal of 24.0 mW was described as no more than C0's 23.89 mW. The memory patch's file list left out
        the lane, which must carry the reader's enable to the writer and the forwarded bytes to the queue, so the
        file-for-file check would have failed on it.
      - minor
      - The goal is described as C0's figure rounded up, and the patch's list includes the lane.
-     - Sign-off's power goal on the workload, at most 24.0 mW. ``make e0-same-modules``, which holds every module
-       that the memory patch leaves to C0's file for file.
+     - Sign-off's power goal on the workload, at most 24.0 mW: 23.897 mW, PASS (run 34). ``make e0-same-modules``,
+       which holds every module that the memory patch leaves to C0's file for file: 21 equal, 6 changed, PASS.

@@ -373,3 +373,50 @@ D0's chains are 8 on ``core_clk``, seven of 742 flops and one of 741, and 1 on `
 takes 742 cycles. ``scan_en`` is timed at 6,209 pins (6,047 scan flops and 162 clock gates) and may change from
 0.786 ns to 37.576 ns after a rising edge of the shift clocks at the slow and fast corners (record 30). D0's power on
 the workload is in the README, from the run that made it.
+
+Revisions E0 and E1
+~~~~~~~~~~~~~~~~~~~
+
+Revision E0 is a mask set of ``dtu_enc4`` for a lower-cost version of the four-port chip, on single-port memories:
+in each lane one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` holds both bit tables and one ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+is the DFB. Its function is C0's at every port and register, and its DTU and tone links behave as C0's in every
+cycle. A transfer to a table window can hold ``ahb_hreadyout`` low for one ``ahb_hclk`` cycle more than on C0, within
+the bound of 12 cycles (*Interface*, section Single-port memories). Its top cell, ports, modes, port delays, test ports
+and clocks are C0's, at 115 MHz. Revision E1 is the tail-fill stage made on E0 in metal alone, built, signed off and
+held as D1 is. ``make e0-layout`` builds E0 from its own copy (after ``make e0-synth``), and ``make e1-start`` compares
+the rebuilt E0 with its record (``runs/dtu_enc4_e0_masks.txt``) before E1's stage, which writes the flow variant
+``e1``. The masks to take for the lower-cost chip are:
+
+===================  ==========================
+tail-fill amendment  lower-cost chip at 115 MHz
+===================  ==========================
+approved             E1 (flow variant e1)
+not approved         E0
+===================  ==========================
+
+E0's die fits the chip's slot of at most 4,360,000 um2. Its abstract has A0's and C0's pins on the same sides and in
+the same order (``make e0-abstract-check``), at other positions along the sides, since the die is smaller:
+
+=================  ==================================  ==================================
+item               C0 and C1                           E0 and E1
+=================  ==================================  ==================================
+die                1,779.84 x 2,850.12 um              1,649.76 x 2,642.22 um (4,359,024
+                                                       um2)
+macros             12, 1,803,416 um2                   8, 1,374,664 um2
+keep-out           362.40 x 718.20 um, south-east      336.00 x 669.06 um, south-east
+DTU pins (west)    44                                  the same, 36.96 to 401.52 um lower
+tone pins (east)   120                                 the same, 36.96 to 119.28 um lower
+north pins         118                                 the same, 21.12 to 109.44 um further
+                                                       west
+feed points        416 VDD, 431 VSS                    373 VDD, 366 VSS
+=================  ==================================  ==================================
+
+The keep-out is read from E0's final DEF, and the feed points are those of ``signoff/dtu_enc4_e0.toml``, which
+``scripts/power_sources.py`` gives on it (record 34). ``make e0-views`` writes E0's views into ``build/views4_e0`` with
+the same names as A0's, from ``constraints/func.sdc`` and ``constraints/shift.sdc``, and ``make e1-views`` E1's into
+``build/views4_e1``. The tables are clocked at least 0.3 ns early at slow inside the block, and the views carry it, as
+D0's carry its offsets. The core reset synchronizer and its bypass stand beside the ``core_rst_n`` pin, as on D0.
+E0's chains are 8 on ``core_clk`` of 860 or 861 flops and 1 on ``ahb_hclk`` of 112, so a shift takes 861 cycles.
+``scan_en`` is timed at 7,201 pins and may change from 0.840 ns to 37.710 ns after a rising edge of the shift clocks
+at the slow and fast corners (record 34). E0's power on the workload is in the README, from the run that made it.
+

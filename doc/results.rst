@@ -33,6 +33,9 @@ A3          A2          as A2, tail fill             ``signoff/dtu_enc4_a3.toml`
 C0          synthesis   as A2, power                 ``signoff/dtu_enc4_c0.toml``      ``runs/dtu_enc4_c0_masks.txt``
 C1          C0          as C0, tail fill             ``signoff/dtu_enc4_c1.toml``      ``runs/dtu_enc4_c1_masks.txt``
 D0          synthesis   as C0, at 140 MHz            ``signoff/dtu_enc4_d0.toml``      ``runs/dtu_enc4_d0_masks.txt``
+D1          D0          as D0, tail fill             ``signoff/dtu_enc4_d1.toml``      ``runs/dtu_enc4_d1_masks.txt``
+E0          synthesis   as C0, memories              ``signoff/dtu_enc4_e0.toml``      ``runs/dtu_enc4_e0_masks.txt``
+E1          E0          as E0, tail fill             ``signoff/dtu_enc4_e1.toml``      ``runs/dtu_enc4_e1_masks.txt``
 ==========  ==========  ===========================  ================================  ==============================
 
 The base fills a symbol's leftover bits with zero and reserves ``STATUS`` bit 8. Each lane holds a fill scrambler
@@ -48,7 +51,11 @@ the workload, from clock gates on register banks that load rarely and on the spa
 held as A3 is. D0 is a speed grade of ``dtu_enc4`` with C0's function and ``core_clk`` at 140 MHz (7.142 ns), from
 its own copy (``make d0-tree``: C0's copy with the period at 7.142 ns), with ``signoff/dtu_enc4_d0.limits.toml`` as
 its locked limits, which are C0's with the core clock, the crossing bound and the power run at 7.142 ns. D1 is the
-tail fill on D0, held as C1 is (run 31).
+tail fill on D0, held as C1 is (run 31). E0 is a mask set of ``dtu_enc4`` with C0's function at 115 MHz on
+single-port memories, one macro for both bit tables and one for the DFB in each lane, from its own copy (``make
+e0-tree``: C0's copy with the memory patch), with ``signoff/dtu_enc4_e0.limits.toml`` as its locked limits, which are
+C0's with the die goal of the chip's slot (at most 4,360,000 um2) and the power goal of 24.0 mW (run 34). E1 is the
+tail fill on E0, held as D1 is (run 35).
 
 ``make enc4-tree`` (``eco/enc4.mk``) copies the committed tree, applies the swap-late patch, sets ``LANES`` = 4 and
 prefixes every module with ``dtu_enc4_``, so the frozen sources are not edited. The derivative is laid out by the
@@ -332,6 +339,8 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
 - For A1, B2, B3, A2, A3, C0 and C1, sign-off's lock, design and bench on each patched copy.
 - For D0, its constraints against the files they are generated from, and for D0 and D1 sign-off's lock, design and
   bench on each copy, every bench run at 7.142 ns.
+- For E0 and E1, sign-off's lock, design and bench on each copy, the modules that the memory patch leaves against
+  C0's, and E0's DTU and tone ports against C0's in every cycle of the workload.
 
 It passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit daca4e4 with an empty home folder, while a
 first start of the release 1.5 build and a sign-off of D1 loaded the machine (run 32), and 30 of 30 in 14 minutes 30 seconds in a fresh clone of commit 64e6d32 after the release
@@ -401,13 +410,39 @@ Closed items
   meet without a speed patch. The outline follows the 52% rule on D0's own netlist (1,781.28 x 2,850.12 um, 93,138
   um2 under the slot) with A0's pins on the same sides in the same order, the fill what-if keeps at least +2.675 ns
   of setup and +0.575 ns of hold, no reset-tree net is flagged for crosstalk, and every own check passed.
+- Revision E0 on single-port memories (run 34): SIGNOFF PASS with ``--record`` on the locked E0 limits, with C0's
+  workload figures (2,049, 2, 0), the die of 4,359,024 um2 by the 52% rule on E0's own netlist under the slot of
+  4,360,000 um2, and the power on the workload under the goal of 24.0 mW. Every module that the memory patch leaves is
+  C0's file for file, every locked bench run passes on E0's RTL, E0's DTU and tone ports equal C0's in every cycle of
+  the 11 locked runs (up to where the bench's stimulus departs after a lengthened table access in two of them) and of
+  the directed runs M1, M2, M3 and the strobe storms, and the words that the reader queues equal C0's byte for byte.
+  Each directed run fails on its planted fault, and the queue comparison on sign-off's surviving byte-mask mutant.
+  The final netlist is proved equal to E0's copy, the tables are clocked at least 0.3 ns early at slow, the reset and
+  ``scan_en`` trees are 5 deep as their sink counts need, global routing has no overflow, and every own check but the
+  crosstalk check passes (see Open items).
 - Items of earlier releases: A0's trees and channel mouths (run 12), A1's tail fill (run 15), the ``FILL`` read at the
   last tone (run 14), the findings of release 1.0, and the tail-fill rule designed into the base.
 
 Open items
 ----------
 
-- D1, the tail fill on D0, is held until the amendment is approved, as C1 is (run 31).
+- D1, the tail fill on D0, is held until the amendment is approved, as C1 is (run 31). E1, the tail fill on E0, is
+  held likewise (run 35).
+- E0's core reset root net, from the bypass beside the ``core_rst_n`` pin to the two halves of the die, is flagged by
+  the router's crosstalk check at 0.63 of the supply, and also with the couplings taken at zero, so E0's crosstalk
+  check fails. The root halfway (as on D0) deepened the tree to 8 levels and moved the flag to a child, the strongest
+  root buffer left it at 0.65, and levels pulled toward the source flagged a level-1 net and overflowed global
+  routing; none was taken (run 34).
+- E0's bound on the writer's waiting words is derived for strobes up to 8 cycles apart and measured beyond, not proved
+  for every stimulus. A table access over AHB-Lite can take one core cycle more than on C0, and in the locked swap and
+  race runs the bench's stimulus then departs from C0's, so those two are compared up to that cycle (run 34). E0's
+  hold buffers are not split by the corner that needed them, since the repair works on both together and names none.
+- The fill stages' netlists against the copies without the fill end with exit 2, which shows nothing. The locked fill
+  test on the final netlists shows the fill instead (``make c1-fill-sim``, ``e1-fill-sim``): the stage's netlist
+  passes and its mask set's fails on tone bits alone, for C1 and E1 (run 35). For D1 the test fails on D1's netlist
+  as on D1's RTL in the four-state simulator at 7.142 ns, where its random draws make lane 0's stop arrive after its
+  symbol has ended; sign-off's Verilator run of the same test on D1's netlist passes. ``make d1-fill-sim`` is a
+  listed miss (run 35).
 - D0's core reset tree is 7 buffers deep where the fanout limit needs 5: the wire from the bypass at the
   ``core_rst_n`` pin to the root, halfway to its children, keeps two repair buffers. The root beside the pin left a
   net across half the die that the router's crosstalk check flagged; a layout that placed each level a share of the
