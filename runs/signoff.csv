@@ -146,19 +146,19 @@ dtu_enc4_d1,wire_length_um,2.98795e+06
 dtu_enc4_e0,bench_first_tone_cycles,2
 dtu_enc4_e0,bench_symbol_cycles,2049
 dtu_enc4_e0,bench_underruns,0
-dtu_enc4_e0,cell_area_um2,822293
-dtu_enc4_e0,core_area_um2,4.25636e+06
-dtu_enc4_e0,die_area_um2,4.34646e+06
+dtu_enc4_e0,cell_area_um2,817095
+dtu_enc4_e0,core_area_um2,4.2688e+06
+dtu_enc4_e0,die_area_um2,4.35903e+06
 dtu_enc4_e0,excepted_endpoints,498
 dtu_enc4_e0,exceptions,11
-dtu_enc4_e0,hold_slack_ns,0.062
+dtu_enc4_e0,hold_slack_ns,0.035308
 dtu_enc4_e0,max_delays_ns,8.695
 dtu_enc4_e0,period_ns,8.695
-dtu_enc4_e0,power_mw,23.8967
-dtu_enc4_e0,setup_slack_ns,1.07975
-dtu_enc4_e0,synth_cells,33948
-dtu_enc4_e0,timed_endpoints,36488
-dtu_enc4_e0,wire_length_um,2.78283e+06
+dtu_enc4_e0,power_mw,23.757
+dtu_enc4_e0,setup_slack_ns,1.09056
+dtu_enc4_e0,synth_cells,34745
+dtu_enc4_e0,timed_endpoints,36496
+dtu_enc4_e0,wire_length_um,2.7324e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
