@@ -13,50 +13,50 @@ module prefixed `dtu_enc4_`.
 The picture is the final layout of `dtu_enc` (`make pictures`).
 
 The base is the mask set of `dtu_enc` and A0 that of `dtu_enc4`. C0 is a new mask set of `dtu_enc4` with A2's
-function at every port and in every cycle and 41.6% less power on the workload, from clock gates on register banks
-that load rarely and on the spare flops. D0 is a speed grade of `dtu_enc4` with C0's function and `core_clk` at
-140 MHz (7.142 ns). Every later revision changes metal alone on one of these mask sets.
+function in every cycle and 41.6% less power, from clock gates. D0 is a speed grade of `dtu_enc4` with C0's function
+and `core_clk` at 140 MHz. E0 is a lower-cost mask set of `dtu_enc4` with C0's function on single-port memories, one
+for both bit tables and one for the DFB in each lane, in a die 14% smaller. Every later revision changes metal alone
+on one of these mask sets.
 
 ## Release
 
-**Release 1.5** is commit 5604f41 (run 32 of *Runs*). `make signoff` from a clean clone of it rebuilt all thirteen
-revisions, D0 and D1 among them, to GDS and views in 81 minutes and gave SIGNOFF PASS on each with the release bars,
-every own check, empty XORs and rebuilds equal to their checksum records. Release 1.4 was commit 1af10fa (run 27). *Results*, section Releases, gives
-the detail and what later commits change.
+**Release 1.6** is commit a1fe1f8 (run 36 of *Runs*). Its `make signoff` from a clean clone runs all fifteen revisions, E0 and E1 among them, in four streams; run 36 gives its verdict. Release 1.5 was commit 5604f41 (run 32).
+*Results*, section Releases, gives the detail and what later commits change.
 
 ## Mask sets
 
-The figures are those of release 1.5, commit 5604f41. Those of `dtu_enc` come from its build (run 32), and those of
-`dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. The last row names each run. *Results*, section Figures by revision, gives
+The figures are those of release 1.6, commit a1fe1f8. Those of `dtu_enc` come from its build (run 36), and those
+of `dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. The last row names each
+run. *Results*, section Figures by revision, gives
 the figures of every revision.
 
-| target | specification | base | A0 | C0 | D0 |
-| --- | --- | --- | --- | --- | --- |
-| block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade |
-| core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz |
-| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.162 ns | +1.431 ns | +0.393 ns | +0.408 ns |
-| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.044 ns | +0.019 ns | +0.066 ns |
-| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 148 ps | 152 ps | 143 ps |
-| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4` | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um |
-| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | 52.0% planned | 51.9% planned, 53.9% placed | 52.0% planned, 54.0% placed |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.065% | 0.078% | 0.102% |
-| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean |
-| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
-| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% |
-| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 100% |
-| power, workload at typical | at most 36.0 mW from C0 on | 30.98 mW | 40.92 mW | 23.89 mW | 28.66 mW |
-| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 36,927, 48,154 | 31,317, 42,714 | 32,132, 43,394 |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 5.70%, every square wide enough | 6.09%, every square wide enough | 6.02%, every square wide enough |
-| record | | run 32 | run 12 | run 25 | run 30 |
+| target | specification | base | A0 | C0 | D0 | E0 |
+| --- | --- | --- | --- | --- | --- | --- |
+| block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade | `dtu_enc4`, single-port memories |
+| core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz | 115 MHz |
+| sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.162 ns | +1.431 ns | +0.393 ns | +0.408 ns | +1.091 ns |
+| hold at fast | >= 0, 50 ps uncertainty | +0.034 ns | +0.044 ns | +0.019 ns | +0.066 ns | +0.035 ns |
+| port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 63 ps | 148 ps | 152 ps | 143 ps | 189 ps |
+| die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4`, 4,360,000 um2 for E0 | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um | 1,649.76 x 2,642.22 um |
+| utilization | 52% of the core less the keep-out | 52.2% planned, 54.1% placed | 52.0% planned | 51.9% planned, 53.9% placed | 52.0% planned, 54.0% placed | 51.9% planned, 54.0% placed |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.048% | 0.065% | 0.078% | 0.102% | 0.045% |
+| DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
+| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% |
+| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 100% | 87%, 100% |
+| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.98 mW | 40.92 mW | 23.89 mW | 28.66 mW | 23.76 mW |
+| cells, synthesized and placed | about 30,000 placed | 27,785, 36,304 | 36,927, 48,154 | 31,317, 42,714 | 32,132, 43,394 | 34,745, 44,804 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.97%, every square | 5.70%, every square wide enough | 6.09%, every square wide enough | 6.02%, every square wide enough | 6.17%, every square wide enough |
+| record | | run 36 | run 12 | run 25 | run 30 | run 34 |
 
 ## Metal revisions
 
 Each revision below keeps its mask set's layers below Metal1, with an empty XOR. All gave SIGNOFF PASS in the
-release 1.5 build and in the run named. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to
-take and C0 replaces A2, and the held revisions wait for it (*Integration*, sections Revisions B3 and A3, Revisions C0
-and C1, Revisions D0 and D1).
+release 1.6 build and in the run named. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to
+take and C0 replaces A2, and the held revisions wait for it (*Integration*, sections Revisions B3 and A3 to
+Revisions E0 and E1).
 
 | revision | mask set | change | verdict | record |
 | --- | --- | --- | --- | --- |
@@ -69,34 +69,29 @@ and C1, Revisions D0 and D1).
 | A3 | A0 | A2 and the tail fill | held | run 20 |
 | C1 | C0 | the tail fill | held | run 26 |
 | D1 | D0 | the tail fill | held | run 31 |
+| E1 | E0 | the tail fill | held | run 35 |
 
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS on all thirteen revisions in one `make signoff` (run 32) and on each with `--record`.
-- The reset-order fix on B2, A2, B3 and A3, with the rule in *Interface*, section Reset order (runs 17, 18 and 21).
-- B3, A3, C1 and D1, the tail fill after the fix, with start checks, no spare cell used and empty XORs (runs 20, 26
-  and 31).
-- C0 at 23.89 mW against the goal of 36.0 mW, its copy proved equal to A2's with each clock gate taken as its
-  registers' enable (run 25).
-- D0 at 140 MHz, its copy proved equal to C0's register by register, with the memories clocked early and the core
-  reset's synchronizer beside its pin (run 30).
-- Fill paths from sign-off's timing, no reset-tree net flagged for crosstalk, seed 4's survivors 10, 12 and 106
-  proved equal (run 22), and every own check.
+- SIGNOFF PASS on all fifteen revisions in one `make signoff` (run 36) and on each with `--record`.
+- The reset-order fix on B2, A2, B3 and A3 (runs 17, 18 and 21), and the tail fill after it on B3, A3, C1, D1 and
+  E1, with start checks, no spare cell used and empty XORs (runs 20, 26, 31 and 35).
+- C0 at 23.89 mW, its copy proved equal to A2's (run 25). D0 at 140 MHz, its copy proved equal to C0's (run 30).
+- E0 in the chip's slot and under 24.0 mW, its DTU and tone ports equal to C0's in every cycle of every locked and
+  directed run and its queued DFB words equal byte for byte, its final netlist proved equal to its copy, its trees 5
+  deep from the first layout, no global-routing overflow (run 34).
+- The fill shown in C1's and E1's netlists by the locked fill test, which their mask sets' netlists fail (run 35).
 
 Open, listed in full in *Results*, section Open items:
 - The base, B1, A0 and A1 keep an erratum, in which a transfer answered ERROR can still be performed when the two
   resets are released close together (*Integration*, section Clocks and resets).
-- B3, A3, C1 and D1 are held. B3's and A3's netlists against the copies without the tail fill end undecided.
-- D0's core reset tree is 7 buffers deep where the fanout limit needs 5, and its table enables keep +0.829 ns at
-  slow; a layout with 5 levels failed the clock report's bound on the memory output registers (run 30).
-- C0's slack is +0.393 ns on the `core_rst_n` path-delay bound, through 17 repair buffers and kept as released (D0
-  has its synchronizer at the pin), and +0.019 ns in hold. Its clock tree is larger than A0's, and the flow's power
-  report reads a quiet flop's clock pin at half sign-off's energy, by the router's reading of the Liberty (run 29).
+- B3, A3, C1, D1 and E1 are held. The fill test on D1's netlist fails in the simulator at 140 MHz, on D1's RTL too.
+- E0's crosstalk check fails on its core reset root net, flagged even with no couplings (run 34).
+- D0's core reset tree is 7 buffers deep where 5 suffice, and its table enables keep +0.829 ns (run 30). C0's
+  slack is +0.393 ns on the `core_rst_n` bound, kept as released, and +0.019 ns in hold (run 25).
 - A2's flag flop stands 788 um from its request. Crosstalk is not checked on `scan_en` nets.
-- The reset tests model no metastability. The draws of mutant seed 4 fall short of the bar on the base and B2, with
-  six survivors settled neither by proof nor by test.
-- A0's global routing has one gcell edge over by one track, and its trees are deeper than the fanout needs.
+- The reset tests model no metastability. Mutant seed 4 falls short of the bar on the base and B2 (run 22).
 - The cell count is over the estimate, the AHB scan chain is short, and DRC leaves out density and sees the SRAMs as
   black boxes.
 
@@ -116,6 +111,8 @@ Open, listed in full in *Results*, section Open items:
 | `make c0-equiv-a2 c0-equiv-final c0-checks c1-checks` | C0's copy against A2's, C0's netlist against its copy, own checks |
 | `make d0-synth d0-layout layout-d1` | D0 at 140 MHz from its own copy, and D1 on it |
 | `make d0-equiv-c0-registers d0-checks d0-fill-path d1-checks` | D0's copy against C0's, own checks, fill what-if; D1's checks |
+| `make e0-synth e0-layout layout-e1 e0-checks e1-checks` | E0 on single-port memories from its own copy, E1 on it, own checks |
+| `make e0-compare e0-directed e0-queue-compare e1-fill-sim` | E0's ports and queue against C0's, directed runs, the fill in E1's netlist |
 | `make power-activity power-report POWER_ODB=... power-breakdown` | the flow's power report of a layout, and sign-off's power by kind and unit |
 | `make mutant-proofs` | seed 4's survivors 10, 12 and 106 proved at their modules' ports |
 | `make reset-order-sweep reset-order-workaround` | the release-order sweep, which must fail, and the erratum's workaround |
