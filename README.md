@@ -74,7 +74,8 @@ Revisions E0 and E1).
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS on all fifteen revisions in one `make signoff` (run 36) and on each with `--record`.
+- SIGNOFF PASS on each revision with `--record`, and on all thirteen before E0 in release 1.5 (run 32); the
+  release 1.6 build of all fifteen is running (run 36).
 - The reset-order fix on B2, A2, B3 and A3 (runs 17, 18 and 21), and the tail fill after it on B3, A3, C1, D1 and
   E1, with start checks, no spare cell used and empty XORs (runs 20, 26, 31 and 35).
 - C0 at 23.89 mW, its copy proved equal to A2's (run 25). D0 at 140 MHz, its copy proved equal to C0's (run 30).
