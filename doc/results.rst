@@ -274,7 +274,7 @@ Metal stages
 
 Each stage's figures are from its run with ``--record`` (runs 7, 8, 15, 18, 20, 26 and 31). Its equivalence is the
 stand-alone proof (``make b1-equiv``, which runs ``b1-equiv-swap`` and ``b1-equiv-fill``, ``make b2-equiv``, ``make
-b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``, ``make c1-equiv``, ``make d1-equiv``), which passes
+b3-equiv``, ``make enc4-a1-equiv``, ``make enc4-a2-equiv``, ``make enc4-a3-equiv``, ``make c1-equiv``, ``make d1-equiv``, ``make e1-equiv``), which passes
 on exit 0 alone. B2's and A2's netlists are also held against the copies without the fix (``make b2-equiv-unpatched``,
 ``make enc4-a2-equiv-unpatched``), and B3's, A3's, C1's and D1's against the copies without the tail fill (``make
 b3-equiv-b2``, ``make enc4-a3-equiv-a2``, ``make c1-equiv-c0``, ``make d1-equiv-d0``), which must not prove. The frozen check of B1's two
@@ -295,6 +295,7 @@ A2          3 gates, 1 flop   37        A0                  equal, exit 0    not
 A3          none              14        A2 and A0           equal, exit 0    not proved, exit 2
 C1          none              13        C0                  equal, exit 0    not proved, exit 2
 D1          none              14        D0                  equal, exit 0    not proved, exit 2
+E1          none              13        E0                  equal, exit 0    fill test, below
 ==========  ================  ========  ==================  ===============  ===================
 
 The fill paths run from each lane's fill scrambler to the tone output register, and must keep at least 1 ns of setup
@@ -311,7 +312,16 @@ was not run on A2. At 7.142 ns that bound reads +0.656 to +0.822 ns at slow on D
 D1's check (``make d1-fill-path``, enables live in D1's metal, on D1's sign-off parasitics) time the paths through the
 kept cells themselves at slow for setup and at fast and slow for hold: D0 at least +2.675 ns, +0.575 ns and +1.485 ns
 (run 30), D1 at least +2.486 ns, +0.556 ns and +1.512 ns (run 31). D1's check failed on D0's layout, whose fill paths
-are constant.
+are constant. E0's what-if (``make e0-fill-path``) gives at least +4.587 ns of setup at slow, +0.734 ns of hold at
+fast and +1.883 ns at slow (run 34), and E1's check on its own layout and sign-off parasitics is in run 35.
+
+A fill stage's netlist against the copy without the fill ends with exit 2 (no answer), which shows nothing either
+way. The fill is shown in the netlist by simulation instead (``tools/fill_sim.mk``): the locked fill test on the
+stage's final netlist must pass, and on its mask set's final netlist fail on tone bits alone. ``make c1-fill-sim`` and
+``make e1-fill-sim`` pass (C0's and E0's netlists fail with 1,304 errors each, every printed one a tone's bits). ``make
+d1-fill-sim`` fails: D1's netlist fails the test as D1's RTL does in the four-state simulator at 7.142 ns, whose
+random draws bring lane 0's stop after its symbol has ended, while sign-off's Verilator run of the same test on D1's
+netlist passes (run 35).
 
 The release-order sweep moves the release of ``ahb_hresetn`` across that of ``core_rst_n`` from 60 ns before to 60 ns
 after, in steps of 1 ns (121 offsets), and must fail at none. Without the fix it fails at 41 offsets on B1 stage 1

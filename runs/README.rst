@@ -39,6 +39,9 @@ run  record                                     stage reached  WNS       TNS    
 31   D1 on D0: tail-fill stage                  sign-off       +0.408    0       +0.066  0         0      750,913
 32   Release 1.5 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 33   Loop paths from the committed script, D0   timing         ..        ..      ..      ..        ..     ..
+34   E0: single-port memories                   sign-off       +1.091    0       +0.035  0         0      817,100
+35   E1 on E0: tail-fill stage                  sign-off       ..        ..      ..      0         ..     ..
+36   Release 1.6 build                          sign-off       ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -51,6 +54,7 @@ sign-off's slack and electrical checks alone, and its TNS adds the recovery miss
 D0's figures at its own period of 7.142 ns, and run 31 D1's (run 32 rebuilding all thirteen with the figures of
 runs 27, 30 and 31), whose worst setup and hold are D0's, the fill paths
 being well clear of them. Run 30's overflow in parentheses is one gcell edge one track over the adjusted capacity
-after the repairs at global route, with free tracks. Run 2's figure is
+after the repairs at global route, with free tracks. Run 34 gives E0's figures, whose global routes ended with no
+overflow, before and after the repairs. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
