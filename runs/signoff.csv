@@ -159,6 +159,22 @@ dtu_enc4_e0,setup_slack_ns,1.09056
 dtu_enc4_e0,synth_cells,34745
 dtu_enc4_e0,timed_endpoints,36496
 dtu_enc4_e0,wire_length_um,2.7324e+06
+dtu_enc4_e1,bench_first_tone_cycles,2
+dtu_enc4_e1,bench_symbol_cycles,2049
+dtu_enc4_e1,bench_underruns,0
+dtu_enc4_e1,cell_area_um2,817095
+dtu_enc4_e1,core_area_um2,4.2688e+06
+dtu_enc4_e1,die_area_um2,4.35903e+06
+dtu_enc4_e1,excepted_endpoints,498
+dtu_enc4_e1,exceptions,11
+dtu_enc4_e1,hold_slack_ns,0.035308
+dtu_enc4_e1,max_delays_ns,8.695
+dtu_enc4_e1,period_ns,8.695
+dtu_enc4_e1,power_mw,23.838
+dtu_enc4_e1,setup_slack_ns,1.09055
+dtu_enc4_e1,synth_cells,33887
+dtu_enc4_e1,timed_endpoints,36496
+dtu_enc4_e1,wire_length_um,2.7326e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
