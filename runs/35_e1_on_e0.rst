@@ -21,7 +21,7 @@ proved equal to E1's copy (exit 0), and its checksums are in ``runs/dtu_enc4_e1_
 the release build.
 
 ``signoff run signoff/dtu_enc4_e1.toml --record --out build/signoff/enc4_e1`` on commit 5f39979's sources (log
-``build/e1_signoff3.log``, 57 minutes beside the release build's last streams) wrote the rows ``dtu_enc4_e1`` of
+``build/e1_signoff3.log``, about 48 minutes beside the release build's last streams) wrote the rows ``dtu_enc4_e1`` of
 ``runs/signoff.csv``. Verdict: ``SIGNOFF PASS dtu_enc4_e1: 30 passed; not applicable: rebuilt, levels, faults,
 record``.
 

@@ -40,8 +40,8 @@ run  record                                     stage reached  WNS       TNS    
 32   Release 1.5 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 33   Loop paths from the committed script, D0   timing         ..        ..      ..      ..        ..     ..
 34   E0: single-port memories                   sign-off       +1.091    0       +0.035  0         0      817,100
-35   E1 on E0: tail-fill stage                  sign-off       ..        ..      ..      0         ..     ..
-36   Release 1.6 build                          sign-off       ..        ..      ..      ..        ..     ..
+35   E1 on E0: tail-fill stage                  sign-off       +1.091    0       +0.035  0         0      817,100
+36   Release 1.6 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
