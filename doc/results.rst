@@ -71,7 +71,15 @@ straps and the keep-out. Pins are not drawn. The derivative's picture shows lane
 Releases
 --------
 
-Release 1.5 is commit 5604f41 (run 32). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
+Release 1.6 is the build of commit a1fe1f8 with E1's record rows added at commit aed582a, which changes only
+documents, run records and ``runs/signoff.csv`` (run 36). ``make signoff`` from a clean clone of a1fe1f8 rebuilt all
+fifteen revisions to GDS and views in four streams side by side, the fourth for E0 and E1, and gave SIGNOFF PASS on
+fourteen of them with the release bars. E1 failed its record check alone, since a1fe1f8 held no rows of E1, and was
+signed off again in the same build at aed582a (run 36). E0's and E1's own checks failed on their crosstalk check
+alone (see Open items). The thirteen XORs were empty, every rebuild equalled its record byte for byte, E0's ports
+matched C0's in every locked and directed run, and the run took 111 minutes 22 seconds.
+
+Release 1.5 was commit 5604f41 (run 32). ``make signoff`` from a clean clone of it rebuilt the base, B1 stage 1, B1,
 B2, B3, A0, A1, A2, A3, C0, C1, D0 and D1 to GDS and views in three streams side by side (the base and its revisions;
 A0 to A3; C0, C1, D0 and D1), and gave SIGNOFF PASS on all thirteen configurations with the release bars. Every own
 check passed, the twelve XORs were empty (D1 against D0 among them), and every rebuild equalled its record byte for
@@ -97,7 +105,7 @@ Each revision was also signed off alone with ``--record``. Those runs include th
 release run leaves out above 10,000 cells.
 
 ==========  ==========================  ========================  ========================================
-revision    release 1.5 build (run 32)  run with ``--record``     commit of that run
+revision    release 1.6 build (run 36)  run with ``--record``     commit of that run
 ==========  ==========================  ========================  ========================================
 base        PASS, 30 passed             run 6, PASS, 29 passed    RTL 1ac4849, layout scripts ae65e1f
 B1 stage 1  PASS, 31 passed             run 7, PASS, 30 passed    stage scripts 82d660b, patch 1186406
@@ -112,6 +120,8 @@ C0          PASS, 30 passed             run 25, PASS, 29 passed   configuration 
 C1          PASS, 31 passed             run 26, PASS, 30 passed   configuration 4b2509b
 D0          PASS, 30 passed             run 30, PASS, 29 passed   layout scripts ff7c911
 D1          PASS, 31 passed             run 31, PASS, 30 passed   stage f7ef62b, fill-path check 5a22a1f
+E0          PASS, 30 passed             run 34, PASS, 29 passed   5f4ba5f
+E1          PASS, 31, at aed582a        run 35, PASS, 30 passed   5f39979
 ==========  ==========================  ========================  ========================================
 
 Figures by revision
@@ -352,7 +362,8 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
 - For E0 and E1, sign-off's lock, design and bench on each copy, the modules that the memory patch leaves against
   C0's, and E0's DTU and tone ports against C0's in every cycle of the workload.
 
-It passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit daca4e4 with an empty home folder, while a
+It passed 34 of 34 steps in 18 minutes 52 seconds in a fresh clone of commit c265350 (release 1.6's sources and
+scripts) with an empty home folder, beside E0's sign-off (run 36). It passed 30 of 30 steps in 33 minutes 6 seconds in a fresh clone of commit daca4e4 with an empty home folder, while a
 first start of the release 1.5 build and a sign-off of D1 loaded the machine (run 32), and 30 of 30 in 14 minutes 30 seconds in a fresh clone of commit 64e6d32 after the release
 build had ended. It passed 27 of 27 steps in 16 minutes 40 seconds in a fresh clone of commit 1af10fa with an empty home folder, beside
 the release 1.4 build. It passed 25 of 25 steps in 20 minutes 2 seconds in a fresh clone of commit 09a805f with an empty home folder, beside
@@ -362,9 +373,9 @@ steps in 11 minutes 22 seconds (run 19).
 Closed items
 ------------
 
-- Every check of the sign-off command on the base, B1 stage 1, B1, B2, B3, A0, A1, A2, A3, C0, C1, D0 and D1, with
-  the release bars, in one ``make signoff`` from a clean clone (run 32), and the sign-off of every revision with
-  ``--record`` (runs 6 to 8, 12, 15, 18, 20, 25, 26, 30 and 31). ``signoff lock`` passes with both blocks' locked limits.
+- Every check of the sign-off command on all fifteen revisions with the release bars in the release 1.6 build (run
+  36, E1 after its record rows were committed), and the sign-off of every revision with ``--record`` (runs 6 to 8,
+  12, 15, 18, 20, 25, 26, 30, 31, 34 and 35). ``signoff lock`` passes with both blocks' locked limits.
 - The reset-order fix (runs 17 and 18). *Interface*, section Reset order, states the rule, the response and wait of a
   transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
   release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and the

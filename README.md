@@ -20,12 +20,16 @@ on one of these mask sets.
 
 ## Release
 
-**Release 1.6** is commit a1fe1f8 (run 36 of *Runs*). Its `make signoff` from a clean clone runs all fifteen revisions, E0 and E1 among them, in four streams; run 36 gives its verdict. Release 1.5 was commit 5604f41 (run 32).
+**Release 1.6** is the build of commit a1fe1f8 with E1's record rows added at aed582a (run 36 of *Runs*).
+`make signoff` from a clean clone of a1fe1f8 rebuilt all fifteen revisions in four streams in 111 minutes and gave
+SIGNOFF PASS on fourteen; E1 failed its record check alone, for want of its rows, and passed again in that build at
+aed582a. Every XOR was empty and every rebuild equalled its record. E0's and E1's crosstalk checks fail (Open below).
+Release 1.5 was commit 5604f41 (run 32).
 *Results*, section Releases, gives the detail and what later commits change.
 
 ## Mask sets
 
-The figures are those of release 1.6, commit a1fe1f8. Those of `dtu_enc` come from its build (run 36), and those
+The figures are those of release 1.6, the build of a1fe1f8. Those of `dtu_enc` come from its build (run 36), and those
 of `dtu_enc4` from its runs with `--record` on layouts that this build rebuilt byte for byte. The last row names each
 run. *Results*, section Figures by revision, gives
 the figures of every revision.
@@ -74,8 +78,7 @@ Revisions E0 and E1).
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS on each revision with `--record`, and on all thirteen before E0 in release 1.5 (run 32); the
-  release 1.6 build of all fifteen is running (run 36).
+- SIGNOFF PASS on all fifteen revisions in the release 1.6 build (run 36) and on each with `--record`.
 - The reset-order fix on B2, A2, B3 and A3 (runs 17, 18 and 21), and the tail fill after it on B3, A3, C1, D1 and
   E1, with start checks, no spare cell used and empty XORs (runs 20, 26, 31 and 35).
 - C0 at 23.89 mW, its copy proved equal to A2's (run 25). D0 at 140 MHz, its copy proved equal to C0's (run 30).
