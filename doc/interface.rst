@@ -21,7 +21,7 @@ port                  dir    clock      use
 ``dtu_data[8L]``      in     core_clk   DTU byte
 ``dtu_first[L]``      in     core_clk   first byte of a DTU
 ``dtu_ready[L]``      out    core_clk   lane accepts a byte
-``sym_start[L]``      in     core_clk   symbol strobe, one cycle
+``sym_start[L]``      in     core_clk   symbol strobe
 ``tone_valid[L]``     out    core_clk   tone valid
 ``tone_first[L]``     out    core_clk   first tone of a symbol
 ``tone_index[11L]``   out    core_clk   tone index from the bit table
@@ -44,14 +44,17 @@ DTU link
 
 A byte is transferred in every ``core_clk`` cycle in which ``dtu_valid`` and ``dtu_ready`` are both high. ``dtu_data``
 and ``dtu_first`` are read only in such cycles. ``dtu_ready`` may fall in any cycle, and the sender may raise or drop
-``dtu_valid`` in any cycle. A transferred byte is never lost. The lane accepts bytes only while it runs (see `Lane
-control`_) and while its data-frame buffer has room. While the parity bytes of a codeword are produced the lane takes
-no new byte, so it accepts at most K bytes in every N cycles on average.
+``dtu_valid`` in any cycle. While the lane runs, a transferred byte is never lost. The lane accepts bytes only while
+it runs (see `Lane control`_) and while its data-frame buffer has room. While the parity bytes of a codeword are
+produced the encoder takes no new byte, and the lane accepts no more than its input stages hold (see `Data-frame
+buffer`_), so it accepts at most K bytes in every N cycles on average.
 
 A DTU is Q codewords of data, Q times K bytes, with K = N - R (see `Reed-Solomon encoding`_). The lane counts the
 bytes of each DTU. The first byte of each DTU must carry ``dtu_first`` = 1 and every other byte ``dtu_first`` = 0.
 Any byte that breaks this rule sets ``DTU_ERR`` in the lane's status. The byte is still encoded, and the count goes
-on, so framing follows the count and not ``dtu_first``.
+on, so framing follows the count and not ``dtu_first``. ``DTU_ERR`` is set when the byte is encoded, which can be long
+after it is accepted while the DFB is full. A stop drops the accepted bytes that are not yet encoded, and they set
+nothing.
 
 Scrambler
 ~~~~~~~~~
@@ -75,17 +78,20 @@ Data-frame buffer
 
 The encoded byte stream is written in order into the data-frame buffer (DFB), 2,048 bytes in 512 words of 4 bytes.
 Byte ``b`` of the stream goes to word ``(b / 4) mod 512``, byte lane ``b mod 4`` (bits ``8*(b mod 4)+7`` down).
-Each byte is written as soon as it is encoded, with a byte mask, so a partly filled word can be read. The DFB is full
-when the writer would need a word that the tone mapper still holds. The writer then stalls, and the lane takes no DTU
-byte until a word is freed.
+Each byte is written as soon as it is encoded, with a byte mask, and the mapper reads a word once its four bytes are
+in, or, for the last word of a frame, once every byte of the frame is. The DFB is full when the writer would need a
+word that the tone mapper still holds. The writer then stalls, and the lane takes no DTU byte until a word is freed.
+Besides the DFB's 2,048 encoded bytes, parity included, the lane's input stages hold up to 3 accepted bytes that are
+not yet encoded.
 
 Symbols and tones
 -----------------
 
-``sym_start`` is a one-cycle pulse. Its rising edge is sampled by ``core_clk`` at the block edge. Each strobe that a
-running lane samples starts a symbol. A symbol is a walk through the active bit table from entry 0 to entry T - 1,
-where T is the active tone count, and carries a data frame of the next F bytes of the encoded stream, where F is the
-active frame size. T and F swap together with the tables (see `Table swap`_).
+Each ``core_clk`` edge that samples ``sym_start`` high at the block edge is a strobe, so strobes may come in
+consecutive cycles and a pulse of n cycles is n strobes. Each strobe that a running lane samples starts a symbol. A
+symbol is a walk through the active bit table from entry 0 to entry T - 1, where T is the active tone count, and
+carries a data frame of the next F bytes of the encoded stream, where F is the active frame size. T and F swap
+together with the tables (see `Table swap`_).
 
 Bit table entries
 ~~~~~~~~~~~~~~~~~
@@ -187,9 +193,9 @@ A tone "is on the link" at an edge when the outputs that the edge loads show it 
 Underrun
 ~~~~~~~~
 
-A tone is sent only when all its data bits are in the DFB. If the encoded stream has not yet reached them, the mapper
-waits with ``tone_valid`` low and sets ``UNDERRUN``. The tone and the rest of the symbol then follow as the bytes arrive,
-and no bit is skipped.
+A tone is sent only when the DFB word that holds its last data bit has been read. Until then the mapper waits with
+``tone_valid`` low and sets ``UNDERRUN``. The tone and the rest of the symbol then follow as the words complete, and no
+bit is skipped.
 
 Early strobe
 ~~~~~~~~~~~~
@@ -246,6 +252,8 @@ cycle it is performed.
 - A ``SWAP`` write performed in the cycle after a strobe is judged against the count that the strobe set.
 - A register that the core changes in the cycle in which a read is performed reads its value from before that edge.
 - A status bit that is set in the same cycle in which a write clears it stays set.
+- A strobe sampled at the edge that performs a write of ``CTRL`` acts on the lane as the write leaves it. It starts a
+  symbol when the write starts the lane, and it only counts when the write stops it.
 
 Lane control
 ------------
@@ -277,9 +285,9 @@ as they go on. Write data
 is taken from ``ahb_hwdata`` in the data phase.
 
 A transfer with ``ahb_hsize`` other than 2 (word), or with ``ahb_haddr[1:0]`` other than 0, gets an ERROR response and
-has no effect. While the core domain is in reset every transfer gets an ERROR response. An ERROR response is the usual
-two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Addresses that the map does not name read 0,
-ignore writes and respond OKAY.
+has no effect. While the core domain is in reset every transfer except one to ``ID`` gets an ERROR response. An ERROR
+response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Addresses that the
+map does not name read 0, ignore writes and respond OKAY.
 
 Address map
 ~~~~~~~~~~~
@@ -335,16 +343,22 @@ offset    register    access  fields
 Bits outside the named fields read 0, and writes to read-only registers and bits are ignored. ``SHADOW`` and
 ``ACTIVE`` swap with the tables. Writing ``SHADOW`` changes only the shadow values.
 
-Status bits, each set by its event and cleared by writing 1:
+The status bits below are each set by their event and cleared by writing 1. A tone leaves the mapper when it goes onto
+the link or, while the link stalls, when it waits behind the tone on the link, so it leaves at most one tone before it
+is sent. ``LOAD_ERR`` is set when a tone of load 13 to 15 leaves the mapper, and a waiting tone that a strobe or a stop
+then drops has set it too. A symbol that a strobe cuts short before its last tone leaves the mapper sets ``OVERRUN``
+alone.
 
 ===  ==============  ==========================================================
 bit  name            set when
 ===  ==============  ==========================================================
 0    ``CFG_ERR``     ``ENABLE`` rose with an invalid ``CODE``
 1    ``DTU_ERR``     a DTU byte broke the ``dtu_first`` rule
-2    ``UNDERRUN``    the mapper waited for bytes inside a symbol
+2    ``UNDERRUN``    the mapper waited for bytes inside a symbol, set in every
+                     cycle of the wait, so a clear during a wait does not end it
 3    ``OVERRUN``     a strobe ended a symbol that still had unsent tones
-4    ``FRAME_ERR``   a symbol's tones offered fewer bits than its frame
+4    ``FRAME_ERR``   the last tone of a symbol whose tones offer fewer bits than
+                     its frame left the mapper
 5    ``LOAD_ERR``    a tone of load 13 to 15 was sent
 6    ``SWAP_ERR``    a swap was refused
 7    ``SWAP_DONE``   a swap happened
@@ -359,11 +373,12 @@ Each reset alone clears its own domain. No port accepts a transfer while the log
 ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer, so the core domain leaves
 reset on the second ``core_clk`` edge after ``core_rst_n`` rises. It clears the lanes, their registers, the word-0
 copies and the core half of the bridge. The table SRAMs are not cleared but are invalid afterwards. While it is in
-reset, ``dtu_ready`` and ``tone_valid`` are low and every AHB transfer gets an ERROR response. A transfer in flight when
-the core reset is asserted ends with ERROR unless it has already completed. A write in flight either takes effect
-whole or not at all, before the reset clears the registers. The AHB half learns of the release through a
-synchronizer. A transfer whose address phase starts 5 or more ``ahb_hclk`` cycles after ``core_rst_n`` rises gets its
-normal response. One that starts earlier gets ERROR or its normal response.
+reset, ``dtu_ready`` and ``tone_valid`` are low and every AHB transfer except one to ``ID`` gets an ERROR response. A
+transfer in flight when the core reset is asserted ends with ERROR, or with OKAY if the core domain answered it before
+the reset. A read then returns the value from before the reset. Either way it may have been performed (see `Reset
+order`_). A write in flight either takes effect whole or not at all, before the reset clears the registers. The AHB
+half learns of the release through a synchronizer. A transfer whose address phase starts 5 or more ``ahb_hclk`` cycles
+after ``core_rst_n`` rises gets its normal response. One that starts earlier gets ERROR or its normal response.
 
 ``ahb_hresetn`` resets the AHB half of the bridge directly. A transfer in its first cycle after release is accepted.
 The lanes run on undisturbed, and the core half of the bridge returns to idle. A write in flight when
@@ -493,6 +508,10 @@ edge 2                ``ahb_hreadyout`` low in cycle 2, request    ``ahb_hreadyo
 A transfer sampled at edge n, from n = 3 on, gets ERROR in cycles n and n + 1 if the core domain was in reset at edge
 n - 2. Otherwise it gets ERROR in cycles n + 1 and n + 2 if the core domain was in reset at edge n - 1, and else its
 request rises at edge n + 1, followed by the normal wait.
+
+A transfer to ``ID`` is answered by the AHB half alone. Sampled at edge n from 3 on, it gets ERROR in cycles n and
+n + 1 if the core domain was in reset at edge n - 2, and otherwise OKAY in cycle n + 1. Sampled at edge 1 or 2, it gets
+OKAY in cycle n + 1.
 
 A transfer sampled at edge 1 thus waits one cycle longer than the same transfer sampled at edge 2, and its wait
 stays within the bound of 12 ``ahb_hclk`` cycles of `AHB-Lite slave`_. From edge 3 on the flag changes nothing. IDLE

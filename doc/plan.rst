@@ -20,8 +20,9 @@ encoder's LFSR always has 16 byte stages with its feedback tap at the last one. 
 generator occupies the top R stages and the lower stages hold zero, so no multiplexer sits in the feedback loop. The
 16 coefficients are registers loaded from a constant table while the lane is stopped. Each stage is one GF(256)
 multiplier by a register coefficient and one XOR. While the parity bytes are shifted out the input is held off. Each
-encoded byte is written into the DFB at once, with a byte mask, and the write pointer counts bytes. A partly filled
-word is therefore readable, and a pause of the DTU link never leaves encoded bytes behind.
+encoded byte is written into the DFB at once, with a byte mask, and the write pointer counts bytes. A frame's partly
+filled last word is therefore readable, so a pause of the DTU link after a frame's last byte leaves none of its bytes
+behind.
 
 The consumer is the tone mapper. At each symbol strobe it walks the active bit table and takes each tone's load off
 the byte stream. Two loops must close in one cycle: the 14-bit saturating count of the frame's remaining bits, and
