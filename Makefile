@@ -94,13 +94,12 @@ ci:
 
 # A release build starts empty, so every stage is redone from the committed files. scripts/signoff.sh runs
 # four streams side by side, each with its layouts at 8 threads as their records were built: the base with
-# revision B1's two metal-only stages, B2's fix on B1's first stage and B3's tail fill on B2; the four-lane
-# derivative from its own copy with its revisions A1, A2 and A3; and the derivative's mask set C0 from its own
-# copy with C1's tail fill on it, then the speed grade D0 with D1's tail fill on it; and E0 on single-port memories
-# from its own copy with E1's tail fill on it. Each stream builds, then
-# signs off and runs its own checks; the checks that read another stream's results run once all have ended.
-# The metal stages stop where their rebuilt start differs from its record, and the run goes on so that the
-# sign-off judges the rest.
+# revision B1's first metal-only stage, B2's fix on it and B3's tail fill on B2; the derivative's mask set C0 from
+# its own copy with C1's tail fill on it, then the four-lane derivative A0, whose abstract the later mask sets keep;
+# the speed grade D0 with D1's tail fill on it; and E0 on single-port memories with E1's tail fill on it. Each stream
+# builds, then signs off and runs its own checks; the checks that read another stream's results run once all have
+# ended. The metal stages stop where their rebuilt start differs from its record, and the run goes on so that the
+# sign-off judges the rest. B1's second stage, A1 to A3 and C0's spare-flop trial are not built.
 RELEASE_FOLDERS = build/synth build/flow build/eq build/dft build/dft_b1_swap build/dft_b1_fill build/dft_b2 build/views \
 	build/b1 build/signoff/full build/signoff/b1_swap build/signoff/b1 build/signoff/b2 \
 	build/enc4 build/flow4 build/eq4 build/dft4 build/views4 build/signoff/enc4 build/own_checks \
@@ -116,7 +115,7 @@ RELEASE_FOLDERS = build/synth build/flow build/eq build/dft build/dft_b1_swap bu
 	build/signoff/enc4_e0 build/enc4_e1 build/dft4_e1 build/eq4_e1 build/views4_e1 build/signoff/enc4_e1 build/e0_tests \
 	build/release
 
-.PHONY: signoff release-build-base release-build-enc4 release-build-c release-build-e
+.PHONY: signoff release-build-base release-build-enc4 release-build-c release-build-d release-build-e
 
 signoff:
 	rm -rf $(RELEASE_FOLDERS)
@@ -126,10 +125,10 @@ signoff:
 release-build-base:
 	$(MAKE) synth
 	$(MAKE) layout-final layout-final-picture layout-eco LAYOUT_CORES=8
-	$(MAKE) layout-b1 LAYOUT_CORES=8
+	$(MAKE) layout-b1-swap LAYOUT_CORES=8
 	-$(MAKE) layout-b2 LAYOUT_CORES=8
 	-$(MAKE) layout-b3 LAYOUT_CORES=8
-	$(MAKE) b1-synth-swap b1-synth-fill b2-synth b3-synth
+	$(MAKE) b1-synth-swap b2-synth b3-synth
 	$(MAKE) views
 	-$(MAKE) b2-views
 	-$(MAKE) b3-views
@@ -138,15 +137,6 @@ release-build-enc4:
 	$(MAKE) enc4-synth
 	$(MAKE) enc4-layout LAYOUT_CORES=8
 	$(MAKE) enc4-views
-	$(MAKE) enc4-a1-synth
-	-$(MAKE) enc4-layout-a1 LAYOUT_CORES=8
-	-$(MAKE) enc4-a1-views
-	$(MAKE) enc4-a2-synth
-	-$(MAKE) enc4-layout-a2 LAYOUT_CORES=8
-	-$(MAKE) enc4-a2-views
-	$(MAKE) enc4-a3-synth
-	-$(MAKE) enc4-layout-a3 LAYOUT_CORES=8
-	-$(MAKE) enc4-a3-views
 
 release-build-c:
 	$(MAKE) c0-synth
@@ -155,6 +145,8 @@ release-build-c:
 	$(MAKE) c1-synth
 	-$(MAKE) layout-c1 LAYOUT_CORES=8
 	-$(MAKE) c1-views
+
+release-build-d:
 	$(MAKE) d0-synth
 	$(MAKE) d0-layout LAYOUT_CORES=8
 	$(MAKE) d0-views

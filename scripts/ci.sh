@@ -24,7 +24,6 @@ step() {
 step model make model
 step signoff-sources make check-sources
 step b1-bench-swap make b1-bench-swap
-step b1-bench-fill make b1-bench-fill
 step b1-design make b1-design
 step b2-sources make b2-check-sources
 step b3-sources make b3-check-sources
@@ -46,11 +45,8 @@ step enc4-scan-check make enc4-scan-check
 step enc4-equivalence make enc4-equiv-placed
 step enc4-signoff-early make enc4-early
 
-# the derivative's revisions A1, A2 and A3: its copies with the tail fill, with the reset-order fix,
-# and with the fix and then the tail fill
-step enc4-a1-sources make enc4-a1-check-sources
+# the derivative's copy with the reset-order fix, whose function C0 keeps
 step enc4-a2-sources make enc4-a2-check-sources
-step enc4-a3-sources make enc4-a3-check-sources
 
 # revision C0, the power-recovery mask set: A0's sources with the reset-order fix and the power patch, and C1,
 # which adds the tail fill after them
