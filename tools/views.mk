@@ -1,6 +1,6 @@
 # Hand-off views of the final layouts, written by laypnr, which alone reads the final database.
-# The base's views are in build/views, revision B1's in build/views/b1, and those of B1's first
-# stage alone (the swap-late flag without the tail fill) in build/views/b1_swap.
+# The base's views are in build/views, and those of B1's first stage (the swap-late flag, on which
+# B2 is made) in build/views/b1_swap.
 LAYOUT_HOME ?= build/flow
 VIEWS_DESIGN ?= dtu_enc
 VIEWS_RESULTS ?= $(LAYOUT_HOME)/results/ihp-sg13g2/$(VIEWS_DESIGN)/eco
@@ -23,7 +23,6 @@ VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .spef) $(VIE
 views:
 	$(MAKE) views-revision
 	$(MAKE) views-revision VIEWS_RESULTS=$(LAYOUT_HOME)/results/ihp-sg13g2/$(VIEWS_DESIGN)/b1_swap VIEWS_DIR=$(VIEWS_ROOT)/b1_swap
-	$(MAKE) views-revision VIEWS_RESULTS=$(LAYOUT_HOME)/results/ihp-sg13g2/$(VIEWS_DESIGN)/b1_fill VIEWS_DIR=$(VIEWS_ROOT)/b1
 
 views-revision: views-check
 	ls -l $(VIEWS_FILES)
