@@ -61,6 +61,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=frame_two +seed=1",
+      "+test=idle_link +seed=1",
+      "+test=early_status +seed=1",
+      "+test=end_strobe +seed=1",
       "+test=backpressure +seed=1",
       "+test=leftover +seed=1",
       "+test=swap +seed=1",
