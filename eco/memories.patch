@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dfb_ram.sv b/rtl/dfb_ram.sv
 --- a/rtl/dfb_ram.sv
-+++ b/rtl/dfb_ram.sv	2026-12-25 19:41:42.221307019 +0000
++++ b/rtl/dfb_ram.sv
 @@ -1,3 +1,5 @@
 +// The data frame buffer in one single-port macro. The reader has the port whenever it reads, and the writer
 +// writes a word only in a cycle without a read, so the two enables never meet.
@@ -62,7 +62,7 @@ diff -ruN a/rtl/dfb_ram.sv b/rtl/dfb_ram.sv
  endmodule
 diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
 --- a/rtl/dfb_writer.sv
-+++ b/rtl/dfb_writer.sv	2026-12-25 21:25:24.626953469 +0000
++++ b/rtl/dfb_writer.sv
 @@ -11,16 +11,49 @@
      output logic [31:0] write_data,
      output logic [3:0]  write_bytes,
@@ -330,7 +330,7 @@ diff -ruN a/rtl/dfb_writer.sv b/rtl/dfb_writer.sv
  endmodule
 diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 --- a/rtl/dtu_lane.sv
-+++ b/rtl/dtu_lane.sv	2026-12-25 21:40:51.540504801 +0000
++++ b/rtl/dtu_lane.sv
 @@ -45,6 +45,7 @@
  
      logic        run_last;
@@ -404,7 +404,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .head          (head),
 diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
 --- a/rtl/prefetch_queue.sv
-+++ b/rtl/prefetch_queue.sv	2026-12-25 20:16:21.267100011 +0000
++++ b/rtl/prefetch_queue.sv
 @@ -13,6 +13,8 @@
      output logic        read_enable,
      output logic [8:0]  read_addr,
@@ -423,16 +423,18 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      logic             fetched_valid;
      logic [3:0][31:0] entry;
      logic [1:0]       write_slot;
-@@ -52,15 +56,18 @@
+@@ -54,17 +58,20 @@
      assign outstanding = count + {2'd0, issued} + {2'd0, fetched_valid};
      assign room = outstanding < 3'd4;
  
 -    // a read issued in the restart cycle is dropped by its valid bit, so the restart stays off the memory pins
--    assign read_enable = run & !beyond & room & available;
 +    // A read issued in the restart cycle is dropped by its valid bit. On the single-port DFB it stays off the
 +    // macro, so that the writer has the port in every restart cycle: with strobes 5 to 9 cycles apart the
 +    // dropped reads left the writer too few free cycles, and its waiting words overflowed.
-+    assign read_request = run & !beyond & room & available;
+     // the seventh read in a row after a restart waits a cycle, which leaves a single-port DFB's writer a free cycle
+     assign run_capped = (read_count == 10'd6) & issued;
+-    assign read_enable = run & !beyond & room & available & !run_capped;
++    assign read_request = run & !beyond & room & available & !run_capped;
 +    assign read_enable = read_request & !restart;
      assign read_addr = read_word[8:0];
  
@@ -445,7 +447,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
          .test_enable (scan_en),
          .gated_clk   (address_clk)
      );
-@@ -95,11 +102,16 @@
+@@ -99,14 +106,19 @@
              issued <= 1'b0;
              fetched_valid <= 1'b0;
          end else begin
@@ -460,10 +462,14 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
 +        assign merged[8*b +: 8] = forward_bytes[b] ? forward_data[8*b +: 8] : fetched[8*b +: 8];
 +    end
 +
-     // four-word queue
-     assign push = fetched_valid;
+     // four-word queue, passed by a word that finds it empty and is taken at once
+     assign head_valid = (count != 3'd0) | fetched_valid;
+-    assign head = ((count == 3'd0) & fetched_valid) ? fetched : entry[read_slot];
++    assign head = ((count == 3'd0) & fetched_valid) ? merged : entry[read_slot];
      assign take = pop & head_valid & !restart;
-@@ -138,7 +150,7 @@
+     assign take_entry = take & (count != 3'd0);
+     assign push = fetched_valid & !(take & (count == 3'd0));
+@@ -143,7 +155,7 @@
              if (!rst_n) begin
                  entry[k] <= '0;
              end else begin
@@ -474,7 +480,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      end
 diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
 --- a/rtl/table_port.sv
-+++ b/rtl/table_port.sv	2026-12-25 19:41:52.034134819 +0000
++++ b/rtl/table_port.sv
 @@ -21,22 +21,25 @@
      output logic [1:0][3:0] first_loads
  );
@@ -690,7 +696,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
      always_comb begin
 diff -ruN a/rtl/table_ram.sv b/rtl/table_ram.sv
 --- a/rtl/table_ram.sv
-+++ b/rtl/table_ram.sv	2026-12-25 19:41:39.323506338 +0000
++++ b/rtl/table_ram.sv
 @@ -1,14 +1,16 @@
 +// both bit tables of a lane in one single-port macro: table A in the lower half, table B in the upper, so that
 +// address bit 9 is the table

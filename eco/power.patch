@@ -531,16 +531,16 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      input  logic        run,
      input  logic        restart,
      input  logic        hold,
-@@ -36,6 +37,8 @@
-     logic             room;
-     logic             push;
+@@ -38,6 +39,8 @@
      logic             take;
+     logic             take_entry;
+     logic             run_capped;
 +    logic [3:0]       entry_clk;
 +    logic             address_clk;
  
      // words of the frame, known once the strobe has given its size
      assign last_word = bound_valid & (read_count == last_offset);
-@@ -55,7 +58,14 @@
+@@ -59,7 +62,14 @@
  
      assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
  
@@ -556,7 +556,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
          if (!rst_n) begin
              read_word <= 10'd0;
              read_count <= 10'd0;
-@@ -65,7 +75,7 @@
+@@ -69,7 +79,7 @@
          end else if (restart) begin
              read_word <= start_word;
              read_count <= 10'd0;
@@ -565,7 +565,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
              read_word <= read_word + 10'd1;
              read_count <= read_count + 10'd1;
          end
-@@ -116,11 +126,20 @@
+@@ -121,11 +131,20 @@
          end
      end
  
@@ -650,7 +650,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
 @@ -46,6 +46,8 @@
      logic [1:0][3:0]  copy_short_2;
      logic [3:0]       left_1;
-     logic [3:0]       left_2;
+     logic [4:0]       left_2;
 +    logic [1:0]       copy_low_clk;
 +    logic [1:0]       copy_high_clk;
  
@@ -658,7 +658,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
          return (load > 4'd12) ? 4'd12 : load;
 @@ -164,22 +166,43 @@
      assign left_1 = (written[0][4:1] > 4'd8) ? 4'd0 : 4'd8 - written[0][4:1];
-     assign left_2 = 4'(5'd16 - {1'b0, written[0][4:1]});
+     assign left_2 = 5'd16 - {1'b0, written[0][4:1]};
  
 -    always_ff @(posedge clk or negedge rst_n) begin
 -        if (!rst_n) begin
@@ -698,7 +698,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
 +                copy_sum[k] <= {1'b0, written[0][4:1]} + {1'b0, written[1][4:1]};
 +                copy_over[k] <= written[0][4:1] > 4'd8;
 +                copy_short_1[k] <= (written[1][4:1] < left_1) ? written[1][4:1] : left_1;
-+                copy_short_2[k] <= (written[1][4:1] < left_2) ? written[1][4:1] : left_2;
++                copy_short_2[k] <= ({1'b0, written[1][4:1]} < left_2) ? written[1][4:1] : left_2[3:0];
 +            end
 +        end
 +
@@ -710,7 +710,7 @@ diff -ruN a/rtl/table_port.sv b/rtl/table_port.sv
 -                copy_sum[!select] <= {1'b0, written[0][4:1]} + {1'b0, written[1][4:1]};
 -                copy_over[!select] <= written[0][4:1] > 4'd8;
 -                copy_short_1[!select] <= (written[1][4:1] < left_1) ? written[1][4:1] : left_1;
--                copy_short_2[!select] <= (written[1][4:1] < left_2) ? written[1][4:1] : left_2;
+-                copy_short_2[!select] <= ({1'b0, written[1][4:1]} < left_2) ? written[1][4:1] : left_2[3:0];
 +                copy[k][63:32] <= {written[1], written[0]};
              end
          end
@@ -726,20 +726,21 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
      input  logic        run,
      input  logic        sym_go,
      input  logic        select,
-@@ -131,6 +132,12 @@
+@@ -135,6 +136,13 @@
      logic        need_high;
      logic        consume;
      logic        low_free;
 +    logic        low_clk;
 +    logic        high_clk;
 +    logic        refill_clk;
++    logic        lead_clk;
 +    logic        start_clk;
 +    logic        bytes_clk;
 +    logic        entry_clk;
  
      function automatic logic [3:0] used_load(logic [3:0] load);
          return (load > 4'd12) ? 4'd12 : load;
-@@ -245,17 +252,33 @@
+@@ -252,17 +260,33 @@
      end
  
      // window words move without regard to a refill, which clears only their valid bits
@@ -780,30 +781,62 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
          end
      end
  
-@@ -283,8 +306,6 @@
+@@ -295,13 +319,10 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              refilled <= 1'b0;
 -            refill_start <= 12'd0;
 -            refill_step <= 12'd0;
-             refill_due <= 1'b0;
+             ended <= 1'b0;
              writer_phase <= 1'b0;
              writer_moved <= 1'b0;
-@@ -305,10 +326,6 @@
+             window_left <= 1'b0;
+-            lead <= 32'd0;
+             ahead <= 1'b0;
+         end else if (!run) begin
+             refilled <= 1'b0;
+@@ -309,7 +330,6 @@
+             writer_phase <= 1'b0;
+             writer_moved <= 1'b0;
+             window_left <= 1'b0;
+-            lead <= 32'd0;
+             ahead <= 1'b0;
+         end else begin
+             refilled <= refill;
+@@ -317,11 +337,6 @@
              writer_phase <= write_pointer[0];
              writer_moved <= write_pointer[0] != writer_phase;
              window_left <= window_word != frame_start[11:2];
 -            if (refill) begin
 -                refill_start <= next_start;
--                refill_step <= frame_bytes;
+-                refill_step <= step;
 -            end
-             lead <= lead_next;
+-            lead <= lead_next;
              // a frame size is at least 1, so a lead that grows stays above zero
              if (refilled) begin
-@@ -319,6 +336,23 @@
+                 ahead <= ahead | behind_range;
+@@ -331,6 +346,41 @@
          end
      end
  
++    // the lead changes only in the cycle after a refill and while the writer is behind the next frame
++    clock_gate u_lead_gate (
++        .clk         (clk),
++        .enable      (!run | refilled | ahead),
++        .test_enable (scan_en),
++        .gated_clk   (lead_clk)
++    );
++
++    always_ff @(posedge lead_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            lead <= 32'd0;
++        end else if (!run) begin
++            lead <= 32'd0;
++        end else begin
++            lead <= lead_next;
++        end
++    end
++
 +    clock_gate u_refill_gate (
 +        .clk         (clk),
 +        .enable      (run & refill),
@@ -817,14 +850,14 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
 +            refill_step <= 12'd0;
 +        end else begin
 +            refill_start <= next_start;
-+            refill_step <= frame_bytes;
++            refill_step <= step;
 +        end
 +    end
 +
      // while the writer is behind the next frame the mapper holds nothing, so the writer is never stopped
      assign reads_held = refilled | ahead;
      assign release_pointer = ahead ? write_pointer[11:2] : window_word;
-@@ -327,26 +361,63 @@
+@@ -339,26 +389,63 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              busy <= 1'b0;

@@ -36,6 +36,8 @@ module prefetch_queue (
     logic             room;
     logic             push;
     logic             take;
+    logic             take_entry;
+    logic             run_capped;
 
     // words of the frame, known once the strobe has given its size
     assign last_word = bound_valid & (read_count == last_offset);
@@ -50,7 +52,9 @@ module prefetch_queue (
     assign room = outstanding < 3'd4;
 
     // a read issued in the restart cycle is dropped by its valid bit, so the restart stays off the memory pins
-    assign read_enable = run & !beyond & room & available;
+    // the seventh read in a row after a restart waits a cycle, which leaves a single-port DFB's writer a free cycle
+    assign run_capped = (read_count == 10'd6) & issued;
+    assign read_enable = run & !beyond & room & available & !run_capped;
     assign read_addr = read_word[8:0];
 
     assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
@@ -90,11 +94,12 @@ module prefetch_queue (
         end
     end
 
-    // four-word queue
-    assign push = fetched_valid;
+    // four-word queue, passed by a word that finds it empty and is taken at once
+    assign head_valid = (count != 3'd0) | fetched_valid;
+    assign head = ((count == 3'd0) & fetched_valid) ? fetched : entry[read_slot];
     assign take = pop & head_valid & !restart;
-    assign head_valid = count != 3'd0;
-    assign head = entry[read_slot];
+    assign take_entry = take & (count != 3'd0);
+    assign push = fetched_valid & !(take & (count == 3'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,10 +114,10 @@ module prefetch_queue (
             if (push) begin
                 write_slot <= write_slot + 2'd1;
             end
-            if (take) begin
+            if (take_entry) begin
                 read_slot <= read_slot + 2'd1;
             end
-            count <= count + {2'd0, push} - {2'd0, take};
+            count <= count + {2'd0, push} - {2'd0, take_entry};
         end
     end
 

@@ -45,7 +45,7 @@ module table_port (
     logic [1:0][3:0]  copy_short_1;
     logic [1:0][3:0]  copy_short_2;
     logic [3:0]       left_1;
-    logic [3:0]       left_2;
+    logic [4:0]       left_2;
 
     function automatic logic [3:0] used_load(logic [3:0] load);
         return (load > 4'd12) ? 4'd12 : load;
@@ -162,7 +162,7 @@ module table_port (
 
     // bits left for tone 1 after tone 0 in frames of 1 and 2 bytes
     assign left_1 = (written[0][4:1] > 4'd8) ? 4'd0 : 4'd8 - written[0][4:1];
-    assign left_2 = 4'(5'd16 - {1'b0, written[0][4:1]});
+    assign left_2 = 5'd16 - {1'b0, written[0][4:1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -179,7 +179,7 @@ module table_port (
                 copy_sum[!select] <= {1'b0, written[0][4:1]} + {1'b0, written[1][4:1]};
                 copy_over[!select] <= written[0][4:1] > 4'd8;
                 copy_short_1[!select] <= (written[1][4:1] < left_1) ? written[1][4:1] : left_1;
-                copy_short_2[!select] <= (written[1][4:1] < left_2) ? written[1][4:1] : left_2;
+                copy_short_2[!select] <= ({1'b0, written[1][4:1]} < left_2) ? written[1][4:1] : left_2[3:0];
             end
         end
     end

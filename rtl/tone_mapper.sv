@@ -48,16 +48,19 @@ module tone_mapper (
     logic [11:0] frame_start;
     logic [11:0] frame_bytes;
     logic [11:0] next_start;
-    logic        refill_due;
+    logic        ended;
     logic        bound_pending;
     logic        symbol_end;
     logic [10:0] last_entry;
     logic        refilled;
     logic [11:0] refill_start;
     logic [11:0] refill_step;
+    logic [11:0] step;
     logic [11:0] behind;
-    logic [15:0] lead;
-    logic [15:0] lead_next;
+    logic [31:0] lead;
+    logic [31:0] lead_next;
+    logic [32:0] lead_sum;
+    logic        lead_full;
     logic        ahead;
     logic        writer_phase;
     logic        writer_moved;
@@ -121,6 +124,7 @@ module tone_mapper (
 
     logic [31:0] window_low;
     logic [31:0] window_high;
+    logic [31:0] high_word;
     logic        low_valid;
     logic        high_valid;
     logic [4:0]  pointer;
@@ -171,7 +175,7 @@ module tone_mapper (
     assign three_tones = active_tones == 12'd3;
 
     // a strobe after the symbol has ended finds the window filled; two words are enough for any tone
-    assign go_fire = go & !busy & !refill_due & low_valid & high_valid;
+    assign go_fire = go & !busy & low_valid & high_valid;
     assign go_end = go_fire & one_tone;
 
     // data stage
@@ -181,12 +185,12 @@ module tone_mapper (
     // The sum is formed for both tables so that the select, which arrives late, only picks one.
     assign pointer_sum_0 = select ? {1'b0, pointer} + {2'd0, first_loads[1]} : {1'b0, pointer} + {2'd0, first_loads[0]};
     assign need_high = pointer_sum > 6'd32;
-    assign d_ready = d_zero | (low_valid & (high_valid | !need_high));
+    assign d_ready = d_zero | (low_valid & (high_valid | head_valid | !need_high));
     assign d_fire = d_valid & d_ready & !stall & !start;
 
     // the stages before take the early ready, which needs no sum and implies the exact one
     assign low_last = bound_valid & (window_word == frame_end[11:2]);
-    assign d_ready_early = d_zero | (low_valid & (high_valid | low_last));
+    assign d_ready_early = d_zero | (low_valid & (high_valid | head_valid | low_last));
     assign d_room = !d_valid | (d_ready_early & !stall);
 
     assign fire = go_fire | d_fire;
@@ -197,13 +201,16 @@ module tone_mapper (
     assign fire_last = go_fire ? one_tone : d_last;
     assign fire_error = go_fire ? first_error[0] : d_error;
 
-    // 5-bit barrel shift of the 64-bit window
-    assign fire_window = 12'({window_high, window_low} >> pointer);
+    // 5-bit barrel shift of the 64-bit window, whose high word is the queue's head until it is loaded
+    assign high_word = high_valid ? window_high : head;
+    assign fire_window = 12'({high_word, window_low} >> pointer);
 
-    // the frame after this one starts F bytes on, whatever its tones took; the refill follows the last tone by a cycle
+    // The frame after this one starts F bytes on, whatever its tones took. The refill starts with the last tone, so
+    // a symbol of one tone steps by the size that its own strobe brings.
     assign symbol_end = fire & fire_last;
-    assign refill = refill_due | (go & busy);
-    assign next_start = frame_start + frame_bytes;
+    assign refill = symbol_end | (go & busy);
+    assign step = go_end ? active_frame : frame_bytes;
+    assign next_start = frame_start + step;
     assign refill_word = next_start[11:2];
     assign drop = go;
 
@@ -269,14 +276,19 @@ module tone_mapper (
     // that far behind only when nothing of a 2,048-byte frame arrived, so the window never left the frame's first word.
     assign behind_range = (behind != 12'd0) & (!behind[11] | ((behind[10:0] == 11'd0) & !window_left));
 
+    // The lead has no bound while the DTU link is idle. A full count stays full, so the reads stay held rather than
+    // resume early.
+    assign lead_full = &lead;
+    assign lead_sum = {1'b0, lead} + {21'd0, refill_step};
+
     always_comb begin
         lead_next = lead;
         if (refilled & ahead) begin
-            lead_next = lead + {4'd0, refill_step} - {15'd0, writer_moved};
+            lead_next = (lead_full | lead_sum[32]) ? '1 : lead_sum[31:0] - {31'd0, writer_moved};
         end else if (refilled) begin
-            lead_next = behind_range ? {4'd0, behind} + {15'd0, write_pointer[0] != writer_phase} : 16'd0;
-        end else if (ahead & writer_moved) begin
-            lead_next = lead - 16'd1;
+            lead_next = behind_range ? {20'd0, behind} + {31'd0, write_pointer[0] != writer_phase} : 32'd0;
+        end else if (ahead & writer_moved & !lead_full) begin
+            lead_next = lead - 32'd1;
         end
     end
 
@@ -285,35 +297,35 @@ module tone_mapper (
             refilled <= 1'b0;
             refill_start <= 12'd0;
             refill_step <= 12'd0;
-            refill_due <= 1'b0;
+            ended <= 1'b0;
             writer_phase <= 1'b0;
             writer_moved <= 1'b0;
             window_left <= 1'b0;
-            lead <= 16'd0;
+            lead <= 32'd0;
             ahead <= 1'b0;
         end else if (!run) begin
             refilled <= 1'b0;
-            refill_due <= 1'b0;
+            ended <= 1'b0;
             writer_phase <= 1'b0;
             writer_moved <= 1'b0;
             window_left <= 1'b0;
-            lead <= 16'd0;
+            lead <= 32'd0;
             ahead <= 1'b0;
         end else begin
             refilled <= refill;
-            refill_due <= symbol_end;
+            ended <= symbol_end;
             writer_phase <= write_pointer[0];
             writer_moved <= write_pointer[0] != writer_phase;
             window_left <= window_word != frame_start[11:2];
             if (refill) begin
                 refill_start <= next_start;
-                refill_step <= frame_bytes;
+                refill_step <= step;
             end
             lead <= lead_next;
             // a frame size is at least 1, so a lead that grows stays above zero
             if (refilled) begin
                 ahead <= ahead | behind_range;
-            end else if (writer_moved & (lead == 16'd1)) begin
+            end else if (writer_moved & (lead == 32'd1)) begin
                 ahead <= 1'b0;
             end
         end
@@ -493,9 +505,10 @@ module tone_mapper (
     end
 
     // events
-    assign ev_frame_err = refill_due & (remaining != 15'd0);
+    assign ev_frame_err = ended & (remaining != 15'd0);
     assign ev_overrun = go & (busy | stall);
-    assign ev_underrun = d_valid & !d_ready & data_wait & !start;
+    // the reads held in the cycle after a refill are no wait for bytes
+    assign ev_underrun = d_valid & !d_ready & data_wait & !start & !refilled;
     assign ev_load_err = fire & fire_error;
 
 endmodule
