@@ -46,6 +46,12 @@ FAULTS = {
          "assign read_enable = read_request & !restart;",
          "assign read_enable = read_request;"),
     ],
+    # reader: a seventh read in a row after a restart, as C0's reader makes
+    "run_uncapped": [
+        ("prefetch_queue.sv",
+         "assign read_request = run & !beyond & room & available & !run_capped;",
+         "assign read_request = run & !beyond & room & available;"),
+    ],
     # writer: a waiting word is written only in a cycle that follows one without a read
     "write_slow": [
         ("dfb_writer.sv",

@@ -38,6 +38,7 @@ module e0_cover;
                       "assembled bytes forwarded", "read of a partial word during a DTU stall",
                       "read of a frame's last word in mid-word", "word waits in a read burst after a restart"};
       "m2_strobes": names = '{"two words waiting", "word waits in a read burst after a restart"};
+      "m2_offsets": names = '{"two words waiting", "seventh read in a row deferred after a restart"};
       default: names = '{};
     endcase
   end
@@ -171,6 +172,9 @@ module e0_cover;
         read_run = `E0_LANE(i).u_writer.read_enable ? read_run + 1 : 0;
         if (burst && read_run >= 3 && `E0_LANE(i).u_writer.wait_in)
           hit("word waits in a read burst after a restart");
+        if (`E0_LANE(i).u_queue.run_capped && `E0_LANE(i).u_queue.room && `E0_LANE(i).u_queue.available
+            && !`E0_LANE(i).u_queue.beyond)
+          hit("seventh read in a row deferred after a restart");
       end
     end
   end

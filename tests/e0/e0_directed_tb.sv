@@ -570,6 +570,36 @@ module e0_directed_tb;
     repeat (600) @(posedge core_clk);
   endtask
 
+  // frames of 28 bytes that start at byte offsets 1, 3, 2 and 0 of a word, strobes every 8 to 13 cycles from a full DFB
+  task automatic test_m2_offsets();
+    int first[L] = '{29, 31, 30, 28};
+    start_up();
+    for (int i = 0; i < L; i++) begin
+      bring_up(i, 4, 64, 1, (8 * first[i] + 11) / 12, first[i], 12, 12);
+      source_percent[i] = 100;
+    end
+    repeat (2600) @(posedge core_clk);
+    for (int i = 0; i < L; i++)
+      strobe_now(i);
+    for (int i = 0; i < L; i++) begin
+      load_shadow(i, 19, 28, 12, 12, 9 + i);
+      arm_swap(i);
+    end
+    for (int i = 0; i < L; i++)
+      active_table[i] = !active_table[i];
+    for (int period = 8; period <= 13; period++) begin
+      repeat (2600) @(posedge core_clk);
+      for (int i = 0; i < L; i++) begin
+        strobe_period[i] = period;
+        next_periodic[i] = cycle + 3 + i;
+      end
+      repeat (1600) @(posedge core_clk);
+      for (int i = 0; i < L; i++)
+        strobe_period[i] = 0;
+    end
+    repeat (600) @(posedge core_clk);
+  endtask
+
   initial begin
     string name;
     for (int i = 0; i < L; i++)
@@ -586,6 +616,7 @@ module e0_directed_tb;
       "m2": test_m2();
       "m3": test_m3();
       "m2_strobes": test_m2_strobes();
+      "m2_offsets": test_m2_offsets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
