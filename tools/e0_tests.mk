@@ -5,13 +5,13 @@ E0_TESTS_C0 ?= build/enc4_c0
 E0_TESTS_E0 ?= build/enc4_e0
 E0_TESTS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 E0_TESTS_SOURCES := tests/e0
-E0_DIRECTED_TESTS := m1 m2 m2_strobes m3
+E0_DIRECTED_TESTS := m1 m2 m2_strobes m2_offsets m3
 E0_BENCH ?= $(E0_TESTS_HOME)/bench
 E0_RUNS_ONLY ?=
 E0_COMMA := ,
 
 # each planted fault and the run that must see it
-E0_PLANTED := defer_late:m3 take_early:m1 forward_waiting:m2 forward_late:m2 restart_read:m2_strobes
+E0_PLANTED := defer_late:m3 take_early:m1 forward_waiting:m2 forward_late:m2 restart_read:m2_strobes run_uncapped:m2_offsets
 
 .PHONY: e0-trees e0-bench-c0 e0-bench-e0 e0-compare e0-compare-workload e0-compare-planted e0-directed-c0 \
 	e0-directed-e0 e0-directed e0-directed-planted e0-monitors e0-monitors-planted
