@@ -546,3 +546,56 @@ lane 0's logic area or scan shift.
      - The goal is described as C0's figure rounded up, and the patch's list includes the lane.
      - Sign-off's power goal on the workload, at most 24.0 mW: 23.897 mW, PASS (run 34). ``make e0-same-modules``,
        which holds every module that the memory patch leaves to C0's file for file: 21 equal, 6 changed, PASS.
+
+Lane data-path repair
+---------------------
+
+The repair of the lane's data path (*DTU encoder array: architecture*, section Lanes, and *Interface*, sections
+Timing, Underrun and Early strobe) was reviewed in the same way, against the requirements, the plan, the
+specification and the repaired mapper, queue and table port of the base, C0 and E0, with cases worked cycle by cycle:
+the refill in the cycle of the last tone, one-tone symbols and strobes in consecutive cycles, the 2,048-byte distance,
+the queue passed by a word that finds it empty and the window's high word taken from the queue's head, the 32-bit
+lead and its saturation, ``UNDERRUN`` around the refill, the stated first-tone bounds for a first tone that needs two
+DFB words and for frames shorter than 8 bytes, and E0's free port cycles at each restart. Four faults were found, one
+of them shown in a directed simulation. The review did not check timing, power or area of the added logic, the
+table-port bounds, the tail-fill patch or B1 and B3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - E0's waiting words overflow when strobes come 9 cycles apart. With frames of 28 bytes that start at byte 1, 2
+       or 3 of a word and a full DFB, the reads after a restart in cycle r run from r + 2 to r + 8, a crossing in
+       r + 7 allows the seventh, and r + 9 is the next restart, so the writer gets 2 free cycles in 9 while it
+       completes 2.25 words. The waiting words reach 3 on lanes 0 to 2 and their tones differ from C0's. E0 as
+       signed off before the repair fails the same case on the lane whose frames start at byte 3.
+     - serious
+     - The reader makes no seventh read in a row after a restart, on C0 as on E0, so r + 8 is free and strobes 9
+       to 12 cycles apart leave 3 free cycles for at most 3 words. No tone needs the deferred word before r + 18.
+     - ``make e0-directed``, run m2_offsets: strobes 8 to 13 cycles apart at each of the four start offsets, seen
+       to fail with the deferral removed (``make e0-directed-planted``). ``make e0-monitors``.
+   * - R2
+     - A first tone that takes the high word from the queue's head leaves a gap: the early ready of the stages
+       before the data stage did not count the head, so tone 1 followed tone 0 by 2 cycles.
+     - minor
+     - The early ready counts the head as the exact one does.
+     - The testbench's locked runs and ``make e0-compare``. No run measures the second tone's edge after such a
+       start.
+   * - R3
+     - The plan's first step of E0's read run said that the read dropped in the restart cycle still uses the port,
+       while the same section and the RTL keep it off the macro.
+     - minor
+     - The step says that the read never reaches the macro.
+     - *DTU encoder array: architecture*, section Single-port memories.
+   * - R4
+     - *Interface*, section Underrun, put the lane's wait past a count of 2^32 - 1, while the count stops at that
+       value.
+     - minor
+     - The section says that the wait starts once the count reaches 2^32 - 1.
+     - *Interface*, section Underrun.

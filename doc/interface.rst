@@ -173,8 +173,15 @@ repeated or reordered.
 Timing
 ~~~~~~
 
-With the window filled and ``tone_ready`` high, the first tone of a symbol is on the link 2 cycles after the edge that
-samples the strobe, and the symbol's tones follow one a cycle. The limits are given as figures of the workload run.
+With ``tone_ready`` high, the first tone of a symbol is on the link at edge E + 2, E being the edge that samples the
+strobe, when the previous symbol's last tone was on the link by edge E - 4 and the DFB word that holds the frame's
+first byte and the word after it were complete in the DFB by edge E - 2. A data byte is in the DFB 3 edges after the
+edge that accepts it while the DFB has room. The symbol's tones then follow one a cycle while the DFB word that holds
+each tone's last data bit is complete in the DFB 3 edges before the tone is due on the link.
+
+A strobe that ends no symbol early (see `Early strobe`_) has its first tone on the link by edge E + 6, however late the
+previous symbol's last tone went onto the link, when ``tone_ready`` is high and those two words were complete in the
+DFB by edge E + 2. The limits are given as figures of the workload run.
 
 ==========================  ======  ================================================================================
 figure                      limit   definition
@@ -194,16 +201,21 @@ Underrun
 ~~~~~~~~
 
 A tone is sent only when the DFB word that holds its last data bit has been read. Until then the mapper waits with
-``tone_valid`` low and sets ``UNDERRUN``. The tone and the rest of the symbol then follow as the words complete, and no
-bit is skipped.
+``tone_valid`` low, and it sets ``UNDERRUN`` in each cycle of the wait in which the word that it must read next is not
+yet complete in the DFB, so the refill of the window after a strobe (see `Timing`_) sets nothing. The tone and the
+rest of the symbol then follow as the words complete, and no bit is skipped. The lane counts how far the next frame
+lies ahead of the encoded stream. Once that count reaches 2^32 - 1 bytes, which takes at least 2,097,152 strobes with
+frames of 2,048 bytes, the mapper waits until the lane is stopped.
 
 Early strobe
 ~~~~~~~~~~~~
 
-A strobe that arrives while the previous symbol still has unsent tones ends that symbol. A tone already on the link
-stays there until it is taken. The other unsent tones are dropped, the frame's unsent bytes are discarded, so that the
-next frame starts F bytes after the one cut short, and ``OVERRUN`` is set. The new symbol then starts as usual, with any
-swap due at that strobe. Its first tone may come later than usual while the window is refilled.
+A strobe sampled at edge E ends the previous symbol if one of its tones has not gone onto the link by edge E + 1. A
+tone on the link stays there until it is taken. The tones that have not gone onto it are dropped, the frame's unsent
+bytes are discarded, so that the next frame starts F bytes after the one cut short, and ``OVERRUN`` is set. The new
+symbol then starts as usual, with any swap due at that strobe. While the window is refilled its first tone comes
+later than usual, and it is on the link by edge E + 7 when ``tone_ready`` is high and the DFB word that holds the
+frame's first byte and the word after it were complete in the DFB by edge E + 3.
 
 A strobe that arrives while the lane is stopped only counts (see `Table swap`_).
 
@@ -356,7 +368,7 @@ bit  name            set when
 1    ``DTU_ERR``     a DTU byte broke the ``dtu_first`` rule
 2    ``UNDERRUN``    the mapper waited for bytes inside a symbol, set in every
                      cycle of the wait, so a clear during a wait does not end it
-3    ``OVERRUN``     a strobe ended a symbol that still had unsent tones
+3    ``OVERRUN``     a strobe dropped a tone of the previous symbol
 4    ``FRAME_ERR``   the last tone of a symbol whose tones offer fewer bits than
                      its frame left the mapper
 5    ``LOAD_ERR``    a tone of load 13 to 15 was sent
@@ -557,11 +569,12 @@ edge. A bridge access thus waits at most 1 ``core_clk`` cycle for the mapper. Th
 bridge requests a write, as on C0. The mapper keeps its table word in registers of its own from the cycle after its
 read, so bridge reads while the tone link stalls leave its tones unchanged.
 
-The reader of the DFB has the port whenever it reads, so it reads in the same cycles as on C0. Unlike C0, which writes
-each byte as soon as it is encoded, E0's writer assembles the encoded bytes into words and writes each word once, when
-its fourth byte is in, in a cycle without a read. A completed word that meets a read waits in the writer, which holds
+The reader of the DFB has the port whenever it reads, so it reads in the same cycles as on C0, and like C0's it
+makes no seventh read in a row after a restart. Unlike C0, which writes each byte as soon as it is encoded, E0's
+writer assembles the encoded bytes into words and writes each word once, when its fourth byte is in, in a cycle
+without a read. A completed word that meets a read waits in the writer, which holds
 two waiting words besides the word it assembles, and waiting words are written oldest first, one in each cycle without
-a read. The reader's longest run of reads is 7 consecutive cycles, after a restart (the refill of the window at a
+a read. The reader's longest run of reads is 6 consecutive cycles, after a restart (the refill of the window at a
 symbol's end or at a strobe that cuts a symbol short), and at most 2 words complete in that time, since the writer
 takes at most one byte a cycle. Bytes that the writer has not yet written are forwarded: for each read, the bytes of
 the read word that were encoded before the read's edge and are still in the writer are taken in the cycle after the

@@ -30,7 +30,12 @@ the bit pointer plus the bits taken, whose carry selects the window's advance. B
 frame size, so they are computed one stage ahead of the data. The 64-bit window is refilled from a four-word prefetch
 queue, which covers the DFB's read latency at 12 bits a cycle. Extraction is a barrel shift of the window, the tail
 term and the tone output register, which is also the port register. Refill stops at the frame's last word and resumes
-for the next frame once the symbol's last tone has left, re-reading the word that holds the next frame's first byte.
+for the next frame in the cycle in which the symbol's last tone leaves, re-reading the word that holds the next frame's
+first byte. The reads are held for one cycle while the mapper judges whether the writer has reached the next frame,
+and a word that finds the queue empty passes it, so the window's low word is loaded 4 cycles after the refill and its
+high word is taken from the queue's head a cycle later. A strobe that ends no symbol early therefore has its first
+tone in the output register by edge 6 (*Interface*, section Timing). The mapper's count of how far the next frame lies
+ahead of the writer is 32 bits wide and saturates, so that a long idle DTU link holds the reads rather than wraps.
 
 First tone
 ~~~~~~~~~~
@@ -476,7 +481,7 @@ Register-bank gates
 A bank that loads on an enable gets a clock gate of its own through the ``clock_gate`` wrapper, with ``scan_en`` on
 the test enable, and its registers lose their enable multiplexers. The gate's enable is the bank's old load
 condition, so every register loads in the same cycles as in A2 and keeps its name. A bank of fewer than about eight
-flops keeps its multiplexer. The patch adds 101 gates (117 with A2's 16), over 3,078 flops:
+flops keeps its multiplexer. The patch adds 105 gates (121 with A2's 16), over 3,206 flops:
 
 =====================  ===============================================  =====  ===============================
 unit                   banks                                            gates  enable
@@ -487,8 +492,9 @@ tables                 word-0 copies of both tables, low and high       4 a    a
                        halves                                           lane   the table not in use
 prefetch queue         each of the four entries; read word and count    5 a    a push to that entry; a read
                                                                         lane
-mapper                 window low; window high; refill start and step;  6 a    the window's refill; the
-                       frame start; frame bytes; last entry             lane   frame's start
+mapper                 window low; window high; refill start and step;  7 a    the window's refill; the
+                       frame start; frame bytes; last entry; lead       lane   frame's start; a refill or the
+                                                                               writer behind the frame
 RS encoder             parity register                                  1 a    ``!run | advance``: a byte
                                                                         lane   taken, a parity byte shifted
                                                                                out or the clear
@@ -506,7 +512,7 @@ or on the answer, since the exact load condition put a crossing on the gate's en
 registers with a reset and of ports, so that no gated clock is unknown after reset. The mapper's window enable comes
 from ``d_taken``, a register with a reset that takes table data, so it is known from reset on and follows the tables
 once they are written. Banks that load on nearly every edge keep the free clock: the tone output's skid, the
-queue's fetched word, the mapper's lead and end offsets, the status bits, the scrambler and fill states.
+queue's fetched word, the mapper's end offsets, the status bits, the scrambler and fill states.
 
 The RS parity register still clocks on 92,160 of 108,959 lane-clock edges of the workload (review row P1), and its
 gate is kept for about 0.2 mW.
@@ -784,8 +790,8 @@ in the next cycle. The wait therefore depends on how close two mapper reads can 
 - The mapper starts a symbol in the cycle after the strobe cycle, and fetches nothing in a start cycle. A start that
   finds the previous symbol ended and the window filled sends tone 0 at once and reads word 1 in the start cycle
   (T > 2). Its next read is at the fetch of entry 6, at least 4 cycles later. The previous symbol's last read was at
-  least 10 cycles earlier, since its last tone is sent at least 2 cycles after that read, the refill follows a cycle
-  later, and the window takes 7 cycles to fill again.
+  least 8 cycles earlier, since its last tone is sent at least 2 cycles after that read, the refill starts with that
+  tone, and the window takes 6 cycles to fill again.
 - A start that cuts a symbol short, or finds the window not yet filled, reads nothing in its start cycle. It fetches
   entry 2 and reads word 1 in the next cycle at the earliest, while the symbol it cut short may have read in the
   strobe cycle. These two reads are 2 cycles apart, the closest that the mapper's reads can be. Strobes in consecutive
@@ -808,39 +814,38 @@ Data-frame buffer
 
 The reader is C0's prefetch queue, and it has the port in every cycle in which it reads, so its reads are C0's. It
 has four entries and issues a read only while its entries and the reads in flight number fewer than four. A read's
-data reach the read register in the next cycle and the queue in the cycle after, and the head can be taken from the
-third cycle after the read.
+data reach the read register in the next cycle and the queue in the cycle after. While the queue is empty its head
+is the read register, so a word can be taken in the second cycle after its read.
 
 - At a restart (the refill of the window in cycle r) the queue empties. A read issued in cycle r is dropped by its
-  valid bit but still uses the port, and the reads are held in cycle r + 1. A run of reads therefore starts at
+  valid bit and never reaches the macro, and the reads are held in cycle r + 1. A run of reads therefore starts at
   r + 2 at the earliest, with nothing outstanding.
-- Reads in r + 2 to r + 5 fill the four places. The window is empty after the refill, so the mapper takes the first
-  two words in r + 5 and r + 6, which allow reads in r + 6 and r + 7.
+- The window is empty after the refill, so the mapper takes the first two words in r + 4 and r + 5, as they leave
+  the read register, and reads in r + 2 to r + 7 fill the four places.
 - After that a word is taken only when a tone crosses a word boundary. A tone takes at most 12 bits of a 32-bit
-  word, so no two consecutive tones both cross, and the first tone is sent in r + 6 at the earliest. At most one
-  crossing by r + 7 allows a third take in r + 7 and a read in r + 8. In r + 9 seven reads stand against three takes,
-  and the run ends.
-- Within a frame, with the queue full, each read follows a take and takes follow crossings, so the runs are shorter.
+  word, so no two consecutive tones both cross, and the first tone is sent in r + 5 at the earliest. At most one
+  crossing by r + 7 allows a third take in r + 6 and a seventh read in r + 8. The reader, C0's as well, makes no
+  seventh read in a row after a restart, so that read waits for r + 9. No tone needs that word before r + 18.
+- From then on each read follows a take and takes follow crossings, which no two consecutive tones make, so later
+  runs are at most 2 reads long. Within a frame, with the queue full, the runs are likewise short.
 
-The reader's longest run is therefore 7 consecutive reads, r + 2 to r + 8. A word completes in the cycle after its
+The reader's longest run is therefore 6 consecutive reads, r + 2 to r + 7. A word completes in the cycle after its
 fourth byte joins it, and at most one byte joins a cycle, so completions are at least 4 cycles apart, and at most 2
-fall in a run of 7 reads. The writer writes one word in each cycle without a read, oldest first. Cycle r + 1 has no
+fall in a run of 6 reads. The writer writes one word in each cycle without a read, oldest first. Cycle r + 1 has no
 read, so a word that waited before the run is written then. If a word completes in r + 1 it waits instead, and the
-next completes no earlier than r + 5, so at most 2 words wait at the end of a run, and r + 9 has no read. Two
+next completes no earlier than r + 5, so at most 2 words wait at the end of a run, and r + 8 has no read. Two
 waiting words, besides the word being assembled, are enough for a run that starts with at most one word waiting.
 
-Restarts that follow each other closely need more. While strobes cut symbols short every 8 cycles and the writer
-is ahead of the frames, a run can fill r + 2 to r + 8, and r + 8 is the next restart. Had the read dropped in the
-restart cycle used the port, only one cycle in 8 would be without a read while two words complete, and the waiting
-words would grow at each strobe. A first version of the patch did so, and with strobes 5 to 9 cycles apart after a
-backlog its waiting words overflowed and the tones differed from C0's in 56 to 307 cycles. The reader's read enable
-to the macro is therefore gated by the restart, so the dropped read never reaches the macro and cycles r and r + 1
-are both free at every restart, while the reader's own state sees the read as on C0. With restarts P cycles apart,
-P up to 8, at most 2 words complete between restarts against 2 free cycles, so the waiting words do not grow. For
-longer spacings the runs end as above and r + 9 is free. A sweep of strobe spacings from 3 to 20 cycles after a
-backlog, with frames of 22 to 45 bytes and loads of 4 to 12 bits, matched C0 in every cycle with at most 2 waiting
-words, and ``make e0-monitors`` finds no overflow in any locked or directed run. The bound is derived here for
-spacings up to 8 cycles and measured beyond; it is not proved for every stimulus.
+Restarts that follow each other closely need more, since a restart can end a run before its free cycle. The read
+dropped in the restart cycle never reaches the macro, so cycles r and r + 1 are free at every restart, and r + 8 is
+free when the next restart comes later. With restarts P cycles apart at most ceil(P / 4) words complete between
+them: 2 against 2 free cycles for P up to 8, and 3 against 3 free cycles (r, r + 1 and r + 8) for P from 9 to 12, so
+the waiting words do not grow. From P = 13 on, the reads after r + 8 follow crossings, and tones of 12 bits cross
+at most 3 times in 8 cycles, so at least 5 of every 8 later cycles are free. A sweep of strobe spacings from 3 to 20
+cycles after a backlog, with frames of 22 to 45 bytes and loads of 4 to 12 bits, and spacings of 8 to 13 cycles at
+each of the four frame start offsets, matched C0 in every cycle with at most 2 waiting words, and ``make
+e0-monitors`` finds no overflow in any locked or directed run. The bound is derived here and measured by those
+sweeps; it is not proved for every stimulus.
 
 C0's two-port DFB returns, for a read at an edge, the bytes written at earlier edges, and C0 writes each byte at the
 edge at which E0's byte joins the assembled word. In the cycle after a read, while ``DOUT`` goes into the read
