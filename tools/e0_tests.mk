@@ -109,7 +109,7 @@ e0-monitors-planted: e0-trees
 # Queue pushes of C0 and E0: the directed runs, the stop trials of tests/e0/e0_queue_tb.sv and the locked runs,
 # with the queue trace beside the port trace
 E0_QUEUE_HOME := $(E0_TESTS_HOME)/queue
-E0_QUEUE_DIRECTED := m1:e0_directed_tb m2:e0_directed_tb m2_strobes:e0_directed_tb m3:e0_directed_tb stops:e0_queue_tb
+E0_QUEUE_DIRECTED := m1:e0_directed_tb m2:e0_directed_tb m2_strobes:e0_directed_tb m2_offsets:e0_directed_tb m3:e0_directed_tb stops:e0_queue_tb
 E0_QUEUE_EXERCISED := stops
 E0_QUEUE_PLANTED := m2 stops
 E0_QUEUE_BENCHES := $(addprefix $(E0_TESTS_SOURCES)/,e0_directed_tb.sv e0_queue_tb.sv)
