@@ -61,12 +61,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=frame_two +seed=1",
-      "+test=idle_link +seed=1",
-      "+test=early_status +seed=1",
-      "+test=end_strobe +seed=1",
       "+test=backpressure +seed=1",
-      "+test=leftover +seed=1",
+      "+test=leftover,frame_two,idle_link,early_status,end_strobe +seed=1",
       "+test=swap +seed=1",
       "+test=ahb +seed=1",
       "+test=race +seed=1",
