@@ -20,10 +20,23 @@ release=build/release
 mkdir -p $release
 failures=()
 
+# Each sign-off run needs up to about 11 GB, so at most two run at once, each holding one of two slot locks; the
+# streams' builds and own checks go on beside them.
 signoff_config() {
-    local config=$1 out=$2
+    local config=$1 out=$2 slot
     shift 2
-    signoff run "$config" $mode "$@" --out "$out" 2>&1 | tee "$out.log"
+    while true; do
+        for slot in 1 2; do
+            exec {lock}>"$release/signoff_slot_$slot.lock"
+            if flock -n "$lock"; then
+                signoff run "$config" $mode "$@" --out "$out" 2>&1 | tee "$out.log"
+                exec {lock}>&-
+                break 2
+            fi
+            exec {lock}>&-
+        done
+        sleep 20
+    done
     if ! grep -q '^SIGNOFF PASS' "$out.log"; then
         failures+=("$config: $(grep -E '^SIGNOFF ' "$out.log" || echo 'no verdict')")
     fi
