@@ -17,7 +17,7 @@ if [ "${1:-}" = --record ]; then
 fi
 
 release=build/release
-mkdir -p $release
+mkdir -p $release build/signoff
 failures=()
 
 # Each sign-off run needs up to about 11 GB, so at most two run at once, each holding one of two slot locks; the
