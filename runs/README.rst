@@ -42,6 +42,8 @@ run  record                                     stage reached  WNS       TNS    
 34   E0: single-port memories                   sign-off       +1.091    0       +0.035  0         0      817,100
 35   E1 on E0: tail-fill stage                  sign-off       +1.091    0       +0.035  0         0      817,100
 36   Release 1.6 build                          sign-off       +0.393    0       +0.019  0         0      743,423
+37   Lane data-path faults, repair, review      bench          ..        ..      ..      ..        ..     ..
+38   Release 1.7 record build                   sign-off       +0.449    0       +0.018  0         0      755,933
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -55,6 +57,7 @@ D0's figures at its own period of 7.142 ns, and run 31 D1's (run 32 rebuilding a
 runs 27, 30 and 31), whose worst setup and hold are D0's, the fill paths
 being well clear of them. Run 30's overflow in parentheses is one gcell edge one track over the adjusted capacity
 after the repairs at global route, with free tracks. Run 34 gives E0's figures, whose global routes ended with no
-overflow, before and after the repairs. Run 2's figure is
+overflow, before and after the repairs. Run 38's figures are the worst of its ten configurations, D0's setup at
+7.142 ns and the base's hold, with C0's cell area. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
