@@ -87,8 +87,11 @@ On commit 6641cde's RTL; the benches of C0 and E0 with the new tests are sign-of
 =======================================  =========================================================================
 run                                      result
 =======================================  =========================================================================
-base bench, Verilator                    every run BENCH PASS, the four new tests alone and in the run of leftover
-``make c0-bench``, ``make e0-bench``     every locked run BENCH PASS in both simulators, before the new tests
+base bench, both simulators              the four new tests alone and in the run of leftover BENCH PASS, and every
+                                         other run in Verilator
+C0 and E0 benches                        every run BENCH PASS in both simulators before the new tests; with them,
+                                         all 11 runs of each in the four-state simulator (``make e0-compare``, commit
+                                         c33ac60) and in sign-off's Verilator runs (record 38)
 ``make e0-directed``                     m1, m2, m2_strobes, m2_offsets, m3: ports match C0's in every cycle
 ``make e0-directed-planted``             all six planted faults seen, ``run_uncapped`` first at cycle 15,560
 ``make e0-compare``                      11 of 11 runs match, 835,350 cycles compared
