@@ -371,7 +371,7 @@ bit  name            set when
 3    ``OVERRUN``     a strobe dropped a tone of the previous symbol
 4    ``FRAME_ERR``   the last tone of a symbol whose tones offer fewer bits than
                      its frame left the mapper
-5    ``LOAD_ERR``    a tone of load 13 to 15 was sent
+5    ``LOAD_ERR``    a tone of load 13 to 15 left the mapper
 6    ``SWAP_ERR``    a swap was refused
 7    ``SWAP_DONE``   a swap happened
 8    reserved        reads 0 in the base, ``SWAP_LATE`` in revision B1
