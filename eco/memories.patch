@@ -349,7 +349,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
      logic [11:0] write_pointer;
      logic [9:0]  release_pointer;
  
-@@ -151,6 +155,15 @@
+@@ -154,6 +158,15 @@
          .gated_clk   (lane_clk)
      );
  
@@ -365,7 +365,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
      // input side
      dtu_rx u_rx (
          .clk       (lane_clk),
-@@ -200,7 +213,7 @@
+@@ -203,7 +216,7 @@
      );
  
      dfb_writer u_writer (
@@ -374,7 +374,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .rst_n           (rst_n),
          .scan_en         (scan_en),
          .run             (run),
-@@ -212,11 +225,16 @@
+@@ -215,11 +228,16 @@
          .write_data      (dfb_write_data),
          .write_bytes     (dfb_write_bytes),
          .write_pointer   (write_pointer),
@@ -393,7 +393,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .write_enable (dfb_write_enable),
          .write_addr   (dfb_write_addr),
          .write_data   (dfb_write_data),
-@@ -265,6 +283,8 @@
+@@ -271,6 +289,8 @@
          .read_enable   (dfb_read_enable),
          .read_addr     (dfb_read_addr),
          .read_data     (dfb_read_data),
@@ -405,7 +405,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
 --- a/rtl/prefetch_queue.sv
 +++ b/rtl/prefetch_queue.sv
-@@ -13,6 +13,8 @@
+@@ -16,6 +16,8 @@
      output logic        read_enable,
      output logic [8:0]  read_addr,
      input  logic [31:0] read_data,
@@ -414,7 +414,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      input  logic        pop,
      output logic        head_valid,
      output logic [31:0] head,
-@@ -23,6 +25,8 @@
+@@ -26,6 +28,8 @@
      logic [9:0]       read_count;
      logic             issued;
      logic [31:0]      fetched;
@@ -423,7 +423,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      logic             fetched_valid;
      logic [3:0][31:0] entry;
      logic [1:0]       write_slot;
-@@ -54,17 +58,20 @@
+@@ -64,10 +68,13 @@
      assign outstanding = count + {2'd0, issued} + {2'd0, fetched_valid};
      assign room = outstanding < 3'd4;
  
@@ -438,7 +438,8 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
 +    assign read_enable = read_request & !restart;
      assign read_addr = read_word[8:0];
  
-     assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
+     // A wait counts only while a byte that the frame needs is missing. The strobe's frame end reaches the reader
+@@ -83,7 +90,7 @@
  
      clock_gate u_address_gate (
          .clk         (clk),
@@ -447,7 +448,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
          .test_enable (scan_en),
          .gated_clk   (address_clk)
      );
-@@ -99,14 +106,19 @@
+@@ -118,14 +125,19 @@
              issued <= 1'b0;
              fetched_valid <= 1'b0;
          end else begin
@@ -469,7 +470,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      assign take = pop & head_valid & !restart;
      assign take_entry = take & (count != 3'd0);
      assign push = fetched_valid & !(take & (count == 3'd0));
-@@ -143,7 +155,7 @@
+@@ -162,7 +174,7 @@
              if (!rst_n) begin
                  entry[k] <= '0;
              end else begin

@@ -279,7 +279,7 @@ diff -ruN a/rtl/dtu_enc.sv b/rtl/dtu_enc.sv
 diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
 --- a/rtl/dtu_lane.sv
 +++ b/rtl/dtu_lane.sv
-@@ -103,6 +103,7 @@
+@@ -106,6 +106,7 @@
      lane_regs u_regs (
          .clk          (clk),
          .rst_n        (rst_n),
@@ -287,7 +287,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .strobe       (strobe),
          .access_req   (access_req),
          .access_write (access_write),
-@@ -201,6 +202,7 @@
+@@ -204,6 +205,7 @@
      dfb_writer u_writer (
          .clk             (lane_clk),
          .rst_n           (rst_n),
@@ -295,7 +295,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .run             (run),
          .in_valid        (coded_valid),
          .in_data         (coded_data),
-@@ -251,6 +253,7 @@
+@@ -254,6 +256,7 @@
      prefetch_queue u_queue (
          .clk           (lane_clk),
          .rst_n         (rst_n),
@@ -303,7 +303,7 @@ diff -ruN a/rtl/dtu_lane.sv b/rtl/dtu_lane.sv
          .run           (run),
          .restart       (refill),
          .hold          (reads_held),
-@@ -271,6 +274,7 @@
+@@ -277,6 +280,7 @@
      tone_mapper u_mapper (
          .clk             (lane_clk),
          .rst_n           (rst_n),
@@ -531,18 +531,18 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      input  logic        run,
      input  logic        restart,
      input  logic        hold,
-@@ -38,6 +39,8 @@
-     logic             take;
-     logic             take_entry;
-     logic             run_capped;
+@@ -48,6 +49,8 @@
+     logic             wait_last;
+     logic             wait_beyond;
+     logic             missing;
 +    logic [3:0]       entry_clk;
 +    logic             address_clk;
  
      // words of the frame, known once the strobe has given its size
      assign last_word = bound_valid & (read_count == last_offset);
-@@ -59,7 +62,14 @@
- 
-     assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
+@@ -78,7 +81,14 @@
+     assign missing = (wait_last ? wait_distance[11] : word_distance[11]) | hold;
+     assign data_wait = run & !wait_beyond & missing & (outstanding == 3'd0);
  
 -    always_ff @(posedge clk or negedge rst_n) begin
 +    clock_gate u_address_gate (
@@ -556,7 +556,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
          if (!rst_n) begin
              read_word <= 10'd0;
              read_count <= 10'd0;
-@@ -69,7 +79,7 @@
+@@ -88,7 +98,7 @@
          end else if (restart) begin
              read_word <= start_word;
              read_count <= 10'd0;
@@ -565,7 +565,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
              read_word <= read_word + 10'd1;
              read_count <= read_count + 10'd1;
          end
-@@ -121,11 +131,20 @@
+@@ -140,11 +150,20 @@
          end
      end
  
@@ -726,7 +726,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
      input  logic        run,
      input  logic        sym_go,
      input  logic        select,
-@@ -135,6 +136,13 @@
+@@ -137,6 +138,13 @@
      logic        need_high;
      logic        consume;
      logic        low_free;
@@ -740,7 +740,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
  
      function automatic logic [3:0] used_load(logic [3:0] load);
          return (load > 4'd12) ? 4'd12 : load;
-@@ -252,17 +260,33 @@
+@@ -254,17 +262,33 @@
      end
  
      // window words move without regard to a refill, which clears only their valid bits
@@ -781,7 +781,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
          end
      end
  
-@@ -295,13 +319,10 @@
+@@ -297,13 +321,10 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              refilled <= 1'b0;
@@ -795,7 +795,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
              ahead <= 1'b0;
          end else if (!run) begin
              refilled <= 1'b0;
-@@ -309,7 +330,6 @@
+@@ -311,7 +332,6 @@
              writer_phase <= 1'b0;
              writer_moved <= 1'b0;
              window_left <= 1'b0;
@@ -803,7 +803,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
              ahead <= 1'b0;
          end else begin
              refilled <= refill;
-@@ -317,11 +337,6 @@
+@@ -319,11 +339,6 @@
              writer_phase <= write_pointer[0];
              writer_moved <= write_pointer[0] != writer_phase;
              window_left <= window_word != frame_start[11:2];
@@ -815,7 +815,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
              // a frame size is at least 1, so a lead that grows stays above zero
              if (refilled) begin
                  ahead <= ahead | behind_range;
-@@ -331,6 +346,41 @@
+@@ -333,6 +348,41 @@
          end
      end
  
@@ -857,7 +857,7 @@ diff -ruN a/rtl/tone_mapper.sv b/rtl/tone_mapper.sv
      // while the writer is behind the next frame the mapper holds nothing, so the writer is never stopped
      assign reads_held = refilled | ahead;
      assign release_pointer = ahead ? write_pointer[11:2] : window_word;
-@@ -339,26 +389,63 @@
+@@ -341,26 +391,63 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              busy <= 1'b0;

@@ -82,6 +82,9 @@ module dtu_lane (
     logic        bound_valid;
     logic [9:0]  last_offset;
     logic [11:0] frame_end;
+    logic        bound_pending;
+    logic [9:0]  offset_next;
+    logic [11:0] end_next;
     logic        head_valid;
     logic [31:0] head;
     logic        pop;
@@ -258,6 +261,9 @@ module dtu_lane (
         .bound_valid   (bound_valid),
         .last_offset   (last_offset),
         .frame_end     (frame_end),
+        .bound_pending (bound_pending),
+        .offset_next   (offset_next),
+        .end_next      (end_next),
         .write_pointer (write_pointer),
         .read_enable   (dfb_read_enable),
         .read_addr     (dfb_read_addr),
@@ -291,6 +297,9 @@ module dtu_lane (
         .bound_valid     (bound_valid),
         .last_offset     (last_offset),
         .frame_end       (frame_end),
+        .bound_pending   (bound_pending),
+        .offset_next     (offset_next),
+        .end_next        (end_next),
         .head_valid      (head_valid),
         .head            (head),
         .pop             (pop),

@@ -8,6 +8,9 @@ module prefetch_queue (
     input  logic        bound_valid,
     input  logic [9:0]  last_offset,
     input  logic [11:0] frame_end,
+    input  logic        bound_pending,
+    input  logic [9:0]  offset_next,
+    input  logic [11:0] end_next,
     input  logic [11:0] write_pointer,
     output logic        read_enable,
     output logic [8:0]  read_addr,
@@ -38,6 +41,13 @@ module prefetch_queue (
     logic             take;
     logic             take_entry;
     logic             run_capped;
+    logic             bound_known;
+    logic [9:0]       wait_offset;
+    logic [11:0]      wait_end;
+    logic [11:0]      wait_distance;
+    logic             wait_last;
+    logic             wait_beyond;
+    logic             missing;
 
     // words of the frame, known once the strobe has given its size
     assign last_word = bound_valid & (read_count == last_offset);
@@ -57,7 +67,16 @@ module prefetch_queue (
     assign read_enable = run & !beyond & room & available & !run_capped;
     assign read_addr = read_word[8:0];
 
-    assign data_wait = run & !beyond & !available & (outstanding == 3'd0);
+    // A wait counts only while a byte that the frame needs is missing. The strobe's frame end reaches the reader
+    // a cycle after the wait can start, so the wait takes it from the mapper in that cycle.
+    assign bound_known = bound_valid | bound_pending;
+    assign wait_offset = bound_valid ? last_offset : offset_next;
+    assign wait_end = bound_valid ? frame_end : end_next;
+    assign wait_last = bound_known & (read_count == wait_offset);
+    assign wait_beyond = bound_known & (read_count > wait_offset);
+    assign wait_distance = write_pointer + ~wait_end;
+    assign missing = (wait_last ? wait_distance[11] : word_distance[11]) | hold;
+    assign data_wait = run & !wait_beyond & missing & (outstanding == 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -21,6 +21,9 @@ module tone_mapper (
     output logic        bound_valid,
     output logic [9:0]  last_offset,
     output logic [11:0] frame_end,
+    output logic        bound_pending,
+    output logic [9:0]  offset_next,
+    output logic [11:0] end_next,
     input  logic        head_valid,
     input  logic [31:0] head,
     output logic        pop,
@@ -49,7 +52,6 @@ module tone_mapper (
     logic [11:0] frame_bytes;
     logic [11:0] next_start;
     logic        ended;
-    logic        bound_pending;
     logic        symbol_end;
     logic [10:0] last_entry;
     logic        refilled;
@@ -362,7 +364,11 @@ module tone_mapper (
         end
     end
 
-    // the frame's last byte is registered, so the queue learns it two cycles after the strobe
+    // The frame's last byte is registered, so the queue learns it two cycles after the strobe. In the cycle between,
+    // the queue judges a wait on the values about to be registered.
+    assign end_next = frame_start + frame_bytes - 12'd1;
+    assign offset_next = 10'(({10'd0, frame_start[1:0]} + frame_bytes - 12'd1) >> 2);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_end <= 12'd0;
@@ -370,8 +376,8 @@ module tone_mapper (
             bound_pending <= 1'b0;
             bound_valid <= 1'b0;
         end else begin
-            frame_end <= frame_start + frame_bytes - 12'd1;
-            last_offset <= 10'(({10'd0, frame_start[1:0]} + frame_bytes - 12'd1) >> 2);
+            frame_end <= end_next;
+            last_offset <= offset_next;
             bound_pending <= go & !go_end;
             if (!run | go | symbol_end) begin
                 bound_valid <= 1'b0;
