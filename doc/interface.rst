@@ -177,7 +177,8 @@ With ``tone_ready`` high, the first tone of a symbol is on the link at edge E + 
 strobe, when the previous symbol's last tone was on the link by edge E - 4 and the DFB word that holds the frame's
 first byte and the word after it were complete in the DFB by edge E - 2. A data byte is in the DFB 3 edges after the
 edge that accepts it while the DFB has room. The symbol's tones then follow one a cycle while the DFB word that holds
-each tone's last data bit is complete in the DFB 3 edges before the tone is due on the link.
+each tone's last data bit (for a tone without data bits, the frame's next bit, if any) and the word after it are
+complete in the DFB 3 edges before the tone is due on the link.
 
 A strobe that ends no symbol early (see `Early strobe`_) has its first tone on the link by edge E + 6, however late the
 previous symbol's last tone went onto the link, when ``tone_ready`` is high and those two words were complete in the
@@ -202,7 +203,8 @@ Underrun
 
 A tone is sent only when the DFB word that holds its last data bit has been read. Until then the mapper waits with
 ``tone_valid`` low, and it sets ``UNDERRUN`` in each cycle of the wait in which the word that it must read next is not
-yet complete in the DFB, so the refill of the window after a strobe (see `Timing`_) sets nothing. The tone and the
+yet complete in the DFB (for the last word of a frame, while a byte of the frame is missing), so the refill of the
+window after a strobe (see `Timing`_) sets nothing. The tone and the
 rest of the symbol then follow as the words complete, and no bit is skipped. The lane counts how far the next frame
 lies ahead of the encoded stream. Once that count reaches 2^32 - 1 bytes, which takes at least 2,097,152 strobes with
 frames of 2,048 bytes, the mapper waits until the lane is stopped.
