@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=1",
-      "+test=leftover,frame_two,idle_link,early_status,end_strobe +seed=1",
+      "+test=leftover,frame_two,idle_link,early_status,end_strobe,partial_word +seed=1",
       "+test=swap +seed=1",
       "+test=ahb +seed=1",
       "+test=race +seed=1",
