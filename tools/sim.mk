@@ -2,7 +2,7 @@
 
 SIM_DIR := build/tb
 BENCH_TOP := dtu_enc_tb
-BENCH_RUNS := workload frame_two idle_link early_status end_strobe backpressure leftover swap ahb race resets corners golden
+BENCH_RUNS := workload frame_two idle_link early_status end_strobe partial_word backpressure leftover swap ahb race resets corners golden
 BENCH_SEED := 1
 CORE_PERIOD_NS := 8.695
 
