@@ -44,6 +44,7 @@ run  record                                     stage reached  WNS       TNS    
 36   Release 1.6 build                          sign-off       +0.393    0       +0.019  0         0      743,423
 37   Lane data-path faults, repair, review      bench          ..        ..      ..      ..        ..     ..
 38   Release 1.7 record build                   sign-off       +0.449    0       +0.018  0         0      755,933
+39   UNDERRUN at a part-filled last word        bench          ..        ..      ..      ..        ..     ..
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
