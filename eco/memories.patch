@@ -423,7 +423,15 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      logic             fetched_valid;
      logic [3:0][31:0] entry;
      logic [1:0]       write_slot;
-@@ -64,10 +68,13 @@
+@@ -51,6 +55,7 @@
+     logic             missing;
+     logic [3:0]       entry_clk;
+     logic             address_clk;
++    logic             fetched_clk;
+ 
+     // words of the frame, known once the strobe has given its size
+     assign last_word = bound_valid & (read_count == last_offset);
+@@ -64,10 +69,13 @@
      assign outstanding = count + {2'd0, issued} + {2'd0, fetched_valid};
      assign room = outstanding < 3'd4;
  
@@ -439,7 +447,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      assign read_addr = read_word[8:0];
  
      // A wait counts only while a byte that the frame needs is missing. The strobe's frame end reaches the reader
-@@ -83,7 +90,7 @@
+@@ -83,7 +91,7 @@
  
      clock_gate u_address_gate (
          .clk         (clk),
@@ -448,7 +456,26 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
          .test_enable (scan_en),
          .gated_clk   (address_clk)
      );
-@@ -118,14 +125,19 @@
+@@ -104,8 +112,16 @@
+         end
+     end
+ 
+-    // read data registered with nothing in front
+-    always_ff @(posedge clk or negedge rst_n) begin
++    // Read data registered with nothing in front. The register loads only in the cycle after a read, since its word
++    // is used only while fetched_valid is high.
++    clock_gate u_fetched_gate (
++        .clk         (clk),
++        .enable      (issued),
++        .test_enable (scan_en),
++        .gated_clk   (fetched_clk)
++    );
++
++    always_ff @(posedge fetched_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             fetched <= 32'd0;
+         end else begin
+@@ -118,14 +134,19 @@
              issued <= 1'b0;
              fetched_valid <= 1'b0;
          end else begin
@@ -470,7 +497,7 @@ diff -ruN a/rtl/prefetch_queue.sv b/rtl/prefetch_queue.sv
      assign take = pop & head_valid & !restart;
      assign take_entry = take & (count != 3'd0);
      assign push = fetched_valid & !(take & (count == 3'd0));
-@@ -162,7 +174,7 @@
+@@ -162,7 +183,7 @@
              if (!rst_n) begin
                  entry[k] <= '0;
              end else begin
