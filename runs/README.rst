@@ -45,6 +45,7 @@ run  record                                     stage reached  WNS       TNS    
 37   Lane data-path faults, repair, review      bench          ..        ..      ..      ..        ..     ..
 38   Release 1.7 record build                   sign-off       +0.449    0       +0.018  0         0      755,933
 39   UNDERRUN at a part-filled last word        bench          ..        ..      ..      ..        ..     ..
+40   Release 1.8 record build                   sign-off       +0.379    0       +0.030  1         0      763,512
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -59,6 +60,8 @@ runs 27, 30 and 31), whose worst setup and hold are D0's, the fill paths
 being well clear of them. Run 30's overflow in parentheses is one gcell edge one track over the adjusted capacity
 after the repairs at global route, with free tracks. Run 34 gives E0's figures, whose global routes ended with no
 overflow, before and after the repairs. Run 38's figures are the worst of its ten configurations, D0's setup at
-7.142 ns and the base's hold, with C0's cell area. Run 2's figure is
+7.142 ns and the base's hold, with C0's cell area. Run 40's are the worst of its ten, D0's setup at 7.142 ns and
+D0's hold, with C0's cell area, and its overflow is C0's single gcell edge one track over after the repairs at global
+route, with detailed routing clean. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.
