@@ -10,9 +10,9 @@ Revisions
 
 A mask set is laid out from its own copy of the sources, and each later revision of it changes metal alone: its cells,
 their places, the pins and the outline are the mask set's, and every layer through Cont is the same. The revisions
-below are built from the sources of release 1.7, whose lanes follow *Interface* in the sections Packing, Underrun,
-Early strobe and Timing, and each gave SIGNOFF PASS in run 38. Layouts of earlier releases do not follow those
-sections.
+below are built from the sources of release 1.8, whose lanes follow *Interface* in the sections Packing, Underrun,
+Early strobe and Timing, and each gave SIGNOFF PASS in run 40. Layouts of earlier releases do not follow those
+sections, and those of release 1.7 set ``UNDERRUN`` at a strobe whose frame ends in a part-filled DFB word.
 
 ==========  ============  ==========================================  ========================  ==================
 revision    block         made from                                   views                     ``make`` target
@@ -125,7 +125,7 @@ feed points        421 VDD, 431 VSS      416 VDD, 431 VSS      416 VDD, 431 VSS 
 =================  ====================  ====================  ====================  ====================
 
 E0's die fits the chip's slot of at most 4,360,000 um2 (4,359,029 um2). The keep-outs and straps are those of the
-final DEFs of run 38, and the feed points those that ``scripts/power_sources.py`` gives on them, the lists in the
+final DEFs of run 40, and the feed points those that ``scripts/power_sources.py`` gives on them, the lists in the
 revisions' sign-off configurations.
 
 Power
@@ -200,17 +200,17 @@ its mask set's chains, since the spare flops that a stage connects stay in their
 Both modes hold ``scan_en`` by case analysis, so sign-off times nothing behind it. Its own check
 (``make scan-enable-timing``) lifts that case analysis, and nothing else, in the scan-shift constraints, and times
 ``scan_en`` with its 12 ns input delay at the scan enable of every scan flop and the test enable of every clock gate
-against both shift clocks. The figures below are from run 38, at the slow and fast corners.
+against both shift clocks. The figures below are from run 40, at the slow and fast corners.
 
 ========  ================  ============  ============  ===================  ======================
 mask set  chains on         chain on      shift cycles  pins timed (scan     ``scan_en`` may change
           ``core_clk``      ``ahb_hclk``                flops, clock gates)  after a rising edge
 ========  ================  ============  ============  ===================  ======================
-base      566 to 567 flops  108 flops     567           4,650 (4,638, 12)    0.829 to 34.282 ns
-A0        750 to 751 flops  112 flops     751           6,129 (6,113, 16)    0.041 to 37.338 ns
-C0        749 to 750 flops  112 flops     750           6,277 (6,111, 166)   0.812 to 37.798 ns
-D0        749 to 750 flops  113 flops     750           6,277 (6,111, 166)   1.079 to 37.523 ns
-E0        868 to 869 flops  112 flops     869           7,273 (7,063, 210)   1.200 to 38.050 ns
+base      566 to 567 flops  107 flops     567           4,650 (4,638, 12)    0.869 to 34.074 ns
+A0        750 to 751 flops  106 flops     751           6,129 (6,113, 16)    0.000 to 37.097 ns
+C0        750 to 751 flops  112 flops     751           6,279 (6,113, 166)   0.792 to 37.766 ns
+D0        749 to 750 flops  112 flops     750           6,277 (6,111, 166)   1.006 to 37.504 ns
+E0        868 to 869 flops  114 flops     869           7,277 (7,063, 214)   1.462 to 38.093 ns
 ========  ================  ============  ============  ===================  ======================
 
 The chains are those of the scan check on each final netlist, and the range is where the ranges at slow and fast
@@ -221,15 +221,15 @@ The base's worst slack at each corner and clock:
 =================  ==========  ================  ===============
 corner             clock       worst setup (ns)  worst hold (ns)
 =================  ==========  ================  ===============
-slow_1p08V_125C    core_clk    +20.661           +0.637
-slow_1p08V_125C    ahb_clk     +22.632           +2.123
-fast_1p32V_m40C    core_clk    +24.571           +0.225
-fast_1p32V_m40C    ahb_clk     +25.350           +0.875
+slow_1p08V_125C    core_clk    +20.457           +0.594
+slow_1p08V_125C    ahb_clk     +23.191           +1.863
+fast_1p32V_m40C    core_clk    +24.468           +0.206
+fast_1p32V_m40C    ahb_clk     +25.611           +0.771
 =================  ==========  ================  ===============
 
-With both clocks rising together at their ports, ``scan_en`` may therefore change on the base from 0.829 ns to
-34.282 ns after a rising edge. The tester changes it while both clocks are low and at least 5.8 ns before the next
-rising edge, which at 40 ns and a 50% duty cycle leaves a window from 20 ns to 34.2 ns, inside the range of every mask
+With both clocks rising together at their ports, ``scan_en`` may therefore change on the base from 0.869 ns to
+34.074 ns after a rising edge. The tester changes it while both clocks are low and at least 6 ns before the next
+rising edge, which at 40 ns and a 50% duty cycle leaves a window from 20 ns to 34.0 ns, inside the range of every mask
 set. The window holds for the shift period only, because ``scan_en`` is not timed against a functional clock. A
 capture pulse must therefore come at least one shift period after the last shift edge, and a launch from the last
 shift at 115 MHz is not supported.

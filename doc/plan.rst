@@ -887,8 +887,11 @@ The table's clock-to-output leaves its read little time at balanced clocks, so e
 the tree early, aimed at 0.3 + 0.1 ns at slow, and the clock report fails a table under 0.3 ns. The routed offsets are
 0.50 to 0.79 ns at slow and 0.20 to 0.33 ns at fast, and the table reads keep +1.080 ns. The DFBs' clocks are aimed 0.1
 ns early so that routing leaves them no later than their registers, and their reads keep +1.689 ns. The writer's two
-waiting words and forwarding capture are derived above. Power on the workload came to 23.897 mW against the goal of
-24.0 mW: the macros fall by 1.355 mW, and E0's added flops, clock buffers and gates take back almost all of it.
+waiting words and forwarding capture are derived above. E0's macros draw 1.355 mW less than C0's on the workload, and
+its added flops, clock buffers and gates take back almost all of it. E0 therefore gates the DFB read register
+(``fetched``), which C0 clocks on every edge: its word is used only while ``fetched_valid`` is high, in the cycle after
+a read, so the gate opens on ``issued`` alone. The 128 flops drew 0.355 mW on the free clock, and E0 came to 23.641 mW
+against the goal of 24.0 mW (run 40).
 
 Derived figures
 ~~~~~~~~~~~~~~~

@@ -3,8 +3,8 @@ Results
 
 Two blocks are built from one set of sources. ``dtu_enc`` has three lanes and nine SRAMs, and ``dtu_enc4`` is the
 four-lane derivative with twelve SRAMs (eight on E0 and E1). A mask set is synthesized and laid out from its own copy
-of the sources, and each later revision of it is a stage of metal alone. The figures below are those of release 1.7,
-from run 38 in *Runs* unless another run is named.
+of the sources, and each later revision of it is a stage of metal alone. The figures below are those of release 1.8,
+from run 40 in *Runs* unless another run is named.
 
 Revisions
 ---------
@@ -61,11 +61,13 @@ drawn.
 Releases
 --------
 
-Release 1.7 is the build of the layouts whose checksum records commit 0f6f491 holds, each built at 8 threads from the
-sources of commit 6641cde, in which every lane carries the repair of its data path (run 37). Run 38 signed off each
-configuration on those layouts with ``--record`` (``scripts/signoff.sh --record``) and the testbench of commit f5d3317,
-which changes the testbench alone, so that the four data-path tests run in one bench run. It also ran the own checks,
-the XORs and the rebuild comparisons. All ten configurations gave SIGNOFF PASS:
+Release 1.8 is the build of the layouts whose checksum records commits 4f1ebad and 7f00fcc hold, each built at 8
+threads: every mask set and metal stage from the sources of commit 122a7f8, in which the reader's data wait judges a
+frame's last word on the frame's end from the strobe's cycle on (run 39), and E0 and E1 again from those of commit
+ce3de3d, in which E0's DFB read register is gated. Run 40 signed off each configuration on those layouts with
+``--record`` (``scripts/signoff.sh --record``) and the testbench of commit 01641c7, which adds the bench run
+``partial_word``. It also ran the own checks, the XORs and the rebuild comparisons. All ten configurations gave
+SIGNOFF PASS:
 
 .. code-block:: text
 
@@ -81,10 +83,13 @@ the XORs and the rebuild comparisons. All ten configurations gave SIGNOFF PASS:
    SIGNOFF PASS dtu_enc4_e1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The lock check is not applicable because the clone holds no locked limits beside it (``signoff lock`` passes in the
-project), and the frozen check is not applicable on a mask set. The first sign-off runs of C0, E0 and E1 were ended by
-the machine's out-of-memory handler while four ran side by side, and these three verdicts come from a second run with
-``--record``. Three own checks fail (see Open items). A ``make signoff`` from a clean clone of release 1.7 was not run,
-nor were sign-off's ``--release`` bars, which compare with the rows of this release.
+project), and the frozen check is not applicable on a mask set. E0's first layout at commit 122a7f8 failed its power
+goal (24.047 mW), and E0's and E1's verdicts above are those of their second layouts. Own checks that fail are listed
+under Open items. A ``make signoff`` from a clean clone of release 1.8 was not run, nor were sign-off's ``--release``
+bars, which compare with the rows of this release.
+
+Release 1.7 was the record build of the layouts whose records commit 0f6f491 held, signed off with the testbench of
+commit f5d3317 (run 38). Its layouts set ``UNDERRUN`` at a strobe whose frame ends in a part-filled DFB word.
 
 Release 1.6 was the build of commit a1fe1f8 with E1's record rows added at commit aed582a (run 36). ``make signoff``
 from a clean clone gave SIGNOFF PASS on all fifteen revisions of that release, E1 after its rows were added, and
@@ -103,22 +108,22 @@ metal revision keeps its mask set's die and placed cells, and its synthesized ce
 revision  verdict  setup      hold       skew    IR drop  power     cells, synthesized  mutants
                                                                     and placed
 ========  =======  =========  =========  ======  =======  ========  ==================  =========
-base      PASS     +1.184 ns  +0.018 ns  45 ps   0.084%   30.89 mW  28,735, 37,188      90%, 100%
-B2        PASS     +1.184 ns  +0.018 ns  45 ps   0.084%   30.89 mW  28,895, 37,188      90%, 100%
-B3        PASS     +1.184 ns  +0.018 ns  45 ps   0.084%   30.94 mW  28,861, 37,188      100%, 100%
-A0        PASS     +1.305 ns  +0.078 ns  77 ps   0.101%   41.05 mW  38,320, 49,528      90%, 100%
-C0        PASS     +0.902 ns  +0.039 ns  135 ps  0.057%   23.46 mW  32,430, 43,686      90%, 100%
-C1        PASS     +0.902 ns  +0.039 ns  135 ps  0.057%   23.55 mW  32,406, 43,686      93%, 100%
-D0        PASS     +0.449 ns  +0.033 ns  170 ps  0.100%   27.98 mW  33,411, 45,179      90%, 100%
-D1        PASS     +0.449 ns  +0.033 ns  170 ps  0.100%   28.07 mW  33,400, 45,179      93%, 100%
-E0        PASS     +0.826 ns  +0.062 ns  194 ps  0.044%   23.86 mW  34,991, 45,896      87%, 100%
-E1        PASS     +0.826 ns  +0.062 ns  194 ps  0.044%   23.94 mW  36,039, 45,896      90%, 100%
+base      PASS     +1.071 ns  +0.066 ns  71 ps   0.066%   30.88 mW  29,052, 38,261      90%, 100%
+B2        PASS     +1.071 ns  +0.066 ns  71 ps   0.066%   30.88 mW  29,127, 38,261      90%, 100%
+B3        PASS     +1.071 ns  +0.066 ns  71 ps   0.066%   30.93 mW  29,111, 38,261      100%, 100%
+A0        PASS     +1.432 ns  +0.067 ns  126 ps  0.073%   41.24 mW  38,584, 49,614      87%, 100%
+C0        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.92 mW  32,799, 44,621      90%, 100%
+C1        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.99 mW  32,894, 44,621      93%, 100%
+D0        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.47 mW  33,862, 45,303      90%, 100%
+D1        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.56 mW  33,021, 45,303      93%, 100%
+E0        PASS     +0.756 ns  +0.055 ns  147 ps  0.044%   23.64 mW  36,393, 46,800      87%, 100%
+E1        PASS     +0.756 ns  +0.055 ns  147 ps  0.044%   23.72 mW  35,345, 46,800      90%, 100%
 ========  =======  =========  =========  ======  =======  ========  ==================  =========
 
 Every configuration gave the workload's figures 2,049, 2 and 0 (symbol cycles, first tone cycles and underruns),
 coverage of 100% of lines and 99.4% to 99.5% of branches, no DRC violation and a clean LVS. Every control mutant was
-killed. D0's and D1's figures are at their period of 7.142 ns. The skew is that of the port registers in functional
-mode.
+killed. D0's and D1's figures are at their period of 7.142 ns. The skew is sign-off's port skew, the largest spread of
+the port registers' clock arrivals in any mode and corner.
 
 ========  =====================  ===========  ==================
 mask set  die (um)               area (um2)   limit (um2)
@@ -130,8 +135,8 @@ D0        1,781.28 x 2,850.12    5,076,862    5,170,000
 E0        1,649.76 x 2,642.22    4,359,029    4,360,000
 ========  =====================  ===========  ==================
 
-The static IR drop is 1.003 mV on the base and B2, 1.004 mV on B3, 1.210 mV on A0, 0.686 mV on C0 and C1, 1.196 mV on
-D0 and D1, and 0.526 mV on E0 and E1.
+The static IR drop is 0.793 mV on the base, B2 and B3, 0.874 mV on A0, 1.365 mV on C0 and C1, 0.705 mV on D0 and D1,
+and 0.525 mV on E0 and 0.533 mV on E1.
 
 Power
 -----
@@ -142,20 +147,23 @@ with ``make power-breakdown``. D0's workload runs with the core clock at 7.142 n
 ===================  ======  ======  ======
 kind, mW             C0      D0      E0
 ===================  ======  ======  ======
-flops                8.380   9.811   9.051
-clock buffers        3.562   4.543   4.249
+flops                8.324   9.873   8.842
+clock buffers        3.911   5.012   4.387
 macros               8.100   9.255   6.745
-combinational cells  3.037   3.884   3.293
-spare cells          0.029   0.031   0.026
-spare clock gates    0.076   0.092   0.077
-clock gates          0.215   0.254   0.309
-hold buffers         0.063   0.113   0.112
-total                23.462  27.982  23.862
+combinational cells  3.188   3.875   3.154
+spare cells          0.030   0.034   0.027
+spare clock gates    0.077   0.093   0.076
+clock gates          0.212   0.255   0.317
+hold buffers         0.081   0.072   0.093
+total                23.923  28.469  23.641
 ===================  ======  ======  ======
 
-C0 holds 418 hold buffers, D0 482 and E0 758. C0 draws 23.46 mW on the workload and E0 23.86 mW, within their goals of
-36.0 mW and 24.0 mW, and D0 27.98 mW at 7.142 ns, within 36.0 mW. The base draws 30.89 mW and A0 41.05 mW, with no
-goal. C0's power fell from 23.889 mW in release 1.6 to 23.462 mW, and E0's rose from 23.757 mW to 23.862 mW.
+C0 holds 520 hold buffers, D0 375 and E0 925. C0 draws 23.92 mW on the workload and E0 23.64 mW, within their goals of
+36.0 mW and 24.0 mW, and D0 28.47 mW at 7.142 ns, within 36.0 mW. The base draws 30.88 mW and A0 41.24 mW, with no
+goal. Against release 1.7, C0 rose by 0.461 mW and D0 by 0.487 mW, most of it in the clock buffers (C0 3.562 to 3.911
+mW), since each new layout builds its own tree. E0's first layout of this release drew 24.047 mW, 0.201 mW of the rise
+in its clock buffers, and E0's DFB read register, whose word is used only in the cycle after a read, is now gated: its
+flops fell from 9.088 to 8.842 mW (run 40).
 
 Timing by path group
 --------------------
@@ -166,27 +174,27 @@ is recovery and removal at the reset pins, and ``path delay`` the bridge's cross
 =====  ===============  ============  ==========  =========  ==========  ==========
 mode   corner           path group    base setup  base hold  A0 setup    A0 hold
 =====  ===============  ============  ==========  =========  ==========  ==========
-func   slow_1p08V_125C  asynchronous  +2.880      +0.591     +4.660      +1.052
-func   slow_1p08V_125C  path delay    +1.453      no paths   +1.910      no paths
-func   slow_1p08V_125C  ahb_clk       +7.286      +0.416     +6.683      +0.433
-func   slow_1p08V_125C  core_clk      +1.184      +0.195     +1.304      +0.228
-func   typ_1p20V_25C    asynchronous  +5.021      +0.329     +6.107      +0.638
-func   typ_1p20V_25C    path delay    +2.724      no paths   +2.978      no paths
-func   typ_1p20V_25C    ahb_clk       +8.123      +0.234     +7.838      +0.254
-func   typ_1p20V_25C    core_clk      +2.813      +0.093     +2.873      +0.138
-func   fast_1p32V_m40C  asynchronous  +6.267      +0.188     +6.940      +0.410
-func   fast_1p32V_m40C  path delay    +3.429      no paths   +3.574      no paths
-func   fast_1p32V_m40C  ahb_clk       +8.613      +0.135     +8.442      +0.148
-func   fast_1p32V_m40C  core_clk      +3.292      +0.018     +3.321      +0.078
-shift  slow_1p08V_125C  path delay    +2.775      no paths   +3.056      no paths
-shift  slow_1p08V_125C  ahb_clk       +25.286     +0.416     +24.683     +0.433
-shift  slow_1p08V_125C  core_clk      +25.235     +0.195     +25.385     +0.228
-shift  typ_1p20V_25C    path delay    +5.185      no paths   +5.421      no paths
-shift  typ_1p20V_25C    ahb_clk       +26.123     +0.234     +25.837     +0.254
-shift  typ_1p20V_25C    core_clk      +26.078     +0.093     +26.138     +0.138
-shift  fast_1p32V_m40C  path delay    +6.533      no paths   +6.720      no paths
-shift  fast_1p32V_m40C  ahb_clk       +26.613     +0.135     +26.442     +0.148
-shift  fast_1p32V_m40C  core_clk      +26.557     +0.018     +26.587     +0.078
+func   slow_1p08V_125C  asynchronous  +2.631      +0.580     +5.254      +0.805
+func   slow_1p08V_125C  path delay    +1.325      no paths   +1.677      no paths
+func   slow_1p08V_125C  ahb_clk       +7.261      +0.430     +7.306      +0.440
+func   slow_1p08V_125C  core_clk      +1.071      +0.180     +1.432      +0.203
+func   typ_1p20V_25C    asynchronous  +4.874      +0.330     +6.344      +0.481
+func   typ_1p20V_25C    path delay    +2.612      no paths   +2.824      no paths
+func   typ_1p20V_25C    ahb_clk       +8.147      +0.254     +8.115      +0.259
+func   typ_1p20V_25C    core_clk      +2.817      +0.111     +2.503      +0.130
+func   fast_1p32V_m40C  asynchronous  +6.141      +0.200     +6.966      +0.304
+func   fast_1p32V_m40C  path delay    +3.320      no paths   +3.464      no paths
+func   fast_1p32V_m40C  ahb_clk       +8.623      +0.149     +8.549      +0.152
+func   fast_1p32V_m40C  core_clk      +3.282      +0.066     +3.087      +0.067
+shift  slow_1p08V_125C  path delay    +4.630      no paths   +3.111      no paths
+shift  slow_1p08V_125C  ahb_clk       +25.261     +0.430     +25.306     +0.440
+shift  slow_1p08V_125C  core_clk      +25.239     +0.180     +24.767     +0.203
+shift  typ_1p20V_25C    path delay    +6.273      no paths   +5.452      no paths
+shift  typ_1p20V_25C    ahb_clk       +26.147     +0.254     +26.115     +0.259
+shift  typ_1p20V_25C    core_clk      +26.082     +0.111     +25.768     +0.130
+shift  fast_1p32V_m40C  path delay    +7.182      no paths   +6.763      no paths
+shift  fast_1p32V_m40C  ahb_clk       +26.623     +0.149     +26.549     +0.152
+shift  fast_1p32V_m40C  core_clk      +26.547     +0.066     +26.352     +0.067
 =====  ===============  ============  ==========  =========  ==========  ==========
 
 On both blocks the worst setup group is ``core_clk`` at slow and the worst hold group ``core_clk`` at fast.
@@ -194,30 +202,30 @@ On both blocks the worst setup group is ``core_clk`` at slow and the worst hold 
 Layout
 ------
 
-These figures come from the own checks of run 38 and the router's logs on the base's and A0's final layouts. B2 and B3
+These figures come from the own checks of run 40 and the router's logs on the base's and A0's final layouts. B2 and B3
 add, move and remove no cell, so they keep the base's trees, chains and spare clusters.
 
 ====================================  ===================================  ======================================
 figure                                base                                 A0
 ====================================  ===================================  ======================================
-utilization                           52.5% planned, 54.4% placed          52.3% planned, 54.3% placed
+utilization                           52.6% planned, 54.7% placed          52.4% planned, 54.3% placed
 keep-out                              empty, blocked on every layer        empty, blocked on every layer
-static IR drop                        0.084% (1.003 mV)                    0.101% (1.210 mV)
-scan chains, 8 on ``core_clk`` and 1  566 to 567 flops, 108                750 to 751 flops, 112
+static IR drop                        0.066% (0.793 mV)                    0.073% (0.874 mV)
+scan chains, 8 on ``core_clk`` and 1  566 to 567 flops, 107                750 to 751 flops, 106
 on ``ahb_clk``
-spares                                5.86% of cell area, a cluster in     5.64% of cell area, a cluster in every
+spares                                5.77% of cell area, a cluster in     5.63% of cell area, a cluster in every
                                       every one of 269 squares             one of 339 squares, 7 more too narrow
-global routing                        no overflow                          4 gcell edges over capacity (3 on
-                                                                           Metal3, 1 on Metal5)
-core reset tree at slow               depth 3 to 18, slew 0.430 ns,        depth 5 to 10, slew 0.216 ns,
-                                      recovery +3.025 ns                   recovery +4.889 ns
-``scan_en`` tree at slow              depth 3 to 17, slew 0.656 ns         depth 8 to 10, slew 0.213 ns
-memory clock pins, slow               1.519 to 1.612 ns, output registers  1.175 to 1.485 ns, output registers
-                                      from 1.605 ns                        from 1.716 ns
+global routing                        1 gcell edge 1 track over capacity   2 gcell edges 1 track over capacity
+core reset tree at slow               depth 8 to 26, slew 0.381 ns,        depth 5 to 8, slew 0.207 ns,
+                                      recovery +2.792 ns                   recovery +5.547 ns
+``scan_en`` tree at slow              depth 1 to 19, slew 0.532 ns         depth 8 to 10, slew 0.204 ns
+memory clock pins, slow               1.564 to 1.655 ns, output registers  0.932 to 1.583 ns, output registers
+                                      from 1.600 ns                        from 1.773 ns
 ====================================  ===================================  ======================================
 
-The planned utilization and the global routing are those of the layouts' logs. The placed utilization is that of the
-floorplan check, over the core less the keep-out.
+The planned utilization and the global routing are those of the layouts' logs, the overflow being that after the
+repairs at global route, with detailed routing clean. The placed utilization is that of the floorplan check, cells and
+macros over the core less the keep-out, which fails its band of 52 +- 2.5% on the base (Open items).
 
 Cell growth
 -----------
@@ -229,23 +237,23 @@ leaving out fill cells and macros.
 class                                                              base       A0
 =================================================================  =========  ========
 spares                                                             2,272      2,928
-timing and electrical repair (load_slew, rebuffer, fanout, remap,  4,527      4,929
+timing and electrical repair (load_slew, rebuffer, fanout, remap,  5,414      4,910
 max_cap)
-tie cells of flops without a reset and of the kept cells           1,547      2,066
-clock tree buffers                                                 937        1,302
-memory clock and clock-gate enable buffers                         none       8
-reset and scan-enable trees, scan-out buffers                      632        1,913
-port buffers                                                       235        277
-hold buffers                                                       174        327
-antenna diodes                                                     32         72
-ECO-stage buffers                                                  1          none
-removed from the synthesized netlist (buffers, logic, inverters)   -1,904     -2,614
-growth                                                             8,453      11,208
+tie cells of flops without a reset and of the kept cells           1,549      2,063
+clock tree buffers                                                 925        1,184
+memory clock and clock-gate enable buffers                         none       4
+reset and scan-enable trees, scan-out buffers                      541        1,915
+port buffers                                                       235        275
+hold buffers                                                       218        292
+antenna diodes                                                     36         75
+ECO-stage buffers                                                  3          1
+removed from the synthesized netlist (buffers, logic, inverters)   -1,984     -2,617
+growth                                                             9,209      11,030
 =================================================================  =========  ========
 
 On the base the trees' row holds the ``scan_en`` buffers and the scan-out buffers alone. The base's synthesized netlist
-has 28,735 cells and its final DEF 37,188 (29.4% more), leaving out 9 macros and the fill cells, and A0's 38,320 and
-49,528 (29.2% more), leaving out 12 macros.
+has 29,052 cells and its final DEF 38,261 (31.7% more), leaving out 9 macros and the fill cells, and A0's 38,584 and
+49,614 (28.6% more), leaving out 12 macros.
 
 Metal stages
 ------------
@@ -264,8 +272,8 @@ stage       spares used       nets      XOR below Metal1     netlist against  ne
 B1 stage 1  9 gates, 3 flops  30        not run              not run          not run
 B2          2 gates, 1 flop   6         B1 stage 1           exit 0           exit 1, not proved
 B3          none              10        B2, base             exit 0           exit 2, not proved
-C1          none              13        C0                   exit 0           exit 2, not proved
-D1          none              14        D0                   exit 0           exit 2, not proved
+C1          none              12        C0                   exit 0           exit 2, not proved
+D1          none              12        D0                   exit 0           exit 2, not proved
 E1          none              13        E0                   exit 0           not run
 ==========  ================  ========  ===================  ===============  ====================
 
@@ -281,14 +289,14 @@ extraction.
 ======  ====================  =====================  ====================
 layout  source                setup at slow (ns)     hold at fast (ns)
 ======  ====================  =====================  ====================
-base    what-if               +5.326                 +0.510
-A0      what-if               +5.519                 +0.541
-D0      what-if               +3.816                 +0.572
-E0      what-if               +4.847                 +0.688
-B3      stage report          +5.598 to +6.210       +0.604 to +0.771
-C1      stage report          +5.297 to +6.027       +0.630 to +0.874
-D1      stage report          +3.982 to +4.365       +0.696 to +0.823
-E1      stage report          +5.089 to +5.581       +0.727 to +0.995
+base    what-if               +4.916                 +0.523
+A0      what-if               +5.069                 +0.515
+D0      what-if               +3.541                 +0.605
+E0      what-if               +4.333                 +0.735
+B3      stage report          +5.515 to +5.828       +0.712 to +0.902
+C1      stage report          +5.538 to +5.984       +0.560 to +0.729
+D1      stage report          +3.956 to +4.438       +0.696 to +0.748
+E1      stage report          +4.977 to +5.485       +0.758 to +0.940
 ======  ====================  =====================  ====================
 
 A fill stage's netlist against the copy without the fill ends with exit 2 (no answer), which shows nothing either
@@ -303,11 +311,11 @@ bench, at none in sign-off's bench.
 
 ``make crosstalk-report`` reruns the router's crosstalk check on a routed layout's extracted parasitics.
 
-It flags no reset-tree net on the extracted final layouts of the base, B2, B3, A0, C0, C1, D0 and D1. With the
-couplings taken ten times it flags 114 nets on the base and 113 on B2 and B3 (worst 0.77 of the supply), 157 on A0
-(worst 0.79), 63 on C0 and C1 (worst ``reset_tree_0_12_net`` at 0.76) and 59 on D0 and D1 (worst 0.76). On E0 and E1
-it fails on the core reset root net, which is flagged with the couplings taken at zero, as on release 1.6's layout
-(run 34).
+It flags no reset-tree net on the extracted final layouts of the base, B2, B3, A0, C0, C1, D0 and D1 (run 40). With
+the couplings taken ten times it flags 124 nets on the base, B2 and B3 (worst 0.77 of the supply), 142 on A0 (worst
+0.79), 51 on C0 and C1 (worst ``reset_tree_0_745_net`` at 0.77) and 59 on D0 and D1 (worst 0.75). On E0 it fails on
+the core reset root net, which is flagged with the couplings taken at zero, as on the layouts of releases 1.6 and
+1.7 (runs 34 and 38).
 
 CI
 --
@@ -327,22 +335,29 @@ CI (``.ci/run``, which calls ``make ci``, ``scripts/ci.sh``) runs these steps:
   C0's, and E0's DTU and tone ports against C0's in every cycle of the workload.
 
 CI passed 34 of 34 steps of release 1.6's list in 18 minutes 52 seconds in a fresh clone of commit c265350 (run 36).
-On release 1.7's sources (commit c33ac60), ``.ci/run`` in a fresh clone with an empty ``HOME`` passed all 31 steps
-of the present list in 22 minutes 27 seconds, beside E0's sign-off run (run 38).
+On release 1.8's sources (commit 7f00fcc), ``.ci/run`` in a fresh clone with an empty ``HOME`` passed all 31 steps
+of the present list in 37 minutes 15 seconds, beside two sign-off runs (run 40).
 
 Closed items
 ------------
 
-- Sign-off with ``--record`` on release 1.7's layouts (run 38): SIGNOFF PASS on all ten configurations, 28 checks
+- Sign-off with ``--record`` on release 1.8's layouts (run 40): SIGNOFF PASS on all ten configurations, 28 checks
   passed on each mask set and 29 on each metal revision, its frozen check among them. Every XOR below Metal1 was
   empty, and every rebuilt start equalled its record. ``signoff lock`` had no lock to compare with in the clone and
   passes in the project.
+- ``UNDERRUN`` at a strobe that starts a symbol without a refill while every byte of its frame is in the DFB and the
+  frame's last word is part-filled (run 39). The bench run ``partial_word`` fails on release 1.7's RTL in both
+  simulators, and on C0's and E0's copies, and passes on the changed RTL. It runs in the bench's leftover run.
+- E0's power (run 40): 23.641 mW on the workload against its goal of 24.0 mW, with the DFB read register gated, after
+  a first layout at 24.047 mW.
 - The lane's data path (run 37): the four faults of *Interface*, sections Packing, Underrun, Early strobe and Timing,
-  each shown by a bench test that fails on release 1.6's RTL in both simulators and passes on the repaired RTL. The
-  tests run one after another in the bench's leftover run, since sign-off takes at most twelve runs. In the project at
-  commit c33ac60, E0's ports match C0's in 11 of 11 locked runs (1,027,984 cycles) and in every cycle of the five
-  directed runs, m2_offsets among them, its queue's words equal C0's in 17 of 17 runs, and the directed runs see all
-  six planted faults.
+  each shown by a bench test that fails on release 1.6's RTL in both simulators and passes on the repaired RTL. In the
+  record build of run 40, E0's ports match C0's in 11 of 11 locked runs (1,034,370 cycles) and in every cycle of the
+  five directed runs, m2_offsets among them, and the monitors give a longest read run of 6, at most 2 waiting words
+  and at most 1 added bridge wait.
+- *Interface*, status table: ``LOAD_ERR`` is set when a tone of load 13 to 15 leaves the mapper, as the text above the
+  table says. The swap-late patch is the specification's copy with that row as context, and every patch applies with
+  no fuzz.
 - The reset-order fix (runs 17, 18 and 21). *Interface*, section Reset order, states the rule, the response and wait
   of a transfer in each early cycle after the AHB reset, and why no reset order leaves a request after ERROR. The
   release-order sweep fails at 41 of 121 offsets without the fix on both blocks and passes with it in Verilator and
@@ -357,35 +372,36 @@ Closed items
   where its count differs from the stage reports. It failed on a DEF with one more spare wired.
 - Seed 4's survivors 10, 12 and 106 proved equal to the unmutated RTL at their modules' ports on the base and on B2
   (run 22, ``make mutant-proofs``), on the RTL before the lane repair.
-- The base (run 38): setup +1.184 ns at slow and hold +0.018 ns at fast, the workload's figures 2,049, 2 and 0, and
-  every own check that its stream runs: floorplan (54.4% placed, keep-out empty and blocked), scan check (no spare
-  used, spares 5.86% of cell area with a cluster in every one of 269 squares), fill what-if, scan shift through all 9
-  chains, four-state reset on the netlist and the RTL from three seeds, clock report, ``scan_en`` timing, reset-tree
-  report and crosstalk check.
-- D0 (run 38): SIGNOFF PASS at 7.142 ns, setup +0.449 ns and hold +0.033 ns, 27.982 mW on the workload, the workload's
-  figures 2,049, 2 and 0, its final netlist proved equal to its copy, each memory clocked early at slow by 0.694
-  to 0.773 ns (DFBs) and 0.476 to 0.727 ns (tables) against the least of 0.6 and 0.45 ns, a fill what-if of at least
-  +3.816 ns of setup at slow, +0.572 ns of hold at fast and +1.461 ns of hold at slow, and no reset-tree net flagged
-  for crosstalk. Its clock report fails (Open items).
-- C0's and E0's own checks on their final layouts (run 38): the final netlists proved equal to their copies, scan
-  shift, clock report, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep (the AHB reset 4), and every AHB
-  register within 56.7 um (C0) and 62.0 um (E0) of a spare flop on ``ahb_clk``, against 150 um. E0's fill what-if
-  keeps at least +4.847 ns of setup at slow, +0.688 ns of hold at fast and +1.765 ns of hold at slow. C0's copy is
-  proved equal to A2's, and the abstracts of C0, D0 and E0 keep A0's pins, sides and order. E0's crosstalk check fails
-  (Open items).
-- A0 (run 38): every own check that its stream runs passes, with the figures of section Layout, a fill what-if of at
-  least +5.519 ns of setup at slow and +0.541 ns of hold at fast, and scan shift through all 9 chains.
-- The metal revisions (run 38): B2, B3, C1, D1 and E1 pass their own checks, except D1's clock report and E1's
-  crosstalk check, which fail as on D0 and E0. Only B1 stage 1 and B2 use spares (11 gates and 4 flops on the base).
+- The base (run 40): setup +1.071 ns at slow and hold +0.066 ns at fast, the workload's figures 2,049, 2 and 0, and
+  the own checks that its stream runs other than the floorplan check (Open items): scan check (no spare used, spares
+  5.77% of cell area with a cluster in every one of 269 squares), fill what-if, scan shift through all 9 chains,
+  four-state reset on the netlist and the RTL from three seeds, clock report, ``scan_en`` timing, reset-tree report and
+  crosstalk check.
+- D0 (run 40): SIGNOFF PASS at 7.142 ns, setup +0.379 ns and hold +0.030 ns, 28.469 mW on the workload, the workload's
+  figures 2,049, 2 and 0, its final netlist proved equal to its copy, a fill what-if of at least +3.541 ns of setup at
+  slow, +0.605 ns of hold at fast and +1.561 ns of hold at slow, and no reset-tree net flagged for crosstalk. Its
+  clock report fails (Open items).
+- C0's and E0's own checks on their final layouts (run 40): the final netlists proved equal to their copies, scan
+  shift, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every AHB register within 56.7 um (C0) and
+  63.9 um (E0) of a spare flop on ``ahb_clk``, against 150 um. C0's clock report passes. E0's fill what-if keeps at
+  least +4.333 ns of setup at slow, +0.735 ns of hold at fast and +1.901 ns of hold at slow. C0's copy is proved equal
+  to A2's, and the abstracts of C0, D0 and E0 keep A0's pins, sides and order. E0's floorplan check, clock report and
+  crosstalk check fail (Open items).
+- A0 (run 40): every own check that its stream runs passes, with the figures of section Layout, a fill what-if of at
+  least +5.069 ns of setup at slow and +0.515 ns of hold at fast, and scan shift through all 9 chains.
+- The metal revisions (run 40): B2, B3, C1, D1 and E1 pass their own checks, except the floorplan check of B2, B3 and
+  E1, C1's fill-path bound, D1's clock report and E1's clock report and crosstalk check, which fail as on their mask
+  sets (Open items). Only B1 stage 1 and B2 use spares.
 
 Open items
 ----------
 
 - B3, C1, D1 and E1 are held until the tail-fill amendment is approved. The netlists of B3, C1 and D1 against the
-  copies without the fill end with exit 2, and E1's was not compared in run 38, so the fill is shown by simulation.
+  copies without the fill end with exit 2, and E1's was not compared in run 40, so the fill is shown by simulation.
   ``make c1-fill-sim`` and ``make e1-fill-sim`` passed and ``make d1-fill-sim`` failed on release 1.6's layouts (run
   35), where the four-state simulator's random draws at 7.142 ns bring lane 0's stop after its symbol has ended, on
-  D1's RTL too. Run 38 did not run the fill simulations.
+  D1's RTL too. In run 40 ``make c1-fill-sim`` and ``make e1-fill-sim`` passed again on the new layouts, and ``make
+  d1-fill-sim`` failed again the same way (``bench: lane 0 finished its symbol before the stop``).
 - Erratum of the base and A0. A transfer sampled at the first ``ahb_hclk`` edge after ``ahb_hresetn`` rises can be
   answered ERROR and still be performed, when ``core_rst_n`` rises from 14 ns before to 30 ns after ``ahb_hresetn``
   (run 17). *Integration* gives the workaround, and these mask sets keep the fault.
@@ -425,21 +441,30 @@ Open items
   per-instance power (run 29), so it compares stages only.
 - The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
   It is not a standing check.
-- No ``make signoff`` from a clean clone of release 1.7 was run, nor sign-off's ``--release`` bars, so its figures
-  come from the record build of run 38. The lock was compared in the project, not in the clone.
+- No ``make signoff`` from a clean clone of release 1.8 was run, nor sign-off's ``--release`` bars, so its figures
+  come from the record build of run 40. The lock was compared in the project, not in the clone.
+- The floorplan check fails on utilization on the base, B2, B3, E0 and E1: cells and macros fill 54.7% of the core
+  less the keep-out, over the check's band of 52 +- 2.5% (run 40). Sign-off's utilization of the placed cells is
+  51.9% on both. The base's cells grew from 606,703 um2 in release 1.7 (54.4%) to 616,419 um2, with 317 more cells
+  synthesized for the data-wait change and the rest from repair, and its die is frozen. C0, D0 and A0 stand at 54.3%
+  to 54.5%.
 - D0's and D1's clock report fails on the final layouts: the clock arrivals of the memory output registers stand
-  0.564 ns from their mean at slow, and those of the port and memory output registers together 0.606 ns, over the
-  report's 0.5 ns (run 38). The latest is a DFB read register (``g_lane[1].u_lane.u_queue.fetched[21]``, 2.733 ns at
-  slow) and the earliest a table word register (1.972 ns), with the DFBs clocked 0.694 ns or more before their
-  registers. The queue's read register now also feeds the window directly, and no layout change was tried.
+  0.507 ns from their mean at slow, and those of the port and memory output registers together 0.539 ns, over the
+  report's 0.5 ns (run 40). No layout change was tried.
+- E0's and E1's clock report fails on lane 3's table, clocked 0.259 ns before its output registers at slow against the
+  0.3 ns that the plan asks; the other tables stand 0.518 to 0.778 ns early (run 40). Sign-off's setup on E0 is
+  +0.756 ns. No layout change was tried.
+- C1's fill-path bound from sign-off's timing fails in lane 3, whose worst path at the tone register keeps 0.880 ns
+  against the fill bar of 1 ns, from the queue's count and not from the fill scrambler. The stage's report gives the
+  fill paths at least +5.538 ns (run 40).
 - E0's and E1's crosstalk check fails on the core reset root net, which the router's check flags with the couplings
-  taken at zero (runs 34 and 38).
-- D0's core reset tree is 7 buffers deep where the fanout limit needs 5, with +4.316 ns of recovery at slow (run 38).
-- The base's ``scan_en`` may change no later than 34.282 ns after a rising edge, so the tester's window is 20 ns to
-  34.2 ns (*Integration*, section Test), against 34.5 ns in release 1.6 (run 38).
-- The base's core reset reaches its sinks through up to 18 buffers (recovery +3.025 ns at slow), and its ``scan_en``
-  tree is up to 17 deep with a worst slew of 0.656 ns at slow. Hold at the fast corner is +0.018 ns on the base.
-- The block has three lanes, since four came to 35,313 cells at the first synthesis, and 37,188 cells are placed
+  taken at zero (runs 34, 38 and 40).
+- D0's core reset tree is 8 buffers deep where the fanout limit needs 5, with +4.254 ns of recovery at slow (run 40).
+- The base's ``scan_en`` may change no later than 34.074 ns after a rising edge, so the tester's window is 20 ns to
+  34.0 ns (*Integration*, section Test), against 34.2 ns in release 1.7 (run 40).
+- The base's core reset reaches its sinks through up to 26 buffers (recovery +2.792 ns at slow), and its ``scan_en``
+  tree is up to 19 deep with a worst slew of 0.532 ns at slow (run 40).
+- The block has three lanes, since four came to 35,313 cells at the first synthesis, and 38,261 cells are placed
   against the 30,000 estimated, 2,272 of them spares.
-- The AHB scan chain is 108 flops (112 on A0, C0 and E0 and 113 on D0), about 0.19 (0.15) of a core chain, against
-  about a third in the plan.
+- The AHB scan chain is 107 flops (106 on A0, 112 on C0 and D0 and 114 on E0), about 0.19 (0.14) of a core chain,
+  against about a third in the plan.

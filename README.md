@@ -16,23 +16,24 @@ The base is the mask set of `dtu_enc` and A0 that of `dtu_enc4`. C0 is a new mas
 function in every cycle and about 42% less power, from clock gates. D0 is a speed grade of `dtu_enc4` with C0's
 function and `core_clk` at 140 MHz. E0 is a lower-cost mask set of `dtu_enc4` with C0's function on single-port
 memories, one for both bit tables and one for the DFB in each lane, in a die 14% smaller. Every later revision changes
-metal alone on one of these mask sets. Release 1.7 lays out every mask set again with four faults of the lane's data
-path repaired (run 37).
+metal alone on one of these mask sets. Release 1.8 lays out every mask set again with `UNDERRUN` no longer set at a
+strobe whose frame ends in a part-filled DFB word (runs 39 and 40).
 
 ## Release
 
-**Release 1.7** is the record build of commit 0f6f491's layouts (run 38), signed off with the testbench of commit
-f5d3317, which changes only the bench: every mask set and metal revision in the build was laid out again at 8 threads,
-its mask record renewed, and each configuration signed off with `--record` (`scripts/signoff.sh --record`). All ten
-gave SIGNOFF PASS, three of them in a second run after the machine's out-of-memory handler killed the first. Every XOR
-was empty, and CI passed 31 of 31 steps at commit c33ac60 in 22 minutes. Three own checks fail: D0's and D1's clock report and E0's and E1's crosstalk check (Open below). A
-`make signoff` from a clean clone of this release was not run. Release 1.6 was commit a1fe1f8 with E1's rows at
-aed582a (run 36); its revisions B1, A1, A2 and A3 are no longer built, and their scripts run at commit 372bf73.
-*Results*, section Releases, gives the detail.
+**Release 1.8** is the record build of the layouts whose mask records commits 4f1ebad and 7f00fcc hold (run 40):
+every mask set and metal revision laid out again at 8 threads from the sources of commit 122a7f8, E0 and E1 from
+those of commit ce3de3d, and each configuration signed off with `--record` (`scripts/signoff.sh --record`) with the
+testbench of commit 01641c7. All ten gave SIGNOFF PASS, E0 and E1 on their second layouts after E0's first missed its
+power goal by 0.047 mW. Every XOR was empty, E0's ports matched C0's in all 11 locked runs and 5 directed runs, and CI
+passed 31 of 31 steps at commit 7f00fcc in 37 minutes. Own checks that fail are listed under Open below. A `make
+signoff` from a clean clone of this release was not run. Release 1.7 was the record build of commit 0f6f491's layouts
+(run 38); B1, A1, A2 and A3 are no longer built, and their scripts run at commit 372bf73. *Results*, section Releases,
+gives the detail.
 
 ## Mask sets
 
-The figures are those of release 1.7 (run 38), from each mask set's sign-off with `--record`. *Results*, section
+The figures are those of release 1.8 (run 40), from each mask set's sign-off with `--record`. *Results*, section
 Figures by revision, gives the figures of every revision.
 
 | target | specification | base | A0 | C0 | D0 | E0 |
@@ -40,36 +41,36 @@ Figures by revision, gives the figures of every revision.
 | block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade | `dtu_enc4`, single-port memories |
 | core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz | 115 MHz |
 | sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.184 ns | +1.305 ns | +0.902 ns | +0.449 ns | +0.826 ns |
-| hold at fast | >= 0, 50 ps uncertainty | +0.018 ns | +0.078 ns | +0.039 ns | +0.033 ns | +0.062 ns |
+| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.071 ns | +1.432 ns | +0.880 ns | +0.379 ns | +0.756 ns |
+| hold at fast | >= 0, 50 ps uncertainty | +0.066 ns | +0.067 ns | +0.041 ns | +0.030 ns | +0.055 ns |
 | port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 45 ps | 77 ps | 135 ps | 170 ps | 194 ps |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 71 ps | 126 ps | 188 ps | 255 ps | 147 ps |
 | die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4`, 4,360,000 um2 for E0 | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um | 1,649.76 x 2,642.22 um |
-| utilization | 52% of the core less the keep-out | 51.7% | 51.6% | 51.4% | 51.7% | 51.7% |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.084% | 0.101% | 0.057% | 0.100% | 0.044% |
+| utilization | 52% of the core less the keep-out | 51.9% | 51.6% | 51.6% | 51.8% | 51.9% |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.066% | 0.073% | 0.114% | 0.059% | 0.044% |
 | DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
-| coverage, lines and branches | 90% | 100%, 99.4% | 100%, 99.4% | 100%, 99.4% | 100%, 99.4% | 100%, 99.5% |
-| mutants, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 100% | 87%, 100% |
-| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.89 mW | 41.05 mW | 23.46 mW | 27.98 mW | 23.86 mW |
-| cells, synthesized and placed | about 30,000 placed | 28,735, 37,188 | 38,320, 49,528 | 32,430, 43,686 | 33,411, 45,179 | 34,991, 45,896 |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.86%, every square | 5.64%, every square wide enough | 5.98%, every square wide enough | 5.88%, every square wide enough | 5.42%, every square wide enough |
+| coverage, lines and branches | 90% | 100%, 99.4% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% |
+| mutants, all and control | 85%, 70% | 90%, 100% | 87%, 100% | 90%, 100% | 90%, 100% | 87%, 100% |
+| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.88 mW | 41.24 mW | 23.92 mW | 28.47 mW | 23.64 mW |
+| cells, synthesized and placed | about 30,000 placed | 29,052, 38,261 | 38,584, 49,614 | 32,799, 44,621 | 33,862, 45,303 | 36,393, 46,800 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.77%, every square | 5.63%, every square wide enough | 5.94%, every square wide enough | 5.84%, every square wide enough | 5.37%, every square wide enough |
 
 The utilization is sign-off's, of the placed cells over the core less the keep-out.
 
 ## Metal revisions
 
 Each revision below keeps its mask set's layers below Metal1, with an empty XOR, and gave SIGNOFF PASS with
-`--record` in run 38. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to take and C0,
+`--record` in run 40. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to take and C0,
 D0 or E0 the `dtu_enc4` one, and the held revisions wait for it (*Integration*, section Revisions).
 
 | revision | mask set | change | verdict | setup, hold | power |
 | --- | --- | --- | --- | --- | --- |
-| B2 | base | B1's first stage (sticky `SWAP_LATE` flag) and the reset-order fix | released | +1.184, +0.018 ns | 30.89 mW |
-| B3 | base | B2 and the tail fill | held | +1.184, +0.018 ns | 30.94 mW |
-| C1 | C0 | the tail fill | held | +0.902, +0.039 ns | 23.55 mW |
-| D1 | D0 | the tail fill | held | +0.449, +0.033 ns | 28.07 mW |
-| E1 | E0 | the tail fill | held | +0.826, +0.062 ns | 23.94 mW |
+| B2 | base | B1's first stage (sticky `SWAP_LATE` flag) and the reset-order fix | released | +1.071, +0.066 ns | 30.88 mW |
+| B3 | base | B2 and the tail fill | held | +1.071, +0.066 ns | 30.93 mW |
+| C1 | C0 | the tail fill | held | +0.880, +0.041 ns | 23.99 mW |
+| D1 | D0 | the tail fill | held | +0.379, +0.030 ns | 28.56 mW |
+| E1 | E0 | the tail fill | held | +0.756, +0.055 ns | 23.72 mW |
 
 B1's first stage is built only as B2's start. B1 (both stages), A1, A2, A3 and C0's spare-flop trial are not built or
 signed off in this release; their scripts and patches stay in the tree and run at commit 372bf73 (release 1.6).
@@ -77,31 +78,39 @@ signed off in this release; their scripts and patches stay in the tree and run a
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS with `--record` on all ten configurations of the build (run 38).
+- SIGNOFF PASS with `--record` on all ten configurations of the build (run 40).
+- `UNDERRUN` stays clear at a strobe that starts a symbol without a refill while its frame's bytes are all in the DFB
+  and the frame's last word is part-filled, on every revision. The bench run `partial_word` fails on release 1.7's
+  RTL in both simulators and passes now (runs 39 and 40).
 - Four faults of the lane's data path repaired on every revision, each shown by a bench test that fails on release
-  1.6's RTL and passes now: a 2-byte frame with load 0 at entry 0, bytes sent after a long idle DTU link, `UNDERRUN`
-  on an early strobe, and a first tone later than 6 edges after a strobe at a symbol's end (run 37).
-- E0's writer no longer overflows its waiting words when strobes come 9 to 12 cycles apart, a fault that release 1.6's
-  E0 had at one frame offset; E0's ports equal C0's in every cycle of every locked and directed run (run 37).
-- The reset-order fix on B2 and B3 and the tail fill on B3, C1, D1 and E1, with start checks and empty XORs (run 38).
+  1.6's RTL and passes now (run 37). E0's ports equal C0's in every cycle of every locked and directed run (run 40).
+- E0 at 23.64 mW on the workload, under its goal of 24.0 mW, with its DFB read register gated (run 40).
+- *Interface*'s status table says that `LOAD_ERR` is set when a tone of load 13 to 15 leaves the mapper, as the text
+  above it does, and the locked patches apply with no fuzz.
+- The reset-order fix on B2 and B3 and the tail fill on B3, C1, D1 and E1, with start checks and empty XORs (run 40).
 
 Open, listed in full in *Results*, section Open items:
-- No clean-clone `make signoff` of release 1.7 was run; its figures come from the record build (run 38).
-- D0's and D1's clock report fails: the memory output registers' clock arrivals stand 0.564 ns from their mean at
-  slow, over the report's 0.5 ns (run 38).
-- E0's and E1's crosstalk check fails on the core reset root net, flagged even with no couplings (runs 34 and 38).
+- No clean-clone `make signoff` of release 1.8 was run; its figures come from the record build (run 40).
+- The base's, B2's, B3's, E0's and E1's own floorplan check fails on utilization: cells and macros fill 54.7% of the
+  core less the keep-out, over the check's band of 52 +- 2.5% (sign-off's own utilization figure is 51.9%). The base's
+  die is frozen (run 40).
+- D0's and D1's clock report fails: the memory output registers' clock arrivals stand 0.507 ns from their mean at
+  slow, over the report's 0.5 ns (run 40).
+- E0's and E1's clock report fails: lane 3's table is clocked 0.259 ns before its registers at slow, under the 0.3 ns
+  that the plan asks (run 40). Sign-off's timing of the table reads passes.
+- C1's fill-path bound from sign-off's timing fails in lane 3 (0.880 ns against 1 ns), on a path from the queue that
+  does not start at the fill scrambler; the stage's own fill paths keep at least +5.538 ns (run 40).
+- E0's and E1's crosstalk check fails on the core reset root net, flagged even with no couplings (runs 34 and 40).
 - The base and A0 keep an erratum, in which a transfer answered ERROR can still be performed when the two resets are
   released close together (*Integration*, section Clocks and resets).
 - B3, C1, D1 and E1 are held. The fill test on D1's netlist fails in the simulator at 140 MHz, on D1's RTL too (run 35).
 - A lane whose next frame runs 2^32 - 1 bytes ahead of its writer waits until it is stopped (*Interface*, section
   Underrun). E0's bound of 2 waiting words is derived and measured, not proved for every stimulus.
-- *Interface*'s status table still says that `LOAD_ERR` is set when a tone is sent, in a row that a locked patch
-  quotes; the paragraph above the table gives when it is set.
-- D0's core reset tree is 7 buffers deep where 5 suffice. Crosstalk is not checked on `scan_en` nets.
+- D0's core reset tree is 8 buffers deep where 5 suffice. Crosstalk is not checked on `scan_en` nets.
 - E0's mutants 14, 17, 20 and 25 survive sign-off's bench (26 of 30, over the 85% bar); `make e0-queue-compare`
   kills 25.
 - The reset tests model no metastability. Mutant seed 4 fell short of the bar on the base and B2 (run 22, before the
-  repair).
+  repairs).
 - The cell count is over the estimate, the AHB scan chain is short, and DRC leaves out density and sees the SRAMs as
   black boxes.
 
