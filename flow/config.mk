@@ -132,12 +132,13 @@ endif
 # Each lane has one table macro for both tables and a single-port DFB, in a row at the bottom of its strip.
 # The table's clock-to-output at slow leaves about 0.2 to 0.5 ns for the capture at balanced clocks, so its
 # clock arrives before the registers behind its outputs by at least 0.3 ns at the slow corner, sized from the
-# Liberty files with the capture flop and its load, and built 0.1 ns further as on D0. The DFB is clocked no
-# later than its registers, as on C0. The core reset's synchronizer and bypass stand beside the pin, as on D0.
+# Liberty files with the capture flop and its load, and built 0.2 ns further, since routing took 0.146 ns back
+# from a table built 0.1 ns further (0.405 ns at the tree, 0.259 ns routed). The DFB is clocked no later than its
+# registers, as on C0. The core reset's synchronizer and bypass stand beside the pin, as on D0.
 ifeq ($(LAYOUT_REVISION),e0)
 MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 export LANE_MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist 1
-export MEMORY_CLOCK_MARGIN = 0.1
+export MEMORY_CLOCK_MARGIN = 0.2
 export RESET_SYNC_AT_PIN = 1
 # The DOUT registers fill much of the squares over each row's pin channels, so the spare squares are judged
 # by their rows less macros, halos and blockages, as the scan check judges them.
