@@ -210,7 +210,7 @@ base      566 to 567 flops  107 flops     567           4,650 (4,638, 12)    0.8
 A0        750 to 751 flops  106 flops     751           6,129 (6,113, 16)    0.000 to 37.097 ns
 C0        750 to 751 flops  112 flops     751           6,279 (6,113, 166)   0.792 to 37.766 ns
 D0        749 to 750 flops  112 flops     750           6,277 (6,111, 166)   1.006 to 37.504 ns
-E0        868 to 869 flops  114 flops     869           7,277 (7,063, 214)   1.462 to 38.093 ns
+E0        868 to 869 flops  114 flops     869           7,277 (7,063, 214)   1.447 to 38.112 ns
 ========  ================  ============  ============  ===================  ======================
 
 The chains are those of the scan check on each final netlist, and the range is where the ranges at slow and fast

@@ -884,13 +884,14 @@ The outline follows the 52% rule on E0's netlist, 1.6 times as tall as wide: 1,6
 first synthesis came to 62,763 um2 more.
 
 The table's clock-to-output leaves its read little time at balanced clocks, so each table's clock pin is taken off
-the tree early, aimed at 0.3 + 0.1 ns at slow, and the clock report fails a table under 0.3 ns. The routed offsets are
-0.50 to 0.79 ns at slow and 0.20 to 0.33 ns at fast, and the table reads keep +1.080 ns. The DFBs' clocks are aimed 0.1
-ns early so that routing leaves them no later than their registers, and their reads keep +1.689 ns. The writer's two
+the tree early, aimed at 0.3 + 0.2 ns at slow, and the clock report fails a table under 0.3 ns. Aimed at 0.3 + 0.1 ns,
+one table reached 0.405 ns at the tree and 0.259 ns after routing (run 40). The routed offsets are now 0.48 to 0.78 ns
+at slow and 0.24 to 0.31 ns at fast. The DFBs' clocks are aimed 0.2 ns early so that routing leaves them no later
+than their registers, and are routed 0.23 to 0.43 ns early at slow. The writer's two
 waiting words and forwarding capture are derived above. E0's macros draw 1.355 mW less than C0's on the workload, and
 its added flops, clock buffers and gates take back almost all of it. E0 therefore gates the DFB read register
 (``fetched``), which C0 clocks on every edge: its word is used only while ``fetched_valid`` is high, in the cycle after
-a read, so the gate opens on ``issued`` alone. The 128 flops drew 0.355 mW on the free clock, and E0 came to 23.641 mW
+a read, so the gate opens on ``issued`` alone. The 128 flops drew 0.355 mW on the free clock, and E0 came to 23.705 mW
 against the goal of 24.0 mW (run 40).
 
 Derived figures

@@ -61,10 +61,11 @@ drawn.
 Releases
 --------
 
-Release 1.8 is the build of the layouts whose checksum records commits 4f1ebad and 7f00fcc hold, each built at 8
+Release 1.8 is the build of the layouts whose checksum records commits 4f1ebad and a06818c hold, each built at 8
 threads: every mask set and metal stage from the sources of commit 122a7f8, in which the reader's data wait judges a
 frame's last word on the frame's end from the strobe's cycle on (run 39), and E0 and E1 again from those of commit
-ce3de3d, in which E0's DFB read register is gated. Run 40 signed off each configuration on those layouts with
+4d0f6b5, in which E0's DFB read register is gated (commit ce3de3d) and E0's memory clocks are built 0.2 ns further
+than their offsets. Run 40 signed off each configuration on those layouts with
 ``--record`` (``scripts/signoff.sh --record``) and the testbench of commit 01641c7, which adds the bench run
 ``partial_word``. It also ran the own checks, the XORs and the rebuild comparisons. All ten configurations gave
 SIGNOFF PASS:
@@ -84,7 +85,8 @@ SIGNOFF PASS:
 
 The lock check is not applicable because the clone holds no locked limits beside it (``signoff lock`` passes in the
 project), and the frozen check is not applicable on a mask set. E0's first layout at commit 122a7f8 failed its power
-goal (24.047 mW), and E0's and E1's verdicts above are those of their second layouts. Own checks that fail are listed
+goal (24.047 mW), and its second, at commit ce3de3d, passed sign-off at 23.641 mW but failed its own clock report on
+lane 3's table (0.259 ns early against 0.3 ns). E0's and E1's verdicts above are those of their third layouts. Own checks that fail are listed
 under Open items. A ``make signoff`` from a clean clone of release 1.8 was not run, nor were sign-off's ``--release``
 bars, which compare with the rows of this release.
 
@@ -116,8 +118,8 @@ C0        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.92 mW  32,799, 44,6
 C1        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.99 mW  32,894, 44,621      93%, 100%
 D0        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.47 mW  33,862, 45,303      90%, 100%
 D1        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.56 mW  33,021, 45,303      93%, 100%
-E0        PASS     +0.756 ns  +0.055 ns  147 ps  0.044%   23.64 mW  36,393, 46,800      87%, 100%
-E1        PASS     +0.756 ns  +0.055 ns  147 ps  0.044%   23.72 mW  35,345, 46,800      90%, 100%
+E0        PASS     +0.526 ns  +0.055 ns  171 ps  0.046%   23.71 mW  36,393, 46,927      87%, 100%
+E1        PASS     +0.526 ns  +0.055 ns  171 ps  0.046%   23.78 mW  35,345, 46,927      90%, 100%
 ========  =======  =========  =========  ======  =======  ========  ==================  =========
 
 Every configuration gave the workload's figures 2,049, 2 and 0 (symbol cycles, first tone cycles and underruns),
@@ -136,7 +138,7 @@ E0        1,649.76 x 2,642.22    4,359,029    4,360,000
 ========  =====================  ===========  ==================
 
 The static IR drop is 0.793 mV on the base, B2 and B3, 0.874 mV on A0, 1.365 mV on C0 and C1, 0.705 mV on D0 and D1,
-and 0.525 mV on E0 and 0.533 mV on E1.
+and 0.548 mV on E0 and 0.556 mV on E1.
 
 Power
 -----
@@ -147,23 +149,23 @@ with ``make power-breakdown``. D0's workload runs with the core clock at 7.142 n
 ===================  ======  ======  ======
 kind, mW             C0      D0      E0
 ===================  ======  ======  ======
-flops                8.324   9.873   8.842
-clock buffers        3.911   5.012   4.387
+flops                8.324   9.873   8.839
+clock buffers        3.911   5.012   4.383
 macros               8.100   9.255   6.745
-combinational cells  3.188   3.875   3.154
+combinational cells  3.188   3.875   3.224
 spare cells          0.030   0.034   0.027
 spare clock gates    0.077   0.093   0.076
-clock gates          0.212   0.255   0.317
-hold buffers         0.081   0.072   0.093
-total                23.923  28.469  23.641
+clock gates          0.212   0.255   0.319
+hold buffers         0.081   0.072   0.092
+total                23.923  28.469  23.705
 ===================  ======  ======  ======
 
-C0 holds 520 hold buffers, D0 375 and E0 925. C0 draws 23.92 mW on the workload and E0 23.64 mW, within their goals of
+C0 holds 520 hold buffers, D0 375 and E0 755. C0 draws 23.92 mW on the workload and E0 23.71 mW, within their goals of
 36.0 mW and 24.0 mW, and D0 28.47 mW at 7.142 ns, within 36.0 mW. The base draws 30.88 mW and A0 41.24 mW, with no
 goal. Against release 1.7, C0 rose by 0.461 mW and D0 by 0.487 mW, most of it in the clock buffers (C0 3.562 to 3.911
 mW), since each new layout builds its own tree. E0's first layout of this release drew 24.047 mW, 0.201 mW of the rise
 in its clock buffers, and E0's DFB read register, whose word is used only in the cycle after a read, is now gated: its
-flops fell from 9.088 to 8.842 mW (run 40).
+flops fell from 9.088 to 8.839 mW (run 40).
 
 Timing by path group
 --------------------
@@ -292,11 +294,11 @@ layout  source                setup at slow (ns)     hold at fast (ns)
 base    what-if               +4.916                 +0.523
 A0      what-if               +5.069                 +0.515
 D0      what-if               +3.541                 +0.605
-E0      what-if               +4.333                 +0.735
+E0      what-if               +4.301                 +0.702
 B3      stage report          +5.515 to +5.828       +0.712 to +0.902
 C1      stage report          +5.538 to +5.984       +0.560 to +0.729
 D1      stage report          +3.956 to +4.438       +0.696 to +0.748
-E1      stage report          +4.977 to +5.485       +0.758 to +0.940
+E1      stage report          +4.602 to +5.550       +0.810 to +0.879
 ======  ====================  =====================  ====================
 
 A fill stage's netlist against the copy without the fill ends with exit 2 (no answer), which shows nothing either
@@ -348,8 +350,9 @@ Closed items
 - ``UNDERRUN`` at a strobe that starts a symbol without a refill while every byte of its frame is in the DFB and the
   frame's last word is part-filled (run 39). The bench run ``partial_word`` fails on release 1.7's RTL in both
   simulators, and on C0's and E0's copies, and passes on the changed RTL. It runs in the bench's leftover run.
-- E0's power (run 40): 23.641 mW on the workload against its goal of 24.0 mW, with the DFB read register gated, after
-  a first layout at 24.047 mW.
+- E0's power and memory clocks (run 40): 23.705 mW on the workload against its goal of 24.0 mW, with the DFB read
+  register gated, after a first layout at 24.047 mW. Its tables are clocked 0.478 to 0.782 ns before their registers
+  at slow and its DFBs 0.225 to 0.427 ns, and its clock report passes.
 - The lane's data path (run 37): the four faults of *Interface*, sections Packing, Underrun, Early strobe and Timing,
   each shown by a bench test that fails on release 1.6's RTL in both simulators and passes on the repaired RTL. In the
   record build of run 40, E0's ports match C0's in 11 of 11 locked runs (1,034,370 cycles) and in every cycle of the
@@ -382,16 +385,16 @@ Closed items
   slow, +0.605 ns of hold at fast and +1.561 ns of hold at slow, and no reset-tree net flagged for crosstalk. Its
   clock report fails (Open items).
 - C0's and E0's own checks on their final layouts (run 40): the final netlists proved equal to their copies, scan
-  shift, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every AHB register within 56.7 um (C0) and
-  63.9 um (E0) of a spare flop on ``ahb_clk``, against 150 um. C0's clock report passes. E0's fill what-if keeps at
-  least +4.333 ns of setup at slow, +0.735 ns of hold at fast and +1.901 ns of hold at slow. C0's copy is proved equal
-  to A2's, and the abstracts of C0, D0 and E0 keep A0's pins, sides and order. E0's floorplan check, clock report and
-  crosstalk check fail (Open items).
+  shift, clock report, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every AHB register within
+  56.7 um (C0) and 63.9 um (E0) of a spare flop on ``ahb_clk``, against 150 um. E0's fill what-if keeps at least
+  +4.301 ns of setup at slow, +0.702 ns of hold at fast and +1.808 ns of hold at slow. C0's copy is proved equal to
+  A2's, and the abstracts of C0, D0 and E0 keep A0's pins, sides and order. E0's floorplan check and crosstalk check
+  fail (Open items).
 - A0 (run 40): every own check that its stream runs passes, with the figures of section Layout, a fill what-if of at
   least +5.069 ns of setup at slow and +0.515 ns of hold at fast, and scan shift through all 9 chains.
 - The metal revisions (run 40): B2, B3, C1, D1 and E1 pass their own checks, except the floorplan check of B2, B3 and
-  E1, C1's fill-path bound, D1's clock report and E1's clock report and crosstalk check, which fail as on their mask
-  sets (Open items). Only B1 stage 1 and B2 use spares.
+  E1, C1's fill-path bound, D1's clock report and E1's crosstalk check, which fail as on their mask sets (Open
+  items). Only B1 stage 1 and B2 use spares.
 
 Open items
 ----------
@@ -417,6 +420,11 @@ Open items
   20 ns after the core reset, never before it (run 21). The new flag without its reset is a mutant that no test can
   show, since each edge in the AHB reset loads it with 0. The bench holds 12 runs, sign-off's maximum, so a further
   test must join a run.
+- ``make e0-queue-planted`` fails. It plants sign-off's surviving byte-mask mutant of E0 (survivor 25, the writer's
+  ``byte_lane[1]`` stuck at 1) and wants the queue's words to differ from C0's in the directed runs m2 and ``stops``.
+  The stop run still shows it at cycle 2,594, but m2 matches in all 65,424 cycles. m2 has matched since commit
+  2c2ad8e, the lane repair of release 1.7, and saw the fault at cycle 48,458 at the commit before (run 40). Why m2 no
+  longer reaches it was not analysed, and no better directed run has been written yet.
 - Mutants. The draws of seed 4 caught 24 of 30 on the base and on B2 against the bar of 26, on the RTL before the lane
   repair. Of its survivors, 10, 12 and 106 are proved equal at their modules' ports, and 3, 11, 16, 19, 95 and 98 are
   settled neither by proof nor by test, with the reasons in *Mutants that the ports cannot show* (run 22). The step
@@ -451,9 +459,6 @@ Open items
 - D0's and D1's clock report fails on the final layouts: the clock arrivals of the memory output registers stand
   0.507 ns from their mean at slow, and those of the port and memory output registers together 0.539 ns, over the
   report's 0.5 ns (run 40). No layout change was tried.
-- E0's and E1's clock report fails on lane 3's table, clocked 0.259 ns before its output registers at slow against the
-  0.3 ns that the plan asks; the other tables stand 0.518 to 0.778 ns early (run 40). Sign-off's setup on E0 is
-  +0.756 ns. No layout change was tried.
 - C1's fill-path bound from sign-off's timing fails in lane 3, whose worst path at the tone register keeps 0.880 ns
   against the fill bar of 1 ns, from the queue's count and not from the fill scrambler. The stage's report gives the
   fill paths at least +5.538 ns (run 40).

@@ -3,7 +3,9 @@
 
 The data-wait change of record 39 is in the lane RTL that every revision shares, so every mask set in the build was
 laid out again from its sources, and its metal stages were made again on the new layout, as in record 38. E0's first
-layout then missed its power goal, and E0 and E1 were laid out once more with E0's DFB read register gated.
+layout then missed its power goal, and E0 and E1 were laid out again with E0's DFB read register gated. That layout's
+own clock report failed on one table, and E0 and E1 were laid out a third time with E0's memory clocks built further
+ahead.
 
 Runs
 ----
@@ -19,8 +21,10 @@ In a clone of the project (``/var/cache/dtu_enc/rec``):
   design descriptions renewed first, their netlists kept), at most two sign-offs at once.
 - E0's sign-off failed its power goal (below). E0 and E1 were laid out again at commit ce3de3d (E0's synthesis,
   layout, views and record, then E1's), their stream of ``scripts/signoff.sh`` was stopped before E1's sign-off, and
-  the same steps were run for them with ``--record`` once the new layouts were in place. Their records are commit
-  7f00fcc.
+  the same steps were run for them with ``--record`` once the new layouts were in place (records in commit 7f00fcc).
+- E0's own clock report failed on that layout (below), and E0 and E1 were laid out a third time at commit 4d0f6b5 and
+  their sign-offs run side by side with ``--record``, followed by their own checks. Their records are commit
+  a06818c.
 
 E0's power
 ----------
@@ -52,7 +56,23 @@ flops. It loads a word on every edge, although its word is used only while ``fet
 after a read. The memory patch now gates it with ``issued`` as the enable (commit ce3de3d), which keeps every port and
 every queued word as they were. C0 and D0 keep the free clock, since their goals leave room.
 
-A sign-off run with ``--only power`` on the new layout gave 23.641 mW, and the whole run the same.
+A sign-off run with ``--only power`` on the second layout gave 23.641 mW, and the whole run the same. The third
+layout draws 23.705 mW (flops 8.839, clock buffers 4.383, combinational cells 3.224 mW).
+
+E0's table clocks
+-----------------
+
+The second layout's own clock report failed on lane 3's table:
+
+.. code-block:: text
+
+   clock_report: slow FAIL g_lane[3].u_lane.u_tables.u_table.u_sram/A_CLK stands only 0.259 ns before its
+   registers, under its least offset of 0.300 ns
+
+The tree step had placed that clock pin 0.405 ns ahead (aimed at 0.3 + 0.1 ns), and routing took 0.146 ns back. E0's
+memory clocks are now built 0.2 ns further than their offsets (commit 4d0f6b5). On the third layout the tables stand
+0.478 to 0.782 ns and the DFBs 0.225 to 0.427 ns before their registers at slow, and the clock report passes at both
+corners. Sign-off's setup on E0 fell from +0.756 to +0.526 ns, since the tables' inputs are captured earlier.
 
 Verdicts
 --------
@@ -68,8 +88,8 @@ C0         SIGNOFF PASS dtu_enc4_c0: 28 passed     +0.880     +0.041     23.923 
 C1         SIGNOFF PASS dtu_enc4_c1: 29 passed     +0.880     +0.041     23.993    32,894, 44,621
 D0         SIGNOFF PASS dtu_enc4_d0: 28 passed     +0.379     +0.030     28.469    33,862, 45,303
 D1         SIGNOFF PASS dtu_enc4_d1: 29 passed     +0.379     +0.030     28.557    33,021, 45,303
-E0         SIGNOFF PASS dtu_enc4_e0: 28 passed     +0.756     +0.055     23.641    36,393, 46,800
-E1         SIGNOFF PASS dtu_enc4_e1: 29 passed     +0.756     +0.055     23.715    35,345, 46,800
+E0         SIGNOFF PASS dtu_enc4_e0: 28 passed     +0.526     +0.055     23.705    36,393, 46,927
+E1         SIGNOFF PASS dtu_enc4_e1: 29 passed     +0.526     +0.055     23.780    35,345, 46,927
 =========  ======================================  =========  =========  ========  =================
 
 D0's and D1's figures are at 7.142 ns. Every configuration gave the workload's figures 2,049, 2 and 0, no DRC
@@ -102,17 +122,17 @@ Own checks that failed
    not signed off: d1-checks
    not signed off: stream e: no list of failures, so it did not end
 
-In E0's and E1's stream, run again: ``e0-checks`` and ``e1-checks``. E1's XOR against E0 found 57 layers equal, its
-rebuilt start equalled E0's record, and its netlist was proved equal to its copy (exit 0).
+In E0's and E1's stream on the third layouts: ``e0-checks`` and ``e1-checks``, for the floorplan and crosstalk checks.
+E1's XOR against E0 found 57 layers equal, its rebuilt start equalled E0's record, and its netlist was proved equal to
+its copy (exit 0).
 
 - Floorplan check on the base, B2, B3, E0 and E1: ``FAIL utilization: 54.7% of the core less the keep-out (cells
   616419 um2, macros 1352565 um2, 3600676 um2 free), target 52 +- 2.5``. In release 1.7 the base's cells were 606,703
   um2 (54.4%). Sign-off's own utilization is 51.9%.
 - D0 and D1: ``clock_report: slow FAIL core_clk memory output registers arrivals stand 0.507 ns from their mean, over
   0.500 ns`` (0.564 ns in release 1.7).
-- E0 and E1: ``clock_report: slow FAIL g_lane[3].u_lane.u_tables.u_table.u_sram/A_CLK stands only 0.259 ns before its
-  registers, under its least offset of 0.300 ns``, on the second E0 layout. The first, at commit 122a7f8, passed
-  its clock report and failed its floorplan check at 54.6% and its crosstalk check, as the second does.
+- E0's first layout, at commit 122a7f8, failed its floorplan check at 54.6% and its crosstalk check, as the third
+  does; its second failed its clock report (above).
 - C1: ``fill path from sign-off: lane 3: least setup slack 0.880 ns at tone_bits[11] from
   g_lane[3].u_lane.u_queue.count[1]$_DFF_PP0_/Q, bar 1.000, 0 of 12 worst paths start at the fill scrambler, FAIL``.
   The stage's own report gives lane 3's fill paths +5.744 ns.
@@ -128,3 +148,12 @@ CI
 ``.ci/run`` in a fresh clone of commit 7f00fcc with an empty ``HOME`` passed 31 of 31 steps in 37 minutes 15 seconds
 (``31 passed, 0 failed``), beside two sign-off runs. It includes E0's ports against C0's on the workload and the
 sign-off bench of every patched copy with the new test.
+
+``make e0-queue-planted``
+-------------------------
+
+Run on the final sources, it fails: the planted byte-mask fault (sign-off's survivor 25) is seen in the stop run at
+cycle 2,594, but the directed run m2 matches C0 in all 65,424 cycles. The same check at commits 6294ee0, 122a7f8 and
+2c2ad8e fails the same way, and at 2c2ad8e's parent (afea517) it sees the fault in m2 at cycle 48,458, so m2 has
+missed it since the lane repair of release 1.7. ``make e0-queue-compare`` (11 of 11 locked runs and the directed runs
+match) and ``make e0-directed-planted`` pass.

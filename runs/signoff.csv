@@ -146,35 +146,35 @@ dtu_enc4_d1,wire_length_um,3.14883e+06
 dtu_enc4_e0,bench_first_tone_cycles,2
 dtu_enc4_e0,bench_symbol_cycles,2049
 dtu_enc4_e0,bench_underruns,0
-dtu_enc4_e0,cell_area_um2,842355
+dtu_enc4_e0,cell_area_um2,845494
 dtu_enc4_e0,core_area_um2,4.2688e+06
 dtu_enc4_e0,die_area_um2,4.35903e+06
 dtu_enc4_e0,excepted_endpoints,498
 dtu_enc4_e0,exceptions,11
-dtu_enc4_e0,hold_slack_ns,0.054947
+dtu_enc4_e0,hold_slack_ns,0.054595
 dtu_enc4_e0,max_delays_ns,8.695
 dtu_enc4_e0,period_ns,8.695
-dtu_enc4_e0,power_mw,23.6411
-dtu_enc4_e0,setup_slack_ns,0.756364
+dtu_enc4_e0,power_mw,23.7047
+dtu_enc4_e0,setup_slack_ns,0.525852
 dtu_enc4_e0,synth_cells,36393
 dtu_enc4_e0,timed_endpoints,36832
-dtu_enc4_e0,wire_length_um,2.80615e+06
+dtu_enc4_e0,wire_length_um,2.85454e+06
 dtu_enc4_e1,bench_first_tone_cycles,2
 dtu_enc4_e1,bench_symbol_cycles,2049
 dtu_enc4_e1,bench_underruns,0
-dtu_enc4_e1,cell_area_um2,842355
+dtu_enc4_e1,cell_area_um2,845494
 dtu_enc4_e1,core_area_um2,4.2688e+06
 dtu_enc4_e1,die_area_um2,4.35903e+06
 dtu_enc4_e1,excepted_endpoints,498
 dtu_enc4_e1,exceptions,11
-dtu_enc4_e1,hold_slack_ns,0.054947
+dtu_enc4_e1,hold_slack_ns,0.054595
 dtu_enc4_e1,max_delays_ns,8.695
 dtu_enc4_e1,period_ns,8.695
-dtu_enc4_e1,power_mw,23.7151
-dtu_enc4_e1,setup_slack_ns,0.756364
+dtu_enc4_e1,power_mw,23.7797
+dtu_enc4_e1,setup_slack_ns,0.525851
 dtu_enc4_e1,synth_cells,35345
 dtu_enc4_e1,timed_endpoints,36832
-dtu_enc4_e1,wire_length_um,2.80639e+06
+dtu_enc4_e1,wire_length_um,2.85477e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0

@@ -21,12 +21,13 @@ strobe whose frame ends in a part-filled DFB word (runs 39 and 40).
 
 ## Release
 
-**Release 1.8** is the record build of the layouts whose mask records commits 4f1ebad and 7f00fcc hold (run 40):
+**Release 1.8** is the record build of the layouts whose mask records commits 4f1ebad and a06818c hold (run 40):
 every mask set and metal revision laid out again at 8 threads from the sources of commit 122a7f8, E0 and E1 from
-those of commit ce3de3d, and each configuration signed off with `--record` (`scripts/signoff.sh --record`) with the
-testbench of commit 01641c7. All ten gave SIGNOFF PASS, E0 and E1 on their second layouts after E0's first missed its
-power goal by 0.047 mW. Every XOR was empty, E0's ports matched C0's in all 11 locked runs and 5 directed runs, and CI
-passed 31 of 31 steps at commit 7f00fcc in 37 minutes. Own checks that fail are listed under Open below. A `make
+those of commit 4d0f6b5, and each configuration signed off with `--record` (`scripts/signoff.sh --record`) with the
+testbench of commit 01641c7. All ten gave SIGNOFF PASS, E0 and E1 on their third layouts: E0's first missed its power
+goal by 0.047 mW, and its second failed its own clock report. Every XOR was empty, E0's ports matched C0's in all 11 locked runs and 5 directed runs, and CI
+passed 31 of 31 steps at commit 7f00fcc in 37 minutes (later commits change E0's clock-tree setting, records and
+documents, none of which CI builds). Own checks that fail are listed under Open below. A `make
 signoff` from a clean clone of this release was not run. Release 1.7 was the record build of commit 0f6f491's layouts
 (run 38); B1, A1, A2 and A3 are no longer built, and their scripts run at commit 372bf73. *Results*, section Releases,
 gives the detail.
@@ -41,20 +42,20 @@ Figures by revision, gives the figures of every revision.
 | block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade | `dtu_enc4`, single-port memories |
 | core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz | 115 MHz |
 | sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.071 ns | +1.432 ns | +0.880 ns | +0.379 ns | +0.756 ns |
+| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.071 ns | +1.432 ns | +0.880 ns | +0.379 ns | +0.526 ns |
 | hold at fast | >= 0, 50 ps uncertainty | +0.066 ns | +0.067 ns | +0.041 ns | +0.030 ns | +0.055 ns |
 | port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 71 ps | 126 ps | 188 ps | 255 ps | 147 ps |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 71 ps | 126 ps | 188 ps | 255 ps | 171 ps |
 | die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4`, 4,360,000 um2 for E0 | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um | 1,649.76 x 2,642.22 um |
-| utilization | 52% of the core less the keep-out | 51.9% | 51.6% | 51.6% | 51.8% | 51.9% |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.066% | 0.073% | 0.114% | 0.059% | 0.044% |
+| utilization | 52% of the core less the keep-out | 51.9% | 51.6% | 51.6% | 51.8% | 52.0% |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.066% | 0.073% | 0.114% | 0.059% | 0.046% |
 | DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
 | coverage, lines and branches | 90% | 100%, 99.4% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% |
 | mutants, all and control | 85%, 70% | 90%, 100% | 87%, 100% | 90%, 100% | 90%, 100% | 87%, 100% |
-| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.88 mW | 41.24 mW | 23.92 mW | 28.47 mW | 23.64 mW |
-| cells, synthesized and placed | about 30,000 placed | 29,052, 38,261 | 38,584, 49,614 | 32,799, 44,621 | 33,862, 45,303 | 36,393, 46,800 |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.77%, every square | 5.63%, every square wide enough | 5.94%, every square wide enough | 5.84%, every square wide enough | 5.37%, every square wide enough |
+| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.88 mW | 41.24 mW | 23.92 mW | 28.47 mW | 23.71 mW |
+| cells, synthesized and placed | about 30,000 placed | 29,052, 38,261 | 38,584, 49,614 | 32,799, 44,621 | 33,862, 45,303 | 36,393, 46,927 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.77%, every square | 5.63%, every square wide enough | 5.94%, every square wide enough | 5.84%, every square wide enough | 5.35%, every square wide enough |
 
 The utilization is sign-off's, of the placed cells over the core less the keep-out.
 
@@ -70,7 +71,7 @@ D0 or E0 the `dtu_enc4` one, and the held revisions wait for it (*Integration*, 
 | B3 | base | B2 and the tail fill | held | +1.071, +0.066 ns | 30.93 mW |
 | C1 | C0 | the tail fill | held | +0.880, +0.041 ns | 23.99 mW |
 | D1 | D0 | the tail fill | held | +0.379, +0.030 ns | 28.56 mW |
-| E1 | E0 | the tail fill | held | +0.756, +0.055 ns | 23.72 mW |
+| E1 | E0 | the tail fill | held | +0.526, +0.055 ns | 23.78 mW |
 
 B1's first stage is built only as B2's start. B1 (both stages), A1, A2, A3 and C0's spare-flop trial are not built or
 signed off in this release; their scripts and patches stay in the tree and run at commit 372bf73 (release 1.6).
@@ -84,7 +85,8 @@ Closed, each given in full in *Results*, section Closed items:
   RTL in both simulators and passes now (runs 39 and 40).
 - Four faults of the lane's data path repaired on every revision, each shown by a bench test that fails on release
   1.6's RTL and passes now (run 37). E0's ports equal C0's in every cycle of every locked and directed run (run 40).
-- E0 at 23.64 mW on the workload, under its goal of 24.0 mW, with its DFB read register gated (run 40).
+- E0 at 23.71 mW on the workload, under its goal of 24.0 mW, with its DFB read register gated, and its tables
+  clocked 0.478 to 0.782 ns before their registers at slow, over the 0.3 ns that the plan asks (run 40).
 - *Interface*'s status table says that `LOAD_ERR` is set when a tone of load 13 to 15 leaves the mapper, as the text
   above it does, and the locked patches apply with no fuzz.
 - The reset-order fix on B2 and B3 and the tail fill on B3, C1, D1 and E1, with start checks and empty XORs (run 40).
@@ -96,8 +98,6 @@ Open, listed in full in *Results*, section Open items:
   die is frozen (run 40).
 - D0's and D1's clock report fails: the memory output registers' clock arrivals stand 0.507 ns from their mean at
   slow, over the report's 0.5 ns (run 40).
-- E0's and E1's clock report fails: lane 3's table is clocked 0.259 ns before its registers at slow, under the 0.3 ns
-  that the plan asks (run 40). Sign-off's timing of the table reads passes.
 - C1's fill-path bound from sign-off's timing fails in lane 3 (0.880 ns against 1 ns), on a path from the queue that
   does not start at the fill scrambler; the stage's own fill paths keep at least +5.538 ns (run 40).
 - E0's and E1's crosstalk check fails on the core reset root net, flagged even with no couplings (runs 34 and 40).
@@ -107,8 +107,9 @@ Open, listed in full in *Results*, section Open items:
 - A lane whose next frame runs 2^32 - 1 bytes ahead of its writer waits until it is stopped (*Interface*, section
   Underrun). E0's bound of 2 waiting words is derived and measured, not proved for every stimulus.
 - D0's core reset tree is 8 buffers deep where 5 suffice. Crosstalk is not checked on `scan_en` nets.
-- E0's mutants 14, 17, 20 and 25 survive sign-off's bench (26 of 30, over the 85% bar); `make e0-queue-compare`
-  kills 25.
+- E0's mutants 14, 17, 20 and 25 survive sign-off's bench (26 of 30, over the 85% bar). `make e0-queue-planted`
+  fails: 25, planted, is still seen in the stop run but no longer in the directed run m2, which has missed it since
+  the lane repair of release 1.7 (commit 2c2ad8e; run 40).
 - The reset tests model no metastability. Mutant seed 4 fell short of the bar on the base and B2 (run 22, before the
   repairs).
 - The cell count is over the estimate, the AHB scan chain is short, and DRC leaves out density and sees the SRAMs as
