@@ -134,12 +134,17 @@ endif
 # clock arrives before the registers behind its outputs by at least 0.3 ns at the slow corner, sized from the
 # Liberty files with the capture flop and its load, and built 0.2 ns further, since routing took 0.146 ns back
 # from a table built 0.1 ns further (0.405 ns at the tree, 0.259 ns routed). The DFB is clocked no later than its
-# registers, as on C0. The core reset's synchronizer and bypass stand beside the pin, as on D0.
+# registers, as on C0.
+# The core reset tree's root stands at the centroid of its two children, and the reset synchronizer and its bypass
+# beside it. A root beside the bypass, whether at the core_rst_n pin or where placement puts it, has one net to two
+# children far apart, which the router's crosstalk check flags. The tree nets above the leaves take the wider
+# spacing on Metal3 as well as on Metal4 and Metal5, since much of their wire runs on Metal3.
 ifeq ($(LAYOUT_REVISION),e0)
 MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 export LANE_MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist 1
 export MEMORY_CLOCK_MARGIN = 0.2
-export RESET_SYNC_AT_PIN = 1
+export FANOUT_TREE_ROOT_CENTROID = 1
+export TREE_NET_LAYERS = Metal3:Metal5
 # The DOUT registers fill much of the squares over each row's pin channels, so the spare squares are judged
 # by their rows less macros, halos and blockages, as the scan check judges them.
 export SPARE_SQUARES_BY_ROWS = 1

@@ -230,6 +230,11 @@ proc root_point { start group } {
     lassign [centroid $group] x y
     return [list [expr { round(([lindex $start 0] + $x) / 2.0) }] [expr { round(([lindex $start 1] + $y) / 2.0) }]]
   }
+  # A source inside the die (E0's core reset bypass, where placement puts it) that would give the root one net to
+  # children far apart: the root stands at its group's centroid, fed from the source.
+  if { [env_var_equals FANOUT_TREE_ROOT_CENTROID 1] } {
+    return [centroid $group]
+  }
   set best ""
   foreach candidate [list $start [centroid $group]] {
     lassign $candidate x y
@@ -243,6 +248,38 @@ proc root_point { start group } {
     }
   }
   return [lrange $best 1 2]
+}
+
+# With the root at its group's centroid, the cell that drives the source stands beside the root, with the cells that
+# feed it alone (the core reset's synchronizer and the tie cell on its first stage), so that the net from the source
+# to the root stays short and needs no buffer of repair. A port's tree keeps its source where the pin is.
+set ::source_companions [dict create]
+proc move_source_beside { source root } {
+  if { ![dict exists $::source_companions [$source getName]] } {
+    return
+  }
+  set cells {}
+  foreach iterm [$source getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend cells [$iterm getInst]
+    }
+  }
+  if { [llength $cells] == 0 } {
+    return
+  }
+  lappend cells {*}[dict get $::source_companions [$source getName]]
+  lassign [$root getLocation] x y
+  foreach inst $cells {
+    if { [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} } {
+      utl::error FLW 925 "fanout tree: [$inst getName] is fixed and cannot stand beside the root"
+    }
+    set x [expr { $x - [[$inst getMaster] getWidth] }]
+    lassign [row_point $x $y] px py
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    puts [format "fanout tree: %s (%s) beside the root at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+  }
 }
 
 proc build_tree { name source } {
@@ -292,6 +329,9 @@ proc build_tree { name source } {
       }
       set inst [add_buffer $buffer_name $x $y $loads]
       lappend buffers $inst
+      if { [llength $groups] == 1 && [env_var_equals FANOUT_TREE_ROOT_CENTROID 1] } {
+        move_source_beside $source $inst
+      }
       lappend next [list {*}[box_center [$inst getBBox]] [$inst findITerm A]]
     }
     if { [llength $branch_repeaters] > 0 } {
@@ -353,6 +393,22 @@ foreach iterm [[lindex $reset_cells 0] getITerms] {
     set core_reset [$iterm getNet]
   }
 }
+# the synchronizer's flops, and the tie cell on a flop's D where it ties nothing else
+set companions {}
+foreach inst [$block getInsts] {
+  if { [string match {u_core_reset.*} [$inst getName]] && [$inst findITerm D] ne "NULL" } {
+    lappend companions $inst
+    set d_net [[$inst findITerm D] getNet]
+    if { $d_net ne "NULL" && [llength [$d_net getITerms]] == 2 } {
+      foreach iterm [$d_net getITerms] {
+        if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+          lappend companions [$iterm getInst]
+        }
+      }
+    }
+  }
+}
+dict set ::source_companions [$core_reset getName] $companions
 
 # A port's own input buffer stays, and the tree starts behind it.
 proc port_source { port_name } {
