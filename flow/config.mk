@@ -114,12 +114,15 @@ endif
 # revision D0 of the derivative, the speed grade at 140 MHz
 # The memories' reads set the limit at 7.142 ns, so each memory's clock arrives before the registers behind
 # its outputs by at least 0.6 ns at the slow corner for a DFB and 0.45 ns for a table, sized from the Liberty
-# files with the scan flop with reset that captures each bit and its load. The tree is built 0.1 ns further,
-# since routing took up to 0.04 ns back from a first layout built 0.05 ns further. The core reset's synchronizer and its test-mode bypass stand beside the core_rst_n
-# pin, so that the port's one-period bound covers a short wire and the reset tree starts at the bypass.
+# files with the scan flop with reset that captures each bit and its load. The tree is built 0.05 ns further,
+# which routing leaves at least 0.07 ns over each offset. Where a clock gate stops a memory's clock pin, the
+# registers behind it are clocked later instead, and built 0.1 ns further those behind lane 0's DFB stood over
+# 0.5 ns from the mean of the memory output registers, which the clock report fails. The core reset's synchronizer
+# and its test-mode bypass stand beside the core_rst_n pin, so that the port's one-period bound covers a short wire
+# and the reset tree starts at the bypass.
 ifeq ($(LAYOUT_REVISION),d0)
 export MEMORY_CLOCK_OFFSETS = RM_IHPSG13_2P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_512x64_c2_bm_bist 0.45
-export MEMORY_CLOCK_MARGIN = 0.1
+export MEMORY_CLOCK_MARGIN = 0.05
 export RESET_SYNC_AT_PIN = 1
 # With the root beside the pin, the core reset tree's root net crossed half the die, and the router's
 # crosstalk check flagged it on the first routed layout with and without the couplings, at six times the
