@@ -114,67 +114,67 @@ dtu_enc4_c1,wire_length_um,3.11308e+06
 dtu_enc4_d0,bench_first_tone_cycles,2
 dtu_enc4_d0,bench_symbol_cycles,2049
 dtu_enc4_d0,bench_underruns,0
-dtu_enc4_d0,cell_area_um2,774370
+dtu_enc4_d0,cell_area_um2,774150
 dtu_enc4_d0,core_area_um2,4.97946e+06
 dtu_enc4_d0,die_area_um2,5.07686e+06
 dtu_enc4_d0,excepted_endpoints,498
 dtu_enc4_d0,exceptions,11
-dtu_enc4_d0,hold_slack_ns,0.029838
+dtu_enc4_d0,hold_slack_ns,0.051984
 dtu_enc4_d0,max_delays_ns,7.142
 dtu_enc4_d0,period_ns,7.142
-dtu_enc4_d0,power_mw,28.4686
-dtu_enc4_d0,setup_slack_ns,0.37922
+dtu_enc4_d0,power_mw,28.4366
+dtu_enc4_d0,setup_slack_ns,0.473117
 dtu_enc4_d0,synth_cells,33862
 dtu_enc4_d0,timed_endpoints,33168
-dtu_enc4_d0,wire_length_um,3.14857e+06
+dtu_enc4_d0,wire_length_um,3.14723e+06
 dtu_enc4_d1,bench_first_tone_cycles,2
 dtu_enc4_d1,bench_symbol_cycles,2049
 dtu_enc4_d1,bench_underruns,0
-dtu_enc4_d1,cell_area_um2,774370
+dtu_enc4_d1,cell_area_um2,774150
 dtu_enc4_d1,core_area_um2,4.97946e+06
 dtu_enc4_d1,die_area_um2,5.07686e+06
 dtu_enc4_d1,excepted_endpoints,498
 dtu_enc4_d1,exceptions,11
-dtu_enc4_d1,hold_slack_ns,0.029838
+dtu_enc4_d1,hold_slack_ns,0.051984
 dtu_enc4_d1,max_delays_ns,7.142
 dtu_enc4_d1,period_ns,7.142
-dtu_enc4_d1,power_mw,28.5573
-dtu_enc4_d1,setup_slack_ns,0.379252
+dtu_enc4_d1,power_mw,28.5261
+dtu_enc4_d1,setup_slack_ns,0.473117
 dtu_enc4_d1,synth_cells,33021
 dtu_enc4_d1,timed_endpoints,33168
-dtu_enc4_d1,wire_length_um,3.14883e+06
+dtu_enc4_d1,wire_length_um,3.1475e+06
 dtu_enc4_e0,bench_first_tone_cycles,2
 dtu_enc4_e0,bench_symbol_cycles,2049
 dtu_enc4_e0,bench_underruns,0
-dtu_enc4_e0,cell_area_um2,845494
+dtu_enc4_e0,cell_area_um2,834629
 dtu_enc4_e0,core_area_um2,4.2688e+06
 dtu_enc4_e0,die_area_um2,4.35903e+06
 dtu_enc4_e0,excepted_endpoints,498
 dtu_enc4_e0,exceptions,11
-dtu_enc4_e0,hold_slack_ns,0.054595
+dtu_enc4_e0,hold_slack_ns,0.05078
 dtu_enc4_e0,max_delays_ns,8.695
 dtu_enc4_e0,period_ns,8.695
-dtu_enc4_e0,power_mw,23.7047
-dtu_enc4_e0,setup_slack_ns,0.525852
+dtu_enc4_e0,power_mw,23.259
+dtu_enc4_e0,setup_slack_ns,0.898924
 dtu_enc4_e0,synth_cells,36393
 dtu_enc4_e0,timed_endpoints,36832
-dtu_enc4_e0,wire_length_um,2.85454e+06
+dtu_enc4_e0,wire_length_um,2.7962e+06
 dtu_enc4_e1,bench_first_tone_cycles,2
 dtu_enc4_e1,bench_symbol_cycles,2049
 dtu_enc4_e1,bench_underruns,0
-dtu_enc4_e1,cell_area_um2,845494
+dtu_enc4_e1,cell_area_um2,834629
 dtu_enc4_e1,core_area_um2,4.2688e+06
 dtu_enc4_e1,die_area_um2,4.35903e+06
 dtu_enc4_e1,excepted_endpoints,498
 dtu_enc4_e1,exceptions,11
-dtu_enc4_e1,hold_slack_ns,0.054595
+dtu_enc4_e1,hold_slack_ns,0.05068
 dtu_enc4_e1,max_delays_ns,8.695
 dtu_enc4_e1,period_ns,8.695
-dtu_enc4_e1,power_mw,23.7797
-dtu_enc4_e1,setup_slack_ns,0.525851
+dtu_enc4_e1,power_mw,23.3308
+dtu_enc4_e1,setup_slack_ns,0.898924
 dtu_enc4_e1,synth_cells,35345
 dtu_enc4_e1,timed_endpoints,36832
-dtu_enc4_e1,wire_length_um,2.85477e+06
+dtu_enc4_e1,wire_length_um,2.79643e+06
 dtu_enc_b1,bench_first_tone_cycles,2
 dtu_enc_b1,bench_symbol_cycles,2049
 dtu_enc_b1,bench_underruns,0
