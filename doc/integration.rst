@@ -158,9 +158,10 @@ must reach both clock pins with the insertion delay of the block taken into acco
 any time and is synchronized inside. ``ahb_hresetn`` must be released synchronously to ``ahb_hclk``, as AHB-Lite
 requires. Both resets must be held for the minimum lengths that *Interface* gives.
 
-On D0, D1, E0 and E1 the core reset synchronizer's two flops and its test-mode bypass stand in the core's top row
-beside the ``core_rst_n`` pin, so that the port's one-period bound covers a short wire, and the reset tree starts at
-the bypass. Nothing changes at the pin for the chip.
+On D0 and D1 the core reset synchronizer's two flops and its test-mode bypass stand in the core's top row beside the
+``core_rst_n`` pin, so that the port's one-period bound covers a short wire, and the reset tree starts at the bypass.
+On E0 and E1 they stand beside the reset tree's root, near the middle of the die, and the port's bound covers the
+wire from the pin. Nothing changes at the pin for the chip.
 
 Each memory of D0 and D1 is clocked early inside the block: its clock pin is taken from higher up the tree, so that at
 slow it is clocked at least 0.6 ns (a DFB) or 0.45 ns (a table) before the registers behind its outputs. Where a clock
@@ -200,7 +201,8 @@ its mask set's chains, since the spare flops that a stage connects stay in their
 Both modes hold ``scan_en`` by case analysis, so sign-off times nothing behind it. Its own check
 (``make scan-enable-timing``) lifts that case analysis, and nothing else, in the scan-shift constraints, and times
 ``scan_en`` with its 12 ns input delay at the scan enable of every scan flop and the test enable of every clock gate
-against both shift clocks. The figures below are from run 40, at the slow and fast corners.
+against both shift clocks. The figures below are from run 40, D0's and E0's from run 41, at the slow and fast
+corners.
 
 ========  ================  ============  ============  ===================  ======================
 mask set  chains on         chain on      shift cycles  pins timed (scan     ``scan_en`` may change
@@ -209,8 +211,8 @@ mask set  chains on         chain on      shift cycles  pins timed (scan     ``s
 base      566 to 567 flops  107 flops     567           4,650 (4,638, 12)    0.869 to 34.074 ns
 A0        750 to 751 flops  106 flops     751           6,129 (6,113, 16)    0.000 to 37.097 ns
 C0        750 to 751 flops  112 flops     751           6,279 (6,113, 166)   0.792 to 37.766 ns
-D0        749 to 750 flops  112 flops     750           6,277 (6,111, 166)   1.006 to 37.504 ns
-E0        868 to 869 flops  114 flops     869           7,277 (7,063, 214)   1.447 to 38.112 ns
+D0        749 to 750 flops  112 flops     750           6,277 (6,111, 166)   0.957 to 37.534 ns
+E0        868 to 869 flops  114 flops     869           7,277 (7,063, 214)   0.687 to 37.276 ns
 ========  ================  ============  ============  ===================  ======================
 
 The chains are those of the scan check on each final netlist, and the range is where the ranges at slow and fast

@@ -329,7 +329,8 @@ the AHB reset and ``scan_en`` from behind their port buffers. The tree is built 
 - A branch longer than 600 um gets repeaters at even steps. At 0.173 fF/um and 2.07 ohm/um, the placement's wire
   estimate, such a branch alone takes about 0.14 ns of the 0.2 ns.
 - The root stands beside the source, or at its group's centroid with a feed of repeaters from the source, whichever
-  puts fewer repeaters in series.
+  puts fewer repeaters in series. On E0 the core reset tree's root stands at the centroid, and the reset
+  synchronizer and its bypass, which drive it, move beside it (section Single-port memories).
 - Clock gates get leaves of their own, since the clock tree builder moves them to their registers after the trees
   are built.
 - Each buffer is the smallest that holds the slew target at its loads, from the leaves up.
@@ -879,9 +880,18 @@ floorplan through global placement, which otherwise drew lane 0's encoder across
 in their macros' pin channels, 124 behind each table (the holding register and the bridge's read data) and 32 behind
 each DFB.
 
-The outline follows the 52% rule on E0's netlist, 1.6 times as tall as wide: 1,647.36 x 2,638.44 um = 4,346,472 um2,
-13,528 um2 under the slot. The plan's estimate of 1,618 x 2,588 um was made with C0's standard-cell area, and E0's
-first synthesis came to 62,763 um2 more.
+The outline is 1.6 times as tall as wide, 1,649.76 x 2,642.22 um = 4,359,029 um2, 971 um2 under the slot. It was
+frozen where the 52% rule put it on an earlier E0 netlist. On today's netlist the floorplan's estimate is 52.4% of the
+core less the keep-out, and the rule would give 1,657.92 x 2,653.56 um = 4,399,343 um2, over the slot, so the frozen
+outline is kept and the die goal met. The plan's estimate of 1,618 x 2,588 um was made with C0's standard-cell area,
+and E0's first synthesis came to 62,763 um2 more.
+
+The core reset tree's root stands at the centroid of its two children, and the reset synchronizer's two flops and
+its bypass stand beside the root. A root beside the bypass has one net to two children far apart, whether the bypass
+stands at the ``core_rst_n`` pin (2,766 um of wire) or where placement puts it (2,719 um), and the router's crosstalk
+check flags it. The tree nets above the leaves are routed at six times the spacing on Metal3 to Metal5, since much of
+their wire runs on Metal3. So built, the tree is 5 levels deep, and no tree net is in the router's crosstalk warnings
+(run 41).
 
 The table's clock-to-output leaves its read little time at balanced clocks, so each table's clock pin is taken off
 the tree early, aimed at 0.3 + 0.2 ns at slow, and the clock report fails a table under 0.3 ns. Aimed at 0.3 + 0.1 ns,

@@ -3,8 +3,8 @@ Results
 
 Two blocks are built from one set of sources. ``dtu_enc`` has three lanes and nine SRAMs, and ``dtu_enc4`` is the
 four-lane derivative with twelve SRAMs (eight on E0 and E1). A mask set is synthesized and laid out from its own copy
-of the sources, and each later revision of it is a stage of metal alone. The figures below are those of release 1.8,
-from run 40 in *Runs* unless another run is named.
+of the sources, and each later revision of it is a stage of metal alone. The figures below are those of release 1.9:
+D0's, D1's, E0's and E1's from run 41 in *Runs*, the others' from run 40, unless another run is named.
 
 Revisions
 ---------
@@ -61,7 +61,31 @@ drawn.
 Releases
 --------
 
-Release 1.8 is the build of the layouts whose checksum records commits 4f1ebad and a06818c hold, each built at 8
+Release 1.9 is release 1.8 with E0 and D0 laid out again at 8 threads, each with its tail-fill revision on it (run
+41). E0's core reset tree has its root at the centroid of its two children, with the reset synchronizer and its
+bypass beside the root, and its tree nets are spaced on Metal3 as well (commit 89a09de). D0's memory clocks are built
+0.05 ns further than their offsets, not 0.1 ns (commit 98642e6). Their mask records and sign-off rows are commit
+830b4a1. D0, D1, E0 and E1 were signed off with ``--record`` on those layouts, with their own checks, and all four
+gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_enc4_d0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dtu_enc4_d1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS dtu_enc4_e0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dtu_enc4_e1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base, A0, C0 and their metal revisions keep release 1.8's layouts. ``make signoff`` from a clean clone of release
+1.8 (commit d8da94d) rebuilt every layout equal to its record and gave SIGNOFF PASS on all ten configurations with
+the release bars, and failed eight own checks: the base's, B2's and B3's floorplan check, C1's fill-path bound, D0's
+and D1's clock report, and E0's and E1's floorplan and crosstalk checks. Those of D0, D1, E0 and E1 pass on release
+1.9's layouts. ``make signoff`` from a clean clone of commit 830b4a1 ran for 73 minutes 31 seconds: all ten
+configurations gave SIGNOFF PASS with the release bars, every rebuilt layout and start equalled its record, the
+checks across streams passed, and it ended with ``not signed off:`` floorplan-check-final, b2-checks, b3-checks and
+c1-checks (Open items). CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed 31 of 31 steps at that
+commit.
+
+Release 1.8 was the build of the layouts whose checksum records commits 4f1ebad and a06818c hold, each built at 8
 threads: every mask set and metal stage from the sources of commit 122a7f8, in which the reader's data wait judges a
 frame's last word on the frame's end from the strobe's cycle on (run 39), and E0 and E1 again from those of commit
 4d0f6b5, in which E0's DFB read register is gated (commit ce3de3d) and E0's memory clocks are built 0.2 ns further
@@ -86,9 +110,8 @@ SIGNOFF PASS:
 The lock check is not applicable because the clone holds no locked limits beside it (``signoff lock`` passes in the
 project), and the frozen check is not applicable on a mask set. E0's first layout at commit 122a7f8 failed its power
 goal (24.047 mW), and its second, at commit ce3de3d, passed sign-off at 23.641 mW but failed its own clock report on
-lane 3's table (0.259 ns early against 0.3 ns). E0's and E1's verdicts above are those of their third layouts. Own checks that fail are listed
-under Open items. A ``make signoff`` from a clean clone of release 1.8 was not run, nor were sign-off's ``--release``
-bars, which compare with the rows of this release.
+lane 3's table (0.259 ns early against 0.3 ns). E0's and E1's verdicts above are those of their third layouts. A
+``make signoff`` from a clean clone of release 1.8 was run in run 41 (above).
 
 Release 1.7 was the record build of the layouts whose records commit 0f6f491 held, signed off with the testbench of
 commit f5d3317 (run 38). Its layouts set ``UNDERRUN`` at a strobe whose frame ends in a part-filled DFB word.
@@ -116,10 +139,10 @@ B3        PASS     +1.071 ns  +0.066 ns  71 ps   0.066%   30.93 mW  29,111, 38,2
 A0        PASS     +1.432 ns  +0.067 ns  126 ps  0.073%   41.24 mW  38,584, 49,614      87%, 100%
 C0        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.92 mW  32,799, 44,621      90%, 100%
 C1        PASS     +0.880 ns  +0.041 ns  188 ps  0.114%   23.99 mW  32,894, 44,621      93%, 100%
-D0        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.47 mW  33,862, 45,303      90%, 100%
-D1        PASS     +0.379 ns  +0.030 ns  255 ps  0.059%   28.56 mW  33,021, 45,303      93%, 100%
-E0        PASS     +0.526 ns  +0.055 ns  171 ps  0.046%   23.71 mW  36,393, 46,927      87%, 100%
-E1        PASS     +0.526 ns  +0.055 ns  171 ps  0.046%   23.78 mW  35,345, 46,927      90%, 100%
+D0        PASS     +0.473 ns  +0.052 ns  238 ps  0.056%   28.44 mW  33,862, 45,275      90%, 100%
+D1        PASS     +0.473 ns  +0.052 ns  238 ps  0.056%   28.53 mW  33,021, 45,275      93%, 100%
+E0        PASS     +0.899 ns  +0.051 ns  127 ps  0.041%   23.26 mW  36,393, 46,606      87%, 100%
+E1        PASS     +0.899 ns  +0.051 ns  127 ps  0.042%   23.33 mW  35,345, 46,606      90%, 100%
 ========  =======  =========  =========  ======  =======  ========  ==================  =========
 
 Every configuration gave the workload's figures 2,049, 2 and 0 (symbol cycles, first tone cycles and underruns),
@@ -137,8 +160,8 @@ D0        1,781.28 x 2,850.12    5,076,862    5,170,000
 E0        1,649.76 x 2,642.22    4,359,029    4,360,000
 ========  =====================  ===========  ==================
 
-The static IR drop is 0.793 mV on the base, B2 and B3, 0.874 mV on A0, 1.365 mV on C0 and C1, 0.705 mV on D0 and D1,
-and 0.548 mV on E0 and 0.556 mV on E1.
+The static IR drop is 0.793 mV on the base, B2 and B3, 0.874 mV on A0, 1.365 mV on C0 and C1, 0.676 mV on D0 and D1,
+and 0.496 mV on E0 and 0.500 mV on E1.
 
 Power
 -----
@@ -149,23 +172,23 @@ with ``make power-breakdown``. D0's workload runs with the core clock at 7.142 n
 ===================  ======  ======  ======
 kind, mW             C0      D0      E0
 ===================  ======  ======  ======
-flops                8.324   9.873   8.839
-clock buffers        3.911   5.012   4.383
+flops                8.324   9.877   8.842
+clock buffers        3.911   4.990   4.018
 macros               8.100   9.255   6.745
-combinational cells  3.188   3.875   3.224
+combinational cells  3.188   3.863   3.180
 spare cells          0.030   0.034   0.027
-spare clock gates    0.077   0.093   0.076
-clock gates          0.212   0.255   0.319
-hold buffers         0.081   0.072   0.092
-total                23.923  28.469  23.705
+spare clock gates    0.077   0.093   0.077
+clock gates          0.212   0.255   0.317
+hold buffers         0.081   0.069   0.053
+total                23.923  28.437  23.259
 ===================  ======  ======  ======
 
-C0 holds 520 hold buffers, D0 375 and E0 755. C0 draws 23.92 mW on the workload and E0 23.71 mW, within their goals of
-36.0 mW and 24.0 mW, and D0 28.47 mW at 7.142 ns, within 36.0 mW. The base draws 30.88 mW and A0 41.24 mW, with no
-goal. Against release 1.7, C0 rose by 0.461 mW and D0 by 0.487 mW, most of it in the clock buffers (C0 3.562 to 3.911
-mW), since each new layout builds its own tree. E0's first layout of this release drew 24.047 mW, 0.201 mW of the rise
-in its clock buffers, and E0's DFB read register, whose word is used only in the cycle after a read, is now gated: its
-flops fell from 9.088 to 8.839 mW (run 40).
+C0 holds 520 hold buffers, D0 341 and E0 579. C0 draws 23.92 mW on the workload and E0 23.26 mW, within their goals of
+36.0 mW and 24.0 mW, and D0 28.44 mW at 7.142 ns, within 36.0 mW. The base draws 30.88 mW and A0 41.24 mW, with no
+goal. Against release 1.7, C0 rose by 0.461 mW, most of it in the clock buffers (3.562 to 3.911 mW), since each new
+layout builds its own tree. E0's DFB read register, whose word is used only in the cycle after a
+read, is gated (run 40). E0's layout of run 41 draws 0.446 mW less than run 40's, 0.365 mW of it in the clock
+buffers.
 
 Timing by path group
 --------------------
@@ -293,8 +316,8 @@ layout  source                setup at slow (ns)     hold at fast (ns)
 ======  ====================  =====================  ====================
 base    what-if               +4.916                 +0.523
 A0      what-if               +5.069                 +0.515
-D0      what-if               +3.541                 +0.605
-E0      what-if               +4.301                 +0.702
+D0      what-if               +3.603                 +0.601
+E0      what-if               +4.504                 +0.692
 B3      stage report          +5.515 to +5.828       +0.712 to +0.902
 C1      stage report          +5.538 to +5.984       +0.560 to +0.729
 D1      stage report          +3.956 to +4.438       +0.696 to +0.748
@@ -343,6 +366,15 @@ of the present list in 37 minutes 15 seconds, beside two sign-off runs (run 40).
 Closed items
 ------------
 
+- E0's and E1's own checks on release 1.9's layouts (run 41): no reset or ``scan_en`` tree net in the router's
+  crosstalk warnings with the extracted couplings, and cells and macros at 54.5% of the core less the keep-out
+  (834,629 um2 of cells), inside the floorplan check's band of 52 +- 2.5%. The core reset tree is 5 levels deep, as
+  its 6,918 sinks need at a fanout of 8. In the clean-clone run of release 1.8 both checks failed (54.7%, and a root
+  net flagged with no couplings).
+- D0's and D1's clock report on release 1.9's layouts (run 41): the memory output registers' clock arrivals stand at
+  most 0.456 ns from their mean at slow, and with the port registers 0.487 ns, under 0.5 ns; every DFB is clocked at
+  least 0.673 ns and every table at least 0.521 ns before its registers, over their least offsets of 0.6 and 0.45 ns.
+  In the clean-clone run of release 1.8 the report failed at 0.507 and 0.539 ns.
 - Sign-off with ``--record`` on release 1.8's layouts (run 40): SIGNOFF PASS on all ten configurations, 28 checks
   passed on each mask set and 29 on each metal revision, its frozen check among them. Every XOR below Metal1 was
   empty, and every rebuilt start equalled its record. ``signoff lock`` had no lock to compare with in the clone and
@@ -350,9 +382,9 @@ Closed items
 - ``UNDERRUN`` at a strobe that starts a symbol without a refill while every byte of its frame is in the DFB and the
   frame's last word is part-filled (run 39). The bench run ``partial_word`` fails on release 1.7's RTL in both
   simulators, and on C0's and E0's copies, and passes on the changed RTL. It runs in the bench's leftover run.
-- E0's power and memory clocks (run 40): 23.705 mW on the workload against its goal of 24.0 mW, with the DFB read
-  register gated, after a first layout at 24.047 mW. Its tables are clocked 0.478 to 0.782 ns before their registers
-  at slow and its DFBs 0.225 to 0.427 ns, and its clock report passes.
+- E0's power and memory clocks (run 41): 23.259 mW on the workload against its goal of 24.0 mW, with the DFB read
+  register gated (run 40). Its tables are clocked 0.649 to 0.882 ns before their registers at slow and its DFBs 0.164
+  to 0.227 ns, and its clock report passes.
 - The lane's data path (run 37): the four faults of *Interface*, sections Packing, Underrun, Early strobe and Timing,
   each shown by a bench test that fails on release 1.6's RTL in both simulators and passes on the repaired RTL. In the
   record build of run 40, E0's ports match C0's in 11 of 11 locked runs (1,034,370 cycles) and in every cycle of the
@@ -380,21 +412,23 @@ Closed items
   5.77% of cell area with a cluster in every one of 269 squares), fill what-if, scan shift through all 9 chains,
   four-state reset on the netlist and the RTL from three seeds, clock report, ``scan_en`` timing, reset-tree report and
   crosstalk check.
-- D0 (run 40): SIGNOFF PASS at 7.142 ns, setup +0.379 ns and hold +0.030 ns, 28.469 mW on the workload, the workload's
-  figures 2,049, 2 and 0, its final netlist proved equal to its copy, a fill what-if of at least +3.541 ns of setup at
-  slow, +0.605 ns of hold at fast and +1.561 ns of hold at slow, and no reset-tree net flagged for crosstalk. Its
-  clock report fails (Open items).
-- C0's and E0's own checks on their final layouts (run 40): the final netlists proved equal to their copies, scan
-  shift, clock report, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every AHB register within
-  56.7 um (C0) and 63.9 um (E0) of a spare flop on ``ahb_clk``, against 150 um. E0's fill what-if keeps at least
-  +4.301 ns of setup at slow, +0.702 ns of hold at fast and +1.808 ns of hold at slow. C0's copy is proved equal to
-  A2's, and the abstracts of C0, D0 and E0 keep A0's pins, sides and order. E0's floorplan check and crosstalk check
-  fail (Open items).
+- D0 (run 41): SIGNOFF PASS at 7.142 ns, setup +0.473 ns and hold +0.052 ns, 28.437 mW on the workload, the
+  workload's figures 2,049, 2 and 0, its final netlist proved equal to its copy and its copy's RTL C0's file for file,
+  every own check passed, a fill what-if of at least +3.603 ns of setup at slow, +0.601 ns of hold at fast and +1.552
+  ns of hold at slow, every AHB register within 59.3 um of a spare flop on ``ahb_clk``, and no reset-tree net flagged
+  for crosstalk.
+- C0's own checks on its final layout (run 40): the final netlist proved equal to its copy, scan shift, clock report,
+  ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every AHB register within 56.7 um of a spare flop
+  on ``ahb_clk``, against 150 um. C0's copy is proved equal to A2's, and the abstracts of C0, D0 and E0 keep A0's
+  pins, sides and order.
+- E0's own checks on its final layout (run 41): besides the two above, its final netlist proved equal to its copy,
+  scan shift, four-state reset, clock report, ``scan_en`` timing, reset and ``scan_en`` trees 5 levels deep, and every
+  AHB register within 57.7 um of a spare flop on ``ahb_clk``. Its fill what-if keeps at least +4.504 ns of setup at
+  slow, +0.692 ns of hold at fast and +1.779 ns of hold at slow.
 - A0 (run 40): every own check that its stream runs passes, with the figures of section Layout, a fill what-if of at
   least +5.069 ns of setup at slow and +0.515 ns of hold at fast, and scan shift through all 9 chains.
-- The metal revisions (run 40): B2, B3, C1, D1 and E1 pass their own checks, except the floorplan check of B2, B3 and
-  E1, C1's fill-path bound, D1's clock report and E1's crosstalk check, which fail as on their mask sets (Open
-  items). Only B1 stage 1 and B2 use spares.
+- The metal revisions (runs 40 and 41): B2, B3, C1, D1 and E1 pass their own checks, except the floorplan check of
+  B2 and B3 and C1's fill-path bound, which fail as on their mask sets (Open items). Only B1 stage 1 and B2 use spares.
 
 Open items
 ----------
@@ -449,22 +483,22 @@ Open items
   per-instance power (run 29), so it compares stages only.
 - The GDS files of the two blocks share 353 cells by name with equal contents, in a comparison run once for run 11.
   It is not a standing check.
-- No ``make signoff`` from a clean clone of release 1.8 was run, nor sign-off's ``--release`` bars, so its figures
-  come from the record build of run 40. The lock was compared in the project, not in the clone.
-- The floorplan check fails on utilization on the base, B2, B3, E0 and E1: cells and macros fill 54.7% of the core
-  less the keep-out, over the check's band of 52 +- 2.5% (run 40). Sign-off's utilization of the placed cells is
-  51.9% on both. The base's cells grew from 606,703 um2 in release 1.7 (54.4%) to 616,419 um2, with 317 more cells
-  synthesized for the data-wait change and the rest from repair, and its die is frozen. C0, D0 and A0 stand at 54.3%
-  to 54.5%.
-- D0's and D1's clock report fails on the final layouts: the clock arrivals of the memory output registers stand
-  0.507 ns from their mean at slow, and those of the port and memory output registers together 0.539 ns, over the
-  report's 0.5 ns (run 40). No layout change was tried.
+- The floorplan check fails on utilization on the base, B2 and B3: cells and macros fill 54.7% of the core less the
+  keep-out (616,419 um2 of cells), over the check's band of 52 +- 2.5%, which would need 6,616 um2 fewer (runs 40 and
+  41). Sign-off's utilization of the placed cells is 51.9%. The base's die is frozen. Of its cells, 1,532 are tie
+  cells on the memories' constant pins (11,119 um2), one for each pin: the router's repair gives each such pin a tie
+  cell of its own, and did so on E0 also when the ties had first been shared in groups of 8 (run 41). C0, D0, A0 and E0 stand at 54.3% to
+  54.5%.
+- The margins of three own checks are thin on release 1.9's layouts (run 41): E0 is inside the utilization band by
+  879 um2 of cells, one of E0's reset tree nets (``reset_tree_2_4_net``, 879 um of it on unspaced Metal2) is flagged
+  at 0.63 when the couplings are taken 1.5 times, and D0's port and memory output registers stand 0.487 ns from their
+  mean against 0.5 ns. Each layout is repeatable, so the checks pass on every rebuild of these sources, but a change
+  to E0's or D0's layout could move them over. E0's global route ends 4 tracks over the adjusted capacity on 3 gcell
+  edges after the repairs, none short of tracks, against 1 edge in release 1.8; its detailed routing is clean.
 - C1's fill-path bound from sign-off's timing fails in lane 3, whose worst path at the tone register keeps 0.880 ns
   against the fill bar of 1 ns, from the queue's count and not from the fill scrambler. The stage's report gives the
   fill paths at least +5.538 ns (run 40).
-- E0's and E1's crosstalk check fails on the core reset root net, which the router's check flags with the couplings
-  taken at zero (runs 34, 38 and 40).
-- D0's core reset tree is 8 buffers deep where the fanout limit needs 5, with +4.254 ns of recovery at slow (run 40).
+- D0's core reset tree is 8 buffers deep where the fanout limit needs 5, with +4.386 ns of recovery at slow (run 41).
 - The base's ``scan_en`` may change no later than 34.074 ns after a rising edge, so the tester's window is 20 ns to
   34.0 ns (*Integration*, section Test), against 34.2 ns in release 1.7 (run 40).
 - The base's core reset reaches its sinks through up to 26 buffers (recovery +2.792 ns at slow), and its ``scan_en``

@@ -46,6 +46,7 @@ run  record                                     stage reached  WNS       TNS    
 38   Release 1.7 record build                   sign-off       +0.449    0       +0.018  0         0      755,933
 39   UNDERRUN at a part-filled last word        bench          ..        ..      ..      ..        ..     ..
 40   Release 1.8 record build                   sign-off       +0.379    0       +0.030  1         0      763,512
+41   Release 1.9: E0's reset tree, D0's clocks  sign-off       +0.473    0       +0.051  4 (3)     0      834,629
 ===  =========================================  =============  ========  ======  ======  ========  =====  ==============
 
 ``e`` marks the synthesis tool's own estimate of the layout. The derivative's overflow counts the gcell edges that
@@ -62,6 +63,8 @@ after the repairs at global route, with free tracks. Run 34 gives E0's figures, 
 overflow, before and after the repairs. Run 38's figures are the worst of its ten configurations, D0's setup at
 7.142 ns and the base's hold, with C0's cell area. Run 40's are the worst of its ten, D0's setup at 7.142 ns and
 D0's hold, with C0's cell area, and its overflow is C0's single gcell edge one track over after the repairs at global
-route, with detailed routing clean. Run 2's figure is
+route, with detailed routing clean. Run 41's are those of the four configurations laid out again, D0's setup at
+7.142 ns and E0's hold and cell area; E0's global route ended 7 tracks over the adjusted capacity on 4 gcell edges,
+none short of tracks, and 4 tracks over on 3 edges after the repairs, with detailed routing clean. Run 2's figure is
 the four-lane placement, and the three-lane placement read -0.66 ns. Synthesis area is standard cells only, and
 layout area leaves out fill.

@@ -16,62 +16,64 @@ The base is the mask set of `dtu_enc` and A0 that of `dtu_enc4`. C0 is a new mas
 function in every cycle and about 42% less power, from clock gates. D0 is a speed grade of `dtu_enc4` with C0's
 function and `core_clk` at 140 MHz. E0 is a lower-cost mask set of `dtu_enc4` with C0's function on single-port
 memories, one for both bit tables and one for the DFB in each lane, in a die 14% smaller. Every later revision changes
-metal alone on one of these mask sets. Release 1.8 lays out every mask set again with `UNDERRUN` no longer set at a
-strobe whose frame ends in a part-filled DFB word (runs 39 and 40).
+metal alone on one of these mask sets. Release 1.9 lays out E0 again with its core reset tree rebuilt and D0 with its
+memory clocks built nearer their offsets, so that their own crosstalk, floorplan and clock checks pass (run 41).
 
 ## Release
 
-**Release 1.8** is the record build of the layouts whose mask records commits 4f1ebad and a06818c hold (run 40):
-every mask set and metal revision laid out again at 8 threads from the sources of commit 122a7f8, E0 and E1 from
-those of commit 4d0f6b5, and each configuration signed off with `--record` (`scripts/signoff.sh --record`) with the
-testbench of commit 01641c7. All ten gave SIGNOFF PASS, E0 and E1 on their third layouts: E0's first missed its power
-goal by 0.047 mW, and its second failed its own clock report. Every XOR was empty, E0's ports matched C0's in all 11 locked runs and 5 directed runs, and CI
-passed 31 of 31 steps at commit 7f00fcc in 37 minutes (later commits change E0's clock-tree setting, records and
-documents, none of which CI builds). Own checks that fail are listed under Open below. A `make
-signoff` from a clean clone of this release was not run. Release 1.7 was the record build of commit 0f6f491's layouts
-(run 38); B1, A1, A2 and A3 are no longer built, and their scripts run at commit 372bf73. *Results*, section Releases,
-gives the detail.
+**Release 1.9** is release 1.8 with two mask sets laid out again at 8 threads: E0, with its core reset tree's root at
+the centroid of its children and the reset synchronizer beside it (commit 89a09de), and D0, with its memory clocks
+built 0.05 ns further than their offsets (commit 98642e6), each with its tail-fill revision on it (E1, D1). Their
+mask records and sign-off rows are commit 830b4a1, and each was signed off with `--record` (run 41). The base, A0,
+C0 and their metal revisions are release 1.8's layouts, which the clean-clone run below rebuilt equal to their
+records. `make signoff` from a clean clone of commit 830b4a1 ran for 74 minutes: all ten SIGNOFF PASS with the
+release bars, every rebuilt layout and start equal to its record, and four own checks not signed off (Open below).
+CI passed 31 of 31 steps at commit 830b4a1 in 34 minutes with an empty `HOME`. Later commits change documents only.
+
+`make signoff` from a clean clone of release 1.8 (commit d8da94d) ran for 88 minutes: all ten SIGNOFF PASS with the
+release bars and every rebuild equal to its record, but eight own checks failed (run 41), of which E0's, E1's, D0's
+and D1's pass now. The four left are listed under Open below. *Results*, section Releases, gives the detail.
 
 ## Mask sets
 
-The figures are those of release 1.8 (run 40), from each mask set's sign-off with `--record`. *Results*, section
-Figures by revision, gives the figures of every revision.
+The figures are those of release 1.9, from each mask set's sign-off with `--record`: D0's and E0's of run 41, the
+others' of run 40. *Results*, section Figures by revision, gives the figures of every revision.
 
 | target | specification | base | A0 | C0 | D0 | E0 |
 | --- | --- | --- | --- | --- | --- | --- |
 | block | | `dtu_enc` | `dtu_enc4` | `dtu_enc4`, power recovery | `dtu_enc4`, speed grade | `dtu_enc4`, single-port memories |
 | core clock | 115 MHz (8.695 ns), 140 MHz (7.142 ns) for D0 | 115 MHz | 115 MHz | 115 MHz | 140 MHz | 115 MHz |
 | sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
-| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.071 ns | +1.432 ns | +0.880 ns | +0.379 ns | +0.526 ns |
-| hold at fast | >= 0, 50 ps uncertainty | +0.066 ns | +0.067 ns | +0.041 ns | +0.030 ns | +0.055 ns |
+| setup at slow, 1.08 V 125 C, 5% OCV | >= 0, 260 ps uncertainty | +1.071 ns | +1.432 ns | +0.880 ns | +0.473 ns | +0.899 ns |
+| hold at fast | >= 0, 50 ps uncertainty | +0.066 ns | +0.067 ns | +0.041 ns | +0.052 ns | +0.051 ns |
 | port budgets | DTU 3.9, tone 4.3, AHB 10, scan 12 ns | met | met | met | met | met |
-| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 71 ps | 126 ps | 188 ps | 255 ps | 171 ps |
+| skew at port registers | 0.5 ns core, 0.6 ns AHB, in func | 71 ps | 126 ps | 188 ps | 238 ps | 127 ps |
 | die | at most 3,876,000 um2 (frozen), 5,170,000 um2 for `dtu_enc4`, 4,360,000 um2 for E0 | 1,555.68 x 2,491.02 um | 1,797.12 x 2,876.58 um | 1,779.84 x 2,850.12 um | 1,781.28 x 2,850.12 um | 1,649.76 x 2,642.22 um |
-| utilization | 52% of the core less the keep-out | 51.9% | 51.6% | 51.6% | 51.8% | 52.0% |
-| static IR drop | 3% per rail, 0.5% the block's share | 0.066% | 0.073% | 0.114% | 0.059% | 0.046% |
+| utilization | 52% of the core less the keep-out | 51.9% | 51.6% | 51.6% | 51.8% | 51.8% |
+| static IR drop | 3% per rail, 0.5% the block's share | 0.066% | 0.073% | 0.114% | 0.056% | 0.041% |
 | DRC, LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | symbol_cycles, first_tone_cycles, underruns | 2,060, 6, 0 at most | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 | 2,049, 2, 0 |
 | coverage, lines and branches | 90% | 100%, 99.4% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% | 100%, 99.5% |
 | mutants, all and control | 85%, 70% | 90%, 100% | 87%, 100% | 90%, 100% | 90%, 100% | 87%, 100% |
-| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.88 mW | 41.24 mW | 23.92 mW | 28.47 mW | 23.71 mW |
-| cells, synthesized and placed | about 30,000 placed | 29,052, 38,261 | 38,584, 49,614 | 32,799, 44,621 | 33,862, 45,303 | 36,393, 46,927 |
-| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.77%, every square | 5.63%, every square wide enough | 5.94%, every square wide enough | 5.84%, every square wide enough | 5.35%, every square wide enough |
+| power, workload at typical | at most 36.0 mW from C0 on, 24.0 mW for E0 | 30.88 mW | 41.24 mW | 23.92 mW | 28.44 mW | 23.26 mW |
+| cells, synthesized and placed | about 30,000 placed | 29,052, 38,261 | 38,584, 49,614 | 32,799, 44,621 | 33,862, 45,275 | 36,393, 46,606 |
+| spares | 3% of cell area, 1 flop and 5 gates per 100 um square | 5.77%, every square | 5.63%, every square wide enough | 5.94%, every square wide enough | 5.84%, every square wide enough | 5.42%, every square wide enough |
 
 The utilization is sign-off's, of the placed cells over the core less the keep-out.
 
 ## Metal revisions
 
 Each revision below keeps its mask set's layers below Metal1, with an empty XOR, and gave SIGNOFF PASS with
-`--record` in run 40. While the tail-fill amendment is not approved, B2 is the `dtu_enc` revision to take and C0,
-D0 or E0 the `dtu_enc4` one, and the held revisions wait for it (*Integration*, section Revisions).
+`--record`, D1 and E1 in run 41 and the others in run 40. While the tail-fill amendment is not approved, B2 is the
+`dtu_enc` revision to take and C0, D0 or E0 the `dtu_enc4` one, and the held revisions wait for it (*Integration*, section Revisions).
 
 | revision | mask set | change | verdict | setup, hold | power |
 | --- | --- | --- | --- | --- | --- |
 | B2 | base | B1's first stage (sticky `SWAP_LATE` flag) and the reset-order fix | released | +1.071, +0.066 ns | 30.88 mW |
 | B3 | base | B2 and the tail fill | held | +1.071, +0.066 ns | 30.93 mW |
 | C1 | C0 | the tail fill | held | +0.880, +0.041 ns | 23.99 mW |
-| D1 | D0 | the tail fill | held | +0.379, +0.030 ns | 28.56 mW |
-| E1 | E0 | the tail fill | held | +0.526, +0.055 ns | 23.78 mW |
+| D1 | D0 | the tail fill | held | +0.473, +0.052 ns | 28.53 mW |
+| E1 | E0 | the tail fill | held | +0.899, +0.051 ns | 23.33 mW |
 
 B1's first stage is built only as B2's start. B1 (both stages), A1, A2, A3 and C0's spare-flop trial are not built or
 signed off in this release; their scripts and patches stay in the tree and run at commit 372bf73 (release 1.6).
@@ -79,28 +81,33 @@ signed off in this release; their scripts and patches stay in the tree and run a
 ## Status
 
 Closed, each given in full in *Results*, section Closed items:
-- SIGNOFF PASS with `--record` on all ten configurations of the build (run 40).
+- SIGNOFF PASS with `--record` on all ten configurations (runs 40 and 41), and with the release bars on all ten in
+  the clean-clone runs of run 41.
+- E0's and E1's own checks pass: no reset tree net in the router's crosstalk warnings, and cells and macros at 54.5%
+  of the core less the keep-out, inside the floorplan check's band of 52 +- 2.5% (run 41).
+- D0's and D1's own checks pass: the memory output registers' clock arrivals stand at most 0.456 ns from their mean at
+  slow, under the clock report's 0.5 ns, and every memory keeps its least offset (run 41).
 - `UNDERRUN` stays clear at a strobe that starts a symbol without a refill while its frame's bytes are all in the DFB
-  and the frame's last word is part-filled, on every revision. The bench run `partial_word` fails on release 1.7's
-  RTL in both simulators and passes now (runs 39 and 40).
+  and the frame's last word is part-filled, on every revision (runs 39 and 40).
 - Four faults of the lane's data path repaired on every revision, each shown by a bench test that fails on release
   1.6's RTL and passes now (run 37). E0's ports equal C0's in every cycle of every locked and directed run (run 40).
-- E0 at 23.71 mW on the workload, under its goal of 24.0 mW, with its DFB read register gated, and its tables
-  clocked 0.478 to 0.782 ns before their registers at slow, over the 0.3 ns that the plan asks (run 40).
+- E0 at 23.26 mW on the workload, under its goal of 24.0 mW, with its tables clocked 0.649 to 0.882 ns before their
+  registers at slow, over the 0.3 ns that the plan asks (run 41).
 - *Interface*'s status table says that `LOAD_ERR` is set when a tone of load 13 to 15 leaves the mapper, as the text
   above it does, and the locked patches apply with no fuzz.
-- The reset-order fix on B2 and B3 and the tail fill on B3, C1, D1 and E1, with start checks and empty XORs (run 40).
+- The reset-order fix on B2 and B3 and the tail fill on B3, C1, D1 and E1, with start checks and empty XORs (runs 40
+  and 41).
 
 Open, listed in full in *Results*, section Open items:
-- No clean-clone `make signoff` of release 1.8 was run; its figures come from the record build (run 40).
-- The base's, B2's, B3's, E0's and E1's own floorplan check fails on utilization: cells and macros fill 54.7% of the
-  core less the keep-out, over the check's band of 52 +- 2.5% (sign-off's own utilization figure is 51.9%). The base's
-  die is frozen (run 40).
-- D0's and D1's clock report fails: the memory output registers' clock arrivals stand 0.507 ns from their mean at
-  slow, over the report's 0.5 ns (run 40).
-- C1's fill-path bound from sign-off's timing fails in lane 3 (0.880 ns against 1 ns), on a path from the queue that
-  does not start at the fill scrambler; the stage's own fill paths keep at least +5.538 ns (run 40).
-- E0's and E1's crosstalk check fails on the core reset root net, flagged even with no couplings (runs 34 and 40).
+- `make signoff` still fails four own checks, as in the clean-clone runs of run 41:
+  - the base's, B2's and B3's floorplan check, on utilization: cells and macros fill 54.7% of the core less the
+    keep-out (616,419 um2 of cells), over the band of 52 +- 2.5%, which would need 6,616 um2 fewer. The base's die is
+    frozen. Sign-off's own utilization figure is 51.9%.
+  - C1's fill-path bound from sign-off's timing, in lane 3 (0.880 ns against 1 ns), on a path from the queue that
+    does not start at the fill scrambler; the stage's own fill paths keep at least +5.538 ns (run 40).
+- Thin margins on release 1.9's layouts (run 41): E0 meets the floorplan check's band by 879 um2 of cells, one of its
+  reset tree nets is flagged (0.63) when the couplings are taken 1.5 times, and D0's port and memory output registers
+  stand 0.487 ns from their mean against the clock report's 0.5 ns.
 - The base and A0 keep an erratum, in which a transfer answered ERROR can still be performed when the two resets are
   released close together (*Integration*, section Clocks and resets).
 - B3, C1, D1 and E1 are held. The fill test on D1's netlist fails in the simulator at 140 MHz, on D1's RTL too (run 35).
